@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+# twice the planned 20,000 cells
+cells = 40000
+
+[limits]
+# partition's share of the 3% static drop per rail
+ir_drop_pct = 0.7
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_64x64 = 1.0
+
+# core clock, 870 MHz base
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.1494
+uncertainty_ns = [0.008, 0.0345]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
