@@ -1,0 +1,599 @@
+==================================
+Batch-put engine: specification
+==================================
+
+The batch-put engine sits in a key-value SSD controller between the NVMe
+command layer and the flash back end. It takes batches of up to 64 puts on a
+128-bit stream, packs their records into 4 KiB log units for flash, and keeps a
+hash index that the read path queries. A batch is atomic: its puts enter the
+index and the log together, and an aborted batch is rolled back out of the index
+and marked void in the log. After a power loss the engine reads the log back,
+replays every batch up to the last one whose commit record checks, and rebuilds
+the index. The engine is built on ASAP7 and runs at 870 MHz at SS (0.63 V,
+100 C), and at 900 MHz after a timing ECO on the routed base.
+
+The ports, formats, registers and every ordering outcome are given in
+*Batch-put engine: ports and registers*, and this document refers to it for
+them. The targets and the review of this plan are in *Design review*.
+
+Levels and units
+================
+
+The engine has three levels. ``bpe_bank`` and ``bpe_packer`` are hardened
+partitions, and ``bpe_top`` holds the rest of the logic and places them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - level
+     - instances
+     - units
+     - macros
+   * - ``bpe_top``
+     - one
+     - host parser, CRC-32C key hasher, batch controller with the scrub
+       walker, bank crossbar, lookup port and reorder buffer, recovery
+       sequencer, ring node (``ring_clk``) and core register file, reset
+       synchronizers
+     - none
+   * - ``bpe_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - input queue, five-stage read-merge-write pipeline with bypass, stash,
+       undo log, clear and rollback sequencer
+     - 8 x ``fakeregfile_128x64`` (bucket memory), 1 x ``fakeregfile_64x64``
+       (undo log)
+   * - ``bpe_packer``
+     - ``u_packer``
+     - record delay line, batch CRC-32C, aligner with unit header insertion,
+       four unit buffers, flash sender, recovery checker and parser
+     - 4 x ``fakeram_256x128``
+
+The macros sit behind the wrappers ``bpe_ram_128x64``, ``bpe_ram_64x64`` and
+``bpe_ram_256x128``. A read and a write of one row on the same edge return the
+old data, and the bank's bypass is built around that. Clock gates are
+``bpe_clock_gate`` and synchronizers ``bpe_sync``.
+
+Cell counts
+-----------
+
+The plan was sized from estimates. The first synthesis replaces them, and the
+outlines below are then derived again from its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - estimate (cells)
+     - first synthesis (cells)
+     - run
+   * - ``bpe_bank``, each
+     - 20,000
+     - to be measured
+     - to be measured
+   * - ``bpe_packer``
+     - 20,000
+     - to be measured
+     - to be measured
+   * - ``bpe_top``, own logic
+     - 13,000
+     - to be measured
+     - to be measured
+   * - engine
+     - 113,000 and 40 SRAMs
+     - to be measured
+     - to be measured
+
+``STASH_ENTRIES`` is the bank's sizing parameter. It is 16 in the plan and may
+be set between 8 and 32 after the first synthesis, to bring a bank nearest
+20,000 cells. The chosen value goes into the table above, and the bench reads
+it from the same place.
+
+Data flow
+=========
+
+Ingest
+------
+
+The host parser registers ``host_*`` and follows the batch format. Key beats go
+to the key hasher, which folds 128 bits a cycle into the CRC-32C state. The
+data term of each beat is computed one stage ahead, so only the 32-bit state
+term is in the loop. Record beats go toward the packer on the record stream
+(``rec_*``), delayed in the top until the key's hash is known, because the
+record's first beat (HEAD) carries the hash. The delay is at most four key
+beats plus the hasher's latency.
+
+The packer gives back the offset of every record it places (``ptr_*``), so the
+top never models the packing rules. The batch controller pairs each hash with
+its offset, in order, and sends an UPDATE to the bank that hash bits 1:0
+select. At the batch's last beat the outcome is known, because updates never
+fail. The controller then sends COMMIT, or ROLLBACK for an aborted batch, to
+every bank directly behind the batch's updates, without waiting for results.
+Each bank takes its operations in order, so an undo log only ever holds one
+batch.
+
+In the packer the record stream is delayed ahead of the aligner by the batch
+CRC's latency. Each COMMIT or ABORT record therefore reaches the aligner with
+its CRC already known, and it is written once, in order. The aligner packs 0 to
+4 words a cycle into the current unit buffer and inserts the unit header at
+words 0 and 1. One buffer fills while the others are sent. When all four are
+full or being sent, the packer stops returning record credits and the host
+stream stalls.
+
+Index bank
+----------
+
+A bank takes one operation a cycle through a queue of four entries, with
+credits to the top (four after its clear). Each operation then runs through
+five stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - S0
+     - register the operation at the partition edge
+   * - S1
+     - read the row from the macro pair that bucket bits 8:7 select (bits 6:0
+       give the row), and compare the bucket with the operations in S2, S3
+       and S4 and with the bucket that S4 wrote in the cycle before
+   * - S2
+     - register the pair's 128-bit read data, or the newer bucket that S1
+       matched
+   * - S3
+     - compare the four tags and the stash, choose the slot, merge and
+       register the bucket, and update the stash
+   * - S4
+     - write the slot with a bit mask, write the undo entry, return the
+       result
+   * - S4 + 1
+     - hold the written bucket one more cycle for S2, because the macro
+       returns old data for a row read on the edge that writes it
+
+When two operations in a row name the same bucket, the S3 register feeds the
+next S3 directly. This loop (register, bypass mux, four tag compares, slot
+priority, 32-bit merge, register) is the bank's only single-cycle loop and sets
+its timing. The stash is written at the end of S3, so the next operation sees
+it.
+
+Every UPDATE writes the old content of the slot or stash entry that it writes
+to the undo log, a replacement included. An undo entry is the kind (slot or
+stash), the bucket, the slot or stash index, and the old 32-bit value. COMMIT
+empties the undo log. ROLLBACK waits until the operations ahead of it have left
+S4, writes the undo entries back newest first, empties the log and clears the
+bypass registers. A bank withholds credits while it rolls back or clears, so
+nothing behind a ROLLBACK reaches S1 before the write-back ends. A 64-put batch
+takes about 70 cycles to roll back.
+
+CLEAR zeroes the 128 rows of all eight bucket macros in parallel (128 cycles),
+and empties the stash and the undo log. A bank runs one by itself after reset.
+
+SCRUB(bucket, zone) drops every slot and stash entry of the bucket whose offset
+bits 18:15 equal the zone. It writes no undo entry, because what it drops must
+never come back. The bank instead records the zone, and a rollback writes back
+as empty any entry whose offset lies in a zone that has been scrubbed since the
+undo log was last emptied. The bank keeps these zones as a 16-bit mask,
+cleared with the undo log (see `What the models found`_ for why one zone is not
+enough).
+
+Lookup
+------
+
+A lookup answers within 11 cycles when no other operation is in flight. The
+budget is counted in rising edges from the one at which the port takes the
+request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - step
+   * - 0
+     - port register takes the request, reorder buffer entry allocated
+   * - 1, 2
+     - crossbar, bank chosen by hash bits 1:0, flop at the bank's ``op_`` pins
+   * - 3 to 7
+     - bank S0 to S4, result registered at the ``res_`` pins
+   * - 8
+     - crossbar return register
+   * - 9
+     - reorder buffer write, pending judged against D and W
+   * - 10
+     - response register, so ``lkup_rsp_valid`` is high at edge 11
+
+The bank ports have no register slice in the channel, because the budget has no
+cycle for one. The reorder buffer has 32 entries, one per lookup id.
+
+Recovery
+--------
+
+The recovery sequencer is started from CONTROL. It lets the current batch end,
+closes the host and lookup ports, sends CLEAR to every bank and waits until
+all credits are back, and sends the RECOVER command to the packer. The packer
+stores each unit that arrives on ``rcv_*`` in a unit buffer, checks its header
+and length, and parses it only once it is whole. It checks each batch's CRC
+with a third CRC-32C tree and hands each record's hash and offset, and each
+commit or rollback, to the sequencer. The sequencer issues the same UPDATE,
+COMMIT and ROLLBACK operations as live traffic, and runs the scrub from the
+replayed offsets. At the end the packer writes a RESTART record and the ports
+open.
+
+Scrub
+-----
+
+When the write offset (``ptr_offset`` live, ``rrec_offset`` in replay) enters
+zone z, the batch controller walks the 512 buckets of every bank with
+SCRUB(bucket, (z + 1) mod 16), between other operations. A zone is 32,768
+words, which takes at least 8,192 cycles to write at one beat a cycle, and the
+walk needs 512 operations per bank, so zone z + 1 is clean long before the
+write offset reaches it even when scrubs take only one slot in sixteen.
+
+Formats
+=======
+
+The host batch, the key hash and its fields, the index slot, the log unit and
+its records, the batch CRC, the recovery rules and the ring frame are specified
+in *Batch-put engine: ports and registers*. The log never needs more beats than
+the host stream. A put's 4-word header beat becomes a 2-word record header, a
+batch's header beat (4 words) becomes a 2-word COMMIT or ABORT record, and key
+and value beats lose their padding down to a word. A batch therefore saves at
+least 2 + 2n words for n puts, at least 4 words, while a unit costs 2 header
+words and at most one filler word in 1,024. The worst case is a stream of
+one-put batches of the largest put: 134 host beats (536 words) become 532 log
+words, so about two batches per unit save 8 words against the unit's 3.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 30 15 30
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``core_clk``
+     - ``clk``
+     - 1149.4 ps (870 MHz), 1111.1 ps (900 MHz) after the ECO
+     - 10 ns
+     - enters at the south-west corner
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+Setup uncertainty is 3% of the period (34.5 ps at 870 MHz, 33.3 ps at 900 MHz,
+300 ps at 100 MHz) and hold uncertainty 8 ps. Timing is signed off at SS and FF
+with 5% OCV.
+
+Both resets are asserted asynchronously at the ports, synchronized by
+``bpe_sync`` in their own domain and used as synchronous resets, because
+ASAP7's scan flops have no asynchronous reset. Each partition registers its
+``rst_n`` once more at its edge. Only control registers are reset. Datapath
+registers are qualified by valid bits.
+
+The minimum reset lengths come from the chain each reset must clear. A core
+reset passes the two-flop synchronizer, the top's distribution register and
+the partition's edge register (four edges), and must then be held long enough
+to clear the top's two-stage crossbar and the pin registers. Eight ``core_clk``
+cycles cover this. It must also reach the ring node through a two-flop
+synchronizer in the ``ring_clk`` domain to end an access in flight with an
+error, which takes three ring edges, so four ``ring_clk`` cycles are required.
+The ring reset is the mirror case. The numbers are the ones given in
+*Batch-put engine: ports and registers*, where the effect of each reset alone
+is stated.
+
+A ring access reaches the core register file by a toggle handshake through
+``bpe_sync``. The ring half holds the request (address, write, data) and flips
+a request toggle. The core half sees the toggle two edges later, performs the
+access, holds the read data and flips an acknowledge toggle. Each reset clears
+both halves, the other one through a synchronized copy of the reset, and an
+access that a reset interrupts ends with error status.
+
+The modes are ``func`` and ``shift``. Every flop is a mux-D scan flop, and the
+chains stay inside their partitions. There are 24 chains: ``scan_in[3:0]`` to
+``scan_in[15:12]`` for ``u_bank0`` to ``u_bank3``, bits 19:16 for
+``u_packer``, 22:20 for the top's core domain and 23 for its ring domain.
+``scan_en`` is 0 in ``func`` and 1 in ``shift``. Groups of 16 bits or more
+with a common enable are gated by ``bpe_clock_gate``, whose test enable is
+``scan_en``. The chains are stitched by location in the layout, so the RTL ties
+``scan_out`` low.
+
+Floorplan
+=========
+
+The outlines are derived from the cell estimates at 54% utilization, which is
+the area of the standard cells (without fill and decap) over the core area less
+the macros. We take 0.1285 um2 as the mean placed cell area, which is what
+20,000 cells at 54% in the planned bank outline give, and we redo the figures
+from the first synthesis.
+
+::
+
+             north: scan pins of u_bank0, u_bank1 and u_packer
+      +------+-------------+--+-------------+--+------------+--+
+      |      | u_bank0 R0  |  | u_bank1 R0  |  | macros     |  |
+ west |  top | macros N    |  | macros N    |  | (row 8 um  |  | east
+ host |      +-------------+  +-------------+  |  from west)|  | flash
+ lkup |  col    channel (12 um): bank 1 and 3 ops, packer ptr,|  | rcv
+      |      |  cmt and rrec, clock trunk         |  u_packer  |  |
+      |      +-------------+  +-------------+  |  logic     |  |
+      |      | u_bank2 MX  |  | u_bank3 MX  |  +------------+  |
+      |      | macros S    |  | macros S    |                  |
+      |      +-------------+  +-------------+                  |
+      |    south corridor: record stream and packer status     |
+      +--------------------------------------------------------+
+   clk (corner), rst_n, ring_*, scan_en     south: scan pins of u_bank2, u_bank3
+
+Partition outlines
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - figure
+     - bank
+     - packer
+     - how it is derived
+   * - cell area
+     - 2,570 um2
+     - 2,570 um2
+     - 20,000 x 0.1285 um2
+   * - macro area
+     - 2,481 um2
+     - 5,618 um2
+     - 8 x 8.36 x 33.6 + 8.36 x 28, and 4 x 16.72 x 84
+   * - core needed
+     - 7,240 um2
+     - 10,377 um2
+     - cell area / 0.54 + macro area
+   * - width
+     - 102 um
+     - 85 um
+     - from the macro row (below)
+   * - height
+     - 71 um
+     - 122 um
+     - core needed / width
+
+A bank's nine macros stand in a row along its edge away from the channel. The
+eight bucket macros form four mirrored pairs (R0 and MY) whose pin edges face
+one shared pin channel of 5 um, so a pair is 2 x 8.36 + 5 = 21.72 um wide. The
+undo macro sits at the end nearer the bank's ports with its own 5 um pin
+channel. The row is 4 x 21.72 + 8.36 + 5 = 100.24 um, and with 0.9 um at each
+end the bank is 102 um wide. ``u_bank2`` and ``u_bank3`` are the same block
+placed MX, so all four banks have their macros against the die's north or
+south side and their ports at the west end of the edge that faces the channel.
+
+The packer's four buffers stand in a row along its north edge as two mirrored
+pairs, 4 x 16.72 + 2 x 5 = 76.88 um. An 84 um macro always spans the die's
+middle height, where the channel ends, so the row stands 8 um east of the
+packer's west edge. The strip left free takes the channel's nets and the
+packer's clock pin down to its logic in the south. The strip holds no cells
+(a placement blockage), because rows shorter than 14 um beside a macro get no
+tap cells. The record stream enters the packer's west edge from the south
+corridor, and ``flash_*`` and ``rcv_*`` leave its east edge below the macros.
+Macros are placed only in R0, MX, MY or R180, so their M4 pins stay
+horizontal.
+
+Die
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - element
+     - x (um)
+     - y (um)
+   * - top's west column (host and lookup pin registers, parser, hasher,
+       batch controller, crossbar, reorder buffer)
+     - 24
+     -
+   * - ``u_bank0`` / ``u_bank2``, then ``u_bank1`` / ``u_bank3``
+     - 102 + 2 + 102
+     - 71 + 12 + 71
+   * - gap to the packer, packer
+     - 4 + 85
+     -
+   * - top's east column (flash and recovery pin registers)
+     - 11
+     -
+   * - south corridor, north margin
+     -
+     - 10 + 2
+   * - die
+     - 330
+     - 166
+
+The die is 330 x 166 um, 2.0:1, with the host and lookup pins on the west
+edge, ``flash_*`` and ``rcv_*`` on the east, and the ring pins, ``rst_n`` and
+``scan_en`` on the south beside ``clk`` at the south-west corner. The packer is
+placed against the corridor and the top's area north of it is left to routing.
+
+Channel and corridor
+--------------------
+
+Partitions route on M1 to M6, so above them the top has only M7, which runs
+north-south. Every east-west net of the top runs in the middle channel or in
+the south corridor. The channel is held to 12 um. In 12 um it has 250 tracks
+of M4 (48 nm pitch) and 187 of M6 (64 nm pitch), 437 in all, and about 330
+after the router's usual 25% reduction. M2 is left to the cells in the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - nets
+     - channel
+     - corridor
+   * - ``op_*`` and ``res_*`` of ``u_bank1`` and ``u_bank3``, with
+       ``stat_busy``
+     - 2 x 78
+     -
+   * - packer ``ptr_*`` and ``cmt_*``
+     - 57
+     -
+   * - packer ``rrec_*``
+     - 55
+     -
+   * - clock trunk
+     - 1
+     -
+   * - record stream ``rec_*``
+     -
+     - 135
+   * - packer ``stat_*``
+     -
+     - 89
+   * - total, usable tracks, use
+     - 269, 330, 82%
+     - 224, 273, 82%
+
+The corridor lies between the partitions and the die's south edge and is not
+held to 12 um. At 10 um it has 208 + 156 = 364 raw tracks and about 273 usable,
+which is why it is 10 um and not 8. The western banks' ports face the west
+column directly and use neither.
+
+Power
+-----
+
+Each partition has M1 and M2 rails, M5 and M6 straps over its macros, and its
+supply pins on M6. The top has M7 straps at a pitch that leaves most of M7 to
+signals, and an M8 and M9 mesh at the pitches that the kit's rules allow.
+
+The static drop limit is 3% per rail and is shared between the levels, because
+their drops add: 2.3% for the top and 0.7% for each partition. The macro power
+is 8 x 1.5 + 1.0 = 13 mW per bank and 4 x 3 = 12 mW for the packer, 64 mW in
+all. Taking about 3 W/mm2 over the die (0.0548 mm2) the engine draws about
+165 mW. The top is fed from the chip's bumps, modelled as one bump per rail
+every 50 um over the block, each a 16 um pad on the M9 straps, which gives 28
+bumps per rail and about 6 mW each. A partition draws its current through its
+own M6 pins, so its drop depends mainly on its M5 and M6 straps. If the top
+reads above its share, its M8 and M9 straps are widened and the bump model
+stays as stated in the integration notes.
+
+Clock
+-----
+
+The trunk runs from ``clk`` at the south-west corner up the west column to the
+channel (about 87 um) and east along it to one clock pin per partition, at the
+middle of a bank's channel-facing edge and in the packer's west strip (about
+238 um). The farthest pin, the packer's, is about 325 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - budget
+     - insertion (ps)
+     - skew (ps)
+   * - trunk to the farthest partition pin
+     - 300
+     -
+   * - partition's own tree
+     - 250
+     - 50
+   * - spread of the partition pins' arrival, after the top delays the
+       nearer branches
+     -
+     - 40
+   * - total
+     - 550
+     - 90
+   * - target, margin
+     - 595, 45
+     - 100, 10
+
+The top delays the branches to the nearer partitions so that every
+partition's pin sees the clock within 40 ps of the others. Insertion and skew
+are measured flat across the levels. Macro clock pins hang on the register
+tree.
+
+Port budgets
+============
+
+Every partition port is driven or captured by a flop beside its pin. The
+partition's constraints give its inside 40% of the period and leave the top
+60% (689.6 ps at 870 MHz, 666.7 ps at 900 MHz) for the wire between two
+partitions or between a partition and a top register. The longest such wire
+runs from the west column along the channel to the packer's strip, about
+240 um.
+
+The top's own ports are budgeted as shares of the period for the world outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ports
+     - outside share
+     - inside at 870 MHz
+     - inside at 900 MHz
+   * - ``host_*``
+     - 40%
+     - 689.6 ps
+     - 666.7 ps
+   * - ``lkup_*``
+     - 50%
+     - 574.7 ps
+     - 555.6 ps
+   * - ``flash_*``
+     - 50%
+     - 574.7 ps
+     - 555.6 ps
+   * - ``rcv_*``
+     - 45%
+     - 632.2 ps
+     - 611.1 ps
+   * - ``ring_*``
+     - 40% of 10 ns
+     - 6 ns
+     - 6 ns
+
+Each port is budgeted against the mean clock arrival at the registers, from a
+``BUFx2_ASAP7_75t_R`` driver and into 10 fF.
+
+ECO phase
+=========
+
+After netlist freeze the core clock rises to 900 MHz (1111.1 ps), 38.3 ps or
+3.3% less than the base period. The RTL, floorplan, pins, macros, power grid,
+scan order and clock-tree topology stay frozen. ECO rounds on the routed base
+may resize cells, swap their threshold voltage, and add or move cells, touching
+at most 5% of each level's instances and adding no flop. The port budgets stay
+as shares of the new period. To leave room for the ECO, the base keeps SLVT
+cells to 25% of each level (the limit is 35%), and its placed slow-corner
+timing before routing must be within 5% of the period. The ECO is proved
+equal to the frozen netlist.
+
+Model checking
+==============
+
+The commit, abort and replay protocol and the bank pipeline are checked in two
+Murphi models run by Rumur (``make model``), and a Python reference model gives
+the exact log bytes and lookup results. What the models contain, what they
+leave out and what they found is given below.
+
+What the models found
+---------------------
+
+Working the scrub rules through a long aborted batch showed that one recorded
+zone is not enough. A batch can hold 64 puts of 532 words, 33,922 words in all,
+which is more than a zone. Such a batch can start late in zone z - 1, cross
+zone z and enter zone z + 1. Its first update may overwrite an entry with an
+old offset in zone z + 1 (or in zone z, while that zone's walk is still
+running), and the undo log keeps that entry. The walks for zones z + 1 and
+z + 2 then run before the batch ends. If the batch is aborted and the bank
+remembers only the most recent scrub zone (z + 2), the rollback restores the
+old entry, and it then points into the part of the log that the write offset is
+filling. The bank therefore keeps a mask of every zone scrubbed since the undo
+log was last emptied, and the capacity run aborts such a batch.
