@@ -1,0 +1,69 @@
+// Input queue of the index bank, four entries deep (one per operation credit).
+module bpe_bank_queue #(
+  parameter int WIDTH = 48
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             empty,
+  output logic [WIDTH-1:0] head
+);
+
+  localparam int DEPTH = bpe_pkg::BANK_CREDITS;
+
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [2:0]       count;
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    bpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= push_data;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  assign empty = count == 3'd0;
+  assign head  = entry[read_pointer];
+
+  // The credit count bounds the queue, so these never fire in legal traffic.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == 3'(DEPTH)));
+      assert (!(pop && count == 3'd0));
+    end
+  end
+
+endmodule
