@@ -1,0 +1,54 @@
+# Command lines of synthesis, layout, simulation and equivalence
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+THREADS ?= 8
+
+# Synthesis of level $(1) into netlist $(2), reports and stages under $(3)
+define synthesize
+SYNTH_TOP=$($(1)_TOP) \
+SYNTH_FILES="$($(1)_RTL)" \
+SYNTH_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS))" \
+SYNTH_SDC=$($(1)_SDC) \
+SYNTH_DONT_USE="$(DONT_USE)" \
+SYNTH_TIE_HIGH="$(TIE_HIGH)" SYNTH_TIE_LOW="$(TIE_LOW)" \
+SYNTH_PORT_BUFFER=$(PORT_BUFFER) \
+SYNTH_THREADS=$(THREADS) \
+SYNTH_NETLIST=$(2) \
+SYNTH_STAGES=$(3)/stages \
+SYNTH_REPORTS=$(3) \
+$(GATESYN) tools/synth.tcl > $(3)/synth.log 2>&1
+endef
+
+# Reference of level $(1) for the equivalence check, written to $(2)
+define reference
+$(GATESYN) ref --top $($(1)_TOP) $(foreach lib,$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)),--lib $(lib)) \
+  $(foreach port,$($(1)_SCAN_OUT),--remove-port $(port)) -o $(2) $($(1)_RTL) > $(2).log 2>&1
+endef
+
+# One step of the layout flow for level $(1): the flow's make targets $(2)
+define layout_step
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  WORK_HOME=$(abspath $(BUILD))/$(1) \
+  RESULTS_DIR=$(abspath $(BUILD))/$(1)/results \
+  LOG_DIR=$(abspath $(BUILD))/$(1)/logs \
+  REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
+  OBJECTS_DIR=$(abspath $(BUILD))/$(1)/objects \
+  $(3) $(LAYOUT_ARGS) $(2)
+endef
+
+# A script of OpenROAD commands on a saved layout, with $(2) as its environment
+define layout_script
+env $(2) $(LAYPNR) -exit $(1)
+endef
+
+# Equivalence of a netlist against the reference, by the job file $(1)
+define equivalence
+$(EQCHECK) --config $(1)
+endef
