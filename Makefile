@@ -1,0 +1,121 @@
+BUILD ?= build
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/kit.mk
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+
+# Levels
+LEVELS := bank packer
+
+bank_TOP := bpe_bank
+bank_RTL = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+           $(sort $(wildcard rtl/bank/*.sv))
+bank_SDC ?= flow/constraints/bpe_bank.sdc
+
+packer_TOP := bpe_packer
+packer_RTL = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+             $(sort $(wildcard rtl/packer/*.sv))
+packer_SDC ?= flow/constraints/bpe_packer.sdc
+
+SCAN_OUT := scan_out
+
+# Stage records
+# A stage runs again only when the hash of its inputs' content differs from
+# the one recorded in its stamp, so a fresh clone with a kept build folder
+# redoes nothing that is still valid.
+STAMP = $(PYTHON) flow/stamp.py
+LAYOUT_COMMON = flow/kit.mk flow/common.mk tools/tools.mk flow/rc.tcl
+
+define level_rules
+$(1)_DIR = $(BUILD)/$(1)
+$(1)_RESULTS = $(BUILD)/$(1)/results
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) check-floorplan-$(1) picture-$(1)
+.PHONY: do-synth-$(1) do-floorplan-$(1) do-place-$(1) do-cts-$(1) do-route-$(1)
+
+synth-$(1):
+	@$$(STAMP) fresh $$($(1)_DIR)/synth.stamp $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk \
+	  || $$(MAKE) --no-print-directory do-synth-$(1)
+
+do-synth-$(1):
+	mkdir -p $$($(1)_DIR)/synth $$($(1)_RESULTS)
+	$$(call synthesize,$(1),$$($(1)_RESULTS)/1_2_yosys.v,$$($(1)_DIR)/synth)
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(STAMP) save $$($(1)_DIR)/synth.stamp $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk
+
+$(1)_FLOORPLAN_INPUTS = $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc flow/floorplan.py \
+  flow/$(1)/config.mk flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl $$(LAYOUT_COMMON)
+
+floorplan-$(1): synth-$(1)
+	@$$(STAMP) fresh $$($(1)_DIR)/floorplan.stamp $$($(1)_FLOORPLAN_INPUTS) \
+	  || $$(MAKE) --no-print-directory do-floorplan-$(1)
+
+do-floorplan-$(1):
+	$$(PYTHON) flow/floorplan.py --level $(1) --netlist $$($(1)_RESULTS)/1_2_yosys.v \
+	  $$(foreach lef,$$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef)) \
+	  --output $$($(1)_DIR)/outline.tcl
+	$$(call layout_step,$(1),do-1_synth do-floorplan)
+	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/2_floorplan.odb LAYOUT_OUT=$$($(1)_RESULTS)/2_floorplan)
+	$$(STAMP) save $$($(1)_DIR)/floorplan.stamp $$($(1)_FLOORPLAN_INPUTS)
+
+$(1)_PLACE_INPUTS = $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
+  flow/pins.tcl flow/$(1)/config.mk $$(LAYOUT_COMMON)
+
+place-$(1): floorplan-$(1)
+	@$$(STAMP) fresh $$($(1)_DIR)/place.stamp $$($(1)_PLACE_INPUTS) \
+	  || $$(MAKE) --no-print-directory do-place-$(1)
+
+do-place-$(1):
+	$$(call layout_step,$(1),do-place)
+	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/3_place.odb LAYOUT_OUT=$$($(1)_RESULTS)/3_place)
+	$$(call layout_script,flow/report_timing.tcl,LAYOUT_IN=$$($(1)_RESULTS)/3_place.odb \
+	  LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc LAYOUT_LIBS="$$(SLOW_CELL_LIBS) $$(call macro_libs,$$($(1)_MACROS))" LAYOUT_REPORT=$$($(1)_DIR)/reports/place_timing.rpt)
+	$$(STAMP) save $$($(1)_DIR)/place.stamp $$($(1)_PLACE_INPUTS)
+
+$(1)_CTS_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_SDC) \
+  flow/pre_cts.tcl flow/post_cts.tcl flow/$(1)/config.mk $$(LAYOUT_COMMON)
+
+cts-$(1): place-$(1)
+	@$$(STAMP) fresh $$($(1)_DIR)/cts.stamp $$($(1)_CTS_INPUTS) \
+	  || $$(MAKE) --no-print-directory do-cts-$(1)
+
+do-cts-$(1):
+	$$(call layout_step,$(1),do-cts,BPE_SDC_FILE=$(CURDIR)/$$($(1)_SDC))
+	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/4_cts.odb LAYOUT_OUT=$$($(1)_RESULTS)/4_cts)
+	$$(STAMP) save $$($(1)_DIR)/cts.stamp $$($(1)_CTS_INPUTS)
+
+$(1)_ROUTE_INPUTS = $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/$(1)/config.mk $$(LAYOUT_COMMON)
+
+route-$(1): cts-$(1)
+	@$$(STAMP) fresh $$($(1)_DIR)/route.stamp $$($(1)_ROUTE_INPUTS) \
+	  || $$(MAKE) --no-print-directory do-route-$(1)
+
+do-route-$(1):
+	$$(call layout_step,$(1),do-5_1_grt)
+	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/5_1_grt.odb LAYOUT_OUT=$$($(1)_RESULTS)/5_1_grt)
+	$$(STAMP) save $$($(1)_DIR)/route.stamp $$($(1)_ROUTE_INPUTS)
+
+check-floorplan-$(1): place-$(1)
+	$$(PYTHON) flow/check_floorplan.py --level $(1) --def $$($(1)_RESULTS)/3_place.def \
+	  --outline $$($(1)_DIR)/outline.tcl --config flow/common.mk \
+	  $$(foreach lef,$$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
+
+picture-$(1): place-$(1)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_RESULTS)/3_place.def LAYOUT_IMAGE=runs/$(1)_placed.png \
+	  LAYOUT_LEFS="$$(TECH_LEF_FILE) $$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS))" \
+	  openroad -exit -no_init flow/picture.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: help
+help:
+	@echo "Stages by level: synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL"
+	@echo "Checks: check-floorplan-LEVEL check-floorplan-fails ci-flow eqcheck-bank"
+	@echo "Levels: $(LEVELS)"
+
+-include mk/*.mk

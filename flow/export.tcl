@@ -1,0 +1,4 @@
+# DEF and netlist of a saved layout
+read_db $::env(LAYOUT_IN)
+write_def $::env(LAYOUT_OUT).def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(LAYOUT_OUT).v

@@ -1,0 +1,18 @@
+# Rows, taps and keep-outs
+# Rows are cut a halo away from the macros, and pieces narrower than 14 um are
+# dropped, because they would get no tap. This empties the pin channels and
+# the packer's west strip of cells.
+source $::env(OUTLINE_TCL)
+
+set halo $::env(MACRO_HALO)
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo \
+  -halo_width_y $halo \
+  -row_min_width 14
+
+# Nothing is placed in the macro band, halo included
+lassign $macro_band x1 y1 x2 y2
+create_blockage -region [list $x1 [expr { $y1 - $halo }] $x2 $y2]
