@@ -34,6 +34,7 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS) \
+  BPE_SDC_FILE=$(abspath $($(1)_SDC)) \
   DONT_USE_CELLS="$(DONT_USE)" \
   WORK_HOME=$(abspath $(BUILD))/$(1) \
   RESULTS_DIR=$(abspath $(BUILD))/$(1)/results \
