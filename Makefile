@@ -28,7 +28,7 @@ SCAN_OUT := scan_out
 # the one recorded in its stamp, so a fresh clone with a kept build folder
 # redoes nothing that is still valid.
 STAMP = $(PYTHON) flow/stamp.py
-LAYOUT_COMMON = flow/kit.mk flow/common.mk tools/tools.mk flow/rc.tcl
+LAYOUT_COMMON = flow/kit.mk flow/common.mk tools/tools.mk flow/load.tcl $($(1)_SDC)
 
 define level_rules
 $(1)_DIR = $(BUILD)/$(1)
@@ -48,7 +48,7 @@ do-synth-$(1):
 	$$(STAMP) save $$($(1)_DIR)/synth.stamp $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk
 
 $(1)_FLOORPLAN_INPUTS = $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc flow/floorplan.py \
-  flow/$(1)/config.mk flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl $$(LAYOUT_COMMON)
+  flow/$(1)/config.mk flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl $$(call LAYOUT_COMMON,$(1))
 
 floorplan-$(1): synth-$(1)
 	@$$(STAMP) fresh $$($(1)_DIR)/floorplan.stamp $$($(1)_FLOORPLAN_INPUTS) \
@@ -63,7 +63,7 @@ do-floorplan-$(1):
 	$$(STAMP) save $$($(1)_DIR)/floorplan.stamp $$($(1)_FLOORPLAN_INPUTS)
 
 $(1)_PLACE_INPUTS = $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
-  flow/pins.tcl flow/$(1)/config.mk $$(LAYOUT_COMMON)
+  flow/pins.tcl flow/$(1)/config.mk $$(call LAYOUT_COMMON,$(1))
 
 place-$(1): floorplan-$(1)
 	@$$(STAMP) fresh $$($(1)_DIR)/place.stamp $$($(1)_PLACE_INPUTS) \
@@ -73,22 +73,22 @@ do-place-$(1):
 	$$(call layout_step,$(1),do-place)
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/3_place.odb LAYOUT_OUT=$$($(1)_RESULTS)/3_place)
 	$$(call layout_script,flow/report_timing.tcl,LAYOUT_IN=$$($(1)_RESULTS)/3_place.odb \
-	  LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc LAYOUT_LIBS="$$(SLOW_CELL_LIBS) $$(call macro_libs,$$($(1)_MACROS))" LAYOUT_REPORT=$$($(1)_DIR)/reports/place_timing.rpt)
+	  LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc LAYOUT_CONSTRAINTS=$$($(1)_SDC) LAYOUT_LIBS="$$(SLOW_CELL_LIBS) $$(call macro_libs,$$($(1)_MACROS))" LAYOUT_REPORT=$$($(1)_DIR)/reports/place_timing.rpt)
 	$$(STAMP) save $$($(1)_DIR)/place.stamp $$($(1)_PLACE_INPUTS)
 
 $(1)_CTS_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_SDC) \
-  flow/pre_cts.tcl flow/post_cts.tcl flow/$(1)/config.mk $$(LAYOUT_COMMON)
+  flow/pre_cts.tcl flow/post_cts.tcl flow/$(1)/config.mk $$(call LAYOUT_COMMON,$(1))
 
 cts-$(1): place-$(1)
 	@$$(STAMP) fresh $$($(1)_DIR)/cts.stamp $$($(1)_CTS_INPUTS) \
 	  || $$(MAKE) --no-print-directory do-cts-$(1)
 
 do-cts-$(1):
-	$$(call layout_step,$(1),do-cts,BPE_SDC_FILE=$(CURDIR)/$$($(1)_SDC))
+	$$(call layout_step,$(1),do-cts)
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/4_cts.odb LAYOUT_OUT=$$($(1)_RESULTS)/4_cts)
 	$$(STAMP) save $$($(1)_DIR)/cts.stamp $$($(1)_CTS_INPUTS)
 
-$(1)_ROUTE_INPUTS = $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/$(1)/config.mk $$(LAYOUT_COMMON)
+$(1)_ROUTE_INPUTS = $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/$(1)/config.mk $$(call LAYOUT_COMMON,$(1))
 
 route-$(1): cts-$(1)
 	@$$(STAMP) fresh $$($(1)_DIR)/route.stamp $$($(1)_ROUTE_INPUTS) \

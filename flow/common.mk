@@ -15,7 +15,7 @@ export ADDITIONAL_LEFS = $(call macro_lefs,$(MACROS))
 export ADDITIONAL_LIBS = $(call macro_libs,$(MACROS))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/load.tcl
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -31,6 +31,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_HALO = 1.0
+export SCAN_FLOP_SUFFIX = ASAP7_75t_$(PRIMARY_TAG)
+
+# Synthesis has sized the netlist with the estimate of the layout; a repair
+# by wire-load models before placement only swaps flavours at random.
+export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -45,7 +50,6 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export CONSTRAINTS_FILE = $(SDC_FILE)
 
 # Margins in ps
 # Hold repair leaves 20 ps because the macros' inputs need about 50 ps of hold

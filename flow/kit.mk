@@ -20,8 +20,10 @@ TECH_LEF_FILE := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Cells kept out of the netlist
 # DFFHQx4 has no scan twin, and the platform bars the scan flops and clock
-# gates, which are swapped in or instantiated by name.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# gates, which are swapped in or instantiated by name. Flops come from the
+# first flavour only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+            $(foreach vt,$(wordlist 2,9,$(VT_FLAVOURS)),DFF*_ASAP7_75t_$(call vt_tag,$(vt)))
 
 PRIMARY_TAG := $(call vt_tag,$(firstword $(VT_FLAVOURS)))
 TIE_HIGH := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H

@@ -1,4 +1,4 @@
-# Slow-corner timing of a placed layout
+# Slow-corner timing of a saved layout
 foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
@@ -6,6 +6,10 @@ read_db $::env(LAYOUT_IN)
 read_sdc $::env(LAYOUT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# The level's own SDC on top, for the derates that the flow's copy lacks
+set ::clock_tree_built [get_property [lindex [all_clocks] 0] is_propagated]
+read_sdc $::env(LAYOUT_CONSTRAINTS)
 estimate_parasitics -placement
 
 set report [open $::env(LAYOUT_REPORT) w]

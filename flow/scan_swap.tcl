@@ -1,7 +1,8 @@
 # Mux-D scan flops in place of the plain flops
 # DFFHQN and SDFH share CLK, D and QN, so each flop is rebuilt under its own
 # name on the scan master and its pins are joined again. SI stays open until
-# the chains are stitched after the first placement.
+# the chains are stitched after the first placement. Scan flops take the first
+# flavour whatever flavour the plain flop had.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,9 +19,9 @@ foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQN(x[123])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> drive suffix] } {
     continue
   }
-  set scan_master [$db findMaster SDFH${drive}_$suffix]
+  set scan_master [$db findMaster SDFH${drive}_$::env(SCAN_FLOP_SUFFIX)]
   if { $scan_master == "NULL" } {
-    utl::error FLW 20 "No scan twin SDFH${drive}_$suffix for [$inst getName]."
+    utl::error FLW 20 "No scan twin SDFH${drive}_$::env(SCAN_FLOP_SUFFIX) for [$inst getName]."
   }
 
   set name [$inst getName]
