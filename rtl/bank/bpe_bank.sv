@@ -313,31 +313,21 @@ module bpe_bank
     .used           (stat_stash_used)
   );
 
-  // bank registers: newest replaced offset, scrub zone, replacement count
+  // bank registers: newest replaced offset and replacement count
   logic        replaced_valid;
   logic [18:0] replaced_offset;
-  logic        scrub_zone_valid;
-  logic [3:0]  scrub_zone;
   logic        clear_start;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n || clear_start) begin
       replaced_valid    <= 1'b0;
       replaced_offset   <= '0;
-      scrub_zone_valid  <= 1'b0;
-      scrub_zone        <= '0;
       stat_replacements <= '0;
-    end else begin
-      if (s3_replace) begin
-        replaced_valid  <= 1'b1;
-        replaced_offset <= s3_replaced_offset;
-        if (stat_replacements != 16'hFFFF) begin
-          stat_replacements <= stat_replacements + 16'd1;
-        end
-      end
-      if (s3_scrub) begin
-        scrub_zone_valid <= 1'b1;
-        scrub_zone       <= s3_op.offset[18:15];
+    end else if (s3_replace) begin
+      replaced_valid  <= 1'b1;
+      replaced_offset <= s3_replaced_offset;
+      if (stat_replacements != 16'hFFFF) begin
+        stat_replacements <= stat_replacements + 16'd1;
       end
     end
   end
@@ -430,6 +420,27 @@ module bpe_bank
     end
   end
 
+  // Zones scrubbed since the undo log was last emptied. A single zone is not
+  // enough, because one batch can span the walks of two zones. A SCRUB sets its
+  // bit in S3, after an older COMMIT in S4 has cleared the mask.
+  logic [15:0] scrubbed_zones;
+  logic [15:0] scrub_bit;
+
+  always_comb begin
+    scrub_bit = '0;
+    scrub_bit[s3_op.offset[18:15]] = s3_scrub;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n || clear_start || seq_finish) begin
+      scrubbed_zones <= '0;
+    end else if (s4_commit) begin
+      scrubbed_zones <= scrub_bit;
+    end else begin
+      scrubbed_zones <= scrubbed_zones | scrub_bit;
+    end
+  end
+
   // clear and rollback sequencer
   logic       seq_clear;
   logic       seq_after_reset;
@@ -514,14 +525,14 @@ module bpe_bank
     end
   end
 
-  // Undo entries come back newest first. An entry whose offset lies in the
-  // last scrubbed zone is restored as empty, so a dropped entry never returns.
+  // Undo entries come back newest first. An entry whose offset lies in a
+  // scrubbed zone is restored as empty, so a dropped entry never returns.
   logic zone_dropped;
 
   assign restore        = rollback_data_valid;
   assign restore_bucket = undo_read_data[45:37];
   assign restore_index  = undo_read_data[36:32];
-  assign zone_dropped   = scrub_zone_valid && undo_read_data[31] && undo_read_data[18:15] == scrub_zone;
+  assign zone_dropped   = undo_read_data[31] && scrubbed_zones[undo_read_data[18:15]];
   assign restore_value  = zone_dropped ? 32'd0 : undo_read_data[31:0];
   assign restore_stash  = restore && undo_read_data[46];
 
