@@ -1,9 +1,9 @@
-// Index bank: 512 buckets of four slots in eight bucket memories, an overflow
-// stash and a 64-entry undo log. Operations run in order through a four-stage
-// read-merge-write pipeline at one per cycle; a bucket that an older operation
-// still holds in S3, S4 or the cycle after S4 is forwarded instead of read, so
-// back-to-back updates to one bucket see each other. CLEAR and ROLLBACK wait
-// for the pipeline to drain and hold the queue while they run.
+// The index bank keeps 512 buckets of four slots in eight bucket memories, an
+// overflow stash and a 64-entry undo log. Operations run in order through a
+// four-stage read-merge-write pipeline, one per cycle. A bucket that an older
+// operation still holds in S3, S4 or the cycle after S4 is forwarded instead of
+// read, so back-to-back updates to one bucket see each other. CLEAR and
+// ROLLBACK wait for the pipeline to drain and hold the queue while they run.
 module bpe_bank
   import bpe_pkg::*;
 #(
@@ -224,7 +224,7 @@ module bpe_bank
     s3_bucket <= s2_bucket;
   end
 
-  // S3 merge; the S4 register feeds back when the older operation names the same bucket
+  // S3 merge, fed back from S4 when the operation ahead names the same bucket
   logic         s3_update;
   logic         s3_lookup;
   logic         s3_scrub;
@@ -277,8 +277,7 @@ module bpe_bank
   );
 
   // stash
-  seq_e        seq_next;
-  logic        clear_stash;
+  logic        clear_start;
   logic        restore;
   logic        restore_stash;
   logic [63:0] undo_read_data;
@@ -309,14 +308,13 @@ module bpe_bank
     .restore_index  (restore_index),
     .restore_bucket (restore_bucket),
     .restore_value  (restore_value),
-    .clear          (clear_stash),
+    .clear          (clear_start),
     .used           (stat_stash_used)
   );
 
   // bank registers: newest replaced offset and replacement count
   logic        replaced_valid;
   logic [18:0] replaced_offset;
-  logic        clear_start;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n || clear_start) begin
@@ -442,6 +440,7 @@ module bpe_bank
   end
 
   // clear and rollback sequencer
+  seq_e       seq_next;
   logic       seq_clear;
   logic       seq_after_reset;
   logic [6:0] clear_row;
@@ -453,7 +452,6 @@ module bpe_bank
 
   assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
   assign clear_start    = seq_state == SEQ_DRAIN && pipeline_empty && seq_clear;
-  assign clear_stash    = clear_start;
   assign rollback_read  = seq_state == SEQ_ROLLBACK && rollback_remaining != '0;
 
   always_comb begin
