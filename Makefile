@@ -22,6 +22,7 @@ packer_RTL = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(w
 packer_SDC ?= flow/constraints/bpe_packer.sdc
 
 SCAN_OUT := scan_out
+comma := ,
 
 # Stage records
 # A stage runs again only when the hash of its inputs' content differs from
@@ -104,6 +105,14 @@ check-floorplan-$(1): place-$(1)
 	  --outline $$($(1)_DIR)/outline.tcl --config flow/common.mk \
 	  $$(foreach lef,$$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
 
+.PHONY: checks-$(1)
+checks-$(1): place-$(1)
+	$$(call layout_script,flow/ci_checks.tcl,LAYOUT_IN=$$($(1)_RESULTS)/3_place.odb LAYOUT_CONSTRAINTS=$$($(1)_SDC) \
+	  LAYOUT_LIBS="$$(SLOW_CELL_LIBS) $$(call macro_libs,$$($(1)_MACROS))") > $$($(1)_DIR)/reports/checks.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/reports/checks.log; exit 1; }
+	$$(call constraint_faults,$$($(1)_DIR)/reports/checks.log)
+	tail -1 $$($(1)_DIR)/reports/checks.log
+
 picture-$(1): place-$(1)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_RESULTS)/3_place.def LAYOUT_IMAGE=runs/$(1)_placed.png \
 	  LAYOUT_LEFS="$$(TECH_LEF_FILE) $$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS))" \
@@ -119,3 +128,32 @@ help:
 	@echo "Levels: $(LEVELS)"
 
 -include mk/*.mk
+
+# The floorplan check on a layout with known faults must fail
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	@if $(PYTHON) flow/check_floorplan.py --level bank --def tests/cases/floorplan_bad/bad.def \
+	  --outline tests/cases/floorplan_bad/outline.tcl --config tests/cases/floorplan_bad/settings.mk \
+	  $(foreach lef,$(CELL_LEFS) $(call macro_lefs,$(bank_MACROS)),--lef $(lef)); then \
+	  echo "check-floorplan-fails: the check passed a layout with known faults"; exit 1; \
+	else echo "check-floorplan-fails: the check failed as it must"; fi
+
+# The layout checks on the placed bank with known constraint faults must fail
+.PHONY: checks-fail
+checks-fail: place-bank
+	@if $(call layout_script,flow/ci_checks.tcl,LAYOUT_IN=$(bank_RESULTS)/3_place.odb \
+	  LAYOUT_CONSTRAINTS=tests/cases/constraints_bad/bpe_bank.sdc \
+	  LAYOUT_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(bank_MACROS))") > $(bank_DIR)/reports/checks_fail.log 2>&1 \
+	  && $(call constraint_faults,$(bank_DIR)/reports/checks_fail.log) > /dev/null; then \
+	  echo "checks-fail: the checks passed constraints with known faults"; exit 1; \
+	else echo "checks-fail: the checks failed as they must"; fi
+
+# Equivalence of the placed bank with its RTL, scan held off
+.PHONY: eqcheck-bank
+eqcheck-bank: place-bank
+	$(call equivalence,bank,$(bank_RESULTS)/3_place.v,$(realpath $(BUILD))/bank/eqcheck)
+
+# Continuous integration: the bank through placement and its checks
+.PHONY: ci-flow
+ci-flow: place-bank
+	$(MAKE) --no-print-directory check-floorplan-bank checks-bank

@@ -1,0 +1,53 @@
+# Constraints and supplies of a placed layout
+foreach lib $::env(LAYOUT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_IN)
+read_sdc $::env(LAYOUT_CONSTRAINTS)
+estimate_parasitics -placement
+
+set faults 0
+
+# Unconstrained endpoints and unmatched constraints are read from the log
+check_setup -verbose -unconstrained_endpoints
+
+# Macros lie inside the core, on the M4 track grid, in a legal orientation
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set inside [expr { [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] }]
+  set on_track [expr { [$box yMin] % 48 == 0 }]
+  set orient [$inst getOrient]
+  if { !$inside || !$on_track || $orient ni {R0 MX MY R180}
+    || [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    puts "FAIL macro [$inst getName] at [$box xMin] [$box yMin] $orient [$inst getPlacementStatus]"
+    incr faults
+  }
+}
+
+# Every supply pin is on its net and every supply net holds together
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      puts "FAIL [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      incr faults
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if { [catch { check_power_grid -net $net } message] } {
+    puts "FAIL $net: $message"
+    incr faults
+  }
+}
+
+puts "layout checks: $faults faults"
+if { $faults } {
+  exit 1
+}
