@@ -315,13 +315,21 @@ module bpe_bank
   // bank registers: newest replaced offset and replacement count
   logic        replaced_valid;
   logic [18:0] replaced_offset;
+  logic        replaced_clk;
 
-  always_ff @(posedge clk) begin
+  bpe_clock_gate u_replaced_gate (
+    .clk         (clk),
+    .enable      (s3_replace || clear_start || !rst_q_n),
+    .test_enable (scan_en),
+    .gated_clk   (replaced_clk)
+  );
+
+  always_ff @(posedge replaced_clk) begin
     if (!rst_q_n || clear_start) begin
       replaced_valid    <= 1'b0;
       replaced_offset   <= '0;
       stat_replacements <= '0;
-    end else if (s3_replace) begin
+    end else begin
       replaced_valid  <= 1'b1;
       replaced_offset <= s3_replaced_offset;
       if (stat_replacements != 16'hFFFF) begin
