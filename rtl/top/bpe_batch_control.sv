@@ -370,9 +370,20 @@ module bpe_batch_control (
   logic [3:0]  current_zone;
   logic        zone_entered;
 
-  assign observed_valid  = offset_push || (replaying && rrec_valid && rrec_kind != RREC_ROLLBACK);
-  assign observed_zone   = offset_in[18:15];
-  assign zone_entered    = observed_valid && (!zone_known || observed_zone != current_zone);
+  // a cycle late, which a zone of 8,192 cycles or more allows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      observed_valid <= 1'b0;
+    end else begin
+      observed_valid <= offset_push || (replaying && rrec_valid && rrec_kind != RREC_ROLLBACK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    observed_zone <= offset_in[18:15];
+  end
+
+  assign zone_entered = observed_valid && zone_known && observed_zone != current_zone;
 
   // scrub walker
   logic       walk_active;
@@ -397,7 +408,9 @@ module bpe_batch_control (
       scrub_bucket <= '0;
       scrub_zone   <= '0;
     end else begin
-      if (zone_entered) begin
+      // The index is empty when the first offset arrives, after a reset or
+      // the clear of a recovery, so that offset only sets the zone.
+      if (observed_valid) begin
         zone_known   <= 1'b1;
         current_zone <= observed_zone;
       end

@@ -42,6 +42,25 @@ module bpe_key_hasher (
     return crc;
   endfunction
 
+  // Both terms are written as one XOR of selected bits per output bit, from
+  // masks worked out at elaboration. Written as the bit-serial loop, synthesis
+  // kept a chain about 50 gates deep.
+  function automatic logic [127:0] data_mask(input logic [4:0] output_bit);
+    logic [127:0] mask;
+    for (int input_bit = 0; input_bit < 128; input_bit++) begin
+      mask[input_bit] = crc_beat(32'h0, 128'd1 << input_bit)[output_bit];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] state_mask(input logic [4:0] output_bit);
+    logic [31:0] mask;
+    for (int input_bit = 0; input_bit < 32; input_bit++) begin
+      mask[input_bit] = crc_beat(32'd1 << input_bit, 128'd0)[output_bit];
+    end
+    return mask;
+  endfunction
+
   // start values by leading zero bytes
   logic [31:0] start_table [16];
 
@@ -71,6 +90,13 @@ module bpe_key_hasher (
   assign aligned = joined[8'd255 - {key_front_pad, 3'b000} -: 128];
 
   // data term stage
+  logic [31:0] data_term;
+
+  for (genvar output_bit = 0; output_bit < 32; output_bit++) begin : g_data_term
+    localparam logic [127:0] MASK = data_mask(5'(output_bit));
+    assign data_term[output_bit] = ^(aligned & MASK);
+  end
+
   logic        term_valid;
   logic        term_first;
   logic        term_last;
@@ -96,7 +122,7 @@ module bpe_key_hasher (
   always_ff @(posedge term_gated_clk) begin
     term_first <= key_first;
     term_last  <= key_last;
-    term_data  <= crc_beat(32'h0, aligned);
+    term_data  <= data_term;
     term_start <= start_table[key_front_pad];
   end
 
@@ -105,7 +131,14 @@ module bpe_key_hasher (
   logic [31:0] state_next;
   logic        state_gated_clk;
 
-  assign state_next = crc_beat(term_first ? term_start : state, 128'd0) ^ term_data;
+  logic [31:0] state_in;
+
+  assign state_in = term_first ? term_start : state;
+
+  for (genvar output_bit = 0; output_bit < 32; output_bit++) begin : g_state_term
+    localparam logic [31:0] MASK = state_mask(5'(output_bit));
+    assign state_next[output_bit] = ^(state_in & MASK) ^ term_data[output_bit];
+  end
 
   bpe_clock_gate u_state_gate (
     .clk         (clk),

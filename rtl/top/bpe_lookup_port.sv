@@ -104,22 +104,27 @@ module bpe_lookup_port (
     .count     (queue_count)
   );
 
-  // pending rule per returning bank
-  logic [18:0] durable_span;
-  logic [3:0]  return_pending;
+  // Pending rule per returning bank. An offset is at or after the durable
+  // position D when it lies in the circular interval from D to the write
+  // offset W; two plain compares replace the subtractions of the rule.
+  logic             durable_wrapped;
+  logic [3:0]       return_pending;
   logic [3:0][18:0] return_value;
 
   always_ff @(posedge clk) begin
-    durable_span <= write_offset - durable_offset;
+    durable_wrapped <= durable_offset > write_offset;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_judge
-    logic [18:0] distance;
+    logic from_durable;
+    logic to_write;
+    logic in_window;
 
-    assign distance = return_offset[bank] - durable_offset;
-    assign return_pending[bank] = (return_hit[bank] || return_replaced[bank])
-                                  && (!durable_valid || distance <= durable_span);
-    assign return_value[bank] = return_hit[bank] ? return_offset[bank] : 19'd0;
+    assign from_durable = return_offset[bank] >= durable_offset;
+    assign to_write     = return_offset[bank] <= write_offset;
+    assign in_window    = durable_wrapped ? (from_durable || to_write) : (from_durable && to_write);
+    assign return_pending[bank] = (return_hit[bank] || return_replaced[bank]) && (!durable_valid || in_window);
+    assign return_value[bank]   = return_hit[bank] ? return_offset[bank] : 19'd0;
   end
 
   // reorder buffer entries
