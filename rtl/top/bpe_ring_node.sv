@@ -68,6 +68,20 @@ module bpe_ring_node (
 
   assign answered = state == N_ACCESS && acknowledge_sync == request_toggle;
 
+  // byte_index stays below 6, so the last arm only keeps the read defined
+  logic [7:0] send_byte;
+
+  always_comb begin
+    unique case (byte_index)
+      3'd0:    send_byte = frame[0];
+      3'd1:    send_byte = frame[1];
+      3'd2:    send_byte = frame[2];
+      3'd3:    send_byte = frame[3];
+      3'd4:    send_byte = frame[4];
+      default: send_byte = frame[5];
+    endcase
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       state          <= N_RECEIVE;
@@ -122,7 +136,7 @@ module bpe_ring_node (
 
         N_SEND: begin
           ring_out_valid <= 1'b1;
-          ring_out_data  <= frame[byte_index];
+          ring_out_data  <= send_byte;
           if (byte_index == 3'd5) begin
             byte_index <= '0;
             state      <= N_RECEIVE;
