@@ -24,6 +24,13 @@ packer_SDC ?= flow/constraints/bpe_packer.sdc
 SCAN_OUT := scan_out
 comma := ,
 
+# Timing of level $(1) at database $(2), tree built $(3), at corner $(4)
+define timing_report
+$(call layout_script,flow/report_timing.tcl,LAYOUT_IN=$($(1)_RESULTS)/$(2).odb LAYOUT_TREE=$(3) \
+  LAYOUT_CONSTRAINTS=$($(1)_SDC) LAYOUT_LIBS="$($(4)_CELL_LIBS) $(call macro_libs,$($(1)_MACROS))" \
+  LAYOUT_REPORT=$($(1)_DIR)/reports/$(2)_$(4).rpt) > $($(1)_DIR)/reports/$(2)_$(4).log 2>&1
+endef
+
 # Stage records
 # A stage runs again only when the hash of its inputs' content differs from
 # the one recorded in its stamp, so a fresh clone with a kept build folder
@@ -73,8 +80,7 @@ place-$(1): floorplan-$(1)
 do-place-$(1):
 	$$(call layout_step,$(1),do-place)
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/3_place.odb LAYOUT_OUT=$$($(1)_RESULTS)/3_place)
-	$$(call layout_script,flow/report_timing.tcl,LAYOUT_IN=$$($(1)_RESULTS)/3_place.odb \
-	  LAYOUT_SDC=$$($(1)_RESULTS)/3_place.sdc LAYOUT_CONSTRAINTS=$$($(1)_SDC) LAYOUT_LIBS="$$(SLOW_CELL_LIBS) $$(call macro_libs,$$($(1)_MACROS))" LAYOUT_REPORT=$$($(1)_DIR)/reports/place_timing.rpt)
+	$$(call timing_report,$(1),3_place,0,slow)
 	$$(STAMP) save $$($(1)_DIR)/place.stamp $$($(1)_PLACE_INPUTS)
 
 $(1)_CTS_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_SDC) \
@@ -87,6 +93,8 @@ cts-$(1): place-$(1)
 do-cts-$(1):
 	$$(call layout_step,$(1),do-cts)
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/4_cts.odb LAYOUT_OUT=$$($(1)_RESULTS)/4_cts)
+	$$(call timing_report,$(1),4_cts,1,slow)
+	$$(call timing_report,$(1),4_cts,1,fast)
 	$$(STAMP) save $$($(1)_DIR)/cts.stamp $$($(1)_CTS_INPUTS)
 
 $(1)_ROUTE_INPUTS = $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc flow/$(1)/config.mk $$(call LAYOUT_COMMON,$(1))

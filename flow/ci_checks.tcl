@@ -11,7 +11,7 @@ set faults 0
 # Unconstrained endpoints and unmatched constraints are read from the log
 check_setup -verbose -unconstrained_endpoints
 
-# Macros lie inside the core, on the M4 track grid, in a legal orientation
+# Macros lie inside the core, with pins on M4 tracks, in a legal orientation
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
@@ -21,7 +21,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set inside [expr { [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
     && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax] }]
-  set on_track [expr { [$box yMin] % 48 == 0 }]
+  set pin [lindex [lmap iterm [$inst getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set on_track [expr { ($pin_y - 12) % 48 == 0 }]
   set orient [$inst getOrient]
   if { !$inside || !$on_track || $orient ni {R0 MX MY R180}
     || [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {

@@ -22,6 +22,7 @@ GROWTH = 1.10
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 M4_PITCH = 0.048
+M4_OFFSET = 0.012
 CORE_MARGIN = 1.08
 TAP_DISTANCE = 25.0
 TAP_AREA = 0.108 * 0.27
@@ -35,16 +36,18 @@ PIN_CHANNEL = 5.0
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 # Macro row, west to east: instance, master, orientation, gap on its west side.
-# An R0 macro has its pins on its west edge and an MY macro on its east edge.
-BANK_ROW = [("u_undo_ram.u_macro", "fakeregfile_64x64", "R0", PIN_CHANNEL)]
+# The macros' pins are on one edge, clock pins at its top in R0. The row uses
+# MX (pins west) and R180 (pins east), so that the clock pins come to the
+# bottom of the row, next to the logic and its clock tree.
+BANK_ROW = [("u_undo_ram.u_macro", "fakeregfile_64x64", "MX", PIN_CHANNEL)]
 for pair in range(4):
-    BANK_ROW.append((f"g_pair[{pair}].u_ram_low.u_macro", "fakeregfile_128x64", "MY", 0.0))
-    BANK_ROW.append((f"g_pair[{pair}].u_ram_high.u_macro", "fakeregfile_128x64", "R0", PIN_CHANNEL))
+    BANK_ROW.append((f"g_pair[{pair}].u_ram_low.u_macro", "fakeregfile_128x64", "R180", 0.0))
+    BANK_ROW.append((f"g_pair[{pair}].u_ram_high.u_macro", "fakeregfile_128x64", "MX", PIN_CHANNEL))
 
 PACKER_ROW = []
 for pair in range(2):
-    PACKER_ROW.append((f"g_buffer[{2 * pair}].u_ram.u_macro", "fakeram_256x128", "MY", 0.0))
-    PACKER_ROW.append((f"g_buffer[{2 * pair + 1}].u_ram.u_macro", "fakeram_256x128", "R0", PIN_CHANNEL))
+    PACKER_ROW.append((f"g_buffer[{2 * pair}].u_ram.u_macro", "fakeram_256x128", "R180", 0.0))
+    PACKER_ROW.append((f"g_buffer[{2 * pair + 1}].u_ram.u_macro", "fakeram_256x128", "MX", PIN_CHANNEL))
 
 # Pin plan: edge, start and end as shares of the edge (west to east, south to
 # north), and the port patterns that go there. The packer's flash and recovery
@@ -85,15 +88,18 @@ def snap_down(value, grid):
 
 
 def read_lef_sizes(paths):
+    """Width, height, class and, for blocks, the centre y of the first M4 pin."""
     sizes = {}
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             kind = re.search(r"CLASS\s+([A-Z ]+?)\s*;", match.group(2))
+            pin = re.search(r"USE SIGNAL.*?LAYER M4\s*;\s*RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)", match.group(2), re.S)
             if size:
+                pin_y = (float(pin.group(1)) + float(pin.group(2))) / 2 if pin else 0.0
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)),
-                                         kind.group(1) if kind else "")
+                                         kind.group(1) if kind else "", pin_y)
     return sizes
 
 
@@ -118,7 +124,7 @@ def cell_area(cells, sizes):
     for cell in cells:
         if cell not in sizes:
             sys.exit(f"floorplan.py: no LEF size for cell {cell}")
-        width, height, kind = sizes[cell]
+        width, height, kind, _ = sizes[cell]
         if kind.startswith("BLOCK"):
             macros.append(cell)
             continue
@@ -160,13 +166,15 @@ def plan(level, netlist, lefs):
     die = (0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
 
-    # Macros stand flush with the north edge of the core, on the M4 track grid
+    # Macros stand flush with the north edge of the core, their M4 pins on tracks
     placements = []
     x = core[0] + settings["west_strip"]
     for instance, master, orient, gap in settings["row"]:
         x += gap
-        width, height, _ = sizes[master]
-        y = snap_down(core[3] - height, M4_PITCH)
+        width, height, _, pin_y = sizes[master]
+        if orient in ("MX", "R180"):
+            pin_y = height - pin_y
+        y = snap_down(core[3] - height + pin_y - M4_OFFSET, M4_PITCH) + M4_OFFSET - pin_y
         placements.append((instance, master, round(x, 3), round(y, 3), orient))
         x += width
     band_bottom = min(p[3] for p in placements)

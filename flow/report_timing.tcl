@@ -1,14 +1,11 @@
-# Slow-corner timing of a saved layout
+# Timing of a saved layout at the corner of the libraries given
 foreach lib $::env(LAYOUT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_IN)
-read_sdc $::env(LAYOUT_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
-
-# The level's own SDC on top, for the derates that the flow's copy lacks
-set ::clock_tree_built [get_property [lindex [all_clocks] 0] is_propagated]
+set ::clock_tree_built $::env(LAYOUT_TREE)
 read_sdc $::env(LAYOUT_CONSTRAINTS)
 estimate_parasitics -placement
 

@@ -6,15 +6,15 @@ DESIGN bpe_bank ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 102438 48330 ) ;
 COMPONENTS 13 ;
-- u_undo_ram.u_macro fakeregfile_64x64 + FIXED ( 6080 19248 ) N ;
+- u_undo_ram.u_macro fakeregfile_64x64 + FIXED ( 6080 19248 ) FS ;
 - g_pair[0].u_ram_low.u_macro fakeregfile_128x64 + FIXED ( 14440 13632 ) E ;
-- g_pair[0].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 27800 13632 ) N ;
-- g_pair[1].u_ram_low.u_macro fakeregfile_128x64 + FIXED ( 36160 13632 ) FN ;
-- g_pair[1].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 49520 13632 ) N ;
-- g_pair[2].u_ram_low.u_macro fakeregfile_128x64 + FIXED ( 57880 13632 ) FN ;
-- g_pair[2].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 71240 13632 ) N ;
-- g_pair[3].u_ram_low.u_macro fakeregfile_128x64 + FIXED ( 79600 13632 ) FN ;
-- g_pair[3].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 92960 13632 ) N ;
+- g_pair[0].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 27800 13632 ) FS ;
+- g_pair[1].u_ram_low.u_macro fakeregfile_128x64 + FIXED ( 36160 13632 ) S ;
+- g_pair[1].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 49520 13632 ) FS ;
+- g_pair[2].u_ram_low.u_macro fakeregfile_128x64 + FIXED ( 57880 13632 ) S ;
+- g_pair[2].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 71240 13632 ) FS ;
+- g_pair[3].u_ram_low.u_macro fakeregfile_128x64 + FIXED ( 79600 13632 ) S ;
+- g_pair[3].u_ram_high.u_macro fakeregfile_128x64 + FIXED ( 92960 13632 ) FS ;
 - flop_a SDFHx1_ASAP7_75t_L + PLACED ( 10000 2160 ) N ;
 - flop_b SDFHx1_ASAP7_75t_L + PLACED ( 20000 2160 ) N ;
 - flop_c DFFHQNx1_ASAP7_75t_L + PLACED ( 30000 2160 ) N ;

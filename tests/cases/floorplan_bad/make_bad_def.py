@@ -4,10 +4,10 @@
 # A macro turned R90, a cell in the keep-out, a plain flop, a chain that
 # stops after two flops, a pin on the wrong edge and a supply pin and strap
 # on M7.
-macros = [("u_undo_ram.u_macro", "fakeregfile_64x64", 6080, 19248, "N"),
+macros = [("u_undo_ram.u_macro", "fakeregfile_64x64", 6080, 19248, "FS"),
           ("g_pair[0].u_ram_low.u_macro", "fakeregfile_128x64", 14440, 13632, "E")]
 for pair in range(4):
-    for half, orient, x in (("low", "FN", 14440 + pair * 21720), ("high", "N", 27800 + pair * 21720)):
+    for half, orient, x in (("low", "S", 14440 + pair * 21720), ("high", "FS", 27800 + pair * 21720)):
         if pair == 0 and half == "low":
             continue
         macros.append((f"g_pair[{pair}].u_ram_{half}.u_macro", "fakeregfile_128x64", x, 13632, orient))

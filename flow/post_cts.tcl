@@ -1,0 +1,97 @@
+# Macro clock pins onto the register tree
+# Each macro gets a buffer of its own under its clock pins, fed one level
+# above the nearest leaf buffer of an ungated branch. The extra buffer and
+# the load of two macro pins then make up for the level skipped, and the
+# macros are clocked a little ahead of the flops, which their 50 ps of hold
+# needs.
+# Joined straight to a leaf net, ten macro pins (25 fF each) slowed that leaf
+# to 460 ps of slew.
+set block [ord::get_db_block]
+
+proc ungated { net } {
+  # follows the tree up through buffers and inverters to the clock port
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    if { ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if { ![info exists leaf_ok($net)] } {
+    set leaf_ok($net) [ungated $net]
+  }
+  set driver [$net getFirstOutput]
+  if { $leaf_ok($net) && $driver != "NULL" } {
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $x $y [$driver getInst]]
+  }
+}
+if { $leaves eq {} } {
+  utl::error FLW 41 "No flop on an ungated clock leaf."
+}
+
+# buffers go just below the macro band, under the clock pins
+source $::env(OUTLINE_TCL)
+set dbu [$block getDbUnitsPerMicron]
+set band_bottom [expr { ([lindex $macro_band 1] - $::env(MACRO_HALO) - 1.0) * $dbu }]
+
+set pins_by_macro [dict create]
+foreach iterm $::macro_clock_pins {
+  dict lappend pins_by_macro [$iterm getInst] $iterm
+}
+set index 0
+dict for { macro pins } $pins_by_macro {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best {}
+  set distance inf
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y leaf_buffer
+    set here [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $here < $distance } {
+      set distance $here
+      set best $leaf_buffer
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  set feed [[$best findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if { $parent != "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]] } {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr { int($x) }] [expr { int($band_bottom) }]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 42 "[$macro getName] on clkbuf_macro_$index, fed like [$best getName]."
+  incr index
+}
+global_connect
+
+# Timing repair with the tree built
+# The constraints are read again so that the port budgets follow the tree.
+set ::clock_tree_built 1
+read_sdc $::env(BPE_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
