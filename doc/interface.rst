@@ -315,6 +315,8 @@ record to the log.
    * - ``host_tlast`` inside a put (cut short)
      - the record is completed in the log with zero words up to its declared
        length while ``host_tready`` is low, then the batch is aborted
+   * - ``host_tlast`` at the end of a put before the last declared put
+     - the batch is aborted, and its ABORT record counts the records written
    * - the declared puts end before ``host_tlast``
      - the following beats up to and including ``host_tlast`` are discarded
        and the batch is aborted
@@ -701,8 +703,10 @@ records is applied. Reading ends at the first unit whose magic is wrong, whose
 sequence number is not the previous unit's plus one, or whose ``rcv_tlast`` is
 not on beat 255. That unit is read up to its ``rcv_tlast`` and dropped. The
 back end ends the log by sending such a unit (an erased page, for example).
-The first unit may start inside a record, and parsing then begins at its first
-record position.
+Parsing begins at the first unit's first record position, which must begin a
+batch. The back end therefore starts the stream at the log's first unit or at
+a unit that begins with a new batch. Otherwise the first batch fails its CRC
+and replay enters the discard state.
 
 Each record is applied as follows.
 
@@ -718,8 +722,8 @@ Each record is applied as follows.
      - the batch is committed and becomes the last valid COMMIT
    * - ABORT
      - the batch is rolled back and replay goes on
-   * - COMMIT whose CRC fails, a 65th PUT in one batch, or a type other than
-       0 to 4
+   * - COMMIT whose CRC fails, a 65th PUT in one batch, a PUT whose lengths
+       are out of range, or a type other than 0 to 4
      - the batch is rolled back and replay enters the discard state
    * - RESTART outside the discard state
      - an open batch is rolled back, and replay goes on after the record
@@ -728,7 +732,15 @@ Each record is applied as follows.
 
 In the discard state records are skipped until a RESTART record whose body
 offset and bit 31 equal those of the last valid COMMIT. Replay continues after
-it. When the log ends inside a batch, the batch is rolled back.
+it. Because the length of a damaged record cannot be trusted, parsing resumes
+at the next unit's first record position when the discard state is entered on
+a bad record, and whenever a record in the discard state is not legal. When the
+log ends inside a batch, the batch is rolled back.
+
+A record that is still open at the end of a unit whose successor has first
+record position 2 was cut by a restart of the log. It is dropped, its batch is
+rolled back unless replay is discarding, and parsing goes on at word 2 of that
+unit. The one-word filler at word 1023 is read by the same rule.
 
 When reading ends, the next unit's sequence number is the last good unit's
 plus one, the write position is its word 2, and the first record written is a

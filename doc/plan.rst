@@ -139,10 +139,11 @@ five stages.
    * - S1
      - read the row from the macro pair that bucket bits 8:7 select (bits 6:0
        give the row), and compare the bucket with the operations in S2, S3
-       and S4 and with the bucket that S4 wrote in the cycle before
+       and S4
    * - S2
      - register the pair's 128-bit read data, or the newer bucket that S1
-       matched
+       matched (the S4 register for a match in S3, the held bucket for a
+       match in S4; a match in S2 is taken by the S3 loop)
    * - S3
      - compare the four tags and the stash, choose the slot, merge and
        register the bucket, and update the stash
@@ -176,8 +177,8 @@ bits 18:15 equal the zone. It writes no undo entry, because what it drops must
 never come back. The bank instead records the zone, and a rollback writes back
 as empty any entry whose offset lies in a zone that has been scrubbed since the
 undo log was last emptied. The bank keeps these zones as a 16-bit mask,
-cleared with the undo log (see `What the models found`_ for why one zone is not
-enough).
+cleared with the undo log, and sets a zone's bit when the SCRUB is in S4, so
+that it stays in order with COMMIT (see `What the models found`_).
 
 Lookup
 ------
@@ -579,21 +580,121 @@ Model checking
 ==============
 
 The commit, abort and replay protocol and the bank pipeline are checked in two
-Murphi models run by Rumur (``make model``), and a Python reference model gives
-the exact log bytes and lookup results. What the models contain, what they
-leave out and what they found is given below.
+Murphi models run by Rumur, and a Python reference model gives the exact log
+bytes and lookup results. ``make model`` runs the reference model's self-test
+and both Murphi models, each under a limit of five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - model
+     - contents and checks
+     - left out
+   * - ``commit_replay``
+     - Batches of up to two puts over two keys, one bank's input queue (two
+       credits) and undo log, a log of nine records that the flash takes in
+       order, two power losses, each of which keeps the sent records and may
+       damage one COMMIT, and the replay with the discard state and RESTART.
+       It checks that the index equals the committed puts whenever nothing is
+       in flight, that every entry points at a PUT of its key, that a replay
+       rebuilds what a one-pass reading of the log gives, that no durable
+       committed put is lost unless the last power loss damaged a record,
+       that no batch is left open in the bank, and that the queue and undo
+       log never overflow.
+     - Units and their headers (a record stands for its unit), CRC values
+       (a flag), the 65-record rule, several banks, scrubs, lookups and their
+       pending bit, and resets.
+   * - ``bank_pipeline``
+     - One bank cycle by cycle with S0 to S4, the S1 compare, the S2 bypass
+       from the S4 register and the held bucket, the S3 loop, the stash, the
+       undo log, replacement, scrub with the zone mask, ROLLBACK and CLEAR,
+       with two buckets of two slots, three tags, one stash entry, offsets
+       modulo 4 in two zones and an undo log of two. Up to five operations
+       arrive in any order and spacing. Every lookup is checked against a
+       reference bank that applies each operation whole, the drained bank
+       must equal the reference, a key must have one entry only, and a
+       ROLLBACK or CLEAR must finish within 12 cycles.
+     - The input queue and credits (operations arrive only when the queue
+       is open), lookup ids, scrubs of bucket 1 (cut to keep the run under
+       five minutes), and more than five operations.
+
+Both models start from a small state. ``bank_pipeline`` starts with one
+committed entry in bucket 0 and the stash holding an entry of bucket 1, so a
+replacement is two updates away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - run (``make model``)
+     - states
+     - rules fired
+     - time
+   * - ``commit_replay``
+     - 3,406,399
+     - 6,577,937
+     - 12 s
+   * - ``bank_pipeline``
+     - 11,161,120
+     - 27,241,691
+     - 129 s
+
+Both ended with no error. To see that the checks bite, we ran copies with one
+rule broken. ``commit_replay`` with the bank taking operations during a
+rollback overflowed the undo log (R6). Without the rollback of an open batch at
+a RESTART, or without the rollback at the end of the log, a batch was left open
+in the bank. Without the RESTART record, a second replay merged a torn batch
+with the next one (R9). ``bank_pipeline`` with S1 comparing only S2 and S3
+returned a wrong lookup (R1), and without the S3 loop the drained bank
+differed from the reference.
 
 What the models found
 ---------------------
 
-Working the scrub rules through a long aborted batch showed that one recorded
-zone is not enough. A batch can hold 64 puts of 532 words, 33,922 words in all,
-which is more than a zone. Such a batch can start late in zone z - 1, cross
-zone z and enter zone z + 1. Its first update may overwrite an entry with an
-old offset in zone z + 1 (or in zone z, while that zone's walk is still
-running), and the undo log keeps that entry. The walks for zones z + 1 and
-z + 2 then run before the batch ends. If the batch is aborted and the bank
-remembers only the most recent scrub zone (z + 2), the rollback restores the
-old entry, and it then points into the part of the log that the write offset is
-filling. The bank therefore keeps a mask of every zone scrubbed since the undo
-log was last emptied, and the capacity run aborts such a batch.
+In ``bank_pipeline`` a SCRUB one cycle behind a COMMIT set its zone in the
+mask from S3 on the same edge at which the COMMIT cleared the mask in S4, so a
+later rollback in that batch restored an entry of the scrubbed zone. The zone
+is now recorded in S4.
+
+Working the scrub rules through a long aborted batch in the reference model
+showed that one recorded zone is not enough. A batch can hold 64 puts of 532
+words, 33,922 words in all, which is more than a zone. Such a batch can start
+late in zone z - 1, cross zone z and enter zone z + 1. Its first update may
+overwrite an entry with an old offset in zone z + 1 (or in zone z, while that
+zone's walk is still running), and the undo log keeps that entry. The walks
+for zones z + 1 and z + 2 then run before the batch ends. If the bank
+remembered only the most recent scrub zone (z + 2), the rollback would restore
+the old entry, which then points into the part of the log that the write
+offset is filling. Hence the mask.
+
+Writing the replay in the reference model showed that a torn batch whose last
+sent unit ends inside a record leaves that record open at the end of the log.
+The first recovery writes its RESTART at word 2 of the next unit, and a second
+recovery would read the RESTART as the rest of the open record. A record still
+open where the next unit's first record position is 2 was therefore cut by a
+restart, because a record that continued there would have moved that position
+past word 2.
+
+What we decided
+---------------
+
+These points were settled while writing the specification and the models.
+
+* A record open at a unit whose first record position is 2 is dropped and its
+  batch rolled back. The idle flush's one-word filler at word 1023 is read by
+  the same rule.
+* In the discard state, and on a PUT whose lengths are out of range, parsing
+  resumes at the next unit's first record position, because the record's
+  length can no longer be trusted.
+* After a recovery the durable position is the end of the last valid COMMIT.
+  The replayed entries are therefore not pending.
+* The scrub walk is modelled as one legal order of scrubs. The exact cycle at
+  which a bucket is scrubbed is free.
+* A unit is parsed only once it has been received whole, so a short unit
+  contributes no records.
+* The flash back end ends the recovered log with a unit that fails the checks,
+  because ``rcv_*`` has no other end marker.
+* BATCHES_COMMITTED and BATCHES_ABORTED count a batch once its COMMIT or
+  ROLLBACK has been sent to every bank, which gives the bench a point after
+  which a batch's outcome is visible to every lookup.
