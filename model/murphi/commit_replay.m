@@ -69,7 +69,7 @@ var
   committed: array [key_t] of slot_t;
   durable: array [key_t] of slot_t;
 
--- queue and log helpers
+-- queue and log procedures
 
 procedure send(kind: message_kind_t; key: key_t; position: position_t);
 begin
