@@ -140,6 +140,7 @@ module bpe_packer_parser (
   logic        restart_check;
   logic        restart_match;
   logic        pop;
+  logic        split_start;
   logic [1:0]  lane_next;
   logic        body_words;
   logic [1:0]  body_last;
@@ -182,6 +183,7 @@ module bpe_packer_parser (
     restart_check  = 1'b0;
     restart_match  = 1'b0;
     pop            = 1'b0;
+    split_start    = 1'b0;
     lane_next      = lane;
     body_words     = 1'b0;
     body_last      = 2'd3;
@@ -211,7 +213,8 @@ module bpe_packer_parser (
           // its body word waits a cycle for the new mode
           lane_next = header_lane;
         end else if (header_lane == 2'd3) begin
-          pop = 1'b1;
+          split_start = 1'b1;
+          pop         = 1'b1;
         end else begin
           process_header = 1'b1;
           word1_lane     = header_lane + 2'd1;
@@ -483,6 +486,8 @@ module bpe_packer_parser (
         PARSE_IDLE: begin
           if (start) begin
             mode              <= PARSE_RUN;
+            lane              <= '0;
+            entered           <= 1'b0;
             resync            <= 1'b1;
             header_next_unit  <= 1'b1;
             split_hold        <= 1'b0;
@@ -573,7 +578,7 @@ module bpe_packer_parser (
           end
 
           // split header
-          if (working && header_here && header_lane == 2'd3 && !stream_end) begin
+          if (split_start) begin
             split_hold   <= 1'b1;
             split_word   <= beat_word[3];
             split_offset <= {sequence_here[8:0], beat_index, 2'd3};

@@ -60,6 +60,11 @@ module bpe_packer_sender (
   logic [2:0]       fifo_count;
   logic             load_output;
   logic             output_clk;
+  logic             take;
+  logic             skid_valid;
+  logic [128:0]     skid;
+  logic             skid_clk;
+  logic [128:0]     next_beat;
 
   logic             ready_seen;
   logic             last_shown;
@@ -139,34 +144,54 @@ module bpe_packer_sender (
     .clear       (1'b0),
     .write_valid (tag_valid),
     .write_data  ({tag_last, beat_data}),
-    .read_ready  (load_output),
+    .read_ready  (!skid_valid),
     .read_valid  (fifo_valid),
     .read_data   (fifo_head),
     .count       (fifo_count)
   );
 
-  // Output register. flash_tready enables it directly, as AXI needs; every
-  // other use of flash_tready goes through ready_seen.
+  // Output register with a skid register behind it. flash_tready only
+  // enables these two; the FIFO sees the skid register's state, a flop, and
+  // every other use of flash_tready goes through ready_seen.
   assign load_output = !flash_tvalid || flash_tready;
+  assign take        = fifo_valid && !skid_valid;
+  assign next_beat   = skid_valid ? skid : fifo_head;
 
   bpe_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load_output && fifo_valid),
+    .enable      (load_output && (skid_valid || fifo_valid)),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
+  bpe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!load_output && take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge output_clk) begin
-    flash_tdata <= fifo_head[127:0];
+    flash_tdata <= next_beat[127:0];
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid <= fifo_head;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       flash_tvalid <= 1'b0;
       flash_tlast  <= 1'b0;
-    end else if (load_output) begin
-      flash_tvalid <= fifo_valid;
-      flash_tlast  <= fifo_valid && fifo_head[128];
+      skid_valid   <= 1'b0;
+    end else begin
+      if (load_output) begin
+        flash_tvalid <= skid_valid || fifo_valid;
+        flash_tlast  <= (skid_valid || fifo_valid) && next_beat[128];
+        skid_valid   <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
