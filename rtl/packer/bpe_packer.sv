@@ -127,7 +127,7 @@ module bpe_packer (
   logic [2:0]        op_crc_count;
   logic              op_crc_close;
   logic [9:0]        op_start;
-  logic              op_cross;
+  logic              op_crosses;
   logic              op_close;
   logic [1:0]        op_buffer_a;
   logic [1:0]        op_buffer_b;
@@ -168,7 +168,7 @@ module bpe_packer (
     .op_crc_count           (op_crc_count),
     .op_crc_close           (op_crc_close),
     .op_start               (op_start),
-    .op_cross               (op_cross),
+    .op_crosses             (op_crosses),
     .op_close               (op_close),
     .op_buffer_a            (op_buffer_a),
     .op_buffer_b            (op_buffer_b),
@@ -184,44 +184,52 @@ module bpe_packer (
   );
 
   // delay line with the batch CRC
-  logic         aligned_valid;
-  logic [127:0] aligned_words;
-  logic [2:0]   aligned_count;
-  logic [9:0]   aligned_start;
-  logic         aligned_cross;
-  logic         aligned_close;
-  logic [1:0]   aligned_buffer_a;
-  logic [1:0]   aligned_buffer_b;
-  logic         aligned_end;
-  logic [18:0]  aligned_end_offset;
+  logic              aligned_valid;
+  logic [127:0]      aligned_words;
+  logic [7:0]        aligned_beat;
+  logic [1:0]        aligned_buffer_a;
+  logic [1:0]        aligned_buffer_b;
+  logic [11:0][3:0]  aligned_select;
+  logic [3:0]        aligned_keep;
+  logic              aligned_write_a;
+  logic              aligned_write_b;
+  logic [1:0]        aligned_partial_from;
+  logic              aligned_done;
+  logic [7:0]        aligned_done_last_beat;
+  logic              aligned_end;
+  logic [18:0]       aligned_end_offset;
 
   bpe_packer_record_pipe u_record_pipe (
-    .clk            (clk),
-    .rst_q_n        (rst_q_n),
-    .scan_en        (scan_en),
-    .crc_clear      (crc_clear),
-    .in_valid       (op_valid),
-    .in_words       (op_words),
-    .in_count       (op_count),
-    .in_crc_count   (op_crc_count),
-    .in_crc_close   (op_crc_close),
-    .in_start       (op_start),
-    .in_cross       (op_cross),
-    .in_close       (op_close),
-    .in_buffer_a    (op_buffer_a),
-    .in_buffer_b    (op_buffer_b),
-    .in_end         (op_end),
-    .in_end_offset  (op_end_offset),
-    .out_valid      (aligned_valid),
-    .out_words      (aligned_words),
-    .out_count      (aligned_count),
-    .out_start      (aligned_start),
-    .out_cross      (aligned_cross),
-    .out_close      (aligned_close),
-    .out_buffer_a   (aligned_buffer_a),
-    .out_buffer_b   (aligned_buffer_b),
-    .out_end        (aligned_end),
-    .out_end_offset (aligned_end_offset)
+    .clk                (clk),
+    .rst_q_n            (rst_q_n),
+    .scan_en            (scan_en),
+    .crc_clear          (crc_clear),
+    .in_valid           (op_valid),
+    .in_words           (op_words),
+    .in_count           (op_count),
+    .in_crc_count       (op_crc_count),
+    .in_crc_close       (op_crc_close),
+    .in_start           (op_start),
+    .in_crosses         (op_crosses),
+    .in_close           (op_close),
+    .in_buffer_a        (op_buffer_a),
+    .in_buffer_b        (op_buffer_b),
+    .in_end             (op_end),
+    .in_end_offset      (op_end_offset),
+    .out_valid          (aligned_valid),
+    .out_words          (aligned_words),
+    .out_beat           (aligned_beat),
+    .out_buffer_a       (aligned_buffer_a),
+    .out_buffer_b       (aligned_buffer_b),
+    .out_select         (aligned_select),
+    .out_keep           (aligned_keep),
+    .out_write_a        (aligned_write_a),
+    .out_write_b        (aligned_write_b),
+    .out_partial_from   (aligned_partial_from),
+    .out_done           (aligned_done),
+    .out_done_last_beat (aligned_done_last_beat),
+    .out_end            (aligned_end),
+    .out_end_offset     (aligned_end_offset)
   );
 
   // aligner
@@ -242,12 +250,16 @@ module bpe_packer (
     .scan_en             (scan_en),
     .in_valid            (aligned_valid),
     .in_words            (aligned_words),
-    .in_count            (aligned_count),
-    .in_start            (aligned_start),
-    .in_cross            (aligned_cross),
-    .in_close            (aligned_close),
+    .in_beat             (aligned_beat),
     .in_buffer_a         (aligned_buffer_a),
     .in_buffer_b         (aligned_buffer_b),
+    .in_select           (aligned_select),
+    .in_keep             (aligned_keep),
+    .in_write_a          (aligned_write_a),
+    .in_write_b          (aligned_write_b),
+    .in_partial_from     (aligned_partial_from),
+    .in_done             (aligned_done),
+    .in_done_last_beat   (aligned_done_last_beat),
     .in_end              (aligned_end),
     .in_end_offset       (aligned_end_offset),
     .write_a_valid       (write_a_valid),

@@ -48,7 +48,7 @@ module bpe_packer_front (
   output logic [2:0]         op_crc_count,
   output logic               op_crc_close,
   output logic [9:0]         op_start,
-  output logic               op_cross,
+  output logic               op_crosses,
   output logic               op_close,
   output logic [1:0]         op_buffer_a,
   output logic [1:0]         op_buffer_b,
@@ -415,7 +415,7 @@ module bpe_packer_front (
     op_crc_count  <= candidate_crc_count;
     op_crc_close  <= candidate_crc_close;
     op_start      <= word;
-    op_cross      <= crosses && !candidate_close;
+    op_crosses    <= crosses && !candidate_close;
     op_close      <= candidate_close;
     op_buffer_a   <= buffer_a;
     op_buffer_b   <= buffer_b;
