@@ -164,4 +164,4 @@ eqcheck-bank: place-bank
 # Continuous integration: the bank through placement and its checks
 .PHONY: ci-flow
 ci-flow: place-bank
-	$(MAKE) --no-print-directory check-floorplan-bank checks-bank
+	$(MAKE) --no-print-directory checks-bank

@@ -30,6 +30,14 @@ TAP_AREA = 0.108 * 0.27
 # Least height of the rows below the macro band
 MIN_LOGIC_HEIGHT = 10.0
 
+# The pin channels and the packer's strip have no rows, yet the utilization
+# counts them as free area. Where a partition is small they are a large share
+# of it, so the rows below the macro band are also held to this density,
+# which leaves room for clock and hold buffers. When this rule sets the
+# height, utilization falls below the target and the outline says so.
+ROW_DENSITY = 0.68
+MACRO_HALO = 1.0
+
 # Gap between the pin edges of two facing macros
 PIN_CHANNEL = 5.0
 
@@ -161,7 +169,10 @@ def plan(level, netlist, lefs):
         rows = (core_height - row_height) / ROW_HEIGHT
         taps = rows * (2 + math.ceil(core_width / TAP_DISTANCE))
         core_height = ((placed + taps * TAP_AREA) / UTILIZATION + macro_area) / core_width
-    core_height = snap_up(max(core_height, row_height + MIN_LOGIC_HEIGHT), ROW_HEIGHT)
+    rows_height = placed / ROW_DENSITY / core_width
+    row_bound = rows_height + row_height + MACRO_HALO > core_height
+    core_height = max(core_height, rows_height + row_height + MACRO_HALO, row_height + MIN_LOGIC_HEIGHT)
+    core_height = snap_up(core_height, ROW_HEIGHT)
 
     die = (0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
@@ -200,6 +211,8 @@ def plan(level, netlist, lefs):
         "macros": placements,
         "band": (core[0], band_bottom, core[2], core[3]),
         "pins": pins,
+        "row_bound": row_bound,
+        "utilization": placed / (core_width * core_height - macro_area),
     }
 
 
@@ -214,6 +227,8 @@ def tcl(result):
         f"# scan flops add {result['scan_extra']:.1f} um2, growth {GROWTH} gives {result['placed']:.1f} um2",
         f"# core {core_area:.1f} um2, macros {result['macro_area']:.1f} um2, "
         f"target utilization {UTILIZATION:.2f}",
+        f"# expected utilization {result['utilization']:.3f}"
+        + (f", below the target: the rows are held to {ROW_DENSITY:.2f}" if result["row_bound"] else ""),
         "",
         f"set die_area {{{die}}}",
         f"set core_area {{{core}}}",
