@@ -86,9 +86,10 @@ module bpe_packer_front (
   logic [31:0] idle_count;
   logic [31:0] idle_timeout;
   logic        restart_pending;
-  logic [31:0] restart_word0;
-  logic [31:0] restart_word1;
-  logic [31:0] restart_word2;
+  logic [31:0] restart_crc_held;
+  logic [15:0] restart_id_held;
+  logic [18:0] restart_end_held;
+  logic        restart_valid_held;
 
   // buffer ring
   logic [1:0]  allocate_pointer;
@@ -176,7 +177,7 @@ module bpe_packer_front (
 
     if (restart_pending) begin
       candidate              = 1'b1;
-      candidate_words        = {restart_word2, restart_word1, restart_word0, 32'd0};
+      candidate_words        = {restart_valid_held, 12'd0, restart_end_held, 4'd0, RT_RESTART, 8'd0, restart_id_held, restart_crc_held, 32'd0};
       candidate_count        = 3'd3;
       candidate_record_start = 1'b1;
     end else if (flush_step == FLUSH_PAD) begin
@@ -363,9 +364,10 @@ module bpe_packer_front (
   // restart record, held until it is written
   always_ff @(posedge clk) begin
     if (recovery_done) begin
-      restart_word0 <= restart_crc;
-      restart_word1 <= {4'd0, RT_RESTART, 8'd0, restart_batch_id};
-      restart_word2 <= {restart_valid, 12'd0, restart_end};
+      restart_crc_held   <= restart_crc;
+      restart_id_held    <= restart_batch_id;
+      restart_end_held   <= restart_end;
+      restart_valid_held <= restart_valid;
     end
   end
 

@@ -99,7 +99,7 @@ module bpe_packer_parser (
   logic        header_next_unit;
   logic        split_hold;
   logic [31:0] split_word;
-  logic [18:0] split_offset;
+  logic [16:0] split_place;
   logic        body_is_put;
   logic        restart_body;
   logic        batch_open;
@@ -118,6 +118,7 @@ module bpe_packer_parser (
   logic        result_ok;
   logic        rrec_credit_seen;
   logic        credit_available;
+  logic [3:0]  credits_next;
 
   // per-cycle decisions
   logic        working;
@@ -198,7 +199,7 @@ module bpe_packer_parser (
         process_header = 1'b1;
         word1_lane     = start_lane;
         header_word0   = split_word;
-        header_offset  = split_offset;
+        header_offset  = {split_place, 2'd3};
         lane_next      = start_lane + 2'd1;
       end else if (header_here) begin
         // body words ahead of the header
@@ -416,14 +417,29 @@ module bpe_packer_parser (
   logic [31:0] checked_expected;
   logic        checked_valid;
 
-  always_ff @(posedge clk) begin
-    if (request_valid) begin
-      check_stage    <= request_check;
-      expected_stage <= request_expected;
-    end
+  logic        check_clk;
+  logic        checked_clk;
+
+  bpe_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_stage    <= request_check;
+    expected_stage <= request_expected;
   end
 
-  always_ff @(posedge clk) begin
+  bpe_clock_gate u_checked_gate (
+    .clk         (clk),
+    .enable      (crc_out_valid && crc_out_close && check_stage),
+    .test_enable (scan_en),
+    .gated_clk   (checked_clk)
+  );
+
+  always_ff @(posedge checked_clk) begin
     checked_crc      <= crc_value;
     checked_expected <= expected_stage;
   end
@@ -581,7 +597,7 @@ module bpe_packer_parser (
           if (split_start) begin
             split_hold   <= 1'b1;
             split_word   <= beat_word[3];
-            split_offset <= {sequence_here[8:0], beat_index, 2'd3};
+            split_place  <= {sequence_here[8:0], beat_index};
           end
           if (process_header) begin
             split_hold <= 1'b0;
@@ -652,8 +668,6 @@ module bpe_packer_parser (
   end
 
   // credits and items
-  logic [3:0] credits_next;
-
   assign credits_next = credits + {3'd0, rrec_credit_seen} - {3'd0, emit};
 
 
