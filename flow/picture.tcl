@@ -5,4 +5,4 @@ foreach lef $::env(LAYOUT_LEFS) {
 read_def $::env(LAYOUT_DEF)
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.05 $::env(LAYOUT_IMAGE)
+save_image -resolution 0.1 $::env(LAYOUT_IMAGE)

@@ -1,0 +1,16 @@
+Runs
+====
+
+``runs.csv`` lists every run that decided something, failed ones included.
+Timing is the slow corner (SS, 0.63 V, 100 C) with the level's own SDC (3%
+setup uncertainty, 5% derates, 10% on the macros), read by
+``flow/report_timing.tcl`` on the saved database with placement parasitics,
+unless a record says otherwise. Hold is the worse of the slow and fast corners
+where both were read. Area is the design area with the macros. Every figure
+rests on the macros' typical-only views, so all of them are estimates.
+Overflow is the global router's count of tracks over the adjusted capacity,
+and no run has reached detailed routing, so no DRC count exists yet.
+
+The pictures ``bank_placed.png`` and ``packer_placed.png`` show the last
+placed database of each partition (``make picture-bank``, ``make
+picture-packer``).

@@ -1,0 +1,17 @@
+run,level,cells,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+bank-place-1,bpe_bank,5619,placement,+62.0,0,+17.9,not run,not run,3340,bank_flow_setup.rst
+bank-place-2,bpe_bank,5613,placement,+33.2,0,+19.5,not run,not run,3341,bank_flow_setup.rst
+bank-place-3,bpe_bank,5620,placement,+68.4,0,+17.7,not run,not run,3350,bank_flow_setup.rst
+bank-cts-1,bpe_bank,5620,clock tree,+5.9,0,-316.6,not run,not run,not read,bank_macro_clock.rst
+bank-cts-2,bpe_bank,5620,clock tree,+28.1,0,-66.2,not run,not run,not read,bank_macro_clock.rst
+bank-cts-3,bpe_bank,5620,clock tree,+33.6,0,-9.4,not run,not run,not read,bank_macro_clock.rst
+bank-cts-4,bpe_bank,5620,clock tree,+16.4,0,-12.9,not run,not run,3618,bank_row_density.rst
+bank-cts-5,bpe_bank,5733,clock tree,+43.2,0,+9.1,not run,not run,3731,bank_row_density.rst
+bank-grt-1,bpe_bank,5733,global route,+22.4,0,+10.8,34,not run,not read,bank_row_density.rst
+packer-place-1,bpe_packer,16619,placement,+25.8,0,+17.6,not run,not run,not read,packer_placement.rst
+packer-cts-1,bpe_packer,17510,clock tree,+36.9,0,+10.0,not run,not run,not read,packer_placement.rst
+packer-cts-2,bpe_packer,17510,clock tree,+36.4,0,+10.0,not run,not run,9394,packer_placement.rst
+packer-place-2,bpe_packer,17592,placement,+49.6,0,+17.6,not run,not run,8969,packer_placement.rst
+packer-place-3,bpe_packer,16892,placement,+48.6,0,+17.6,not run,not run,not read,packer_placement.rst
+packer-cts-3,bpe_packer,16892,clock tree,+47.0,0,+10.0,not run,not run,9351,packer_placement.rst
+packer-grt-1,bpe_packer,16892,global route,+35.0,0,+10.2,94,not run,not read,packer_placement.rst
