@@ -362,35 +362,69 @@ module bpe_packer_front (
   end
 
   // restart record, held until it is written
-  always_ff @(posedge clk) begin
-    if (recovery_done) begin
-      restart_crc_held   <= restart_crc;
-      restart_id_held    <= restart_batch_id;
-      restart_end_held   <= restart_end;
-      restart_valid_held <= restart_valid;
-    end
-  end
+  bpe_packer_enable_reg #(
+    .WIDTH (68)
+  ) u_restart_held (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (recovery_done),
+    .d       ({restart_crc, restart_batch_id, restart_end, restart_valid}),
+    .q       ({restart_crc_held, restart_id_held, restart_end_held, restart_valid_held})
+  );
 
   // per-buffer unit facts
+  logic [1:0] commit_buffer;
+
+  assign commit_buffer = crosses ? buffer_b : buffer_a;
+
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       commit_valid <= '0;
     end else if (issue && !candidate_close) begin
       if (allocate_first) begin
-        first_position[buffer_a] <= candidate_record_start ? {6'd0, word} : NO_POSITION;
-        commit_valid[buffer_a]   <= 1'b0;
-      end else if (candidate_record_start && first_position[buffer_a] == NO_POSITION) begin
-        first_position[buffer_a] <= {6'd0, word};
+        commit_valid[buffer_a] <= 1'b0;
       end
       if (crosses) begin
-        first_position[buffer_b] <= NO_POSITION;
-        commit_valid[buffer_b]   <= 1'b0;
+        commit_valid[buffer_b] <= 1'b0;
       end
       if (candidate_end) begin
-        commit_valid[crosses ? buffer_b : buffer_a] <= 1'b1;
-        commit_end[crosses ? buffer_b : buffer_a]   <= end_offset;
+        commit_valid[commit_buffer] <= 1'b1;
       end
     end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_unit
+    logic placed;
+    logic allocated_here;
+    logic started_here;
+    logic crossed_here;
+
+    // A unit's first record position is set when the unit is allocated or
+    // by the first record header that starts in it.
+    assign placed         = issue && !candidate_close;
+    assign allocated_here = placed && allocate_first && (buffer_a == 2'(index));
+    assign started_here   = placed && !allocate_first && candidate_record_start && (buffer_a == 2'(index)) && (first_position[index] == NO_POSITION);
+    assign crossed_here   = placed && crosses && (buffer_b == 2'(index));
+
+    bpe_packer_enable_reg #(
+      .WIDTH (16)
+    ) u_first_position (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (allocated_here || started_here || crossed_here),
+      .d       ((crossed_here || (allocated_here && !candidate_record_start)) ? NO_POSITION : {6'd0, word}),
+      .q       (first_position[index])
+    );
+
+    bpe_packer_enable_reg #(
+      .WIDTH (19)
+    ) u_commit_end (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (placed && candidate_end && (commit_buffer == 2'(index))),
+      .d       (end_offset),
+      .q       (commit_end[index])
+    );
   end
 
   // operation register
@@ -442,10 +476,15 @@ module bpe_packer_front (
     end
   end
 
-  always_ff @(posedge clk) begin
-    sequence_value     <= recovery_done ? recovery_sequence : argument;
-    durable_load_value <= recovery_durable;
-  end
+  bpe_packer_enable_reg #(
+    .WIDTH (51)
+  ) u_load_values (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (open_log || recovery_done),
+    .d       ({recovery_done ? recovery_sequence : argument, recovery_durable}),
+    .q       ({sequence_value, durable_load_value})
+  );
 
   // ports
   always_ff @(posedge clk) begin
@@ -464,8 +503,17 @@ module bpe_packer_front (
     end
   end
 
+  bpe_packer_enable_reg #(
+    .WIDTH (19)
+  ) u_ptr_offset (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issue && candidate_head),
+    .d       ({sequence_number[8:0], word}),
+    .q       (ptr_offset)
+  );
+
   always_ff @(posedge clk) begin
-    ptr_offset         <= {sequence_number[8:0], word};
     stat_write_offset  <= {sequence_number[8:0], word};
     stat_next_sequence <= sequence_number;
   end

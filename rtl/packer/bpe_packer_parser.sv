@@ -2,8 +2,8 @@
 // following each header's length across beats and units, hands PUT records,
 // commits and rollbacks to the top as rrec items, and checks each batch's
 // CRC. It handles one record header a cycle, so a beat with more than one
-// header start, a header split across beats, and the CRC check of every
-// COMMIT record each hold the stream for a cycle or two.
+// header start and a header split across beats each hold the stream for a
+// cycle, and the CRC check of a COMMIT record for three.
 module bpe_packer_parser (
   input  logic              clk,
   input  logic              rst_q_n,
@@ -456,6 +456,77 @@ module bpe_packer_parser (
     end
   end
 
+  // held words and positions
+  logic commit_passed;
+  logic abort_here;
+  logic entry_recorded;
+  logic ordinary_entry;
+
+  assign commit_passed  = crc_wait && result_valid && result_ok;
+  assign abort_here     = process_header && (mode == PARSE_RUN) && is_abort;
+  assign ordinary_entry = working && entering && !unit_entry && !stream_end;
+  assign entry_recorded = ordinary_entry || (unit_entry && !((mode == PARSE_DISCARD) && discard_next_unit));
+
+  bpe_packer_enable_reg #(
+    .WIDTH (49)
+  ) u_split (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (split_start),
+    .d       ({beat_word[3], sequence_here[8:0], beat_index}),
+    .q       ({split_word, split_place})
+  );
+
+  bpe_packer_enable_reg #(
+    .WIDTH (67)
+  ) u_commit_pending (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (process_header && (mode == PARSE_RUN) && is_commit),
+    .d       ({record_end, header_word1[15:0], header_word0}),
+    .q       ({commit_end_pending, commit_id_pending, commit_crc_pending})
+  );
+
+  bpe_packer_enable_reg #(
+    .WIDTH (67)
+  ) u_restart (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (((mode == PARSE_IDLE) && start) || commit_passed),
+    .d       ((mode == PARSE_IDLE) ? 67'd0 : {commit_crc_pending, commit_id_pending, commit_end_pending}),
+    .q       ({restart_crc, restart_batch_id, restart_end})
+  );
+
+  bpe_packer_enable_reg #(
+    .WIDTH (19)
+  ) u_durable (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (commit_passed || abort_here),
+    .d       (commit_passed ? commit_end_pending : record_end),
+    .q       (durable_end)
+  );
+
+  bpe_packer_enable_reg #(
+    .WIDTH (32)
+  ) u_unit_sequence (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (entry_recorded),
+    .d       (beat_word[0]),
+    .q       (unit_sequence)
+  );
+
+  bpe_packer_enable_reg #(
+    .WIDTH (32)
+  ) u_last_good (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (ordinary_entry || (unit_entry && (mode == PARSE_RUN)) || leave_discard),
+    .d       (leave_discard ? sequence_here : beat_word[0]),
+    .q       (last_good_sequence)
+  );
+
   // beat consumption
   assign beat_pop = pop || stream_end || (beat_valid && (mode == PARSE_DRAIN));
 
@@ -484,7 +555,7 @@ module bpe_packer_parser (
     end else begin
       credits          <= credits_next;
       credit_available <= credits_next != 4'd0;
-      done    <= 1'b0;
+      done             <= 1'b0;
 
       // beat position
       if (beat_pop) begin
@@ -517,9 +588,6 @@ module bpe_packer_parser (
             crc_wait          <= 1'b0;
             durable_valid     <= 1'b0;
             restart_valid     <= 1'b0;
-            restart_crc       <= '0;
-            restart_batch_id  <= '0;
-            restart_end       <= '0;
           end
         end
 
@@ -545,12 +613,8 @@ module bpe_packer_parser (
             batch_open  <= 1'b0;
             put_count   <= '0;
             if (result_ok) begin
-              restart_crc      <= commit_crc_pending;
-              restart_batch_id <= commit_id_pending;
-              restart_end      <= commit_end_pending;
-              restart_valid    <= 1'b1;
-              durable_end      <= commit_end_pending;
-              durable_valid    <= 1'b1;
+              restart_valid <= 1'b1;
+              durable_valid <= 1'b1;
             end
           end
 
@@ -569,10 +633,8 @@ module bpe_packer_parser (
             if (mode == PARSE_DISCARD && discard_next_unit) begin
               mode <= PARSE_DRAIN;
             end else begin
-              unit_sequence <= beat_word[0];
               if (mode == PARSE_RUN) begin
-                last_good_sequence <= beat_word[0];
-                last_good_valid    <= 1'b1;
+                last_good_valid <= 1'b1;
               end else begin
                 discard_next_unit <= 1'b1;
               end
@@ -587,17 +649,13 @@ module bpe_packer_parser (
           end
 
           // ordinary unit entry
-          if (working && entering && !unit_entry && !stream_end) begin
-            unit_sequence      <= beat_word[0];
-            last_good_sequence <= beat_word[0];
-            last_good_valid    <= 1'b1;
+          if (ordinary_entry) begin
+            last_good_valid <= 1'b1;
           end
 
           // split header
           if (split_start) begin
-            split_hold   <= 1'b1;
-            split_word   <= beat_word[3];
-            split_place  <= {sequence_here[8:0], beat_index};
+            split_hold <= 1'b1;
           end
           if (process_header) begin
             split_hold <= 1'b0;
@@ -632,13 +690,9 @@ module bpe_packer_parser (
                 batch_open <= 1'b1;
               end
               if (is_commit) begin
-                crc_wait           <= 1'b1;
-                commit_end_pending <= record_end;
-                commit_id_pending  <= header_word1[15:0];
-                commit_crc_pending <= header_word0;
+                crc_wait <= 1'b1;
               end
               if (is_abort) begin
-                durable_end   <= record_end;
                 durable_valid <= 1'b1;
               end
               if (is_abort || is_restart || !header_legal || too_many) begin
@@ -656,11 +710,10 @@ module bpe_packer_parser (
             body_is_put       <= 1'b0;
           end
           if (leave_discard) begin
-            mode               <= PARSE_RUN;
-            discard_next_unit  <= 1'b0;
-            restart_body       <= 1'b0;
-            last_good_sequence <= sequence_here;
-            last_good_valid    <= 1'b1;
+            mode              <= PARSE_RUN;
+            discard_next_unit <= 1'b0;
+            restart_body      <= 1'b0;
+            last_good_valid   <= 1'b1;
           end
         end
       endcase
@@ -669,7 +722,6 @@ module bpe_packer_parser (
 
   // credits and items
   assign credits_next = credits + {3'd0, rrec_credit_seen} - {3'd0, emit};
-
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
@@ -689,12 +741,15 @@ module bpe_packer_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      rrec_hash   <= (emit_kind == RREC_RECORD) ? emit_hash : 32'd0;
-      rrec_offset <= emit_offset;
-    end
-  end
+  bpe_packer_enable_reg #(
+    .WIDTH (51)
+  ) u_item (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (emit),
+    .d       ({(emit_kind == RREC_RECORD) ? emit_hash : 32'd0, emit_offset}),
+    .q       ({rrec_hash, rrec_offset})
+  );
 
   // next sequence once replay ends
   assign done_sequence = last_good_valid ? last_good_sequence + 32'd1 : current_sequence;

@@ -124,11 +124,15 @@ module bpe_packer_rcv_frame (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load && head_first) begin
-      expected_sequence <= head_data[31:0] + 32'd1;
-    end
-  end
+  bpe_packer_enable_reg #(
+    .WIDTH (32)
+  ) u_expected_sequence (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (load && head_first),
+    .d       (head_data[31:0] + 32'd1),
+    .q       (expected_sequence)
+  );
 
   // decode each word as a header word 1
   logic [3:0][3:0]  type_next;

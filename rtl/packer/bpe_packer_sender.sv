@@ -111,13 +111,15 @@ module bpe_packer_sender (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sequence_load) begin
-      send_sequence <= sequence_value;
-    end else if (issue && beat == 8'd255) begin
-      send_sequence <= send_sequence + 32'd1;
-    end
-  end
+  bpe_packer_enable_reg #(
+    .WIDTH (32)
+  ) u_send_sequence (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (sequence_load || (issue && beat == 8'd255)),
+    .d       (sequence_load ? sequence_value : send_sequence + 32'd1),
+    .q       (send_sequence)
+  );
 
   always_ff @(posedge clk) begin
     tag_zero   <= zero_beat;
@@ -229,12 +231,14 @@ module bpe_packer_sender (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (durable_load) begin
-      stat_durable <= durable_load_value;
-    end else if (unit_sent && commit_valid[done_buffer]) begin
-      stat_durable <= commit_end[done_buffer];
-    end
-  end
+  bpe_packer_enable_reg #(
+    .WIDTH (19)
+  ) u_durable (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (durable_load || (unit_sent && commit_valid[done_buffer])),
+    .d       (durable_load ? durable_load_value : commit_end[done_buffer]),
+    .q       (stat_durable)
+  );
 
 endmodule
