@@ -25,6 +25,17 @@ def tcl_value(text, name):
     return [float(v) for v in match.group(1).split()]
 
 
+def tcl_macros(text):
+    block = re.search(r"^set macro_placement \{\n(.*?)^\}", text, re.M | re.S)
+    if not block:
+        raise SystemExit("check_floorplan.py: outline has no macro_placement")
+    macros = {}
+    for line in block.group(1).strip().splitlines():
+        entry = re.match(r"\s*\{\{(\S+)\}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\}", line)
+        macros[entry.group(1)] = (float(entry.group(3)), float(entry.group(4)), entry.group(5))
+    return macros
+
+
 def make_value(text, name):
     match = re.search(r"^export\s+" + name + r"\s*=\s*(\S+)", text, re.M)
     if not match:
@@ -102,6 +113,7 @@ def check(args):
     band = tcl_value(outline, "macro_band")
     halo = float(make_value(settings, "MACRO_HALO"))
     plan = {entry[0]: entry for entry in floorplan.LEVELS[args.level]["row"]}
+    outline_macros = tcl_macros(outline)
 
     # Macros: plan, orientation and status
     macro_area = 0.0
@@ -121,6 +133,11 @@ def check(args):
             faults.append(f"macro {name} is {ALLOWED_ORIENTS[orient]}, the plan says {plan[name][2]}")
         if status not in ("FIXED", "FIRM"):
             faults.append(f"macro {name} is {status}")
+        placed = outline_macros.get(name)
+        if placed is None:
+            faults.append(f"macro {name} has no place in the outline")
+        elif abs(placed[0] - x) > 0.001 or abs(placed[1] - y) > 0.001:
+            faults.append(f"macro {name} is at ({x:.3f}, {y:.3f}), the outline says ({placed[0]:.3f}, {placed[1]:.3f})")
     missing = set(plan) - {n for n, c in components.items() if c[0] in sizes and sizes[c[0]][2].startswith("BLOCK")}
     faults += [f"macro {name} is missing" for name in sorted(missing)]
 
