@@ -146,15 +146,22 @@ check-floorplan-fails:
 	  echo "check-floorplan-fails: the check passed a layout with known faults"; exit 1; \
 	else echo "check-floorplan-fails: the check failed as it must"; fi
 
-# The layout checks on the placed bank with known constraint faults must fail
+# The layout checks on a broken copy of the placed bank must fail on each
+# kind of fault: constraints, macros and supplies
 .PHONY: checks-fail
 checks-fail: place-bank
-	@if $(call layout_script,flow/ci_checks.tcl,LAYOUT_IN=$(bank_RESULTS)/3_place.odb \
+	$(call layout_script,tests/cases/layout_bad/break.tcl,LAYOUT_IN=$(bank_RESULTS)/3_place.odb \
+	  LAYOUT_OUT=$(bank_DIR)/broken.odb) > $(bank_DIR)/reports/broken.log 2>&1
+	-$(call layout_script,flow/ci_checks.tcl,LAYOUT_IN=$(bank_DIR)/broken.odb \
 	  LAYOUT_CONSTRAINTS=tests/cases/constraints_bad/bpe_bank.sdc \
-	  LAYOUT_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(bank_MACROS))") > $(bank_DIR)/reports/checks_fail.log 2>&1 \
-	  && $(call constraint_faults,$(bank_DIR)/reports/checks_fail.log) > /dev/null; then \
-	  echo "checks-fail: the checks passed constraints with known faults"; exit 1; \
-	else echo "checks-fail: the checks failed as they must"; fi
+	  LAYOUT_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(bank_MACROS))") > $(bank_DIR)/reports/checks_fail.log 2>&1
+	@for fault in 'FAIL macro ' 'FAIL macros ' 'has no supply' 'STA-0366' 'unconstrained endpoint' 'layout checks: [1-9]'; do \
+	  grep -q "$$fault" $(bank_DIR)/reports/checks_fail.log \
+	    || { echo "checks-fail: no '$$fault' in $(bank_DIR)/reports/checks_fail.log"; exit 1; }; \
+	done
+	@if $(call constraint_faults,$(bank_DIR)/reports/checks_fail.log) > /dev/null; then \
+	  echo "checks-fail: the constraint faults were not seen"; exit 1; fi
+	@echo "checks-fail: the checks failed on every fault, as they must"
 
 # Equivalence of the placed bank with its RTL, scan held off
 .PHONY: eqcheck-bank

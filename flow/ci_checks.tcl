@@ -33,6 +33,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# No two macros overlap
+set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]
+foreach first $macros {
+  foreach second $macros {
+    if { [$first getId] >= [$second getId] } {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+      puts "FAIL macros [$first getName] and [$second getName] overlap"
+      incr faults
+    }
+  }
+}
+
 # Every supply pin is on its net and every supply net holds together
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
