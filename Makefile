@@ -132,7 +132,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: help
 help:
 	@echo "Stages by level: synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL"
-	@echo "Checks: check-floorplan-LEVEL check-floorplan-fails ci-flow eqcheck-bank"
+	@echo "Checks: check-floorplan-LEVEL checks-LEVEL ci-flow eqcheck-bank"
+	@echo "Failing cases: check-floorplan-fails checks-fail"
+	@echo "Pictures: picture-LEVEL"
 	@echo "Levels: $(LEVELS)"
 
 -include mk/*.mk
