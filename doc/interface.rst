@@ -238,7 +238,7 @@ A log offset is 19 bits, counted in 4-byte words, and is formed as
 log is divided into 16 zones by offset bits 18:15 (32 units each).
 
 Each bank holds 512 buckets of four slots and a stash of ``STASH_ENTRIES``
-entries (16; the plan records the final value). A slot is 32 bits: bit 31
+entries (32). A slot is 32 bits: bit 31
 valid, bits 30:19 tag, bits 18:0 offset. A stash entry holds valid, bucket, tag
 and offset. An update of key K with offset X is placed by the first rule that
 applies:

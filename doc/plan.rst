@@ -85,10 +85,11 @@ outlines below are then derived again from its figures.
      - to be measured
      - to be measured
 
-``STASH_ENTRIES`` is the bank's sizing parameter. It is 16 in the plan and may
-be set between 8 and 32 after the first synthesis, to bring a bank nearest
-20,000 cells. The chosen value goes into the table above, and the bench reads
-it from the same place.
+``STASH_ENTRIES`` is the bank's sizing parameter, legal from 8 to 32. The first
+synthesis gave a bank 4,931 cells at 8 entries, 5,864 at 16 and 7,868 at 32
+(slow corner, before layout), so it is set to 32, the value nearest the
+20,000-cell estimate. The bank stays well below the estimate because its state
+is mostly in the nine macros; no logic was added to close the gap.
 
 Data flow
 =========

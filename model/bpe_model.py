@@ -103,7 +103,7 @@ class StashEntry:
 
 
 class Bank:
-    def __init__(self, stash_entries=16):
+    def __init__(self, stash_entries=32):
         self.stash_entries = stash_entries
         self.clear()
 
@@ -198,7 +198,7 @@ class RecoveryReport:
 
 
 class Engine:
-    def __init__(self, stash_entries=16):
+    def __init__(self, stash_entries=32):
         self.banks = [Bank(stash_entries) for _ in range(4)]
         self.state = "CLOSED"
         self.sequence = 0

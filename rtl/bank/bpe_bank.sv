@@ -7,7 +7,7 @@
 module bpe_bank
   import bpe_pkg::*;
 #(
-  parameter int STASH_ENTRIES = 16
+  parameter int STASH_ENTRIES = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
