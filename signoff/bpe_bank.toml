@@ -1,0 +1,39 @@
+include = "signoff/bpe_bank.limits.toml"
+design = "designs/bpe_bank.json"
+
+[files]
+synth = "build/bank/results/1_2_yosys.v"
+def = "build/bank/results/6_final.def"
+gds = "build/bank/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/bpe_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/bpe_bank.sdc"]
+
+# partition ports: the top takes 60% of the period outside every pin flop
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
