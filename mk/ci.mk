@@ -1,0 +1,49 @@
+# Continuous integration: every step runs, and the summary counts them
+
+CI_OUT ?= build/ci
+CI_JOBS ?= 4
+CI_LEVELS := bpe_top bpe_bank bpe_packer
+CI_FUNCTION ?= lock,design,bench
+
+ci_steps := ci-lock ci-model \
+  $(addprefix ci-function-,$(CI_LEVELS)) \
+  ci-flow-bank ci-eqcheck-bank \
+  ci-early-bpe_bank ci-early-bpe_packer ci-early-bpe_top
+
+.PHONY: ci $(ci_steps)
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; failures=""; \
+	for step in $(ci_steps); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -3 $(CI_OUT)/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; tail -40 $(CI_OUT)/$$step.log; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-lock:
+	signoff lock
+
+ci-model: model-python
+
+ci-function-%:
+	signoff run signoff/$*.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-$*
+
+ci-flow-bank: ci-flow check-floorplan-bank check-floorplan-fails
+
+ci-eqcheck-bank: eqcheck-bank
+
+ci-early-bpe_bank: place-bank
+	signoff run signoff/bpe_bank.toml -j $(CI_JOBS) --early $(bank_RESULTS)/3_place.def --out $(CI_OUT)/early-bpe_bank
+
+ci-early-bpe_packer: synth-packer
+	signoff run signoff/bpe_packer.toml -j $(CI_JOBS) --early $(packer_RESULTS)/1_2_yosys.v --out $(CI_OUT)/early-bpe_packer
+
+ci-early-bpe_top: synth-top
+	signoff run signoff/bpe_top.toml -j $(CI_JOBS) --early build/top/results/1_2_yosys.v --out $(CI_OUT)/early-bpe_top
