@@ -1,0 +1,1434 @@
+// Reference model of the batch-put engine for the top-level testbench.
+package bpe_model_pkg;
+
+  localparam int STASH_ENTRIES = 32;
+  localparam int BUCKETS       = 512;
+  localparam int SLOTS         = 4;
+  localparam int UNIT_WORDS    = 1024;
+  localparam int OFFSET_MASK   = 32'h7FFFF;
+  localparam bit [15:0] MAGIC  = 16'hB9E1;
+
+  // index operations, as the bench queues them per bank
+  localparam int OP_UPDATE   = 1;
+  localparam int OP_COMMIT   = 3;
+  localparam int OP_ROLLBACK = 4;
+  localparam int OP_CLEAR    = 5;
+  localparam int OP_SCRUB    = 6;
+
+  // record types
+  localparam int RT_PAD     = 0;
+  localparam int RT_PUT     = 1;
+  localparam int RT_COMMIT  = 2;
+  localparam int RT_ABORT   = 3;
+  localparam int RT_RESTART = 4;
+
+  // Small xorshift generator, so that runs repeat in every simulator whatever
+  // it does with $urandom.
+  class random_source;
+    bit [63:0] state;
+
+    function new(int unsigned seed);
+      state = {32'h9E3779B9, seed} ^ 64'hD1B54A32D192ED03;
+      if (state == 0) state = 64'h1;
+      repeat (4) void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32] ^ state[31:0];
+    endfunction
+
+    // uniform in [low, high]
+    function int range(int low, int high);
+      bit [31:0] span;
+      span = high - low + 1;
+      return low + int'(next() % span);
+    endfunction
+
+    // true with the given chance in percent
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+
+  // CRC-32C
+  bit [31:0] crc_table [256];
+  bit        crc_table_ready = 0;
+
+  function automatic void build_crc_table();
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] value;
+      value = i;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        value = value[0] ? (value >> 1) ^ 32'h82F63B78 : value >> 1;
+      end
+      crc_table[i] = value;
+    end
+    crc_table_ready = 1;
+  endfunction
+
+  // state is kept without the final XOR
+  function automatic bit [31:0] crc_byte(bit [31:0] state, bit [7:0] data);
+    if (!crc_table_ready) build_crc_table();
+    return (state >> 8) ^ crc_table[state[7:0] ^ data];
+  endfunction
+
+  function automatic bit [31:0] crc_word(bit [31:0] state, bit [31:0] word);
+    for (int i = 0; i < 4; i++) state = crc_byte(state, word[8*i +: 8]);
+    return state;
+  endfunction
+
+  function automatic bit [31:0] crc_of_bytes(byte unsigned data[$]);
+    bit [31:0] state;
+    state = 32'hFFFFFFFF;
+    foreach (data[i]) state = crc_byte(state, data[i]);
+    return ~state;
+  endfunction
+
+  function automatic int ceil_div(int value, int unit);
+    return (value + unit - 1) / unit;
+  endfunction
+
+  // "X is at or after D" in log order, judged against the write offset W
+  function automatic bit at_or_after(bit [18:0] x, bit [18:0] d, bit [18:0] w);
+    bit [18:0] x_distance;
+    bit [18:0] w_distance;
+    x_distance = x - d;
+    w_distance = w - d;
+    return x_distance <= w_distance;
+  endfunction
+
+  function automatic bit [3:0] zone_of(bit [18:0] offset);
+    return offset[18:15];
+  endfunction
+
+  // one bank operation as the bench predicts it
+  typedef struct {
+    int          kind;
+    bit [8:0]    bucket;
+    bit [11:0]   tag;
+    bit [18:0]   offset;
+    bit [3:0]    zone;
+    int          batch;
+  } index_op_t;
+
+  typedef struct {
+    bit        hit;
+    bit [18:0] offset;
+    bit        replaced;
+    bit [18:0] replaced_offset;
+  } lookup_result_t;
+
+  typedef struct {
+    bit        in_stash;
+    int        index;
+    bit [40:0] old_value;
+  } undo_t;
+
+  // One index bank. Slots are {valid, tag, offset}; stash entries are
+  // {valid, bucket, tag, offset}.
+  class index_bank;
+    bit [31:0] slot [BUCKETS*SLOTS];
+    bit [40:0] stash [STASH_ENTRIES];
+    undo_t     undo [$];
+    bit        replaced;
+    bit [18:0] replaced_offset;
+    bit [15:0] scrubbed_zones;
+    int        scrub_drops;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (slot[i]) slot[i] = 0;
+      foreach (stash[i]) stash[i] = 0;
+      undo.delete();
+      replaced = 0;
+      replaced_offset = 0;
+      scrubbed_zones = 0;
+    endfunction
+
+    function void copy_from(index_bank other);
+      slot = other.slot;
+      stash = other.stash;
+      undo = other.undo;
+      replaced = other.replaced;
+      replaced_offset = other.replaced_offset;
+      scrubbed_zones = other.scrubbed_zones;
+    endfunction
+
+    function void write_slot(int index, bit [31:0] value);
+      undo_t entry;
+      entry.in_stash = 0;
+      entry.index = index;
+      entry.old_value = {9'd0, slot[index]};
+      undo.push_back(entry);
+      slot[index] = value;
+    endfunction
+
+    function void write_stash(int index, bit [40:0] value);
+      undo_t entry;
+      entry.in_stash = 1;
+      entry.index = index;
+      entry.old_value = stash[index];
+      undo.push_back(entry);
+      stash[index] = value;
+    endfunction
+
+    function void update(bit [8:0] bucket, bit [11:0] tag, bit [18:0] offset);
+      int base;
+      int oldest;
+      bit [18:0] oldest_age;
+      base = bucket * SLOTS;
+
+      // same key in a slot or in the stash
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot[base+i][31] && slot[base+i][30:19] == tag) begin
+          write_slot(base + i, {1'b1, tag, offset});
+          return;
+        end
+      end
+      for (int i = 0; i < STASH_ENTRIES; i++) begin
+        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) begin
+          write_stash(i, {1'b1, bucket, tag, offset});
+          return;
+        end
+      end
+
+      // free slot, then free stash entry
+      for (int i = 0; i < SLOTS; i++) begin
+        if (!slot[base+i][31]) begin
+          write_slot(base + i, {1'b1, tag, offset});
+          return;
+        end
+      end
+      for (int i = 0; i < STASH_ENTRIES; i++) begin
+        if (!stash[i][40]) begin
+          write_stash(i, {1'b1, bucket, tag, offset});
+          return;
+        end
+      end
+
+      // replace the oldest slot, lowest index on a tie
+      oldest = 0;
+      oldest_age = offset - slot[base][18:0];
+      for (int i = 1; i < SLOTS; i++) begin
+        bit [18:0] age;
+        age = offset - slot[base+i][18:0];
+        if (age > oldest_age) begin
+          oldest = i;
+          oldest_age = age;
+        end
+      end
+      replaced = 1;
+      replaced_offset = slot[base+oldest][18:0];
+      write_slot(base + oldest, {1'b1, tag, offset});
+    endfunction
+
+    function lookup_result_t lookup(bit [8:0] bucket, bit [11:0] tag);
+      lookup_result_t result;
+      result.hit = 0;
+      result.offset = 0;
+      result.replaced = replaced;
+      result.replaced_offset = replaced_offset;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot[bucket*SLOTS+i][31] && slot[bucket*SLOTS+i][30:19] == tag) begin
+          result.hit = 1;
+          result.offset = slot[bucket*SLOTS+i][18:0];
+          return result;
+        end
+      end
+      for (int i = 0; i < STASH_ENTRIES; i++) begin
+        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) begin
+          result.hit = 1;
+          result.offset = stash[i][18:0];
+          return result;
+        end
+      end
+      return result;
+    endfunction
+
+    function void commit();
+      undo.delete();
+      scrubbed_zones = 0;
+    endfunction
+
+    // Restored entries in a zone scrubbed since the undo log was emptied come
+    // back empty, so that a scrub is never undone.
+    function void rollback();
+      for (int i = undo.size() - 1; i >= 0; i--) begin
+        bit [40:0] value;
+        value = undo[i].old_value;
+        if (value[40 - 9*int'(!undo[i].in_stash)] && scrubbed_zones[value[18:15]]) value = 0;
+        if (undo[i].in_stash) stash[undo[i].index] = value;
+        else slot[undo[i].index] = value[31:0];
+      end
+      undo.delete();
+      scrubbed_zones = 0;
+    endfunction
+
+    // the whole walk of one zone at once
+    function void scrub(bit [3:0] zone);
+      foreach (slot[i]) begin
+        if (slot[i][31] && slot[i][18:15] == zone) begin
+          slot[i] = 0;
+          scrub_drops++;
+        end
+      end
+      foreach (stash[i]) begin
+        if (stash[i][40] && stash[i][18:15] == zone) begin
+          stash[i] = 0;
+          scrub_drops++;
+        end
+      end
+      scrubbed_zones[zone] = 1;
+    endfunction
+
+    function void apply(index_op_t op);
+      case (op.kind)
+        OP_UPDATE:   update(op.bucket, op.tag, op.offset);
+        OP_COMMIT:   commit();
+        OP_ROLLBACK: rollback();
+        OP_CLEAR:    clear();
+        OP_SCRUB:    scrub(op.zone);
+        default:     ;
+      endcase
+    endfunction
+
+    function int stash_used();
+      int count;
+      count = 0;
+      foreach (stash[i]) if (stash[i][40]) count++;
+      return count;
+    endfunction
+  endclass
+
+  // One expected log unit. An exception lets a word take a second value or
+  // leaves some of its bits free, where the specification allows either.
+  class log_unit;
+    bit [31:0] sequence_number;
+    bit [31:0] word [UNIT_WORDS];
+    bit [15:0] first_record;
+    bit        flushed;
+    int        last_batch;
+    bit        has_end;
+    bit [18:0] end_offset;
+    bit [18:0] end_offset_alt;
+    int        exception_word [$];
+    bit [31:0] exception_value [$];
+    bit [31:0] exception_mask [$];
+
+    function new(bit [31:0] sequence_value);
+      sequence_number = sequence_value;
+      foreach (word[i]) word[i] = 0;
+      first_record = 16'hFFFF;
+      flushed = 0;
+      last_batch = -1;
+      has_end = 0;
+    endfunction
+
+    function void allow(int index, bit [31:0] value, bit [31:0] mask);
+      exception_word.push_back(index);
+      exception_value.push_back(value);
+      exception_mask.push_back(mask);
+    endfunction
+
+    function bit word_matches(int index, bit [31:0] seen);
+      if (seen == word[index]) return 1;
+      foreach (exception_word[i]) begin
+        if (exception_word[i] == index &&
+            (seen & exception_mask[i]) == (exception_value[i] & exception_mask[i])) return 1;
+      end
+      return 0;
+    endfunction
+  endclass
+
+  // Builds the expected log from the records that the bench sends, unit by
+  // unit, in the order in which the engine must write them.
+  class log_model;
+    log_unit   current;
+    log_unit   finished [$];
+    int        position;
+    bit        open;
+    bit [31:0] batch_crc;
+    int        zone_seen;
+    bit        zone_changed;
+    bit [3:0]  new_zone;
+
+    function new();
+      open = 0;
+      position = 2;
+      zone_seen = -1;
+    endfunction
+
+    function void start(bit [31:0] sequence_value);
+      current = new(sequence_value);
+      position = 2;
+      open = 1;
+      batch_crc = 32'hFFFFFFFF;
+      zone_seen = -1;
+    endfunction
+
+    function bit [18:0] offset();
+      return {current.sequence_number[8:0], position[9:0]};
+    endfunction
+
+    function bit [31:0] next_sequence();
+      return current.sequence_number;
+    endfunction
+
+    function void close_unit();
+      current.word[0] = current.sequence_number;
+      current.word[1] = {MAGIC, current.first_record};
+      finished.push_back(current);
+      current = new(current.sequence_number + 1);
+      position = 2;
+    endfunction
+
+    function void put_word(bit [31:0] value, bit in_batch);
+      current.word[position] = value;
+      if (in_batch) batch_crc = crc_word(batch_crc, value);
+      position++;
+      if (position == UNIT_WORDS) close_unit();
+    endfunction
+
+    function void mark_record_start();
+      if (current.first_record == 16'hFFFF) current.first_record = position;
+    endfunction
+
+    // called at each PUT header: the engine starts a zone's scrub when the
+    // offset of a placed record enters a new zone
+    function void note_zone();
+      bit [3:0] zone;
+      zone = offset() >> 15;
+      zone_changed = (zone_seen != int'(zone));
+      new_zone = zone;
+      zone_seen = zone;
+    endfunction
+
+    function bit [18:0] put_record(bit [31:0] hash, int klen, int vlen,
+                                   byte unsigned key[$], byte unsigned value[$], int batch);
+      bit [18:0] record_offset;
+      note_zone();
+      mark_record_start();
+      record_offset = offset();
+      put_word(hash, 1);
+      put_word({4'd0, 4'd1, 4'd0, vlen[11:0], 1'b0, klen[6:0]}, 1);
+      for (int i = 0; i < ceil_div(klen, 4); i++) begin
+        bit [31:0] value_word;
+        value_word = 0;
+        for (int j = 0; j < 4; j++) if (4*i + j < key.size()) value_word[8*j +: 8] = key[4*i + j];
+        put_word(value_word, 1);
+      end
+      for (int i = 0; i < ceil_div(vlen, 4); i++) begin
+        bit [31:0] value_word;
+        value_word = 0;
+        for (int j = 0; j < 4; j++) if (4*i + j < value.size()) value_word[8*j +: 8] = value[4*i + j];
+        put_word(value_word, 1);
+      end
+      current.last_batch = batch;
+      return record_offset;
+    endfunction
+
+    // COMMIT or ABORT; returns the batch CRC that it wrote
+    function bit [31:0] end_record(bit abort, bit [15:0] batch_id, int records, int batch);
+      bit [31:0] crc;
+      crc = (records == 0) ? 32'h0 : ~batch_crc;
+      mark_record_start();
+      put_word(crc, 0);
+      put_word({4'd0, abort ? 4'd3 : 4'd2, records[7:0], batch_id}, 0);
+      // a record that ends at word 1023 closes its unit inside put_word
+      if (position == 2) begin
+        log_unit previous;
+        previous = finished[$];
+        previous.has_end = 1;
+        previous.end_offset = {current.sequence_number[8:0], 10'd0};
+        previous.end_offset_alt = {current.sequence_number[8:0], 10'd2};
+        previous.last_batch = batch;
+      end else begin
+        current.has_end = 1;
+        current.end_offset = offset();
+        current.end_offset_alt = offset();
+        current.last_batch = batch;
+      end
+      batch_crc = 32'hFFFFFFFF;
+      return crc;
+    endfunction
+
+    function void restart_record(bit commit_valid, bit [31:0] commit_crc, bit [15:0] commit_id,
+                                 bit [18:0] commit_end, bit [18:0] commit_end_alt);
+      int body_unit_word;
+      log_unit body_unit;
+      mark_record_start();
+      put_word(commit_valid ? commit_crc : 32'h0, 0);
+      put_word({4'd0, 4'd4, 8'd0, commit_valid ? commit_id : 16'h0}, 0);
+      body_unit = current;
+      body_unit_word = position;
+      put_word({commit_valid, 12'd0, commit_end}, 0);
+      if (!commit_valid) body_unit.allow(body_unit_word, 32'h0, 32'h8000_0000);
+      else if (commit_end_alt != commit_end) body_unit.allow(body_unit_word, {1'b1, 12'd0, commit_end_alt}, '1);
+    endfunction
+
+    function bit has_content();
+      return position > 2;
+    endfunction
+
+    // idle flush: a PAD record and zeros fill the unit
+    function void flush();
+      if (!has_content()) return;
+      if (current.first_record == 16'hFFFF && position < UNIT_WORDS - 1) begin
+        current.allow(1, {MAGIC, 16'(position)}, '1);
+      end
+      current.flushed = 1;
+      close_unit();
+    endfunction
+  endclass
+
+  // what a replay of a recovery stream must do
+  typedef struct {
+    int        kind;
+    bit [31:0] hash;
+    bit [18:0] offset;
+  } replay_op_t;
+
+  class replay_result;
+    replay_op_t ops [$];
+    bit         any_good;
+    bit [31:0]  last_good_sequence;
+    bit         commit_valid;
+    bit [31:0]  commit_crc;
+    bit [15:0]  commit_id;
+    bit [18:0]  commit_end;
+    bit [18:0]  commit_end_alt;
+    int         commits;
+    bit         ended_bad;
+    int         units_read;
+    bit         tail_partial;
+  endclass
+
+  // Replays a stream of units as the specification's recovery rules say. Each
+  // unit is 1024 words; unit_ok is 0 for a unit whose rcv_tlast is not on beat
+  // 255. Replay ends at the first bad unit.
+  class replay_model;
+    static function replay_result run(log_unit units [$], bit unit_ok [$]);
+      replay_result result;
+      bit        have_previous;
+      bit [31:0] previous_sequence;
+      bit        need_start;
+      bit        discard;
+      int        records;
+      bit        batch_open;
+      bit [31:0] crc;
+      // record being parsed
+      bit [31:0] record_word [$];
+      bit [18:0] record_offset;
+      int        record_length;
+      bit        in_record;
+      int        good_units [$];
+
+      result = new();
+      result.any_good = 0;
+      result.commit_valid = 0;
+      result.commit_crc = 0;
+      result.commit_id = 0;
+      result.commit_end = 0;
+      result.commit_end_alt = 0;
+      result.commits = 0;
+      result.ended_bad = 0;
+      result.units_read = 0;
+      result.tail_partial = 0;
+      have_previous = 0;
+
+      // units that pass the header checks, in order
+      foreach (units[u]) begin
+        bit [31:0] sequence_value;
+        sequence_value = units[u].word[0];
+        if (!unit_ok[u] || units[u].word[1][31:16] != MAGIC) break;
+        if (have_previous && sequence_value != previous_sequence + 1) break;
+        have_previous = 1;
+        previous_sequence = sequence_value;
+        good_units.push_back(u);
+      end
+      result.units_read = good_units.size();
+      if (good_units.size() == 0) return result;
+      result.any_good = 1;
+      result.last_good_sequence = previous_sequence;
+
+      need_start = 1;
+      discard = 0;
+      records = 0;
+      batch_open = 0;
+      crc = 32'hFFFFFFFF;
+      in_record = 0;
+
+      foreach (good_units[g]) begin
+        int u;
+        int word_index;
+        bit [31:0] sequence_value;
+        u = good_units[g];
+        sequence_value = units[u].word[0];
+        word_index = 2;
+        if (need_start) begin
+          if (units[u].word[1][15:0] == 16'hFFFF) continue;
+          word_index = units[u].word[1][15:0];
+          need_start = 0;
+          in_record = 0;
+        end
+        while (word_index < UNIT_WORDS) begin
+          bit [31:0] value;
+          value = units[u].word[word_index];
+          if (!in_record) begin
+            // a lone zero at word 1023 is padding when the next unit's
+            // first record sits at word 2
+            if (word_index == UNIT_WORDS - 1 && g + 1 < good_units.size() &&
+                units[good_units[g+1]].word[1][15:0] == 16'd2) begin
+              break;
+            end
+            in_record = 1;
+            record_word.delete();
+            record_offset = {sequence_value[8:0], word_index[9:0]};
+            record_length = 2;
+          end
+          record_word.push_back(value);
+          word_index++;
+
+          if (record_word.size() == 2) begin
+            bit [3:0] record_type;
+            record_type = record_word[1][27:24];
+            case (record_type)
+              RT_PAD: begin
+                in_record = 0;
+                break;
+              end
+              RT_PUT: begin
+                record_length = 2 + ceil_div(record_word[1][6:0], 4) + ceil_div(record_word[1][19:8], 4);
+                if (!discard) batch_open = 1;
+              end
+              RT_RESTART: record_length = 3;
+              RT_COMMIT, RT_ABORT: record_length = 2;
+              default: begin
+                // the length is unknown, so parsing restarts at the next
+                // unit's first record
+                if (!discard) begin
+                  replay_op_t op;
+                  op.kind = OP_ROLLBACK;
+                  result.ops.push_back(op);
+                  discard = 1;
+                end
+                in_record = 0;
+                need_start = 1;
+                break;
+              end
+            endcase
+          end
+
+          if (in_record && record_word.size() == record_length) begin
+            bit [3:0] record_type;
+            bit [18:0] after;
+            bit [18:0] after_alt;
+            record_type = record_word[1][27:24];
+            in_record = 0;
+            if (word_index == UNIT_WORDS) begin
+              after = {sequence_value[8:0] + 9'd1, 10'd2};
+              after_alt = {sequence_value[8:0] + 9'd1, 10'd0};
+            end else begin
+              after = {sequence_value[8:0], word_index[9:0]};
+              after_alt = after;
+            end
+            if (discard) begin
+              if (record_type == RT_RESTART &&
+                  record_word[2][31] == result.commit_valid &&
+                  (!result.commit_valid || record_word[2][18:0] == result.commit_end ||
+                   record_word[2][18:0] == result.commit_end_alt)) begin
+                discard = 0;
+                records = 0;
+                batch_open = 0;
+                crc = 32'hFFFFFFFF;
+              end
+            end else begin
+              case (record_type)
+                RT_PUT: begin
+                  records++;
+                  batch_open = 1;
+                  if (records == 65) begin
+                    replay_op_t op;
+                    op.kind = OP_ROLLBACK;
+                    result.ops.push_back(op);
+                    discard = 1;
+                  end else begin
+                    replay_op_t op;
+                    op.kind = OP_UPDATE;
+                    op.hash = record_word[0];
+                    op.offset = record_offset;
+                    result.ops.push_back(op);
+                    foreach (record_word[i]) crc = crc_word(crc, record_word[i]);
+                  end
+                end
+                RT_COMMIT: begin
+                  replay_op_t op;
+                  if (record_word[0] == (records == 0 ? 32'h0 : ~crc)) begin
+                    op.kind = OP_COMMIT;
+                    result.commit_valid = 1;
+                    result.commit_crc = record_word[0];
+                    result.commit_id = record_word[1][15:0];
+                    result.commit_end = after;
+                    result.commit_end_alt = after_alt;
+                    result.commits++;
+                  end else begin
+                    op.kind = OP_ROLLBACK;
+                    discard = 1;
+                  end
+                  result.ops.push_back(op);
+                  records = 0;
+                  batch_open = 0;
+                  crc = 32'hFFFFFFFF;
+                end
+                RT_ABORT: begin
+                  replay_op_t op;
+                  op.kind = OP_ROLLBACK;
+                  result.ops.push_back(op);
+                  records = 0;
+                  batch_open = 0;
+                  crc = 32'hFFFFFFFF;
+                end
+                RT_RESTART: begin
+                  if (batch_open) begin
+                    replay_op_t op;
+                    op.kind = OP_ROLLBACK;
+                    result.ops.push_back(op);
+                  end
+                  records = 0;
+                  batch_open = 0;
+                  crc = 32'hFFFFFFFF;
+                end
+                default: ;
+              endcase
+            end
+          end
+        end
+      end
+
+      // a partial header word at the very end can be padding or a record
+      result.tail_partial = in_record && !batch_open;
+      if (discard) begin
+        result.ended_bad = 1;
+      end else if (batch_open) begin
+        replay_op_t op;
+        op.kind = OP_ROLLBACK;
+        result.ops.push_back(op);
+        result.ended_bad = 1;
+      end
+      return result;
+    endfunction
+  endclass
+
+  // bench-side records
+  typedef struct {
+    logic [127:0] data;
+    bit           last;
+    bit           user;
+    int           serial;
+    bit           header;
+    int           gap;
+  } host_beat_t;
+
+  typedef struct {
+    logic [127:0] data;
+    bit           last;
+  } rcv_beat_t;
+
+  typedef struct {
+    bit [31:0] hash;
+    int        accept_cycle;
+    int        first_valid;
+  } lookup_t;
+
+  typedef struct {
+    int           klen;
+    int           vlen;
+    byte unsigned key [$];
+    byte unsigned value [$];
+  } put_t;
+
+  typedef struct {
+    int cycle;
+    int bound [4];
+  } sync_point_t;
+
+  localparam int ERR_NONE        = 0;
+  localparam int ERR_COUNT       = 1;
+  localparam int ERR_TLAST_HEAD  = 2;
+  localparam int ERR_BAD_PUT     = 3;
+  localparam int ERR_CUT         = 4;
+  localparam int ERR_EXTRA_BEATS = 5;
+
+  // the flush begins 64 cycles after IDLE_TIMEOUT at the latest; we allow
+  // 8 more for the unit buffer read and the pin register before tvalid
+  localparam int FLUSH_LATE    = 64 + 8;
+  // a gap this much longer than IDLE_TIMEOUT always ends in a flush
+  localparam int FLUSH_MARGIN  = 160;
+  localparam int LOOKUP_BUDGET = 11;
+  // D may be judged old or new within 16 cycles of its change; 4 more
+  // cycles cover the flash pin register between the port and the packer
+  localparam int DURABLE_SLACK = 20;
+
+  // The scoreboard: host batch generator, expected log and index, and the
+  // checks on units and lookups. The bench module only drives and samples.
+  class scoreboard;
+    string        test_name;
+    random_source rng;
+    int           cycle;
+    bit           finished;
+
+    log_model  log;
+    index_bank settled [4];
+    index_bank overlay;
+    index_op_t bank_ops [4][$];
+    int        bank_ops_base [4];
+    int        bank_low [4];
+
+    // per batch, by serial number
+    int        batch_header_cycle [$];
+    int        batch_end_cycle [$];
+    int        batch_op_end [$];
+    int        committed_serials [$];
+    int        aborted_serials [$];
+    int        batch_serial;
+    sync_point_t sync_points [$];
+
+    // durable position as the flash stream shows it
+    bit        durable_valid;
+    bit [18:0] durable;
+    bit [18:0] durable_alt;
+    bit        durable_previous_valid;
+    bit [18:0] durable_previous;
+    int        durable_change_cycle;
+
+    // register values the bench expects
+    bit [31:0] reg_first_sequence;
+    bit [31:0] reg_idle_timeout;
+    int        idle_timeout;
+    bit        last_commit_valid;
+    bit [15:0] last_commit_id;
+
+    bit        optional_flush;
+    int        replay_end_cycle;
+    int        last_host_beat;
+    bit        capture_units;
+    log_unit   captured [$];
+    int        units_seen;
+    int        last_unit_done_cycle;
+    bit [31:0] known_hashes [$];
+
+    host_beat_t host_queue [$];
+    rcv_beat_t  rcv_queue [$];
+    lookup_t    lookup_outstanding [$];
+
+    // statistics
+    int        lookups_checked;
+    int        lookups_exact;
+    int        max_idle_latency;
+    bit        measure_latency;
+
+    // the batch being planned
+    put_t plan_puts [$];
+    int   plan_id;
+    int   plan_count_field;
+    int   plan_error;
+    int   plan_error_put;
+    int   plan_error_beat;
+    int   plan_junk;
+    bit   plan_abort;
+    int   plan_gap;
+
+    function new(string name, int seed);
+      test_name = name;
+      rng = new(seed);
+      cycle = 0;
+      finished = 0;
+      log = new();
+      for (int b = 0; b < 4; b++) settled[b] = new();
+      overlay = new();
+      batch_serial = 0;
+      units_seen = 0;
+      last_unit_done_cycle = 0;
+      capture_units = 0;
+      lookups_checked = 0;
+      lookups_exact = 0;
+      max_idle_latency = 0;
+      measure_latency = 0;
+      reset_index_model();
+      forget_core_state();
+    endfunction
+
+    function void fail(string message);
+      if (!finished) begin
+        finished = 1;
+        $display("BENCH FAIL %s (test %s, core cycle %0d, %0t)", message, test_name, cycle, $time);
+        $finish;
+      end
+    endfunction
+
+    function void reset_index_model();
+      for (int b = 0; b < 4; b++) begin
+        settled[b].clear();
+        bank_ops[b].delete();
+        bank_ops_base[b] = 0;
+        bank_low[b] = 0;
+      end
+      sync_points.delete();
+    endfunction
+
+    function void set_durable(bit valid, bit [18:0] value, bit [18:0] value_alt);
+      durable_previous_valid = durable_valid;
+      durable_previous = durable;
+      durable_valid = valid;
+      durable = value;
+      durable_alt = value_alt;
+      durable_change_cycle = cycle;
+    endfunction
+
+    // what the bench forgets when the core is reset
+    function void forget_core_state();
+      host_queue.delete();
+      rcv_queue.delete();
+      lookup_outstanding.delete();
+      log.finished.delete();
+      log.open = 0;
+      reset_index_model();
+      set_durable(0, 0, 0);
+      durable_previous_valid = 0;
+      durable_change_cycle = -1000;
+      committed_serials.delete();
+      aborted_serials.delete();
+      reg_first_sequence = 0;
+      reg_idle_timeout = 1024;
+      idle_timeout = 1024;
+      last_commit_valid = 0;
+      last_commit_id = 0;
+      optional_flush = 0;
+    endfunction
+
+    function void open_log(bit [31:0] first_sequence);
+      log.start(first_sequence);
+      set_durable(0, 0, 0);
+    endfunction
+
+    function int bank_ops_end(int bank);
+      return bank_ops_base[bank] + bank_ops[bank].size();
+    endfunction
+
+    //------------------------------------------------------------------------
+    // batch generation: host beats, expected records and index operations
+    //------------------------------------------------------------------------
+
+    function bit [31:0] key_hash(byte unsigned key [$], int klen);
+      byte unsigned padded [$];
+      for (int i = 0; i < klen; i++) padded.push_back(i < key.size() ? key[i] : 8'h00);
+      return crc_of_bytes(padded);
+    endfunction
+
+    function put_t random_put(int klen, int vlen);
+      put_t put;
+      put.klen = klen;
+      put.vlen = vlen;
+      for (int i = 0; i < klen; i++) put.key.push_back(8'(rng.next()));
+      for (int i = 0; i < vlen; i++) put.value.push_back(8'(rng.next()));
+      return put;
+    endfunction
+
+    // a key whose hash selects the given bank and bucket
+    function put_t targeted_put(int bank, int bucket, int vlen);
+      put_t put;
+      bit [31:0] hash;
+      forever begin
+        put = random_put(8, vlen);
+        hash = key_hash(put.key, 8);
+        if (int'(hash[1:0]) == bank && int'(hash[10:2]) == bucket) return put;
+      end
+    endfunction
+
+    function void plan_reset();
+      plan_puts.delete();
+      plan_id = rng.range(0, 65535);
+      plan_count_field = -1;
+      plan_error = ERR_NONE;
+      plan_error_put = 0;
+      plan_error_beat = 0;
+      plan_junk = 0;
+      plan_abort = 0;
+      plan_gap = 0;
+    endfunction
+
+    function logic [127:0] junk_beat();
+      return {rng.next(), rng.next(), rng.next(), rng.next()};
+    endfunction
+
+    function void push_beat(logic [127:0] data, bit last, bit user, int serial, bit header, int gap);
+      host_beat_t beat;
+      beat.data = data;
+      beat.last = last;
+      beat.user = last ? user : rng.next() % 2 == 1;
+      beat.serial = serial;
+      beat.header = header;
+      beat.gap = gap;
+      host_queue.push_back(beat);
+    endfunction
+
+    // bytes of a key or value, 16 to a beat, junk in the padding
+    function logic [127:0] data_beat(byte unsigned bytes [$], int length, int beat_index);
+      logic [127:0] data;
+      data = junk_beat();
+      for (int i = 0; i < 16; i++) begin
+        if (16*beat_index + i < length) data[8*i +: 8] = bytes[16*beat_index + i];
+      end
+      return data;
+    endfunction
+
+    // Queues the planned batch: host beats, its records in the expected log,
+    // its index operations, and its outcome.
+    function void queue_batch();
+      int   serial;
+      int   count_field;
+      int   records;
+      bit   abort;
+      bit   ended;
+      int   gap;
+      logic [127:0] header;
+
+      serial = batch_serial++;
+      batch_header_cycle.push_back(-1);
+      batch_end_cycle.push_back(-1);
+      count_field = (plan_count_field >= 0) ? plan_count_field : plan_puts.size();
+      gap = plan_gap;
+
+      // a long enough gap ends in a flush of the partly filled unit
+      if (gap >= idle_timeout + FLUSH_MARGIN) log.flush();
+
+      header = junk_beat();
+      header[127:23] = '0;
+      header[15:0] = plan_id[15:0];
+      header[22:16] = count_field[6:0];
+      records = 0;
+      abort = plan_abort;
+      ended = 0;
+
+      if (plan_error == ERR_COUNT) begin
+        push_beat(header, plan_junk == 0, plan_abort, serial, 1, gap);
+        for (int i = 0; i < plan_junk; i++) push_beat(junk_beat(), i == plan_junk - 1, 0, serial, 0, 0);
+        abort = 1;
+        ended = 1;
+      end else if (plan_error == ERR_TLAST_HEAD) begin
+        push_beat(header, 1, plan_abort, serial, 1, gap);
+        abort = 1;
+        ended = 1;
+      end else begin
+        push_beat(header, 0, 0, serial, 1, gap);
+      end
+
+      for (int p = 0; p < plan_puts.size() && !ended; p++) begin
+        put_t put;
+        int key_beats;
+        int value_beats;
+        int last_beat;
+        logic [127:0] put_header;
+        bit [31:0] hash;
+        bit [18:0] offset;
+        byte unsigned key_seen [$];
+        byte unsigned value_seen [$];
+        index_op_t update_op;
+
+        put = plan_puts[p];
+        put_header = '0;
+        put_header[6:0] = put.klen[6:0];
+        put_header[27:16] = put.vlen[11:0];
+
+        if (plan_error == ERR_BAD_PUT && p == plan_error_put) begin
+          push_beat(put_header, plan_junk == 0, plan_abort, serial, 0, 0);
+          for (int i = 0; i < plan_junk; i++) push_beat(junk_beat(), i == plan_junk - 1, plan_abort, serial, 0, 0);
+          abort = 1;
+          ended = 1;
+          break;
+        end
+
+        key_beats = ceil_div(put.klen, 16);
+        value_beats = ceil_div(put.vlen, 16);
+        last_beat = key_beats + value_beats;
+        if (plan_error == ERR_CUT && p == plan_error_put) last_beat = plan_error_beat;
+
+        for (int beat_index = 0; beat_index <= last_beat; beat_index++) begin
+          logic [127:0] data;
+          bit last;
+          if (beat_index == 0) data = put_header;
+          else if (beat_index <= key_beats) data = data_beat(put.key, put.klen, beat_index - 1);
+          else data = data_beat(put.value, put.vlen, beat_index - 1 - key_beats);
+          last = (beat_index == last_beat) &&
+                 ((plan_error == ERR_CUT && p == plan_error_put) ||
+                  (p == plan_puts.size() - 1 && plan_error != ERR_EXTRA_BEATS));
+          push_beat(data, last, plan_abort, serial, 0, 0);
+        end
+
+        // what reached the engine, padded with zeros to the declared lengths
+        for (int i = 0; i < put.klen; i++) begin
+          if (i < 16 * (last_beat < key_beats ? last_beat : key_beats)) key_seen.push_back(put.key[i]);
+        end
+        for (int i = 0; i < put.vlen; i++) begin
+          if (i < 16 * (last_beat - key_beats)) value_seen.push_back(put.value[i]);
+        end
+        hash = key_hash(key_seen, put.klen);
+        offset = log.put_record(hash, put.klen, put.vlen, key_seen, value_seen, serial);
+        if (log.zone_changed) begin
+          for (int b = 0; b < 4; b++) begin
+            index_op_t scrub_op;
+            scrub_op.kind = OP_SCRUB;
+            scrub_op.zone = log.new_zone + 4'd1;
+            scrub_op.batch = serial;
+            bank_ops[b].push_back(scrub_op);
+          end
+        end
+        update_op.kind = OP_UPDATE;
+        update_op.bucket = hash[10:2];
+        update_op.tag = hash[22:11];
+        update_op.offset = offset;
+        update_op.batch = serial;
+        bank_ops[hash[1:0]].push_back(update_op);
+        known_hashes.push_back(hash);
+        records++;
+
+        if (plan_error == ERR_CUT && p == plan_error_put) begin
+          abort = 1;
+          ended = 1;
+        end
+      end
+
+      if (!ended && plan_error == ERR_EXTRA_BEATS) begin
+        for (int i = 0; i < plan_junk; i++) push_beat(junk_beat(), i == plan_junk - 1, plan_abort, serial, 0, 0);
+        abort = 1;
+      end
+
+      void'(log.end_record(abort, plan_id[15:0], records, serial));
+      for (int b = 0; b < 4; b++) begin
+        index_op_t end_op;
+        end_op.kind = abort ? OP_ROLLBACK : OP_COMMIT;
+        end_op.batch = serial;
+        bank_ops[b].push_back(end_op);
+        batch_op_end.push_back(bank_ops_end(b));
+      end
+      if (abort) begin
+        aborted_serials.push_back(serial);
+      end else begin
+        committed_serials.push_back(serial);
+        last_commit_valid = 1;
+        last_commit_id = plan_id[15:0];
+      end
+    endfunction
+
+    // the usual case: a legal batch of the given puts
+    function void queue_puts(put_t puts [$], bit abort, int gap);
+      plan_reset();
+      plan_puts = puts;
+      plan_abort = abort;
+      plan_gap = gap;
+      queue_batch();
+    endfunction
+
+    // a format error, followed by a committed batch
+    function void queue_error_batch(int error, int count_field, int error_put, int error_beat, int junk,
+                                    int klen, int vlen);
+      plan_reset();
+      for (int i = 0; i < 3; i++) plan_puts.push_back(random_put(rng.range(1, 64), rng.range(0, 100)));
+      if (error == ERR_BAD_PUT) begin
+        plan_puts[error_put].klen = klen;
+        plan_puts[error_put].vlen = vlen;
+      end
+      if (error == ERR_CUT) plan_puts[error_put] = random_put(klen, vlen);
+      plan_error = error;
+      plan_count_field = count_field;
+      plan_error_put = error_put;
+      plan_error_beat = error_beat;
+      plan_junk = junk;
+      queue_batch();
+      queue_puts('{random_put(rng.range(1, 64), rng.range(0, 64))}, 0, 0);
+    endfunction
+
+    function put_t mixed_put();
+      int choice;
+      choice = rng.range(0, 99);
+      if (choice < 50) return random_put(rng.range(1, 16), rng.range(0, 48));
+      if (choice < 80) return random_put(rng.range(1, 64), rng.range(0, 300));
+      if (choice < 95) return random_put(rng.range(1, 64), rng.range(300, 2048));
+      return random_put(64, 2048);
+    endfunction
+
+    // one-put batches, 64-put batches, the largest put and random mixes
+    function void queue_mixed_batch(int abort_percent);
+      put_t puts [$];
+      int choice;
+      choice = rng.range(0, 99);
+      if (choice < 10) begin
+        puts.push_back(random_put(64, 2048));
+      end else if (choice < 35) begin
+        puts.push_back(random_put(rng.range(1, 16), rng.range(0, 32)));
+      end else if (choice < 50) begin
+        for (int i = 0; i < 64; i++) puts.push_back(random_put(rng.range(1, 16), rng.range(0, 16)));
+      end else begin
+        int count;
+        count = rng.range(1, 64);
+        for (int i = 0; i < count; i++) puts.push_back(mixed_put());
+      end
+      queue_puts(puts, rng.chance(abort_percent), 0);
+    endfunction
+
+    // Queues one-put batches until the last one's PUT record ends the given
+    // number of words before the end of a unit, so that its COMMIT record
+    // starts there.
+    function void queue_to_unit_end(int words_left);
+      forever begin
+        int room;
+        int value_words;
+        room = UNIT_WORDS - log.position;
+        value_words = room - 3 - words_left;
+        if (value_words >= 0 && value_words <= 512) begin
+          queue_puts('{random_put(4, 4 * value_words)}, 0, 0);
+          return;
+        end
+        // a filler batch of 5 words plus its value
+        if (value_words > 512) value_words = room - 5 - (3 + words_left + 256);
+        else value_words = 512;
+        if (value_words > 512) value_words = 512;
+        if (value_words < 0) value_words = 0;
+        queue_puts('{random_put(4, 4 * value_words)}, 0, 0);
+      end
+    endfunction
+
+    // the number of units the log has closed since it was opened
+    function int units_closed();
+      return units_seen + log.finished.size();
+    endfunction
+
+    //------------------------------------------------------------------------
+    // observed units
+    //------------------------------------------------------------------------
+
+    function void check_unit(bit [31:0] words [UNIT_WORDS], int first_valid);
+      log_unit expected;
+      if (log.finished.size() == 0 && optional_flush && log.has_content()) begin
+        $display("unit %08h holding only the RESTART record flushed %0d cycles after the replay ended",
+                 words[0], first_valid - replay_end_cycle);
+        log.flush();
+      end
+      if (log.finished.size() == 0) begin
+        fail($sformatf("unit %08h was sent but the bench expects no unit (next record word at %05h, last host beat at cycle %0d, first beat of the unit at %0d)",
+                       words[0], log.offset(), last_host_beat, first_valid));
+        return;
+      end
+      expected = log.finished.pop_front();
+      for (int w = 0; w < UNIT_WORDS; w++) begin
+        if (!expected.word_matches(w, words[w])) begin
+          fail($sformatf("unit %08h word %0d (beat %0d) is %08h, expected %08h", expected.sequence_number,
+                         w, w / 4, words[w], expected.word[w]));
+          return;
+        end
+      end
+
+      // flush timing against the last host beat
+      if (expected.flushed && expected.last_batch >= 0 && batch_end_cycle[expected.last_batch] >= 0) begin
+        int quiet;
+        int last_beat;
+        last_beat = batch_end_cycle[expected.last_batch];
+        quiet = first_valid - last_beat;
+        if (quiet < idle_timeout)
+          fail($sformatf("unit %08h was flushed %0d cycles after the last host beat, IDLE_TIMEOUT is %0d",
+                         expected.sequence_number, quiet, idle_timeout));
+        if (last_unit_done_cycle <= last_beat + idle_timeout && quiet > idle_timeout + FLUSH_LATE)
+          fail($sformatf("unit %08h was flushed %0d cycles after the last host beat, IDLE_TIMEOUT is %0d",
+                         expected.sequence_number, quiet, idle_timeout));
+      end
+
+      if (expected.has_end) set_durable(1, expected.end_offset, expected.end_offset_alt);
+      if (capture_units) begin
+        log_unit copy;
+        copy = new(words[0]);
+        copy.word = words;
+        captured.push_back(copy);
+      end
+      units_seen++;
+      last_unit_done_cycle = cycle;
+    endfunction
+
+    //------------------------------------------------------------------------
+    // lookups
+    //------------------------------------------------------------------------
+
+    function bit pending_for(bit [18:0] value, bit valid_d, bit [18:0] d);
+      if (!valid_d) return 1;
+      return at_or_after(value, d, log.offset());
+    endfunction
+
+    // whether a bank state allows the response, given the D values that the
+    // response may have used
+    function bit response_matches(lookup_result_t state, bit hit, bit pending, bit [18:0] offset,
+                                  bit use_previous);
+      bit [18:0] judged;
+      if (state.hit) begin
+        if (!hit || offset != state.offset) return 0;
+        judged = state.offset;
+      end else begin
+        if (hit || offset != 0) return 0;
+        if (!state.replaced) return !pending;
+        judged = state.replaced_offset;
+      end
+      if (pending == pending_for(judged, durable_valid, durable)) return 1;
+      if (pending == pending_for(judged, durable_valid, durable_alt)) return 1;
+      if (use_previous && pending == pending_for(judged, durable_previous_valid, durable_previous)) return 1;
+      return 0;
+    endfunction
+
+    // Counter reads give a lower bound on the state each bank has reached;
+    // batch headers accepted after the lookup give an upper bound; and a
+    // bank never goes back to an older state for a later lookup. The answer
+    // must match one state in between.
+    function void check_lookup(lookup_t entry, bit hit, bit pending, bit [18:0] offset);
+      int bank;
+      int high;
+      int matched;
+      bit use_previous;
+      lookup_result_t state;
+      bank = entry.hash[1:0];
+      lookups_checked++;
+
+      if (measure_latency) begin
+        int latency;
+        latency = entry.first_valid - entry.accept_cycle;
+        if (latency > max_idle_latency) max_idle_latency = latency;
+        if (latency > LOOKUP_BUDGET)
+          fail($sformatf("idle lookup of %08h answered after %0d cycles", entry.hash, latency));
+      end
+
+      while (sync_points.size() > 0 && sync_points[0].cycle < entry.accept_cycle) begin
+        for (int b = 0; b < 4; b++) if (sync_points[0].bound[b] > bank_low[b]) bank_low[b] = sync_points[0].bound[b];
+        void'(sync_points.pop_front());
+      end
+
+      while (bank_ops_base[bank] < bank_low[bank] && bank_ops[bank].size() > 0) begin
+        settled[bank].apply(bank_ops[bank].pop_front());
+        bank_ops_base[bank]++;
+      end
+
+      high = 0;
+      while (high < bank_ops[bank].size()) begin
+        int serial;
+        serial = bank_ops[bank][high].batch;
+        if (serial >= 0 && (batch_header_cycle[serial] < 0 || batch_header_cycle[serial] > entry.accept_cycle)) break;
+        high++;
+      end
+
+      use_previous = (cycle - durable_change_cycle) <= DURABLE_SLACK;
+      matched = -1;
+      state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
+      if (response_matches(state, hit, pending, offset, use_previous)) matched = 0;
+      if (matched < 0 && high > 0) begin
+        overlay.copy_from(settled[bank]);
+        for (int k = 0; k < high && matched < 0; k++) begin
+          overlay.apply(bank_ops[bank][k]);
+          state = overlay.lookup(entry.hash[10:2], entry.hash[22:11]);
+          if (response_matches(state, hit, pending, offset, use_previous)) matched = k + 1;
+        end
+      end
+      if (high == 0) lookups_exact++;
+
+      if (matched < 0) begin
+        state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
+        fail($sformatf({"lookup of %08h (bank %0d, accepted at cycle %0d): seen hit %0d pending %0d offset %05h; ",
+                        "the oldest allowed state has hit %0d offset %05h replaced %0d/%05h, %0d newer operations ",
+                        "allowed, D %0d/%05h, W %05h"},
+                       entry.hash, bank, entry.accept_cycle, hit, pending, offset, state.hit, state.offset,
+                       state.replaced, state.replaced_offset, high, durable_valid, durable, log.offset()));
+        return;
+      end
+      bank_low[bank] = bank_ops_base[bank] + matched;
+    endfunction
+
+    // a read of both batch counters, made before the given cycle
+    function void add_sync(bit [31:0] committed, bit [31:0] aborted, int read_cycle);
+      sync_point_t point;
+      if (committed > committed_serials.size() || aborted > aborted_serials.size())
+        fail($sformatf("batch counters read %0d committed and %0d aborted, the bench sent %0d and %0d",
+                       committed, aborted, committed_serials.size(), aborted_serials.size()));
+      for (int b = 0; b < 4; b++) point.bound[b] = 0;
+      if (committed > 0) begin
+        int serial;
+        serial = committed_serials[committed - 1];
+        if (batch_end_cycle[serial] < 0) fail($sformatf("BATCHES_COMMITTED counts batch %0d before its last beat", serial));
+        for (int b = 0; b < 4; b++) point.bound[b] = batch_op_end[4*serial + b];
+      end
+      if (aborted > 0) begin
+        int serial;
+        serial = aborted_serials[aborted - 1];
+        if (batch_end_cycle[serial] < 0) fail($sformatf("BATCHES_ABORTED counts batch %0d before its last beat", serial));
+        for (int b = 0; b < 4; b++) if (batch_op_end[4*serial + b] > point.bound[b]) point.bound[b] = batch_op_end[4*serial + b];
+      end
+      point.cycle = read_cycle;
+      sync_points.push_back(point);
+    endfunction
+
+    // whether the last counter read covers every batch queued
+    function bit synced();
+      if (sync_points.size() == 0) return 0;
+      for (int b = 0; b < 4; b++) if (sync_points[$].bound[b] < bank_ops_end(b)) return 0;
+      return 1;
+    endfunction
+
+    //------------------------------------------------------------------------
+    // recovery
+    //------------------------------------------------------------------------
+
+    function void queue_rcv_unit(log_unit unit, int last_beat);
+      for (int beat = 0; beat <= last_beat; beat++) begin
+        rcv_beat_t entry;
+        entry.data = {unit.word[(4*beat+3) % UNIT_WORDS], unit.word[(4*beat+2) % UNIT_WORDS],
+                      unit.word[(4*beat+1) % UNIT_WORDS], unit.word[(4*beat) % UNIT_WORDS]};
+        entry.last = (beat == last_beat);
+        rcv_queue.push_back(entry);
+      end
+    endfunction
+
+    // the index and log after a replay
+    function void apply_replay(replay_result result);
+      reset_index_model();
+      foreach (result.ops[i]) begin
+        index_op_t op;
+        op.kind = result.ops[i].kind;
+        op.bucket = result.ops[i].hash[10:2];
+        op.tag = result.ops[i].hash[22:11];
+        op.offset = result.ops[i].offset;
+        op.batch = -1;
+        if (op.kind == OP_UPDATE) settled[result.ops[i].hash[1:0]].apply(op);
+        else for (int b = 0; b < 4; b++) settled[b].apply(op);
+      end
+      if (result.any_good) begin
+        log.start(result.last_good_sequence + 1);
+        log.restart_record(result.commit_valid, result.commit_crc, result.commit_id,
+                           result.commit_end, result.commit_end_alt);
+      end
+      set_durable(result.commit_valid, result.commit_end, result.commit_end_alt);
+      durable_previous_valid = durable_valid;
+      durable_previous = durable;
+      if (result.commit_valid) begin
+        last_commit_valid = 1;
+        last_commit_id = result.commit_id;
+      end
+    endfunction
+
+    function log_unit copy_unit(log_unit unit);
+      log_unit copy;
+      copy = new(unit.sequence_number);
+      copy.word = unit.word;
+      return copy;
+    endfunction
+  endclass
+
+endpackage

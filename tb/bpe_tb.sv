@@ -1,0 +1,1570 @@
+`timescale 1ns/1ps
+// Top-level self-checking testbench of the batch-put engine.
+module bpe_tb;
+  import bpe_model_pkg::*;
+
+  // clocks and resets
+  real  core_period_ns;
+  real  ring_period_ns;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+
+  // ports
+  logic          scan_en = 0;
+  logic [23:0]   scan_in = '0;
+  logic [23:0]   scan_out;
+  logic          host_tvalid = 0;
+  logic          host_tready;
+  logic [127:0]  host_tdata = '0;
+  logic [15:0]   host_tkeep = '0;
+  logic          host_tlast = 0;
+  logic          host_tuser = 0;
+  logic          lkup_req_valid = 0;
+  logic          lkup_req_ready;
+  logic [31:0]   lkup_req_hash = '0;
+  logic          lkup_rsp_valid;
+  logic          lkup_rsp_ready = 0;
+  logic          lkup_rsp_hit;
+  logic          lkup_rsp_pending;
+  logic [18:0]   lkup_rsp_offset;
+  logic          flash_tvalid;
+  logic          flash_tready = 0;
+  logic [127:0]  flash_tdata;
+  logic          flash_tlast;
+  logic          rcv_tvalid = 0;
+  logic          rcv_tready;
+  logic [127:0]  rcv_tdata = '0;
+  logic          rcv_tlast = 0;
+  logic          ring_in_valid = 0;
+  logic [7:0]    ring_in_data = '0;
+  logic          ring_out_valid;
+  logic [7:0]    ring_out_data;
+
+  bpe_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .host_tvalid      (host_tvalid),
+    .host_tready      (host_tready),
+    .host_tdata       (host_tdata),
+    .host_tkeep       (host_tkeep),
+    .host_tlast       (host_tlast),
+    .host_tuser       (host_tuser),
+    .lkup_req_valid   (lkup_req_valid),
+    .lkup_req_ready   (lkup_req_ready),
+    .lkup_req_hash    (lkup_req_hash),
+    .lkup_rsp_valid   (lkup_rsp_valid),
+    .lkup_rsp_ready   (lkup_rsp_ready),
+    .lkup_rsp_hit     (lkup_rsp_hit),
+    .lkup_rsp_pending (lkup_rsp_pending),
+    .lkup_rsp_offset  (lkup_rsp_offset),
+    .flash_tvalid     (flash_tvalid),
+    .flash_tready     (flash_tready),
+    .flash_tdata      (flash_tdata),
+    .flash_tlast      (flash_tlast),
+    .rcv_tvalid       (rcv_tvalid),
+    .rcv_tready       (rcv_tready),
+    .rcv_tdata        (rcv_tdata),
+    .rcv_tlast        (rcv_tlast),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data)
+  );
+
+  // minimum reset lengths: 8 core_clk and 4 ring_clk cycles each
+  localparam real RESET_MIN_RING_CYCLES = 4.0;
+  localparam real RESET_MIN_CORE_CYCLES = 8.0;
+
+  string     test_name;
+  int        seed;
+  scoreboard sb;
+  int        cycle = 0;
+  int        ring_cycle = 0;
+
+  task automatic fail(string message);
+    sb.fail(message);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // clocks
+  //--------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    sb = new(test_name, seed);
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.1494;
+    forever #(core_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at a seed-dependent phase, so that runs cross the
+  // clock boundary at different points.
+  initial begin
+    ring_period_ns = 10.0;
+    #(0.1 + (seed % 97) * 0.097);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    sb.cycle = cycle + 1;
+  end
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  //--------------------------------------------------------------------------
+  // reset tracking
+  //--------------------------------------------------------------------------
+
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  bit core_in_reset;
+  bit ring_in_reset;
+
+  always @(posedge clk) begin
+    if (!rst_n) core_reset_edges <= core_reset_edges + 1;
+    else core_reset_edges <= 0;
+  end
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_reset_edges <= ring_reset_edges + 1;
+    else ring_reset_edges <= 0;
+  end
+
+  // outputs are judged from the value that the third edge after the fall left
+  assign core_in_reset = !rst_n && core_reset_edges >= 3;
+  assign ring_in_reset = !ring_rst_n && ring_reset_edges >= 3;
+
+  // port rules
+  bit ports_closed = 1;
+  bit recovery_window = 0;
+
+  //--------------------------------------------------------------------------
+  // host stream driver
+  //--------------------------------------------------------------------------
+
+  bit host_probe = 0;
+  int beats_accepted = 0;
+  int valid_cycles = 0;
+  bit measure_throughput = 0;
+
+  always @(posedge clk) begin
+    // beats offered by the probe are judged by the port rules below
+    if (host_tvalid && host_tready) begin
+      if (!host_probe && sb.host_queue.size() > 0) begin
+        host_beat_t beat;
+        beat = sb.host_queue.pop_front();
+        beats_accepted++;
+        sb.last_host_beat = cycle;
+        if (beat.header) sb.batch_header_cycle[beat.serial] = cycle;
+        if (beat.last) sb.batch_end_cycle[beat.serial] = cycle;
+      end
+    end
+    if (measure_throughput && host_tvalid) valid_cycles++;
+
+    if (host_probe) begin
+      host_tvalid <= 1;
+      host_tdata <= sb.junk_beat();
+      host_tlast <= 1;
+      host_tuser <= 0;
+    end else if (host_tvalid && !host_tready) begin
+      // hold the beat
+    end else if (sb.host_queue.size() > 0 && sb.host_queue[0].gap > 0) begin
+      sb.host_queue[0].gap--;
+      host_tvalid <= 0;
+    end else if (sb.host_queue.size() > 0) begin
+      host_tvalid <= 1;
+      host_tdata <= sb.host_queue[0].data;
+      host_tlast <= sb.host_queue[0].last;
+      host_tuser <= sb.host_queue[0].user;
+      host_tkeep <= 16'(sb.rng.next());
+    end else begin
+      host_tvalid <= 0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // flash back end and unit capture
+  //--------------------------------------------------------------------------
+
+  int        flash_stall_percent = 0;
+  int        flash_units_allowed = -1;
+  int        flash_stall_left = 0;
+  bit [31:0] unit_words [UNIT_WORDS];
+  int        unit_beat = 0;
+  int        unit_first_valid = -1;
+  bit        flash_was_stalled = 0;
+  logic [127:0] flash_held_data;
+  logic      flash_held_last;
+
+  always @(posedge clk) begin
+    bit allow;
+    allow = (flash_units_allowed < 0) || (sb.units_seen < flash_units_allowed);
+    if (flash_stall_left > 0) begin
+      flash_stall_left--;
+      allow = 0;
+    end else if (flash_stall_percent > 0 && sb.rng.chance(flash_stall_percent)) begin
+      flash_stall_left = sb.rng.range(0, 12);
+      allow = 0;
+    end
+    flash_tready <= allow;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      // a unit cut by the reset is dropped by the back end
+      unit_beat = 0;
+      unit_first_valid = -1;
+      flash_was_stalled = 0;
+      if (core_in_reset && flash_tvalid) fail("flash_tvalid high during core reset");
+    end else begin
+      if (flash_was_stalled) begin
+        if (!flash_tvalid) fail("flash_tvalid fell before its beat was taken");
+        else if (flash_tdata !== flash_held_data || flash_tlast !== flash_held_last)
+          fail("flash_tdata changed while the beat waited for flash_tready");
+      end
+      if (flash_tvalid && unit_first_valid < 0) unit_first_valid = cycle;
+      if (flash_tvalid && flash_tready) begin
+        if (flash_tlast !== (unit_beat == 255))
+          fail($sformatf("flash_tlast is %b on beat %0d of a unit", flash_tlast, unit_beat));
+        for (int w = 0; w < 4; w++) unit_words[4*unit_beat + w] = flash_tdata[32*w +: 32];
+        unit_beat++;
+        if (unit_beat == 256) begin
+          sb.check_unit(unit_words, unit_first_valid);
+          unit_beat = 0;
+          unit_first_valid = -1;
+        end
+      end
+      flash_was_stalled = flash_tvalid && !flash_tready;
+      flash_held_data = flash_tdata;
+      flash_held_last = flash_tlast;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // lookup port
+  //--------------------------------------------------------------------------
+
+  bit [31:0] lookup_queue [$];
+  bit        lookup_probe = 0;
+  int        lookup_random_percent = 0;
+  int        rsp_ready_percent = 100;
+  bit        rsp_was_stalled = 0;
+  logic [20:0] rsp_held;
+
+  function automatic bit [31:0] random_lookup_hash();
+    if (sb.known_hashes.size() > 0 && sb.rng.chance(75))
+      return sb.known_hashes[sb.rng.range(0, sb.known_hashes.size() - 1)];
+    return sb.rng.next();
+  endfunction
+
+  always @(posedge clk) begin
+    if (lkup_req_valid && lkup_req_ready) begin
+      if (!lookup_probe && lookup_queue.size() > 0) begin
+        lookup_t entry;
+        entry.hash = lookup_queue.pop_front();
+        entry.accept_cycle = cycle;
+        entry.first_valid = -1;
+        sb.lookup_outstanding.push_back(entry);
+      end
+    end
+
+    if (lookup_probe) begin
+      lkup_req_valid <= 1;
+      lkup_req_hash <= sb.rng.next();
+    end else if (lkup_req_valid && !lkup_req_ready) begin
+      // hold the request
+    end else begin
+      if (lookup_queue.size() == 0 && lookup_random_percent > 0 && sb.rng.chance(lookup_random_percent))
+        lookup_queue.push_back(random_lookup_hash());
+      if (lookup_queue.size() > 0) begin
+        lkup_req_valid <= 1;
+        lkup_req_hash <= lookup_queue[0];
+      end else begin
+        lkup_req_valid <= 0;
+      end
+    end
+    lkup_rsp_ready <= sb.rng.chance(rsp_ready_percent);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      // responses on the reset's first two edges are not judged
+      if (core_in_reset && lkup_rsp_valid) fail("lkup_rsp_valid high during core reset");
+      if (core_in_reset) sb.lookup_outstanding.delete();
+      rsp_was_stalled = 0;
+    end else begin
+      if (rsp_was_stalled) begin
+        if (!lkup_rsp_valid) fail("lkup_rsp_valid fell before the response was taken");
+        else if ({lkup_rsp_hit, lkup_rsp_pending, lkup_rsp_offset} !== rsp_held)
+          fail("lookup response changed while it waited for lkup_rsp_ready");
+      end
+      if (lkup_rsp_valid) begin
+        if (sb.lookup_outstanding.size() == 0) fail("lookup response without an outstanding lookup");
+        else if (sb.lookup_outstanding[0].first_valid < 0) sb.lookup_outstanding[0].first_valid = cycle;
+      end
+      if (lkup_rsp_valid && lkup_rsp_ready && sb.lookup_outstanding.size() > 0)
+        sb.check_lookup(sb.lookup_outstanding.pop_front(), lkup_rsp_hit, lkup_rsp_pending, lkup_rsp_offset);
+      rsp_was_stalled = lkup_rsp_valid && !lkup_rsp_ready;
+      rsp_held = {lkup_rsp_hit, lkup_rsp_pending, lkup_rsp_offset};
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // recovery stream
+  //--------------------------------------------------------------------------
+
+  bit rcv_probe = 0;
+
+  always @(posedge clk) begin
+    if (rcv_tvalid && rcv_tready && !rcv_probe && sb.rcv_queue.size() > 0) void'(sb.rcv_queue.pop_front());
+    if (rcv_probe) begin
+      rcv_tvalid <= 1;
+      rcv_tdata <= sb.junk_beat();
+      rcv_tlast <= sb.rng.next() % 2 == 1;
+    end else if (rcv_tvalid && !rcv_tready) begin
+      // hold
+    end else if (sb.rcv_queue.size() > 0) begin
+      rcv_tvalid <= 1;
+      rcv_tdata <= sb.rcv_queue[0].data;
+      rcv_tlast <= sb.rcv_queue[0].last;
+    end else begin
+      rcv_tvalid <= 0;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // port rules checked in every cycle
+  //--------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      if (host_tready) fail("host_tready high during core reset");
+      if (lkup_req_ready) fail("lkup_req_ready high during core reset");
+      if (rcv_tready) fail("rcv_tready high during core reset");
+    end
+    if (rst_n && ports_closed) begin
+      if (host_tready) fail("host_tready high while the log is closed or recovering");
+      if (lkup_req_ready) fail("lkup_req_ready high while the log is closed or recovering");
+    end
+    if (rst_n && !recovery_window && rcv_tready) fail("rcv_tready high outside recovery");
+  end
+
+  //--------------------------------------------------------------------------
+  // register ring master
+  //--------------------------------------------------------------------------
+
+  bit [7:0] ring_out_bytes [$];
+  int       ring_frames_seen = 0;
+  bit [7:0] ring_frame_seen [6];
+  bit       ring_expect = 0;
+  bit       ring_busy = 0;
+  bit       ring_request = 0;
+  bit       ring_done = 0;
+  bit [7:0] ring_request_frame [6];
+  bit [7:0] ring_answer [6];
+  bit       ring_answer_lost;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_out_bytes.delete();
+      if (ring_in_reset && ring_out_valid) fail("ring_out_valid high during ring reset");
+    end else if (ring_out_valid) begin
+      ring_out_bytes.push_back(ring_out_data);
+      if (ring_out_bytes.size() == 6) begin
+        foreach (ring_frame_seen[i]) ring_frame_seen[i] = ring_out_bytes[i];
+        if (!ring_expect)
+          fail($sformatf("ring frame %02h %02h left the node when none was expected",
+                         ring_frame_seen[0], ring_frame_seen[1]));
+        ring_frames_seen++;
+        ring_out_bytes.delete();
+      end
+    end else if (ring_out_bytes.size() > 0) begin
+      fail("ring frame bytes left on cycles that were not consecutive");
+    end
+  end
+
+  bit [7:0]  access_status;
+  bit [31:0] access_value;
+  bit        access_lost;
+  bit        request_raw;
+  bit        request_write;
+  bit [6:0]  request_address;
+  bit [31:0] request_data;
+
+  // One process makes every ring access, so that its code is built once. A
+  // frame is lost when nothing comes back within 64 ring cycles of its last
+  // byte. A raw request sends ring_request_frame as it is and leaves the
+  // answer in ring_answer unchecked.
+  initial begin
+    forever begin
+      int waited;
+      int seen_before;
+      wait (ring_request && !ring_done);
+      if (!request_raw) begin
+        ring_request_frame[0] = 8'h00;
+        ring_request_frame[1] = {request_write, request_address};
+        for (int i = 0; i < 4; i++) ring_request_frame[2+i] = request_data[8*i +: 8];
+      end
+      seen_before = ring_frames_seen;
+      ring_expect = 1;
+      for (int i = 0; i < 6; i++) begin
+        @(posedge ring_clk);
+        ring_in_valid <= 1;
+        ring_in_data <= ring_request_frame[i];
+      end
+      @(posedge ring_clk);
+      ring_in_valid <= 0;
+      ring_in_data <= 0;
+      waited = 0;
+      while (ring_frames_seen == seen_before && waited < 65) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      #0;
+      ring_answer_lost = (ring_frames_seen == seen_before);
+      ring_answer = ring_frame_seen;
+      ring_expect = 0;
+      access_lost = ring_answer_lost;
+      access_status = ring_answer[0];
+      for (int i = 0; i < 4; i++) access_value[8*i +: 8] = ring_answer[2+i];
+      if (!request_raw && !access_lost) begin
+        if (ring_answer[1] != ring_request_frame[1])
+          fail($sformatf("ring frame byte 1 came back as %02h, sent %02h", ring_answer[1], ring_request_frame[1]));
+        if (access_status != 8'h80 && access_status != 8'hC0)
+          fail($sformatf("ring frame came back with byte 0 %02h", access_status));
+        if ((request_write || access_status == 8'hC0) && access_value != request_data)
+          fail($sformatf("ring frame data came back as %08h, sent %08h", access_value, request_data));
+      end
+      ring_done = 1;
+      wait (!ring_request);
+      ring_done = 0;
+    end
+  end
+
+  task automatic ring_post(bit raw, bit write, bit [6:0] address, bit [31:0] data);
+    while (ring_busy) @(posedge ring_clk);
+    ring_busy = 1;
+    request_raw = raw;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    ring_request = 1;
+    wait (ring_done);
+    ring_request = 0;
+    wait (!ring_done);
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_frame(input bit [7:0] frame_in [6], output bit [7:0] frame_out [6], output bit lost);
+    while (ring_busy) @(posedge ring_clk);
+    ring_request_frame = frame_in;
+    ring_post(1, 0, 0, 0);
+    frame_out = ring_answer;
+    lost = ring_answer_lost;
+  endtask
+
+  // one register access; the answer is left in access_*
+  task automatic ring_access(input bit write, input bit [6:0] address, input bit [31:0] data);
+    ring_post(0, write, address, data);
+  endtask
+
+  // an access that must succeed
+  task automatic reg_access(input bit write, input bit [6:0] address, input bit [31:0] data);
+    ring_access(write, address, data);
+    if (access_lost) fail($sformatf("no ring answer to an access of register %02h", address));
+    if (access_status != 8'h80)
+      fail($sformatf("access of register %02h (write %0d) answered with status %02h", address, write, access_status));
+  endtask
+
+  task automatic reg_write(input bit [6:0] address, input bit [31:0] value);
+    reg_access(1, address, value);
+  endtask
+
+  task automatic reg_expect(input bit [6:0] address, input bit [31:0] expected, input bit [31:0] mask);
+    reg_access(0, address, sb.rng.next());
+    if ((access_value & mask) != (expected & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h (mask %08h)", address, access_value, expected, mask));
+  endtask
+
+  task automatic reg_expect_error(input bit write, input bit [6:0] address);
+    ring_access(write, address, sb.rng.next());
+    if (access_lost || access_status != 8'hC0)
+      fail($sformatf("access to register %02h (write %0d) did not give error status", address, write));
+  endtask
+
+  // frames for other nodes pass through with their hop count lowered
+  task automatic check_forwarding();
+    bit [7:0] frame_in [6];
+    bit [7:0] frame_out [6];
+    bit [7:0] hops [5];
+    bit lost;
+    hops = '{8'd1, 8'd3, 8'd127, 8'h80, 8'hC0};
+    foreach (hops[h]) begin
+      frame_in[0] = hops[h];
+      frame_in[1] = {1'b1, 7'h02};
+      for (int i = 2; i < 6; i++) frame_in[i] = 8'(sb.rng.next());
+      ring_frame(frame_in, frame_out, lost);
+      if (lost) fail($sformatf("frame with byte 0 %02h was not forwarded", hops[h]));
+      for (int i = 0; i < 6; i++) begin
+        bit [7:0] expected;
+        expected = (i == 0 && hops[h] < 8'h80) ? hops[h] - 8'd1 : frame_in[i];
+        if (frame_out[i] != expected)
+          fail($sformatf("forwarded frame byte %0d is %02h, expected %02h", i, frame_out[i], expected));
+      end
+    end
+    // none of them wrote FIRST_SEQUENCE
+    reg_expect(7'h02, sb.reg_first_sequence, '1);
+  endtask
+
+  // Reads both batch counters. Lookups accepted after the reads see every
+  // batch that they count.
+  task automatic sync_counters();
+    bit [31:0] committed;
+    reg_access(0, 7'h08, 0);
+    committed = access_value;
+    reg_access(0, 7'h09, 0);
+    sb.add_sync(committed, access_value, cycle);
+  endtask
+
+  bit poll_enable = 0;
+
+  initial begin
+    forever begin
+      if (poll_enable && rst_n && ring_rst_n) sync_counters();
+      else @(posedge ring_clk);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // resets
+  //--------------------------------------------------------------------------
+
+  function automatic real reset_min_ns();
+    real by_core;
+    real by_ring;
+    by_core = RESET_MIN_CORE_CYCLES * core_period_ns;
+    by_ring = RESET_MIN_RING_CYCLES * ring_period_ns;
+    return (by_core > by_ring) ? by_core : by_ring;
+  endfunction
+
+  // asserted and released at a random point within a core cycle
+  task automatic core_reset_pulse();
+    #(sb.rng.range(1, 997) * 0.001);
+    rst_n = 0;
+    sb.forget_core_state();
+    lookup_queue.delete();
+    ports_closed = 1;
+    recovery_window = 0;
+    probe_ports(1);
+    #(reset_min_ns());
+    #(sb.rng.range(1, 997) * 0.001);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset_pulse();
+    #(sb.rng.range(1, 997) * 0.001);
+    ring_rst_n = 0;
+    #(reset_min_ns());
+    ring_rst_n = 1;
+  endtask
+
+  // offers a beat, a lookup and a recovery beat until the ports may open
+  task automatic probe_ports(bit on);
+    host_probe = on;
+    lookup_probe = on;
+    rcv_probe = on;
+    if (!on) begin
+      @(posedge clk);
+      host_tvalid <= 0;
+      lkup_req_valid <= 0;
+      rcv_tvalid <= 0;
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_state(input bit [1:0] state, input int limit_cycles);
+    int start;
+    start = cycle;
+    forever begin
+      reg_access(0, 7'h04, 0);
+      if (access_value[1:0] == state) break;
+      if (cycle - start > limit_cycles)
+        fail($sformatf("STATUS state stayed %0d, expected %0d within %0d cycles", access_value[1:0], state, limit_cycles));
+    end
+  endtask
+
+  task automatic set_idle_timeout(int timeout);
+    reg_write(7'h03, timeout);
+    sb.reg_idle_timeout = timeout;
+    sb.idle_timeout = timeout;
+  endtask
+
+  task automatic open_log(bit [31:0] first_sequence, int timeout);
+    wait_state(2'd0, 4000);
+    reg_expect(7'h04, 0, 32'h1F);
+    if (timeout != sb.reg_idle_timeout) set_idle_timeout(timeout);
+    reg_expect(7'h03, sb.reg_idle_timeout, '1);
+    reg_write(7'h02, first_sequence);
+    sb.reg_first_sequence = first_sequence;
+    reg_expect(7'h02, first_sequence, '1);
+    probe_ports(0);
+    sb.open_log(first_sequence);
+    ports_closed = 0;
+    reg_write(7'h01, 32'h1);
+    wait_state(2'd2, 2000);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // waiting for traffic to settle
+  //--------------------------------------------------------------------------
+
+  task automatic wait_host_idle(int limit);
+    int start;
+    start = cycle;
+    while (sb.host_queue.size() > 0 || host_tvalid) begin
+      @(posedge clk);
+      if (cycle - start > limit) fail($sformatf("host stream still has %0d beats after %0d cycles", sb.host_queue.size(), limit));
+    end
+  endtask
+
+  task automatic wait_lookups_done(int limit);
+    int start;
+    start = cycle;
+    while (lookup_queue.size() > 0 || sb.lookup_outstanding.size() > 0 || lkup_req_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("%0d lookups still waiting after %0d cycles", lookup_queue.size() + sb.lookup_outstanding.size(), limit));
+    end
+  endtask
+
+  // lets the idle flush run and waits until every expected unit has been sent
+  task automatic wait_log_out(int limit);
+    int start;
+    wait_host_idle(limit);
+    if (sb.log.has_content()) begin
+      repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
+      sb.log.flush();
+    end
+    start = cycle;
+    while (sb.log.finished.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) fail($sformatf("%0d expected units not sent after %0d cycles", sb.log.finished.size(), limit));
+    end
+  endtask
+
+  // host stream idle, all units out, lookups answered and a counter read
+  // that covers every batch
+  task automatic settle(int limit);
+    int start;
+    wait_log_out(limit);
+    lookup_random_percent = 0;
+    wait_lookups_done(limit);
+    start = cycle;
+    do begin
+      sync_counters();
+      if (cycle - start > limit) fail("the batch counters do not count every batch sent");
+    end while (!sb.synced() && sb.batch_serial > 0);
+  endtask
+
+  task automatic check_counters();
+    reg_expect(7'h08, sb.committed_serials.size(), '1);
+    reg_expect(7'h09, sb.aborted_serials.size(), '1);
+  endtask
+
+  // registers that follow the log, checked while nothing moves
+  task automatic check_log_registers();
+    reg_access(0, 7'h04, 0);
+    if (access_value[1:0] != 2'd2) fail($sformatf("STATUS state %0d while the log is open", access_value[1:0]));
+    if (access_value[4] != sb.durable_valid)
+      fail($sformatf("STATUS D valid is %0d, expected %0d", access_value[4], sb.durable_valid));
+    reg_expect(7'h05, sb.log.next_sequence(), '1);
+    reg_expect(7'h06, {13'd0, sb.log.offset()}, 32'h7FFFF);
+    if (sb.durable_valid) begin
+      reg_access(0, 7'h07, 0);
+      if (access_value[18:0] != sb.durable && access_value[18:0] != sb.durable_alt)
+        fail($sformatf("DURABLE_OFFSET reads %05h, expected %05h", access_value[18:0], sb.durable));
+    end
+    reg_expect(7'h0B, {sb.last_commit_valid, 15'd0, sb.last_commit_id}, 32'h8000FFFF);
+    reg_expect(7'h01, 0, '1);
+  endtask
+
+  // looks up every given hash in turn
+  task automatic check_hashes(bit [31:0] hashes [$]);
+    foreach (hashes[i]) lookup_queue.push_back(hashes[i]);
+    wait_lookups_done(20000 + 40 * hashes.size());
+  endtask
+
+  task automatic check_known();
+    check_hashes(sb.known_hashes);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // recovery
+  //--------------------------------------------------------------------------
+
+  log_unit recovery_units [$];
+  bit      recovery_ok [$];
+  int      recovery_beats [$];
+
+  task automatic recovery_add(log_unit unit, bit ok, int last_beat);
+    recovery_units.push_back(unit);
+    recovery_ok.push_back(ok);
+    recovery_beats.push_back(last_beat);
+  endtask
+
+  task automatic recovery_add_captured(int first, int last);
+    for (int i = first; i <= last; i++) recovery_add(sb.captured[i], 1, 255);
+  endtask
+
+  // Replays recovery_units on rcv_*, ending with an erased unit when asked,
+  // and checks the rebuilt index and log position against the model.
+  task automatic recover(bit end_with_erased);
+    replay_result result;
+    int start;
+
+    wait_lookups_done(20000);
+    wait_host_idle(20000);
+    result = replay_model::run(recovery_units, recovery_ok);
+
+    recovery_window = 1;
+    reg_write(7'h01, 32'h2);
+    repeat (16) @(posedge clk);
+    ports_closed = 1;
+
+    foreach (recovery_units[u]) sb.queue_rcv_unit(recovery_units[u], recovery_beats[u]);
+    if (end_with_erased) begin
+      log_unit erased;
+      erased = new(0);
+      sb.queue_rcv_unit(erased, 255);
+    end
+
+    start = cycle;
+    while (sb.rcv_queue.size() > 0 || rcv_tvalid) begin
+      @(posedge clk);
+      if (cycle - start > 40000 + 600 * recovery_units.size()) fail("the recovery stream was not taken");
+    end
+
+    // the ports open once the replay is done
+    ports_closed = 0;
+    start = cycle;
+    while (!host_tready) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fail("ports did not open after the recovery stream ended");
+    end
+    @(posedge clk);
+    recovery_window = 0;
+    sb.apply_replay(result);
+
+    reg_access(0, 7'h04, 0);
+    if (access_value[1:0] != 2'd2) fail($sformatf("STATUS state %0d after recovery", access_value[1:0]));
+    if (!result.tail_partial && access_value[2] != result.ended_bad)
+      fail($sformatf("STATUS bad-batch bit is %0d after recovery, expected %0d", access_value[2], result.ended_bad));
+    if (access_value[4] != result.commit_valid) fail($sformatf("STATUS D valid is %0d after recovery", access_value[4]));
+    reg_expect(7'h0A, result.commits, '1);
+    if (result.commit_valid) reg_expect(7'h0B, {1'b1, 15'd0, result.commit_id}, 32'h8000FFFF);
+
+    // a unit that holds only the RESTART record may or may not be flushed
+    sb.replay_end_cycle = cycle;
+    sb.optional_flush = 1;
+    repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
+    sb.optional_flush = 0;
+    if (result.any_good) begin
+      reg_expect(7'h05, sb.log.next_sequence(), '1);
+      reg_expect(7'h06, {13'd0, sb.log.offset()}, 32'h7FFFF);
+    end
+    $display("recovery: %0d units read, %0d operations, %0d batches committed, bad end %0d",
+             result.units_read, result.ops.size(), result.commits, result.ended_bad);
+    recovery_units.delete();
+    recovery_ok.delete();
+    recovery_beats.delete();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // traffic
+  //--------------------------------------------------------------------------
+
+  bit traffic_stop = 0;
+  bit traffic_running = 0;
+  int traffic_batches = 0;
+  int traffic_abort_percent = 0;
+  int traffic_max_queue = 2000;
+
+  // a background process keeps the host queue topped up while asked
+  initial begin
+    forever begin
+      wait (traffic_batches > 0);
+      traffic_running = 1;
+      while (traffic_batches > 0 && !traffic_stop) begin
+        if (sb.host_queue.size() > traffic_max_queue) begin
+          @(posedge clk);
+        end else begin
+          sb.queue_mixed_batch(traffic_abort_percent);
+          traffic_batches--;
+        end
+      end
+      traffic_batches = 0;
+      traffic_running = 0;
+      wait (!traffic_stop);
+    end
+  end
+
+  task automatic start_traffic(int batches, int abort_percent, int max_queue);
+    traffic_abort_percent = abort_percent;
+    traffic_max_queue = max_queue;
+    traffic_batches = batches;
+    #0;
+  endtask
+
+  task automatic wait_traffic();
+    while (traffic_batches > 0 || traffic_running) @(posedge clk);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    while (traffic_running) @(posedge clk);
+    traffic_stop = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // tests
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int start_cycle;
+    real rate;
+    put_t puts [$];
+
+    // The throughput is promised while flash_tready stays high, so the
+    // flash stream stalls only after the measurement.
+    open_log(32'h0000_0100 + sb.rng.range(0, 255), 1024);
+    lookup_random_percent = 30;
+    rsp_ready_percent = 95;
+    poll_enable = 1;
+
+    // the engine takes beats before the measurement starts
+    sb.queue_puts('{sb.random_put(4, 4)}, 0, 0);
+    wait_host_idle(2000);
+    measure_throughput = 1;
+    beats_accepted = 0;
+    valid_cycles = 0;
+    start_cycle = cycle;
+
+    // one-put batches, 64-put batches, the largest put, and a mix
+    for (int i = 0; i < 200; i++) sb.queue_puts('{sb.random_put(sb.rng.range(1, 16), sb.rng.range(0, 16))}, 0, 0);
+    for (int i = 0; i < 6; i++) begin
+      puts.delete();
+      for (int p = 0; p < 64; p++) puts.push_back(sb.random_put(sb.rng.range(1, 16), sb.rng.range(0, 32)));
+      sb.queue_puts(puts, 0, 0);
+    end
+    for (int i = 0; i < 30; i++) sb.queue_puts('{sb.random_put(64, 2048)}, 0, 0);
+    start_traffic(150, 3, 3000);
+    wait_traffic();
+    wait_host_idle(200000);
+    measure_throughput = 0;
+    rate = real'(beats_accepted) / real'(valid_cycles);
+    $display("workload: %0d beats in %0d cycles with host_tvalid high, %0d cycles in all",
+             beats_accepted, valid_cycles, cycle - start_cycle);
+
+    flash_stall_percent = 3;
+    start_traffic(40, 5, 3000);
+    wait_traffic();
+    poll_enable = 0;
+    flash_stall_percent = 0;
+    settle(200000);
+    check_hashes(sb.known_hashes[0:(sb.known_hashes.size() > 400 ? 399 : sb.known_hashes.size() - 1)]);
+    check_counters();
+    check_log_registers();
+    $display("FIGURE beats_per_cycle %0.4f", rate);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_lookup_idle();
+    bit [31:0] hashes [$];
+    put_t puts [$];
+
+    check_forwarding();
+    reg_expect(7'h00, 32'h42504531, '1);
+    reg_expect_error(1, 7'h00);
+    reg_expect_error(0, 7'h0C);
+    reg_expect_error(1, 7'h7F);
+    reg_expect_error(1, 7'h04);
+    open_log(32'h0000_0040, 1024);
+
+    // two keys a bucket in every bank, six in one bucket so that two are in
+    // the stash, and twenty-two in another so that its slots and the stash
+    // fill and the oldest slot is replaced
+    for (int b = 0; b < 4; b++) begin
+      puts.delete();
+      for (int i = 0; i < 2; i++) puts.push_back(sb.targeted_put(b, 10 + b, 8));
+      for (int i = 0; i < 6; i++) puts.push_back(sb.targeted_put(b, 100 + b, 8));
+      sb.queue_puts(puts, 0, 0);
+    end
+    puts.delete();
+    for (int i = 0; i < 22; i++) puts.push_back(sb.targeted_put(2, 300, 4));
+    sb.queue_puts(puts, 0, 0);
+    settle(100000);
+
+    // nothing else runs while these are measured
+    repeat (3000) @(posedge clk);
+    sb.measure_latency = 1;
+    hashes = sb.known_hashes;
+    for (int i = 0; i < 12; i++) hashes.push_back(sb.rng.next());
+    foreach (hashes[i]) begin
+      lookup_queue.push_back(hashes[i]);
+      wait_lookups_done(200);
+      repeat (sb.rng.range(2, 6)) @(posedge clk);
+    end
+    sb.measure_latency = 0;
+    $display("FIGURE idle_lookup_cycles %0d", sb.max_idle_latency);
+
+    // back to back, in order, and at most 32 outstanding
+    rsp_ready_percent = 0;
+    repeat (2) @(posedge clk);
+    for (int i = 0; i < 40; i++) lookup_queue.push_back(sb.known_hashes[i % sb.known_hashes.size()]);
+    repeat (200) @(posedge clk);
+    if (sb.lookup_outstanding.size() != 32)
+      fail($sformatf("%0d lookups outstanding with lkup_rsp_ready low, 32 expected", sb.lookup_outstanding.size()));
+    rsp_ready_percent = 60;
+    wait_lookups_done(2000);
+    rsp_ready_percent = 100;
+    for (int i = 0; i < 200; i++) lookup_queue.push_back(random_lookup_hash());
+    wait_lookups_done(4000);
+    check_log_registers();
+  endtask
+
+  task automatic test_bucket_spacing();
+    put_t same [$];
+    put_t other [$];
+    bit [31:0] same_hashes [$];
+    open_log(32'h0001_0000, 1024);
+    for (int i = 0; i < 24; i++) same.push_back(sb.targeted_put(1, 77, 0));
+    for (int i = 0; i < 16; i++) other.push_back(sb.targeted_put(i % 4 == 1 ? 2 : i % 4, 200 + i, 0));
+    foreach (same[i]) same_hashes.push_back(sb.key_hash(same[i].key, same[i].klen));
+
+    // Updates to one bucket with 0 to 4 other puts between them, while a
+    // lookup of that bucket goes in every cycle.
+    for (int round = 0; round < 12; round++) begin
+      put_t puts [$];
+      while (puts.size() < 60) begin
+        int spacing;
+        puts.push_back(same[sb.rng.range(0, round < 4 ? 5 : 23)]);
+        spacing = sb.rng.range(0, 4);
+        for (int s = 0; s < spacing; s++) puts.push_back(other[sb.rng.range(0, 15)]);
+      end
+      while (puts.size() > 64) void'(puts.pop_back());
+      sb.queue_puts(puts, round % 5 == 4, sb.rng.range(0, 3));
+      while (sb.host_queue.size() > 0) begin
+        lookup_queue.push_back(same_hashes[sb.rng.range(0, round < 4 ? 5 : 23)]);
+        @(posedge clk);
+      end
+    end
+    settle(100000);
+    check_hashes(same_hashes);
+    check_known();
+    check_counters();
+    check_log_registers();
+  endtask
+
+  task automatic test_abort();
+    put_t keys [$];
+    put_t puts [$];
+    bit [31:0] hashes [$];
+    open_log(32'h0000_0200, 1024);
+    for (int i = 0; i < 24; i++) keys.push_back(sb.random_put(sb.rng.range(1, 40), sb.rng.range(0, 40)));
+    // a bucket filled past its slots and the stash, so that a rollback
+    // restores stash entries and replaced slots
+    for (int i = 0; i < 4 + STASH_ENTRIES + 2; i++) keys.push_back(sb.targeted_put(3, 5, 4));
+    foreach (keys[i]) hashes.push_back(sb.key_hash(keys[i].key, keys[i].klen));
+    sb.queue_puts(keys[0:39], 0, 0);
+    sb.queue_puts(keys[40:keys.size()-1], 0, 0);
+    settle(50000);
+    check_hashes(hashes);
+
+    // lookups in every cycle around an abort
+    for (int round = 0; round < 4; round++) begin
+      puts.delete();
+      for (int i = 0; i < 30; i++) puts.push_back(keys[sb.rng.range(0, keys.size() - 1)]);
+      sb.queue_puts(puts, 1, 0);
+      repeat (400) begin
+        lookup_queue.push_back(hashes[sb.rng.range(0, hashes.size() - 1)]);
+        @(posedge clk);
+      end
+      wait_lookups_done(4000);
+    end
+    settle(50000);
+    check_hashes(hashes);
+
+    // an abort followed at once by a batch with the same keys
+    for (int round = 0; round < 3; round++) begin
+      puts.delete();
+      for (int i = 0; i < 64; i++) puts.push_back(keys[i % keys.size()]);
+      sb.queue_puts(puts, 1, 0);
+      sb.queue_puts(puts, 0, 0);
+      repeat (600) begin
+        lookup_queue.push_back(hashes[sb.rng.range(0, hashes.size() - 1)]);
+        @(posedge clk);
+      end
+    end
+    settle(50000);
+    check_hashes(hashes);
+
+    // aborts in a stream of other batches
+    lookup_random_percent = 40;
+    start_traffic(60, 30, 2000);
+    wait_traffic();
+    settle(200000);
+    check_hashes(hashes);
+    check_counters();
+    check_log_registers();
+  endtask
+
+  task automatic test_format_errors();
+    put_t puts [$];
+    reg_expect_error(1, 7'h00);
+    reg_expect_error(0, 7'h40);
+    open_log(32'h0000_0300, 400);
+    sb.capture_units = 1;
+    lookup_random_percent = 20;
+
+    // put count
+    sb.queue_error_batch(ERR_COUNT, 0, 0, 0, 0, 0, 0);
+    sb.queue_error_batch(ERR_COUNT, 0, 0, 0, 3, 0, 0);
+    sb.queue_error_batch(ERR_COUNT, 65, 0, 0, 5, 0, 0);
+    sb.queue_error_batch(ERR_COUNT, 127, 0, 0, 0, 0, 0);
+    sb.queue_error_batch(ERR_TLAST_HEAD, 3, 0, 0, 0, 0, 0);
+    sb.queue_error_batch(ERR_TLAST_HEAD, 64, 0, 0, 0, 0, 0);
+
+    // put lengths
+    sb.queue_error_batch(ERR_BAD_PUT, -1, 0, 0, 0, 0, 10);
+    sb.queue_error_batch(ERR_BAD_PUT, -1, 1, 0, 4, 65, 10);
+    sb.queue_error_batch(ERR_BAD_PUT, -1, 2, 0, 2, 127, 0);
+    sb.queue_error_batch(ERR_BAD_PUT, -1, 1, 0, 0, 16, 2049);
+    sb.queue_error_batch(ERR_BAD_PUT, -1, 0, 0, 7, 1, 4095);
+
+    // cut short on the put header, in the key, on the last key beat, and in
+    // the value
+    sb.queue_error_batch(ERR_CUT, -1, 0, 0, 0, 20, 100);
+    sb.queue_error_batch(ERR_CUT, -1, 1, 1, 0, 40, 100);
+    sb.queue_error_batch(ERR_CUT, -1, 2, 4, 0, 64, 16);
+    sb.queue_error_batch(ERR_CUT, -1, 1, 4, 0, 64, 2048);
+    sb.queue_error_batch(ERR_CUT, -1, 2, 14, 0, 33, 2048);
+    sb.queue_error_batch(ERR_CUT, -1, 0, 127, 0, 5, 2048);
+
+    // the declared puts end before tlast
+    sb.queue_error_batch(ERR_EXTRA_BEATS, -1, 0, 0, 1, 0, 0);
+    sb.queue_error_batch(ERR_EXTRA_BEATS, -1, 0, 0, 6, 0, 0);
+
+    // legal limits and an abort request
+    puts.delete();
+    for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(1, 0));
+    sb.queue_puts(puts, 0, 0);
+    sb.queue_puts('{sb.random_put(64, 2048)}, 0, 0);
+    sb.queue_puts('{sb.random_put(64, 2048), sb.random_put(1, 0)}, 1, 0);
+    settle(200000);
+    check_known();
+    check_counters();
+    check_log_registers();
+
+    // the whole log read back
+    recovery_add_captured(0, sb.captured.size() - 1);
+    recover(1);
+    check_known();
+    sb.queue_puts('{sb.random_put(9, 9)}, 0, 0);
+    settle(50000);
+    check_known();
+    check_log_registers();
+  endtask
+
+  task automatic test_cut_short();
+    open_log(32'h0000_0500, 300);
+    sb.capture_units = 1;
+    lookup_random_percent = 25;
+    for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
+    // tlast on the tenth value beat of a 2,048-byte value
+    sb.queue_error_batch(ERR_CUT, -1, 1, 4 + 10, 0, 64, 2048);
+    for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
+    sb.queue_error_batch(ERR_CUT, -1, 0, 2, 0, 40, 2048);
+    sb.queue_error_batch(ERR_CUT, -1, 2, 0, 0, 64, 2048);
+    for (int i = 0; i < 8; i++) sb.queue_mixed_batch(0);
+    settle(200000);
+    check_known();
+
+    recovery_add_captured(0, sb.captured.size() - 1);
+    recover(1);
+    check_known();
+    check_counters();
+    for (int i = 0; i < 5; i++) sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+  endtask
+
+  task automatic test_durable();
+    put_t puts [$];
+    bit [31:0] hash;
+    bit [31:0] replaced_hashes [$];
+    int sent;
+
+    open_log(32'h0000_0600, 200);
+    reg_expect(7'h04, 0, 32'h10);
+
+    // A batch whose PUT record ends a unit and whose COMMIT opens the next:
+    // while only the first unit has been taken, its entry stays pending.
+    flash_units_allowed = 0;
+    sb.queue_to_unit_end(0);
+    hash = sb.known_hashes[$];
+    sent = sb.log.finished.size();
+    wait_host_idle(10000);
+    repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
+    sb.log.flush();
+    flash_units_allowed = sent;
+    repeat (2000) @(posedge clk);
+    sync_counters();
+    check_hashes('{hash});
+    if (sb.units_seen != sent) fail($sformatf("%0d units sent, %0d allowed", sb.units_seen, sent));
+    flash_units_allowed = -1;
+    wait_log_out(20000);
+    repeat (50) @(posedge clk);
+    check_hashes('{hash});
+    check_log_registers();
+
+    // a replaced entry stays pending until its record is durable
+    flash_units_allowed = sb.units_seen;
+    puts.delete();
+    for (int i = 0; i < 4 + STASH_ENTRIES + 3; i++) puts.push_back(sb.targeted_put(1, 33, 16));
+    foreach (puts[i]) replaced_hashes.push_back(sb.key_hash(puts[i].key, 8));
+    sb.queue_puts(puts, 0, 0);
+    wait_host_idle(10000);
+    repeat (400) @(posedge clk);
+    sync_counters();
+    check_hashes(replaced_hashes);
+    flash_units_allowed = -1;
+    wait_log_out(20000);
+    repeat (50) @(posedge clk);
+    check_hashes(replaced_hashes);
+
+    // stalls on the flash stream under traffic, with lookups throughout
+    flash_stall_percent = 12;
+    lookup_random_percent = 40;
+    poll_enable = 1;
+    start_traffic(80, 5, 1500);
+    wait_traffic();
+    wait_host_idle(400000);
+    repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
+    sb.log.flush();
+    wait_log_out(100000);
+    // a new IDLE_TIMEOUT applies from the next flush decision
+    set_idle_timeout(700);
+    sb.queue_puts('{sb.random_put(3, 3)}, 0, 0);
+    start_traffic(20, 5, 1500);
+    wait_traffic();
+    poll_enable = 0;
+    flash_stall_percent = 0;
+    settle(400000);
+    check_known();
+    check_counters();
+    check_log_registers();
+  endtask
+
+  task automatic test_capacity();
+    put_t puts [$];
+    put_t filler [$];
+    bit [31:0] bulk [$];
+    bit [31:0] filler_hashes [$];
+    bit [31:0] doomed [$];
+    int old_zone;
+
+    // unit 480 opens zone 15, so one lap wraps the offset and comes back
+    open_log(32'h5A00_01E0, 1024);
+
+    // buckets filled past their slots and the stash in every bank
+    for (int b = 0; b < 4; b++) begin
+      puts.delete();
+      for (int i = 0; i < 4 + STASH_ENTRIES + 8; i++) puts.push_back(sb.targeted_put(b, 400 + b, 0));
+      sb.queue_puts(puts, 0, 0);
+    end
+    // then more keys than the index holds
+    for (int batch = 0; batch < 150; batch++) begin
+      puts.delete();
+      for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(4, 0));
+      sb.queue_puts(puts, batch % 17 == 16, 0);
+      while (sb.host_queue.size() > 3000) @(posedge clk);
+    end
+    bulk = sb.known_hashes;
+    settle(200000);
+    for (int b = 0; b < 4; b++) $display("capacity: bank %0d stash %0d", b, sb.settled[b].stash_used());
+    check_hashes(bulk[0:1999]);
+    check_counters();
+
+    // a lap of the log with few keys and long values
+    for (int i = 0; i < 16; i++) filler.push_back(sb.random_put(4, 2048));
+    foreach (filler[i]) filler_hashes.push_back(sb.key_hash(filler[i].key, 4));
+    old_zone = sb.log.offset() >> 15;
+    poll_enable = 1;
+    forever begin
+      int zone;
+      puts.delete();
+      for (int i = 0; i < 8; i++) puts.push_back(filler[sb.rng.range(0, 15)]);
+      sb.queue_puts(puts, 0, 0);
+      zone = sb.log.offset() >> 15;
+      if (zone == 14 && old_zone != 14) begin
+        // The scrub of zone 15 starts now. An aborted batch that rewrites
+        // old entries must not bring them back.
+        puts.delete();
+        for (int i = 0; i < 32; i++) doomed.push_back(bulk[sb.rng.range(0, bulk.size() - 1)]);
+        for (int i = 0; i < 32; i++) puts.push_back(sb.random_put(4, 0));
+        sb.queue_puts(puts, 1, 0);
+      end
+      if (zone == 15 && old_zone == 14) break;
+      // entries of the zone being scrubbed may be found or missed
+      if (zone != 14 && sb.rng.chance(30)) lookup_queue.push_back(random_lookup_hash());
+      else if (sb.rng.chance(30)) lookup_queue.push_back(filler_hashes[sb.rng.range(0, 15)]);
+      old_zone = zone;
+      while (sb.host_queue.size() > 2000) @(posedge clk);
+    end
+    for (int i = 0; i < 24; i++) sb.queue_puts('{filler[i % 16]}, 0, 0);
+    poll_enable = 0;
+    settle(400000);
+    reg_access(0, 7'h06, 0);
+    if (access_value[18:15] != 4'd15) fail($sformatf("WRITE_OFFSET %05h is not in zone 15", access_value[18:0]));
+    for (int b = 0; b < 4; b++) $display("capacity: bank %0d scrub dropped %0d", b, sb.settled[b].scrub_drops);
+    check_hashes(bulk[0:999]);
+    check_hashes(doomed);
+    check_hashes(filler_hashes);
+    check_log_registers();
+  endtask
+
+  task automatic test_recovery();
+    int torn_unit;
+    int second_start;
+    int first;
+    log_unit damaged;
+
+    open_log(32'h0000_0700, 300);
+    sb.capture_units = 1;
+    lookup_random_percent = 20;
+
+    // committed batches, with long records across unit boundaries
+    for (int i = 0; i < 10; i++) sb.queue_mixed_batch(10);
+    settle(200000);
+    // a batch of long values over several units, whose tail will be lost
+    torn_unit = sb.units_closed();
+    sb.queue_puts('{sb.random_put(64, 2048), sb.random_put(64, 2048), sb.random_put(64, 2048),
+                    sb.random_put(64, 2048)}, 0, 0);
+    for (int i = 0; i < 3; i++) sb.queue_mixed_batch(0);
+    settle(200000);
+
+    // replay stops inside the long batch, which is rolled back
+    recovery_add_captured(0, torn_unit);
+    recover(1);
+    check_known();
+
+    // more batches after the RESTART, then a second recovery of the old
+    // units up to the tear and the new ones
+    second_start = sb.captured.size();
+    lookup_random_percent = 20;
+    for (int i = 0; i < 8; i++) sb.queue_mixed_batch(10);
+    settle(200000);
+    recovery_add_captured(0, torn_unit);
+    recovery_add_captured(second_start, sb.captured.size() - 1);
+    recover(1);
+    check_known();
+
+    // a damaged batch with a valid commit record: one value byte flipped in
+    // the last unit
+    damaged = sb.copy_unit(sb.captured[sb.captured.size() - 1]);
+    for (int w = 1023; w > 8; w--) begin
+      if (damaged.word[w] != 0) begin
+        damaged.word[w - 4] ^= 32'h0000_0100;
+        break;
+      end
+    end
+    recovery_add_captured(0, torn_unit);
+    recovery_add_captured(second_start, sb.captured.size() - 2);
+    recovery_add(damaged, 1, 255);
+    recover(1);
+    check_known();
+
+    // the next recovery meets the same damage, skips to the RESTART that
+    // followed it and replays the batches after it
+    first = sb.captured.size();
+    for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
+    // a COMMIT record split by a unit boundary
+    sb.queue_to_unit_end(1);
+    for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
+    settle(200000);
+    recovery_add_captured(0, torn_unit);
+    recovery_add_captured(second_start, first - 2);
+    recovery_add(damaged, 1, 255);
+    recovery_add_captured(first, sb.captured.size() - 1);
+    recover(1);
+    check_known();
+
+    // a stream whose first unit starts inside a record, ended by a unit
+    // whose rcv_tlast comes early
+    second_start = -1;
+    for (int i = first; i < sb.captured.size(); i++) begin
+      if (second_start < 0 && sb.captured[i].word[1][15:0] == 16'd3) second_start = i;
+    end
+    if (second_start < 0) fail("no unit starts inside a COMMIT record");
+    recovery_add_captured(second_start, sb.captured.size() - 1);
+    recovery_add(sb.captured[second_start], 0, 100);
+    recover(0);
+    check_known();
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+  endtask
+
+  task automatic test_reset_core();
+    open_log(32'h0000_0900, 300);
+    sb.capture_units = 1;
+
+    for (int round = 0; round < 2; round++) begin
+      int first_unit;
+      first_unit = sb.captured.size();
+      // traffic, then a reset in the middle of it
+      lookup_random_percent = 30;
+      flash_stall_percent = 3;
+      start_traffic(25, 5, 4000);
+      repeat (sb.rng.range(3000, 6000)) @(posedge clk);
+      stop_traffic();
+      core_reset_pulse();
+      lookup_random_percent = 0;
+      flash_stall_percent = 0;
+
+      // A ring frame just after the reset comes back, performed or with
+      // error status; beats, lookups and recovery beats are refused.
+      ring_access(0, 7'h00, 0);
+      if (access_lost) fail("no ring answer just after the core reset");
+      if (access_status == 8'h80 && access_value != 32'h42504531)
+        fail($sformatf("ID read %08h just after the core reset", access_value));
+      wait_state(2'd0, 4000);
+      check_counters();
+      reg_expect(7'h03, 1024, '1);
+      reg_expect(7'h02, 0, '1);
+      set_idle_timeout(300);
+      probe_ports(0);
+
+      // the sent units give back every committed batch in them
+      if (round == 0) recovery_add_captured(0, sb.captured.size() - 1);
+      else recovery_add_captured(first_unit - 1, sb.captured.size() - 1);
+      recover(1);
+      check_known();
+      for (int i = 0; i < 5; i++) sb.queue_mixed_batch(10);
+      settle(100000);
+      check_known();
+      check_log_registers();
+    end
+
+    // a reset during a recovery ends it without opening the ports
+    wait_lookups_done(1000);
+    recovery_window = 1;
+    reg_write(7'h01, 32'h2);
+    repeat (16) @(posedge clk);
+    ports_closed = 1;
+    for (int i = 0; i < sb.captured.size(); i++) sb.queue_rcv_unit(sb.captured[i], 255);
+    repeat (600) @(posedge clk);
+    core_reset_pulse();
+    wait_state(2'd0, 4000);
+    repeat (200) @(posedge clk);
+    if (host_tready || lkup_req_ready) fail("ports open after a reset during recovery");
+
+    // a core reset at each point of a ring access
+    for (int step = 0; step < 24; step++) begin
+      bit done;
+      done = 0;
+      fork
+        begin
+          ring_access(step % 2, 7'h03, 32'd500 + step);
+          if (access_lost) fail($sformatf("ring access lost to a core reset at step %0d", step));
+          done = 1;
+        end
+        begin
+          repeat (step) @(posedge ring_clk);
+          #(sb.rng.range(0, 9) * 1.0);
+          core_reset_pulse();
+        end
+      join
+      wait_state(2'd0, 4000);
+      reg_expect(7'h00, 32'h42504531, '1);
+    end
+    set_idle_timeout(300);
+    recovery_add_captured(0, sb.captured.size() - 1);
+    recover(1);
+    check_known();
+  endtask
+
+  task automatic test_reset_ring();
+    bit [31:0] previous;
+    bit lost;
+
+    open_log(32'h0000_0A00, 500);
+    lookup_random_percent = 20;
+    flash_stall_percent = 2;
+    start_traffic(60, 5, 3000);
+
+    // a ring reset in each cycle of a write's life
+    for (int step = 0; step < 30; step++) begin
+      bit [31:0] written;
+      previous = sb.reg_first_sequence;
+      written = 32'h1000 + step;
+      fork
+        begin
+          bit [7:0] frame_in [6];
+          bit [7:0] frame_out [6];
+          frame_in[0] = 0;
+          frame_in[1] = {1'b1, 7'h02};
+          for (int i = 0; i < 4; i++) frame_in[2+i] = written[8*i +: 8];
+          ring_frame(frame_in, frame_out, lost);
+        end
+        begin
+          repeat (step) @(posedge ring_clk);
+          ring_reset_pulse();
+        end
+      join
+      // the node takes a frame from the fourth edge after the reset
+      repeat (3) @(posedge ring_clk);
+      reg_access(0, 7'h02, 0);
+      if (access_value != previous && access_value != written)
+        fail($sformatf("FIRST_SEQUENCE reads %08h after a ring reset, expected %08h or %08h",
+                       access_value, previous, written));
+      sb.reg_first_sequence = access_value;
+    end
+
+    // bytes sent during a ring reset are ignored
+    fork
+      begin
+        bit [7:0] frame_in [6];
+        bit [7:0] frame_out [6];
+        #(1.0);
+        frame_in = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+        ring_frame(frame_in, frame_out, lost);
+        if (!lost) fail("a frame sent during ring reset was answered");
+      end
+      begin
+        ring_rst_n = 0;
+        #(reset_min_ns() + 70.0);
+        ring_rst_n = 1;
+      end
+    join
+    repeat (3) @(posedge ring_clk);
+
+    check_forwarding();
+    reg_expect(7'h03, 500, '1);
+    wait_traffic();
+    flash_stall_percent = 0;
+    settle(200000);
+    check_known();
+    check_counters();
+    check_log_registers();
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] next_sequence;
+    next_sequence = 32'h0000_0B00;
+    open_log(next_sequence, 300);
+    for (int round = 0; round < 4; round++) begin
+      lookup_random_percent = 25;
+      flash_stall_percent = 2;
+      poll_enable = (round % 2 == 0);
+      start_traffic(12, 10, 3000);
+      repeat (sb.rng.range(1500, 4000)) @(posedge clk);
+      next_sequence = sb.log.next_sequence() + 8;
+      poll_enable = 0;
+      stop_traffic();
+      case (round)
+        0: fork core_reset_pulse(); ring_reset_pulse(); join
+        1: fork
+             core_reset_pulse();
+             begin
+               #(reset_min_ns() / 2.0);
+               ring_reset_pulse();
+             end
+           join
+        2: begin
+          ring_reset_pulse();
+          repeat (sb.rng.range(0, 5)) @(posedge ring_clk);
+          core_reset_pulse();
+        end
+        default: begin
+          core_reset_pulse();
+          ring_reset_pulse();
+        end
+      endcase
+      lookup_random_percent = 0;
+      flash_stall_percent = 0;
+      repeat (4) @(posedge ring_clk);
+      open_log(next_sequence, 300);
+      for (int i = 0; i < 6; i++) sb.queue_mixed_batch(10);
+      settle(100000);
+      check_known();
+      check_counters();
+      check_log_registers();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // run
+  //--------------------------------------------------------------------------
+
+  // resets at time 0, from whatever state the engine powers up in
+  task automatic power_on();
+    rst_n = 0;
+    ring_rst_n = 0;
+    probe_ports(1);
+    #(reset_min_ns() + 5.0);
+    #(sb.rng.range(1, 997) * 0.001);
+    rst_n = 1;
+    #(sb.rng.range(0, 20) * 1.0);
+    ring_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  initial begin
+    real watchdog_us;
+    #0;
+    if (crc_of_bytes('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}) != 32'hE3069283)
+      fail("the bench's CRC-32C misses its check value");
+    watchdog_us = (test_name == "capacity" || test_name == "workload") ? 400.0 : 200.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog after %0.0f us", watchdog_us));
+      end
+    join_none
+
+    power_on();
+    case (test_name)
+      "workload":       test_workload();
+      "lookup_idle":    test_lookup_idle();
+      "bucket_spacing": test_bucket_spacing();
+      "abort":          test_abort();
+      "cut_short":      test_cut_short();
+      "capacity":       test_capacity();
+      "recovery":       test_recovery();
+      "durable":        test_durable();
+      "format_errors":  test_format_errors();
+      "reset_core":     test_reset_core();
+      "reset_ring":     test_reset_ring();
+      "reset_both":     test_reset_both();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d lookups checked, %0d of them against one state; %0d units checked; %0d core cycles",
+             sb.lookups_checked, sb.lookups_exact, sb.units_seen, cycle);
+    if (!sb.finished) begin
+      sb.finished = 1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
