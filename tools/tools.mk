@@ -4,7 +4,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 POPPY ?= poppy
 EQCHECK ?= eqcheck
-THREADS ?= 8
+THREADS ?= 6
 
 # Synthesis of level $(1) into netlist $(2), reports and stages under $(3)
 define synthesize
