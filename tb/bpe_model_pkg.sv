@@ -571,6 +571,12 @@ package bpe_model_pkg;
         u = good_units[g];
         sequence_value = units[u].word[0];
         word_index = 2;
+        // A record that the next unit's first record position cuts short
+        // was torn when the log was lost; parsing resumes at that record.
+        if (!need_start && in_record && units[u].word[1][15:0] != 16'hFFFF &&
+            units[u].word[1][15:0] < 2 + record_length - record_word.size()) begin
+          need_start = 1;
+        end
         if (need_start) begin
           if (units[u].word[1][15:0] == 16'hFFFF) continue;
           word_index = units[u].word[1][15:0];
@@ -815,9 +821,10 @@ package bpe_model_pkg;
     bit [15:0] last_commit_id;
 
     bit        optional_flush;
-    int        replay_end_cycle;
+    int        last_rcv_beat;
     int        last_host_beat;
     bit        capture_units;
+    bit        debug;
     log_unit   captured [$];
     int        units_seen;
     int        last_unit_done_cycle;
@@ -846,6 +853,7 @@ package bpe_model_pkg;
 
     function new(string name, int seed);
       test_name = name;
+      debug = $test$plusargs("debug");
       rng = new(seed);
       cycle = 0;
       finished = 0;
@@ -853,6 +861,7 @@ package bpe_model_pkg;
       for (int b = 0; b < 4; b++) settled[b] = new();
       overlay = new();
       batch_serial = 0;
+      last_host_beat = 0;
       units_seen = 0;
       last_unit_done_cycle = 0;
       capture_units = 0;
@@ -915,6 +924,11 @@ package bpe_model_pkg;
     function void open_log(bit [31:0] first_sequence);
       log.start(first_sequence);
       set_durable(0, 0, 0);
+    endfunction
+
+    // the engine flushes a partly filled unit only after a batch's end
+    function void flush_after_batch();
+      if (log.current.last_batch >= 0) log.flush();
     endfunction
 
     function int bank_ops_end(int bank);
@@ -1005,8 +1019,14 @@ package bpe_model_pkg;
       count_field = (plan_count_field >= 0) ? plan_count_field : plan_puts.size();
       gap = plan_gap;
 
-      // a long enough gap ends in a flush of the partly filled unit
-      if (gap >= idle_timeout + FLUSH_MARGIN) log.flush();
+      // A batch that finds the host idle for nearly IDLE_TIMEOUT waits until
+      // the flush has surely begun, so that the model knows where its
+      // records go.
+      if (host_queue.size() == 0 && cycle - last_host_beat + gap >= idle_timeout - 64) begin
+        if (cycle - last_host_beat + gap < idle_timeout + FLUSH_MARGIN) gap = idle_timeout + FLUSH_MARGIN - (cycle - last_host_beat);
+      end
+      if (gap >= idle_timeout + FLUSH_MARGIN || (host_queue.size() == 0 && cycle - last_host_beat + gap >= idle_timeout + FLUSH_MARGIN))
+        flush_after_batch();
 
       header = junk_beat();
       header[127:23] = '0;
@@ -1215,9 +1235,17 @@ package bpe_model_pkg;
 
     function void check_unit(bit [31:0] words [UNIT_WORDS], int first_valid);
       log_unit expected;
+      // the host has been idle long enough for the engine's own flush
+      if (log.finished.size() == 0 && host_queue.size() == 0 && log.current.last_batch >= 0 &&
+          first_valid - last_host_beat >= idle_timeout) begin
+        log.flush();
+      end
+      // a unit that holds only the RESTART record may be flushed, once no
+      // record has been written for IDLE_TIMEOUT cycles
       if (log.finished.size() == 0 && optional_flush && log.has_content()) begin
-        $display("unit %08h holding only the RESTART record flushed %0d cycles after the replay ended",
-                 words[0], first_valid - replay_end_cycle);
+        if (first_valid - last_rcv_beat < idle_timeout)
+          fail($sformatf("unit %08h holding only the RESTART record was flushed %0d cycles after the last recovery beat, IDLE_TIMEOUT is %0d",
+                         words[0], first_valid - last_rcv_beat, idle_timeout));
         log.flush();
       end
       if (log.finished.size() == 0) begin
@@ -1249,6 +1277,7 @@ package bpe_model_pkg;
       end
 
       if (expected.has_end) set_durable(1, expected.end_offset, expected.end_offset_alt);
+      if (debug) $display("%0d: unit %08h taken, D %0d/%05h", cycle, expected.sequence_number, durable_valid, durable);
       if (capture_units) begin
         log_unit copy;
         copy = new(words[0]);
@@ -1297,6 +1326,7 @@ package bpe_model_pkg;
       int matched;
       bit use_previous;
       lookup_result_t state;
+      string message;
       bank = entry.hash[1:0];
       lookups_checked++;
 
@@ -1342,11 +1372,13 @@ package bpe_model_pkg;
 
       if (matched < 0) begin
         state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
-        fail($sformatf({"lookup of %08h (bank %0d, accepted at cycle %0d): seen hit %0d pending %0d offset %05h; ",
-                        "the oldest allowed state has hit %0d offset %05h replaced %0d/%05h, %0d newer operations ",
-                        "allowed, D %0d/%05h, W %05h"},
-                       entry.hash, bank, entry.accept_cycle, hit, pending, offset, state.hit, state.offset,
-                       state.replaced, state.replaced_offset, high, durable_valid, durable, log.offset()));
+        message = $sformatf("lookup of %08h (bank %0d, accepted at cycle %0d): seen hit %0d pending %0d offset %05h; ",
+                            entry.hash, bank, entry.accept_cycle, hit, pending, offset);
+        message = {message, $sformatf("the oldest allowed state has hit %0d offset %05h replaced %0d/%05h, ",
+                                      state.hit, state.offset, state.replaced, state.replaced_offset)};
+        message = {message, $sformatf("%0d newer operations allowed, D %0d/%05h, W %05h",
+                                      high, durable_valid, durable, log.offset())};
+        fail(message);
         return;
       end
       bank_low[bank] = bank_ops_base[bank] + matched;

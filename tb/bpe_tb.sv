@@ -322,7 +322,10 @@ module bpe_tb;
   bit rcv_probe = 0;
 
   always @(posedge clk) begin
-    if (rcv_tvalid && rcv_tready && !rcv_probe && sb.rcv_queue.size() > 0) void'(sb.rcv_queue.pop_front());
+    if (rcv_tvalid && rcv_tready && !rcv_probe && sb.rcv_queue.size() > 0) begin
+      void'(sb.rcv_queue.pop_front());
+      sb.last_rcv_beat = cycle;
+    end
     if (rcv_probe) begin
       rcv_tvalid <= 1;
       rcv_tdata <= sb.junk_beat();
@@ -534,6 +537,13 @@ module bpe_tb;
 
   bit poll_enable = 0;
 
+  // stops the counter poller and waits for its access to end
+  task automatic stop_polling();
+    poll_enable = 0;
+    @(posedge ring_clk);
+    while (ring_busy) @(posedge ring_clk);
+  endtask
+
   initial begin
     forever begin
       if (poll_enable && rst_n && ring_rst_n) sync_counters();
@@ -643,14 +653,12 @@ module bpe_tb;
     end
   endtask
 
-  // lets the idle flush run and waits until every expected unit has been sent
+  // Lets the idle flush run and waits until every expected unit has been
+  // sent. The model flushes at once; the unit check judges the timing.
   task automatic wait_log_out(int limit);
     int start;
     wait_host_idle(limit);
-    if (sb.log.has_content()) begin
-      repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
-      sb.log.flush();
-    end
+    sb.flush_after_batch();
     start = cycle;
     while (sb.log.finished.size() > 0) begin
       @(posedge clk);
@@ -731,14 +739,18 @@ module bpe_tb;
     wait_lookups_done(20000);
     wait_host_idle(20000);
     result = replay_model::run(recovery_units, recovery_ok);
+    $display("%0d: recovery of %0d units starts", cycle, recovery_units.size());
 
     recovery_window = 1;
     reg_write(7'h01, 32'h2);
     repeat (16) @(posedge clk);
     ports_closed = 1;
 
-    foreach (recovery_units[u]) sb.queue_rcv_unit(recovery_units[u], recovery_beats[u]);
-    if (end_with_erased) begin
+    // the engine stops taking beats after the first bad unit
+    foreach (recovery_units[u]) begin
+      if (u <= result.units_read) sb.queue_rcv_unit(recovery_units[u], recovery_beats[u]);
+    end
+    if (end_with_erased && result.units_read == recovery_units.size()) begin
       log_unit erased;
       erased = new(0);
       sb.queue_rcv_unit(erased, 255);
@@ -770,7 +782,6 @@ module bpe_tb;
     if (result.commit_valid) reg_expect(7'h0B, {1'b1, 15'd0, result.commit_id}, 32'h8000FFFF);
 
     // a unit that holds only the RESTART record may or may not be flushed
-    sb.replay_end_cycle = cycle;
     sb.optional_flush = 1;
     repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
     sb.optional_flush = 0;
@@ -778,8 +789,8 @@ module bpe_tb;
       reg_expect(7'h05, sb.log.next_sequence(), '1);
       reg_expect(7'h06, {13'd0, sb.log.offset()}, 32'h7FFFF);
     end
-    $display("recovery: %0d units read, %0d operations, %0d batches committed, bad end %0d",
-             result.units_read, result.ops.size(), result.commits, result.ended_bad);
+    $display("%0d: recovery read %0d units, %0d operations, %0d batches committed, bad end %0d",
+             cycle, result.units_read, result.ops.size(), result.commits, result.ended_bad);
     recovery_units.delete();
     recovery_ok.delete();
     recovery_beats.delete();
@@ -1121,8 +1132,8 @@ module bpe_tb;
     hash = sb.known_hashes[$];
     sent = sb.log.finished.size();
     wait_host_idle(10000);
+    sb.flush_after_batch();
     repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
-    sb.log.flush();
     flash_units_allowed = sent;
     repeat (2000) @(posedge clk);
     sync_counters();
@@ -1155,10 +1166,7 @@ module bpe_tb;
     poll_enable = 1;
     start_traffic(80, 5, 1500);
     wait_traffic();
-    wait_host_idle(400000);
-    repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
-    sb.log.flush();
-    wait_log_out(100000);
+    wait_log_out(400000);
     // a new IDLE_TIMEOUT applies from the next flush decision
     set_idle_timeout(700);
     sb.queue_puts('{sb.random_put(3, 3)}, 0, 0);
@@ -1198,8 +1206,8 @@ module bpe_tb;
     end
     bulk = sb.known_hashes;
     settle(200000);
-    for (int b = 0; b < 4; b++) $display("capacity: bank %0d stash %0d", b, sb.settled[b].stash_used());
     check_hashes(bulk[0:1999]);
+    for (int b = 0; b < 4; b++) $display("capacity: bank %0d stash %0d", b, sb.settled[b].stash_used());
     check_counters();
 
     // a lap of the log with few keys and long values
@@ -1233,17 +1241,28 @@ module bpe_tb;
     settle(400000);
     reg_access(0, 7'h06, 0);
     if (access_value[18:15] != 4'd15) fail($sformatf("WRITE_OFFSET %05h is not in zone 15", access_value[18:0]));
-    for (int b = 0; b < 4; b++) $display("capacity: bank %0d scrub dropped %0d", b, sb.settled[b].scrub_drops);
     check_hashes(bulk[0:999]);
     check_hashes(doomed);
     check_hashes(filler_hashes);
+    for (int b = 0; b < 4; b++) $display("capacity: bank %0d scrub dropped %0d", b, sb.settled[b].scrub_drops);
     check_log_registers();
   endtask
+
+  // the captured unit with the given sequence number, from index first on
+  function automatic int captured_index(int first, bit [31:0] sequence_value);
+    for (int i = first; i < sb.captured.size(); i++) if (sb.captured[i].word[0] == sequence_value) return i;
+    return -1;
+  endfunction
 
   task automatic test_recovery();
     int torn_unit;
     int second_start;
-    int first;
+    int third_start;
+    int damaged_index;
+    int damaged_word;
+    int split_index;
+    bit [18:0] long_offset;
+    bit [31:0] long_sequence;
     log_unit damaged;
 
     open_log(32'h0000_0700, 300);
@@ -1262,59 +1281,67 @@ module bpe_tb;
 
     // replay stops inside the long batch, which is rolled back
     recovery_add_captured(0, torn_unit);
+    second_start = sb.captured.size();
     recover(1);
     check_known();
 
     // more batches after the RESTART, then a second recovery of the old
     // units up to the tear and the new ones
-    second_start = sb.captured.size();
     lookup_random_percent = 20;
-    for (int i = 0; i < 8; i++) sb.queue_mixed_batch(10);
+    for (int i = 0; i < 4; i++) sb.queue_mixed_batch(10);
+    // a batch whose value will be damaged
+    long_sequence = sb.log.next_sequence();
+    long_offset = sb.log.offset();
+    sb.queue_puts('{sb.random_put(16, 2048)}, 0, 0);
+    for (int i = 0; i < 4; i++) sb.queue_mixed_batch(10);
     settle(200000);
     recovery_add_captured(0, torn_unit);
     recovery_add_captured(second_start, sb.captured.size() - 1);
+    third_start = sb.captured.size();
     recover(1);
     check_known();
 
-    // a damaged batch with a valid commit record: one value byte flipped in
-    // the last unit
-    damaged = sb.copy_unit(sb.captured[sb.captured.size() - 1]);
-    for (int w = 1023; w > 8; w--) begin
-      if (damaged.word[w] != 0) begin
-        damaged.word[w - 4] ^= 32'h0000_0100;
-        break;
-      end
+    // the same log with one value byte of that batch flipped: its commit
+    // record is valid but its CRC fails
+    damaged_word = long_offset[9:0] + 2 + 4 + 100;
+    if (damaged_word >= UNIT_WORDS) begin
+      damaged_word = damaged_word - UNIT_WORDS + 2;
+      long_sequence++;
     end
+    damaged_index = captured_index(second_start, long_sequence);
+    if (damaged_index < 0) fail("the unit to damage was not captured");
+    damaged = sb.copy_unit(sb.captured[damaged_index]);
+    damaged.word[damaged_word] ^= 32'h0000_0100;
     recovery_add_captured(0, torn_unit);
-    recovery_add_captured(second_start, sb.captured.size() - 2);
+    recovery_add_captured(second_start, damaged_index - 1);
     recovery_add(damaged, 1, 255);
+    recovery_add_captured(damaged_index + 1, third_start - 1);
+    third_start = sb.captured.size();
     recover(1);
     check_known();
 
     // the next recovery meets the same damage, skips to the RESTART that
     // followed it and replays the batches after it
-    first = sb.captured.size();
-    for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
+    for (int i = 0; i < 4; i++) sb.queue_mixed_batch(0);
     // a COMMIT record split by a unit boundary
+    split_index = sb.units_closed();
     sb.queue_to_unit_end(1);
+    split_index = sb.units_closed();
     for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
     settle(200000);
     recovery_add_captured(0, torn_unit);
-    recovery_add_captured(second_start, first - 2);
+    recovery_add_captured(second_start, damaged_index - 1);
     recovery_add(damaged, 1, 255);
-    recovery_add_captured(first, sb.captured.size() - 1);
+    recovery_add_captured(damaged_index + 1, sb.captured.size() - 1);
     recover(1);
     check_known();
 
     // a stream whose first unit starts inside a record, ended by a unit
     // whose rcv_tlast comes early
-    second_start = -1;
-    for (int i = first; i < sb.captured.size(); i++) begin
-      if (second_start < 0 && sb.captured[i].word[1][15:0] == 16'd3) second_start = i;
-    end
-    if (second_start < 0) fail("no unit starts inside a COMMIT record");
-    recovery_add_captured(second_start, sb.captured.size() - 1);
-    recovery_add(sb.captured[second_start], 0, 100);
+    if (sb.captured[split_index].word[1][15:0] != 16'd3)
+      fail($sformatf("unit %0d does not start inside a COMMIT record", split_index));
+    recovery_add_captured(split_index, sb.captured.size() - 1);
+    recovery_add(sb.captured[split_index], 0, 100);
     recover(0);
     check_known();
     sb.queue_mixed_batch(0);
@@ -1328,8 +1355,6 @@ module bpe_tb;
     sb.capture_units = 1;
 
     for (int round = 0; round < 2; round++) begin
-      int first_unit;
-      first_unit = sb.captured.size();
       // traffic, then a reset in the middle of it
       lookup_random_percent = 30;
       flash_stall_percent = 3;
@@ -1354,8 +1379,7 @@ module bpe_tb;
       probe_ports(0);
 
       // the sent units give back every committed batch in them
-      if (round == 0) recovery_add_captured(0, sb.captured.size() - 1);
-      else recovery_add_captured(first_unit - 1, sb.captured.size() - 1);
+      recovery_add_captured(0, sb.captured.size() - 1);
       recover(1);
       check_known();
       for (int i = 0; i < 5; i++) sb.queue_mixed_batch(10);
@@ -1397,6 +1421,7 @@ module bpe_tb;
       reg_expect(7'h00, 32'h42504531, '1);
     end
     set_idle_timeout(300);
+    probe_ports(0);
     recovery_add_captured(0, sb.captured.size() - 1);
     recover(1);
     check_known();
@@ -1478,7 +1503,7 @@ module bpe_tb;
       start_traffic(12, 10, 3000);
       repeat (sb.rng.range(1500, 4000)) @(posedge clk);
       next_sequence = sb.log.next_sequence() + 8;
-      poll_enable = 0;
+      stop_polling();
       stop_traffic();
       case (round)
         0: fork core_reset_pulse(); ring_reset_pulse(); join
