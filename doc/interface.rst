@@ -414,8 +414,8 @@ beat 255 of each.
 The durable position D is the offset just after the last COMMIT or ABORT
 record contained in a unit whose 256 beats have all been taken on the flash
 stream. It is not valid after a core reset or OPEN_LOG until such a unit has
-been sent. After a recovery D is the offset just after the last valid COMMIT
-record, the one that the RESTART record names, and is valid when there was one.
+been sent. After a recovery D is the offset just after the last COMMIT or ABORT
+record that replay accepted, and is valid when there was one.
 D can be read in DURABLE_OFFSET, with its valid bit in STATUS.
 
 Example
@@ -698,11 +698,14 @@ Recovery
 
 Recovery runs in state RECOVERING. The index is cleared, ``rcv_tready`` goes
 high, and the flash back end sends the log's units in sequence order, 256 beats
-each, with ``rcv_tlast`` on beat 255. A unit is checked whole before any of its
-records is applied. Reading ends at the first unit whose magic is wrong, whose
-sequence number is not the previous unit's plus one, or whose ``rcv_tlast`` is
-not on beat 255. That unit is read up to its ``rcv_tlast`` and dropped. The
-back end ends the log by sending such a unit (an erased page, for example).
+each, with ``rcv_tlast`` on beat 255. Records are applied as their beats
+arrive. Reading ends at the first unit whose magic is wrong or whose sequence
+number is not the previous unit's plus one (both are in its first beat), and
+that unit is read up to its ``rcv_tlast`` and dropped. The back end ends the
+log by sending such a unit (an erased page, for example). A unit whose
+``rcv_tlast`` comes before beat 255 also ends reading there. Its records up to
+that beat have been applied, so the batches committed in it stand, and the
+batch still open is rolled back.
 Parsing begins at the first unit's first record position, which must begin a
 batch. The back end therefore starts the stream at the log's first unit or at
 a unit that begins with a new batch. Otherwise the first batch fails its CRC

@@ -216,8 +216,8 @@ Recovery
 The recovery sequencer is started from CONTROL. It lets the current batch end,
 closes the host and lookup ports, sends CLEAR to every bank and waits until
 all credits are back, and sends the RECOVER command to the packer. The packer
-stores each unit that arrives on ``rcv_*`` in a unit buffer, checks its header
-and length, and parses it only once it is whole. It checks each batch's CRC
+checks each unit's header in its first beat and parses the records as the
+beats arrive, at most one record header a cycle. It checks each batch's CRC
 with a third CRC-32C tree and hands each record's hash and offset, and each
 commit or rollback, to the sequencer. The sequencer issues the same UPDATE,
 COMMIT and ROLLBACK operations as live traffic, and runs the scrub from the
@@ -688,12 +688,14 @@ These points were settled while writing the specification and the models.
 * In the discard state, and on a PUT whose lengths are out of range, parsing
   resumes at the next unit's first record position, because the record's
   length can no longer be trusted.
-* After a recovery the durable position is the end of the last valid COMMIT.
-  The replayed entries are therefore not pending.
+* After a recovery the durable position is the end of the last COMMIT or
+  ABORT record that replay accepted. The replayed entries are therefore not
+  pending.
 * The scrub walk is modelled as one legal order of scrubs. The exact cycle at
   which a bucket is scrubbed is free.
-* A unit is parsed only once it has been received whole, so a short unit
-  contributes no records.
+* Records are applied as their beats arrive. A unit cut short by an early
+  ``rcv_tlast`` ends reading, and the batch open in it is rolled back, while
+  the batches committed before that beat stand.
 * The flash back end ends the recovered log with a unit that fails the checks,
   because ``rcv_*`` has no other end marker.
 * BATCHES_COMMITTED and BATCHES_ABORTED count a batch once its COMMIT or
