@@ -50,6 +50,7 @@ module bpe_bank
   } seq_e;
 
   localparam int UNDO_DEPTH = 64;
+  localparam int CREDIT_W   = $clog2(BANK_CREDITS + 1);
 
   // chains are stitched in the layout
   assign scan_out = '0;
@@ -456,7 +457,7 @@ module bpe_bank
   logic       rollback_read;
   logic       rollback_data_valid;
   logic       pipeline_empty;
-  logic [2:0] initial_credits;
+  logic [CREDIT_W-1:0] initial_credits;
 
   assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid && !s4_valid;
   assign clear_start    = seq_state == SEQ_DRAIN && pipeline_empty && seq_clear;
@@ -542,7 +543,7 @@ module bpe_bank
   assign restore_value  = zone_dropped ? 32'd0 : undo_read_data[31:0];
   assign restore_stash  = restore && undo_read_data[46];
 
-  // credits: four once the reset clear ends, then one per operation taken
+  // one credit per queue slot after the reset clear, then one per operation taken
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       initial_credits <= '0;
@@ -550,9 +551,9 @@ module bpe_bank
     end else begin
       res_credit <= load || seq_finish || initial_credits != '0;
       if (seq_state == SEQ_CLEAR && seq_next == SEQ_IDLE && seq_after_reset) begin
-        initial_credits <= 3'(BANK_CREDITS);
+        initial_credits <= CREDIT_W'(BANK_CREDITS);
       end else if (initial_credits != '0 && !load && !seq_finish) begin
-        initial_credits <= initial_credits - 3'd1;
+        initial_credits <= initial_credits - CREDIT_W'(1);
       end
     end
   end

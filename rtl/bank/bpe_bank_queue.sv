@@ -1,4 +1,4 @@
-// Input queue of the index bank, four entries deep (one per operation credit).
+// Input queue of the index bank, one entry per operation credit.
 module bpe_bank_queue #(
   parameter int WIDTH = 48
 ) (
@@ -12,11 +12,13 @@ module bpe_bank_queue #(
   output logic [WIDTH-1:0] head
 );
 
-  localparam int DEPTH = bpe_pkg::BANK_CREDITS;
+  localparam int DEPTH     = bpe_pkg::BANK_CREDITS;
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W   = $clog2(DEPTH + 1);
 
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [2:0]       count;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0]   count;
   logic [WIDTH-1:0] entry [DEPTH];
   logic [DEPTH-1:0] entry_clk;
 
@@ -28,12 +30,12 @@ module bpe_bank_queue #(
       count         <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + POINTER_W'(1);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + POINTER_W'(1);
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
     end
   end
 
@@ -41,7 +43,7 @@ module bpe_bank_queue #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     bpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 2'(i)),
+      .enable      (push && write_pointer == POINTER_W'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -55,14 +57,14 @@ module bpe_bank_queue #(
     assign entry[i] = stored;
   end
 
-  assign empty = count == 3'd0;
+  assign empty = count == '0;
   assign head  = entry[read_pointer];
 
   // The credit count bounds the queue, so these never fire in legal traffic.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !pop && count == 3'(DEPTH)));
-      assert (!(pop && count == 3'd0));
+      assert (!(push && !pop && count == COUNT_W'(DEPTH)));
+      assert (!(pop && count == '0));
     end
   end
 

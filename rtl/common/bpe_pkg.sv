@@ -28,7 +28,7 @@ package bpe_pkg;
 
   // lookup ids and credits
   localparam int LOOKUP_ID_W   = 5;
-  localparam int BANK_CREDITS  = 4;
+  localparam int BANK_CREDITS  = 8;
   localparam int REC_CREDITS   = 8;
   localparam int RREC_CREDITS  = 8;
 

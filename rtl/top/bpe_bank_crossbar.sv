@@ -59,12 +59,14 @@ module bpe_bank_crossbar (
 
   import bpe_pkg::*;
 
+  localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
+
   logic [3:0] lookup_grant_bank;
   logic [3:0] credits_full;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic       credit_q;
-    logic [2:0] credits;
+    logic [CREDIT_W-1:0] credits;
     logic       request_lookup;
     logic       request_control;
     logic       request_scrub;
@@ -106,7 +108,7 @@ module bpe_bank_crossbar (
 
     always_comb begin
       grant = 3'b000;
-      if (credits != 3'd0) begin
+      if (credits != '0) begin
         unique case (last_granted)
           2'd0: begin
             if (request_control) grant = 3'b010;
@@ -143,14 +145,14 @@ module bpe_bank_crossbar (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         last_granted <= 2'd2;
-        credits      <= 3'd0;
+        credits      <= '0;
         select_valid <= 1'b0;
         stage_valid  <= 1'b0;
       end else begin
         if (granted) begin
           last_granted <= grant[0] ? 2'd0 : (grant[1] ? 2'd1 : 2'd2);
         end
-        credits      <= credits - {2'b0, granted} + {2'b0, credit_q};
+        credits      <= credits - CREDIT_W'(granted) + CREDIT_W'(credit_q);
         select_valid <= granted;
         stage_valid  <= select_valid;
       end
@@ -187,12 +189,12 @@ module bpe_bank_crossbar (
     assign op_offset[bank] = stage_fields[23:5];
     assign op_id[bank]     = stage_fields[4:0];
 
-    assign credits_full[bank] = credits == 3'(BANK_CREDITS);
+    assign credits_full[bank] = credits == CREDIT_W'(BANK_CREDITS);
 
     // a bank never returns more credits than it has slots
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(credits == 3'(BANK_CREDITS) && credit_q && !granted));
+        assert (!(credits == CREDIT_W'(BANK_CREDITS) && credit_q && !granted));
       end
     end
   end
