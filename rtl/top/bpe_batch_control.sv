@@ -21,6 +21,8 @@ module bpe_batch_control (
   output logic         recovery_started,
   output logic         replay_commit,
   output logic [15:0]  replay_batch_id,
+  output logic         batch_committed,
+  output logic         batch_aborted,
 
   // ports
   output logic         accept_batches,
@@ -236,6 +238,22 @@ module bpe_batch_control (
     control_bucket <= head_bucket;
     control_tag    <= head_tag;
     control_offset <= offset_head;
+  end
+
+  // A host batch counts once its COMMIT or ROLLBACK has been granted to the
+  // last of the four banks. Replayed batches never count.
+  logic batch_end_sent;
+
+  assign batch_end_sent = control_valid && control_free && !replaying;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_committed <= 1'b0;
+      batch_aborted   <= 1'b0;
+    end else begin
+      batch_committed <= batch_end_sent && control_code == OP_COMMIT;
+      batch_aborted   <= batch_end_sent && control_code == OP_ROLLBACK;
+    end
   end
 
   always_ff @(posedge clk) begin

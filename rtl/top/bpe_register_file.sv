@@ -35,6 +35,8 @@ module bpe_register_file (
   input  logic [18:0]  durable_offset,
 
   // events
+  input  logic         batch_committed,
+  input  logic         batch_aborted,
   input  logic         commit_written,
   input  logic         commit_aborted,
   input  logic [15:0]  commit_batch_id,
@@ -118,10 +120,10 @@ module bpe_register_file (
       if (write_access && access_address == REG_IDLE_TIMEOUT) begin
         idle_timeout <= access_data;
       end
-      if (commit_written && !commit_aborted) begin
+      if (batch_committed) begin
         batches_committed <= batches_committed + 32'd1;
       end
-      if (commit_written && commit_aborted) begin
+      if (batch_aborted) begin
         batches_aborted <= batches_aborted + 32'd1;
       end
       if (recovery_started) begin

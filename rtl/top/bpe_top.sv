@@ -412,6 +412,8 @@ module bpe_top (
   logic         recovery_started;
   logic         replay_commit;
   logic [15:0]  replay_batch_id;
+  logic         batch_committed;
+  logic         batch_aborted;
   logic         lookup_open;
   logic         recovery_stream_open;
   logic         control_valid;
@@ -442,6 +444,8 @@ module bpe_top (
     .recovery_started       (recovery_started),
     .replay_commit          (replay_commit),
     .replay_batch_id        (replay_batch_id),
+    .batch_committed        (batch_committed),
+    .batch_aborted          (batch_aborted),
     .accept_batches         (accept_batches),
     .lookup_open            (lookup_open),
     .recovery_stream_open   (recovery_stream_open),
@@ -646,6 +650,8 @@ module bpe_top (
     .next_sequence          (next_sequence_q),
     .write_offset           (write_offset_q),
     .durable_offset         (durable_offset_q),
+    .batch_committed        (batch_committed),
+    .batch_aborted          (batch_aborted),
     .commit_written         (cmt_valid_q),
     .commit_aborted         (cmt_abort_q),
     .commit_batch_id        (cmt_batch_id_q),
