@@ -24,9 +24,17 @@ CORE_MARGIN = 1.08
 X_GRID = 0.432
 Y_GRID = 2.16
 
-WEST_COLUMN = 24.0
+# The west column holds the top's own logic. It is sized so that the cells,
+# after scan and the growth of placement, repair and hold buffers, fill 60% of
+# it, and it is never narrower than the 24 um of the plan.
+MIN_WEST_COLUMN = 24.0
+GROWTH = 1.2
+WEST_DENSITY = 0.6
 BANK_GAP = 2.0
-PACKER_GAP = 4.0
+# The gap beside the packer is a channel of its own: the record stream climbs
+# it from the corridor to the packer's west pins, and the channel's nets reach
+# the pins above and below it.
+PACKER_GAP = 12.0
 EAST_COLUMN = 16.0
 CHANNEL = 12.0
 MIN_CORRIDOR = 10.0
@@ -112,13 +120,6 @@ def plan(netlist, lefs):
     if blocks != expected:
         sys.exit(f"floorplan.py: netlist blocks {blocks} differ from the plan {expected}")
 
-    # Columns, west to east
-    core_x = CORE_MARGIN
-    west_bank_x = snap_up(core_x + WEST_COLUMN, X_GRID)
-    east_bank_x = snap_up(west_bank_x + bank["width"] + BANK_GAP, X_GRID)
-    packer_x = snap_up(east_bank_x + bank["width"] + PACKER_GAP, X_GRID)
-    core_right = snap_up(packer_x + packer["width"] + EAST_COLUMN, SITE_WIDTH)
-
     # Rows, south to north
     # The height is the packer's or the bank rows' with the least corridor,
     # whichever is more; the north row stands against the top of the core.
@@ -126,6 +127,14 @@ def plan(netlist, lefs):
     packer_y = snap_up(CORE_MARGIN, Y_GRID)
     core_top = max(packer_y + packer["height"], CORE_MARGIN + MIN_CORRIDOR + banks_height)
     core_top = snap_up(core_top, ROW_HEIGHT)
+
+    # Columns, west to east
+    core_x = CORE_MARGIN
+    west_column = max(MIN_WEST_COLUMN, (standard + scan_extra) * GROWTH / WEST_DENSITY / (core_top - core_x))
+    west_bank_x = snap_up(core_x + west_column, X_GRID)
+    east_bank_x = snap_up(west_bank_x + bank["width"] + BANK_GAP, X_GRID)
+    packer_x = snap_up(east_bank_x + bank["width"] + PACKER_GAP, X_GRID)
+    core_right = snap_up(packer_x + packer["width"] + EAST_COLUMN, SITE_WIDTH)
     north_y = snap_down(core_top - bank["height"], Y_GRID)
     south_y = snap_up(north_y - CHANNEL - bank["height"], ROW_HEIGHT)
     channel = north_y - (south_y + bank["height"])
@@ -184,6 +193,7 @@ def plan(netlist, lefs):
         "flops": flops,
         "bank_right": bank_right,
         "halo": MACRO_HALO,
+        "west_column": west_bank_x - core_x,
     }
 
 
@@ -194,8 +204,8 @@ def tcl(result):
     die = result["die"]
     lines = [
         "# Outline of bpe_top, written by flow/top/floorplan.py from the partitions' LEF views",
-        f"# die {die[2]:.3f} x {die[3]:.3f} um, channel {result['channel']:.3f} um, "
-        f"corridor {result['corridor']:.3f} um",
+        f"# die {die[2]:.3f} x {die[3]:.3f} um, west column {result['west_column']:.3f} um, "
+        f"channel {result['channel']:.3f} um, corridor {result['corridor']:.3f} um",
         f"# own cells {result['standard']:.1f} um2 before scan, {result['flops']} flops, "
         f"scan flops add {result['scan_extra']:.1f} um2",
         "",
