@@ -137,24 +137,28 @@ $(call layout_script,$(1),FLAT_LIBS="$(call top_corner_libs,$(2))" FLAT_NETLISTS
 endef
 
 .PHONY: flat-timing-top clock-report-top flat-checks-fail
+# One flat run: its log, and its verdict line or a failure of its own
+define top_flat_run
+$(call top_flat,$(1),$(2),$(3),$(top_SDC),$(top_DIR)/flat/$(4).rpt) > $(top_DIR)/flat/$(4).log 2>&1 || status=1; \
+grep -h "^FLAT\|^CLOCK" $(top_DIR)/flat/$(4).log || { echo "FLAT FAIL $(4): no verdict"; status=1; };
+endef
+
 flat-timing-top:
 	mkdir -p $(top_DIR)/flat
-	@status=0; for corner in SS FF; do for mode in func shift; do \
-	  $(call top_flat,flow/top/flat_timing.tcl,$$corner,$$mode,$(top_SDC),$(top_DIR)/flat/timing_$${mode}_$$corner.rpt) \
-	    > $(top_DIR)/flat/timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -h "^FLAT" $(top_DIR)/flat/timing_$${mode}_$$corner.log || { echo "FLAT FAIL $$mode $$corner: no verdict"; status=1; }; \
-	done; done; exit $$status
+	@status=0; \
+	$(foreach corner,SS FF,$(foreach mode,func shift,\
+	  $(call top_flat_run,flow/top/flat_timing.tcl,$(corner),$(mode),timing_$(mode)_$(corner)))) \
+	exit $$status
 
 clock-report-top:
 	mkdir -p $(top_DIR)/flat
-	@status=0; for corner in SS TT FF; do \
-	  $(call top_flat,flow/top/clock_report.tcl,$$corner,func,$(top_SDC),$(top_DIR)/flat/clock_$$corner.rpt) \
-	    > $(top_DIR)/flat/clock_$$corner.log 2>&1 || status=1; \
-	  grep -h "^FLAT\|^CLOCK" $(top_DIR)/flat/clock_$$corner.log || { echo "CLOCK FAIL $$corner: no verdict"; status=1; }; \
-	done; exit $$status
+	@status=0; \
+	$(foreach corner,SS TT FF,$(call top_flat_run,flow/top/clock_report.tcl,$(corner),func,clock_$(corner))) \
+	exit $$status
 
 # Both flat scripts must fail on bad inputs: a clock that the layout cannot
-# meet, a clock arriving 700 ps late, and a missing SPEF.
+# meet, a clock arriving 700 ps late, one bank's tree 150 ps slow, and a
+# missing SPEF.
 flat-checks-fail:
 	mkdir -p $(top_DIR)/flat_bad
 	@if $(call top_flat,flow/top/flat_timing.tcl,SS,func,tests/cases/flat_bad/fast_clock.sdc,$(top_DIR)/flat_bad/timing.rpt) \
@@ -163,6 +167,10 @@ flat-checks-fail:
 	@if $(call top_flat,flow/top/clock_report.tcl,SS,func,tests/cases/flat_bad/late_clock.sdc,$(top_DIR)/flat_bad/clock.rpt) \
 	  > $(top_DIR)/flat_bad/clock.log 2>&1; then echo "flat-checks-fail: the clock report passed a late clock"; exit 1; fi
 	@grep -q "^FLAT FAIL SS: insertion" $(top_DIR)/flat_bad/clock.log || { tail -5 $(top_DIR)/flat_bad/clock.log; exit 1; }
+	@if $(call top_flat,flow/top/clock_report.tcl,SS,func,tests/cases/flat_bad/skewed_clock.sdc,$(top_DIR)/flat_bad/skew.rpt) \
+	  > $(top_DIR)/flat_bad/skew.log 2>&1; then echo "flat-checks-fail: the clock report passed a skewed bank"; exit 1; fi
+	@grep -Eq "^FLAT FAIL SS: insertion ([1-4][0-9]{2}|5[0-8][0-9])\.[0-9] ps, skew [1-9][0-9]{2}" $(top_DIR)/flat_bad/skew.log \
+	  || { tail -5 $(top_DIR)/flat_bad/skew.log; exit 1; }
 	@if $(call layout_script,flow/top/clock_report.tcl,FLAT_LIBS="$(call top_corner_libs,SS)" \
 	  FLAT_NETLISTS="$(TOP_FLAT_NETLISTS)" FLAT_SPEFS="bpe_top $(abspath $(top_RESULTS)/6_final.spef)" \
 	  FLAT_CONSTRAINTS=$(top_SDC) FLAT_CORNER=SS FLAT_REPORT=$(top_DIR)/flat_bad/spef.rpt) \
