@@ -113,6 +113,7 @@ module bpe_packer_parser (
   logic        crc_wait;
   logic [18:0] commit_end_pending;
   logic [15:0] commit_id_pending;
+  logic [7:0]  commit_count_pending;
   logic [31:0] commit_crc_pending;
   logic        result_valid;
   logic        result_ok;
@@ -279,6 +280,7 @@ module bpe_packer_parser (
     if (crc_wait && result_valid) begin
       emit          = 1'b1;
       emit_kind     = result_ok ? RREC_COMMIT : RREC_ROLLBACK;
+      emit_hash     = {8'd0, commit_count_pending, commit_id_pending};
       emit_offset   = result_ok ? commit_end_pending : '0;
       enter_discard = !result_ok;
     end else if (mode == PARSE_FINISH) begin
@@ -478,13 +480,13 @@ module bpe_packer_parser (
   );
 
   bpe_packer_enable_reg #(
-    .WIDTH (67)
+    .WIDTH (75)
   ) u_commit_pending (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (process_header && (mode == PARSE_RUN) && is_commit),
-    .d       ({record_end, header_word1[15:0], header_word0}),
-    .q       ({commit_end_pending, commit_id_pending, commit_crc_pending})
+    .d       ({record_end, header_word1[23:0], header_word0}),
+    .q       ({commit_end_pending, commit_count_pending, commit_id_pending, commit_crc_pending})
   );
 
   bpe_packer_enable_reg #(
@@ -747,7 +749,7 @@ module bpe_packer_parser (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (emit),
-    .d       ({(emit_kind == RREC_RECORD) ? emit_hash : 32'd0, emit_offset}),
+    .d       ({(emit_kind == RREC_RECORD || emit_kind == RREC_COMMIT) ? emit_hash : 32'd0, emit_offset}),
     .q       ({rrec_hash, rrec_offset})
   );
 
