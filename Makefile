@@ -24,11 +24,21 @@ packer_SDC ?= flow/constraints/bpe_packer.sdc
 SCAN_OUT := scan_out
 comma := ,
 
-# Timing of level $(1) at database $(2), tree built $(3), at corner $(4)
+# Timing of level $(1) at database $(2), tree built $(3), at corner $(4),
+# with the extracted parasitics $(5) if given
 define timing_report
 $(call layout_script,flow/report_timing.tcl,LAYOUT_IN=$($(1)_RESULTS)/$(2).odb LAYOUT_TREE=$(3) \
   LAYOUT_CONSTRAINTS=$($(1)_SDC) LAYOUT_LIBS="$($(4)_CELL_LIBS) $(call macro_libs,$($(1)_MACROS))" \
-  LAYOUT_REPORT=$($(1)_DIR)/reports/$(2)_$(4).rpt) > $($(1)_DIR)/reports/$(2)_$(4).log 2>&1
+  LAYOUT_SPEF=$(5) LAYOUT_REPORT=$($(1)_DIR)/reports/$(2)_$(4).rpt) > $($(1)_DIR)/reports/$(2)_$(4).log 2>&1
+endef
+
+# Liberty view of level $(1) at corner $(2), from the cells of corner $(3);
+# the abstract LEF is written with the first corner
+define timing_view
+TIMING_VIEW=1 $(call layout_script,flow/views.tcl,LAYOUT_IN=$($(1)_RESULTS)/6_final.odb \
+  LAYOUT_CONSTRAINTS=$($(1)_SDC) LAYOUT_LIBS="$($(3)_CELL_LIBS) $(call macro_libs,$($(1)_MACROS))" \
+  LAYOUT_SPEF=$($(1)_RESULTS)/6_final.spef LAYOUT_CORNER=$(2) LAYOUT_VIEWS=$($(1)_DIR)/views \
+  LAYOUT_LEF=$(if $(filter SS,$(2)),1,0)) > $($(1)_DIR)/views/$(2).log 2>&1
 endef
 
 # Stage records
@@ -42,8 +52,10 @@ define level_rules
 $(1)_DIR = $(BUILD)/$(1)
 $(1)_RESULTS = $(BUILD)/$(1)/results
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) check-floorplan-$(1) picture-$(1)
-.PHONY: do-synth-$(1) do-floorplan-$(1) do-place-$(1) do-cts-$(1) do-route-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) droute-$(1) final-$(1) views-$(1)
+.PHONY: check-floorplan-$(1) picture-$(1)
+.PHONY: do-synth-$(1) do-floorplan-$(1) do-place-$(1) do-cts-$(1) do-route-$(1) do-droute-$(1) do-final-$(1)
+.PHONY: do-views-$(1)
 
 synth-$(1):
 	@$$(STAMP) fresh $$($(1)_DIR)/synth.stamp $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk \
@@ -108,8 +120,46 @@ do-route-$(1):
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_RESULTS)/5_1_grt.odb LAYOUT_OUT=$$($(1)_RESULTS)/5_1_grt)
 	$$(STAMP) save $$($(1)_DIR)/route.stamp $$($(1)_ROUTE_INPUTS)
 
-check-floorplan-$(1): place-$(1)
-	$$(PYTHON) flow/check_floorplan.py --level $(1) --def $$($(1)_RESULTS)/3_place.def \
+$(1)_DROUTE_INPUTS = $$($(1)_RESULTS)/5_1_grt.odb flow/$(1)/config.mk $$(call LAYOUT_COMMON,$(1))
+
+droute-$(1): route-$(1)
+	@$$(STAMP) fresh $$($(1)_DIR)/droute.stamp $$($(1)_DROUTE_INPUTS) \
+	  || $$(MAKE) --no-print-directory do-droute-$(1)
+
+do-droute-$(1):
+	$$(call layout_step,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(STAMP) save $$($(1)_DIR)/droute.stamp $$($(1)_DROUTE_INPUTS)
+
+$(1)_FINAL_INPUTS = $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc flow/report_timing.tcl \
+  flow/$(1)/config.mk $$(call LAYOUT_COMMON,$(1))
+
+final-$(1): droute-$(1)
+	@$$(STAMP) fresh $$($(1)_DIR)/final.stamp $$($(1)_FINAL_INPUTS) \
+	  || $$(MAKE) --no-print-directory do-final-$(1)
+
+do-final-$(1):
+	$$(call layout_step,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$$(call timing_report,$(1),6_final,1,slow,$$($(1)_RESULTS)/6_final.spef)
+	$$(call timing_report,$(1),6_final,1,fast,$$($(1)_RESULTS)/6_final.spef)
+	$$(STAMP) save $$($(1)_DIR)/final.stamp $$($(1)_FINAL_INPUTS)
+
+$(1)_VIEW_INPUTS = $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_final.gds \
+  $$($(1)_SDC) flow/views.tcl flow/kit.mk
+
+views-$(1): final-$(1)
+	@$$(STAMP) fresh $$($(1)_DIR)/views.stamp $$($(1)_VIEW_INPUTS) \
+	  || $$(MAKE) --no-print-directory do-views-$(1)
+
+do-views-$(1):
+	mkdir -p $$($(1)_DIR)/views
+	$$(call timing_view,$(1),SS,slow)
+	$$(call timing_view,$(1),TT,typical)
+	$$(call timing_view,$(1),FF,fast)
+	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_DIR)/views/$$($(1)_TOP).gds
+	$$(STAMP) save $$($(1)_DIR)/views.stamp $$($(1)_VIEW_INPUTS)
+
+check-floorplan-$(1): final-$(1)
+	$$(PYTHON) flow/check_floorplan.py --level $(1) --def $$($(1)_RESULTS)/6_final.def \
 	  --outline $$($(1)_DIR)/outline.tcl --config flow/common.mk \
 	  $$(foreach lef,$$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
 
@@ -121,8 +171,8 @@ checks-$(1): place-$(1)
 	$$(call constraint_faults,$$($(1)_DIR)/reports/checks.log)
 	tail -1 $$($(1)_DIR)/reports/checks.log
 
-picture-$(1): place-$(1)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_RESULTS)/3_place.def LAYOUT_IMAGE=runs/$(1)_placed.png \
+picture-$(1): final-$(1)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$($(1)_RESULTS)/6_final.def LAYOUT_IMAGE=runs/$(1)_routed.png \
 	  LAYOUT_LEFS="$$(TECH_LEF_FILE) $$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS))" \
 	  openroad -exit -no_init flow/picture.tcl
 endef
@@ -131,7 +181,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 .PHONY: help
 help:
-	@echo "Stages by level: synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL"
+	@echo "Stages by level: synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL droute-LEVEL final-LEVEL"
+	@echo "Views for the top: views-LEVEL"
 	@echo "Checks: check-floorplan-LEVEL checks-LEVEL ci-flow eqcheck-bank"
 	@echo "Failing cases: check-floorplan-fails checks-fail"
 	@echo "Pictures: picture-LEVEL"

@@ -162,9 +162,9 @@ def check(args):
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     utilization = cell_area / free
     print(f"utilization {100 * utilization:.1f}% ({cell_area:.1f} um2 of {free:.1f} um2)")
-    if abs(utilization - floorplan.UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {100 * utilization:.1f}% is not within "
-                      f"{100 * UTILIZATION_TOLERANCE:.1f} points of {100 * floorplan.UTILIZATION:.0f}%")
+    if not floorplan.UTILIZATION <= utilization <= floorplan.UTILIZATION + UTILIZATION_TOLERANCE:
+        faults.append(f"utilization {100 * utilization:.1f}% is not from {100 * floorplan.UTILIZATION:.0f}% "
+                      f"to {100 * (floorplan.UTILIZATION + UTILIZATION_TOLERANCE):.1f}%")
 
     # Pins: edges and layers
     for edge, start, end, patterns in tcl_pin_plan(outline):

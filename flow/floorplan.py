@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Outline, macro row and pin plan of a hardened partition.
 
-The core is sized so that the standard cells, after scan insertion and the
-growth that placement and repair add, fill 54% of the core area less the
-macro area. The macro row sets the width, the cell area sets the height.
+The core is sized so that the standard cells of the routed database fill 54%
+of the core area less the macro area. The macro row sets the width, the cell
+area sets the height.
 """
 
 import argparse
@@ -14,32 +14,24 @@ from pathlib import Path
 
 UTILIZATION = 0.54
 
-# Placement, port buffers, repair and hold buffers add this share to the
-# synthesized cell area before the routed database is measured.
-GROWTH = 1.10
+# The outline aims half a point above the target, because the routed cell
+# area of one netlist moves by about that much between floorplans.
+AIM = 0.545
 
 # Kit grid in um
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
 CORE_MARGIN = 1.08
 TAP_DISTANCE = 25.0
 TAP_AREA = 0.108 * 0.27
 
 # Least height of the rows below the macro band
 MIN_LOGIC_HEIGHT = 10.0
-
-# The pin channels and the packer's strip have no rows, yet the utilization
-# counts them as free area. Where a partition is small they are a large share
-# of it, so the rows below the macro band are also held to this density,
-# which leaves room for clock and hold buffers. When this rule sets the
-# height, utilization falls below the target and the outline says so.
-ROW_DENSITY = 0.68
 MACRO_HALO = 1.0
-
-# Gap between the pin edges of two facing macros
-PIN_CHANNEL = 5.0
 
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -47,23 +39,34 @@ SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 # The macros' pins are on one edge, clock pins at its top in R0. The row uses
 # MX (pins west) and R180 (pins east), so that the clock pins come to the
 # bottom of the row, next to the logic and its clock tree.
-BANK_ROW = [("u_undo_ram.u_macro", "fakeregfile_64x64", "MX", PIN_CHANNEL)]
+# Pin channels are the gaps between the pin edges of two facing macros. The
+# bank's undo macro faces the core edge, whose margin adds to its channel.
+BANK_CHANNEL = 3.0
+UNDO_CHANNEL = 1.5
+PACKER_CHANNEL = 5.0
+
+BANK_ROW = [("u_undo_ram.u_macro", "fakeregfile_64x64", "MX", UNDO_CHANNEL)]
 for pair in range(4):
     BANK_ROW.append((f"g_pair[{pair}].u_ram_low.u_macro", "fakeregfile_128x64", "R180", 0.0))
-    BANK_ROW.append((f"g_pair[{pair}].u_ram_high.u_macro", "fakeregfile_128x64", "MX", PIN_CHANNEL))
+    BANK_ROW.append((f"g_pair[{pair}].u_ram_high.u_macro", "fakeregfile_128x64", "MX", BANK_CHANNEL))
 
 PACKER_ROW = []
 for pair in range(2):
     PACKER_ROW.append((f"g_buffer[{2 * pair}].u_ram.u_macro", "fakeram_256x128", "R180", 0.0))
-    PACKER_ROW.append((f"g_buffer[{2 * pair + 1}].u_ram.u_macro", "fakeram_256x128", "MX", PIN_CHANNEL))
+    PACKER_ROW.append((f"g_buffer[{2 * pair + 1}].u_ram.u_macro", "fakeram_256x128", "MX", PACKER_CHANNEL))
 
 # Pin plan: edge, start and end as shares of the edge (west to east, south to
 # north), and the port patterns that go there. The packer's flash and recovery
 # pins end below the macro row; "below_macros" marks that.
+# Growth is the routed cell area, taps aside, over the synthesized area with
+# scan flops, as measured on the level's routed databases (runs/).
 LEVELS = {
     "bank": {
         "top": "bpe_bank",
         "row": BANK_ROW,
+        "growth": 1.19,
+        "channel": BANK_CHANNEL,
+        "macro_gap": 0.0,
         "west_strip": 0.0,
         "pins": [
             ("bottom", 0.02, 0.44, ["op_*", "res_*", "stat_*", "rst_n", "scan_en"]),
@@ -74,6 +77,9 @@ LEVELS = {
     "packer": {
         "top": "bpe_packer",
         "row": PACKER_ROW,
+        "growth": 1.15,
+        "channel": PACKER_CHANNEL,
+        "macro_gap": 0.2,
         # strip west of the macros for the channel's nets and the clock pin
         "west_strip": 8.0,
         "pins": [
@@ -151,10 +157,10 @@ def plan(level, netlist, lefs):
     cells = read_netlist_cells(netlist, settings["top"])
     standard, scan_extra, flops, macros = cell_area(cells, sizes)
 
-    # Macro row and core width
+    # Macro row and core width, with room for each macro to move onto the track grid
     row_width = settings["west_strip"]
     for _, master, _, gap in settings["row"]:
-        row_width += gap + sizes[master][0]
+        row_width += gap + sizes[master][0] + M5_PITCH + settings["macro_gap"]
     core_width = snap_up(row_width, SITE_WIDTH)
     macro_area = sum(sizes[master][0] * sizes[master][1] for _, master, _, _ in settings["row"])
     row_height = max(sizes[master][1] for _, master, _, _ in settings["row"])
@@ -163,26 +169,36 @@ def plan(level, netlist, lefs):
         sys.exit(f"floorplan.py: netlist macros {sorted(macros)} differ from the plan {expected}")
 
     # Core height, with taps counted for the rows below the macros
-    placed = (standard + scan_extra) * GROWTH
-    core_height = (placed / UTILIZATION + macro_area) / core_width
+    placed = (standard + scan_extra) * settings["growth"]
+    core_height = (placed / AIM + macro_area) / core_width
     for _ in range(3):
         rows = (core_height - row_height) / ROW_HEIGHT
         taps = rows * (2 + math.ceil(core_width / TAP_DISTANCE))
-        core_height = ((placed + taps * TAP_AREA) / UTILIZATION + macro_area) / core_width
-    rows_height = placed / ROW_DENSITY / core_width
-    row_bound = rows_height + row_height + MACRO_HALO > core_height
-    core_height = max(core_height, rows_height + row_height + MACRO_HALO, row_height + MIN_LOGIC_HEIGHT)
-    core_height = snap_up(core_height, ROW_HEIGHT)
+        core_height = ((placed + taps * TAP_AREA) / AIM + macro_area) / core_width
+    core_height = max(core_height, row_height + MIN_LOGIC_HEIGHT)
+    core_height = round(core_height / ROW_HEIGHT) * ROW_HEIGHT
 
     die = (0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
 
-    # Macros stand flush with the north edge of the core, their M4 pins on tracks
+    # Macros stand flush with the north edge of the core, their M4 pins on tracks.
+    # The pin edge also goes onto an M5 track. The pins are small squares that
+    # the router reaches only from outside the macro, and with the edge between
+    # tracks it left hundreds of spacing faults against the macro's M4 rails.
+    # The packer's back-to-back macros either abut or stand at least 0.2 um
+    # apart, since their M4 obstructions reach the edge and a narrower gap
+    # breaks the M4 spacing rule. The bank's stand 0.1 um in from the edge.
     placements = []
     x = core[0] + settings["west_strip"]
     for instance, master, orient, gap in settings["row"]:
-        x += gap
+        start = x + gap
         width, height, _, pin_y = sizes[master]
+        if orient == "MX":
+            x = snap_up(start - M5_OFFSET, M5_PITCH) + M5_OFFSET
+        else:
+            x = snap_up(start + width - M5_OFFSET, M5_PITCH) + M5_OFFSET - width
+        while gap == 0.0 and 0.0005 < x - start < settings["macro_gap"]:
+            x += M5_PITCH
         if orient in ("MX", "R180"):
             pin_y = height - pin_y
         y = snap_down(core[3] - height + pin_y - M4_OFFSET, M4_PITCH) + M4_OFFSET - pin_y
@@ -211,8 +227,9 @@ def plan(level, netlist, lefs):
         "macros": placements,
         "band": (core[0], band_bottom, core[2], core[3]),
         "pins": pins,
-        "row_bound": row_bound,
-        "utilization": placed / (core_width * core_height - macro_area),
+        "growth": settings["growth"],
+        "channel": settings["channel"],
+        "utilization": (placed + taps * TAP_AREA) / (core_width * core_height - macro_area),
     }
 
 
@@ -224,16 +241,16 @@ def tcl(result):
     lines = [
         f"# Outline of {result['top']}, written by flow/floorplan.py from the synthesized netlist",
         f"# {result['cells']} cells, {result['standard']:.1f} um2, of which {result['flops']} flops",
-        f"# scan flops add {result['scan_extra']:.1f} um2, growth {GROWTH} gives {result['placed']:.1f} um2",
+        f"# scan flops add {result['scan_extra']:.1f} um2, routed growth {result['growth']} "
+        f"gives {result['placed']:.1f} um2",
         f"# core {core_area:.1f} um2, macros {result['macro_area']:.1f} um2, "
         f"target utilization {UTILIZATION:.2f}",
-        f"# expected utilization {result['utilization']:.3f}"
-        + (f", below the target: the rows are held to {ROW_DENSITY:.2f}" if result["row_bound"] else ""),
+        f"# expected routed utilization {result['utilization']:.3f}, taps included",
         "",
         f"set die_area {{{die}}}",
         f"set core_area {{{core}}}",
         f"set macro_band {{{band}}}",
-        f"set pin_channel {PIN_CHANNEL}",
+        f"set pin_channel {result['channel']}",
         "",
         "set macro_placement {",
     ]

@@ -17,6 +17,7 @@ slow_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 SLOW_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt)))
 slow_CELL_LIBS = $(SLOW_CELL_LIBS)
 fast_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+typical_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 TECH_LEF_FILE := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 

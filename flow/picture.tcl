@@ -1,4 +1,4 @@
-# Picture of a placed partition
+# Picture of a partition from its DEF
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }

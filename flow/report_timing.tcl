@@ -7,7 +7,13 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built $::env(LAYOUT_TREE)
 read_sdc $::env(LAYOUT_CONSTRAINTS)
-estimate_parasitics -placement
+
+# Extracted parasitics once routed, estimates before
+if { [info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne "" } {
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(LAYOUT_REPORT) w]
 puts $report "wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
