@@ -15,3 +15,13 @@ packer-place-2,bpe_packer,17592,placement,+49.6,0,+17.6,not run,not run,8969,pac
 packer-place-3,bpe_packer,16892,placement,+48.6,0,+17.6,not run,not run,not read,packer_placement.rst
 packer-cts-3,bpe_packer,16892,clock tree,+47.0,0,+10.0,not run,not run,9351,packer_placement.rst
 packer-grt-1,bpe_packer,16892,global route,+35.0,0,+10.2,94,not run,not read,packer_placement.rst
+bank-grt-2,bpe_bank,7299,global route,+30.2,0,+10.0,255,not run,not read,partition_utilization.rst
+bank-grt-5,bpe_bank,7299,global route,+33.3,0,+9.0,28,not run,not read,partition_utilization.rst
+bank-route-1,bpe_bank,7299,detailed route,not read,not read,not read,28,541,not read,partition_utilization.rst
+bank-route-2,bpe_bank,7299,detailed route,not read,not read,not read,255,1331,not read,partition_utilization.rst
+bank-route-3,bpe_bank,7299,detailed route,not read,not read,not read,30,0,not read,partition_utilization.rst
+bank-final-1,bpe_bank,7299,final,+24.8,0,+8.9,12,18,4200,partition_utilization.rst
+packer-final-1,bpe_packer,16888,final,+39.1,0,+5.6,103,4,not read,partition_utilization.rst
+packer-final-2,bpe_packer,16888,final,+40.4,0,+8.5,not read,1,not read,partition_utilization.rst
+packer-final-3,bpe_packer,16888,final,+43.0,0,+5.0,105,0,9403,partition_utilization.rst
+bank-final-2,bpe_bank,7611,final,+38.9,0,+9.2,7,17,4293,partition_signoff.rst
