@@ -9,8 +9,9 @@ unless a record says otherwise. Hold is the worse of the slow and fast corners
 where both were read. Area is the design area with the macros. Every figure
 rests on the macros' typical-only views, so all of them are estimates.
 Overflow is the global router's count of tracks over the adjusted capacity,
-and no run has reached detailed routing, so no DRC count exists yet.
+and DRC is the count of faults that the detailed router left.
 
-The pictures ``bank_placed.png`` and ``packer_placed.png`` show the last
-placed database of each partition (``make picture-bank``, ``make
-picture-packer``).
+The pictures ``bank_routed.png`` and ``packer_routed.png`` show the last
+routed database of each partition (``make picture-bank``, ``make
+picture-packer``). ``bank_placed.png`` and ``packer_placed.png`` show the
+earlier placed floorplans with 5 um channels.

@@ -6,6 +6,10 @@ synth = "build/bank/results/1_2_yosys.v"
 def = "build/bank/results/6_final.def"
 gds = "build/bank/results/6_final.gds"
 
+# activity of the top's workload run, in functional mode
+[power]
+mode = "func"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/bpe_bank.sdc"]

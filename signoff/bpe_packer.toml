@@ -6,6 +6,10 @@ synth = "build/packer/results/1_2_yosys.v"
 def = "build/packer/results/6_final.def"
 gds = "build/packer/results/6_final.gds"
 
+# activity of the top's workload run, in functional mode
+[power]
+mode = "func"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/bpe_packer.sdc"]
