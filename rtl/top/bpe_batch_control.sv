@@ -308,10 +308,11 @@ module bpe_batch_control (
       end
 
       unique case (phase)
+        // requests are ignored while the banks run their clear after reset
         P_CLOSED: begin
-          if (start_recovery_request) begin
+          if (banks_idle && start_recovery_request) begin
             phase <= P_DRAIN;
-          end else if (open_log_request) begin
+          end else if (banks_idle && open_log_request) begin
             timeout_due <= 1'b1;
             open_due    <= 1'b1;
             phase       <= P_OPENING;
@@ -368,6 +369,7 @@ module bpe_batch_control (
   always_comb begin
     unique case (phase)
       P_OPEN:                               engine_state = 2'd2;
+      P_CLOSED:                             engine_state = banks_idle ? 2'd0 : 2'd1;
       P_DRAIN, P_CLEAR, P_FENCE:            engine_state = 2'd1;
       P_START, P_REPLAY:                    engine_state = 2'd3;
       default:                              engine_state = 2'd0;
@@ -377,7 +379,7 @@ module bpe_batch_control (
   assign accept_batches       = phase == P_OPEN;
   assign lookup_open          = phase == P_OPEN;
   assign recovery_stream_open = phase == P_START || phase == P_REPLAY;
-  assign recovery_started     = start_recovery_request && (phase == P_CLOSED || phase == P_OPEN);
+  assign recovery_started     = start_recovery_request && ((phase == P_CLOSED && banks_idle) || phase == P_OPEN);
   assign replay_commit        = replaying && rrec_valid && rrec_kind == RREC_COMMIT;
   assign replay_batch_id      = rrec_hash[15:0];
 
