@@ -30,6 +30,7 @@ module bpe_batch_control (
   output logic         recovery_stream_open,
   input  logic         parser_idle,
   input  logic         line_empty,
+  input  logic         lookups_idle,
 
   // items from the delay line
   input  logic         item_valid,
@@ -168,7 +169,9 @@ module bpe_batch_control (
 
   assign control_left = control_valid ? (control_mask & ~control_grant) : 4'd0;
   assign control_free = control_left == 4'd0;
-  assign drained      = parser_idle && line_empty && !item_ready && !offset_ready && !control_valid;
+  // Lookups accepted before the port closed reach their banks ahead of the
+  // CLEAR, so they are answered from the index as it stood.
+  assign drained      = parser_idle && line_empty && lookups_idle && !item_ready && !offset_ready && !control_valid;
   assign issue_clear  = phase == P_DRAIN && drained;
   assign issue_fence  = phase == P_CLEAR && control_free;
 

@@ -429,6 +429,7 @@ module bpe_top (
   logic [3:0]   scrub_zone;
   logic [3:0]   scrub_grant;
   logic         banks_idle;
+  logic         lookups_idle;
 
   bpe_batch_control u_batch_control (
     .clk                    (clk),
@@ -451,6 +452,7 @@ module bpe_top (
     .recovery_stream_open   (recovery_stream_open),
     .parser_idle            (parser_idle),
     .line_empty             (line_empty),
+    .lookups_idle           (lookups_idle),
     .item_valid             (item_valid),
     .item_end               (item_end),
     .item_abort             (item_abort),
@@ -524,6 +526,8 @@ module bpe_top (
     .durable_offset   (durable_offset_q),
     .write_offset     (write_offset_q)
   );
+
+  assign lookups_idle = !lkup_req_ready && !lookup_valid;
 
   bpe_bank_crossbar u_bank_crossbar (
     .clk             (clk),
