@@ -67,6 +67,13 @@ left at the pin edges, which ``signoff/pending`` lists:
             fail rules/Lef58EolKeepOut/M5: 21 ... _02683_ and _02685_ at 39.120 58.048 um ... and 18 more
             fail rules/Lef58SpacingEndOfLine/M5: 1 ... _02877_ and _02878_ at 22.380 57.892 um
 
+The DRC deck marks the same spot (``rule/M5.S.2``, 2 markers at (22.38,
+57.88) um), also listed as pending. The verdict was ``SIGNOFF FAIL bpe_bank
+(not signed off): 19 passed; failed: bench, coverage, mutants, gatesim,
+routing, power, ir, drc``, with setup slack +67.6 ps and hold slack +9.2 ps.
+The packer's rebuild on its new RTL (packer-final-4) routed with no fault, at
+54.8%, +52.0 ps at SS and +9.1 ps of hold at FF by the flow's own report.
+
 The bench, coverage, gate simulation, mutants, power and ``ir`` checks stop
 at the testbench's build, as for the packer, so the static drop of neither
 partition has been measured.

@@ -25,3 +25,4 @@ packer-final-1,bpe_packer,16888,final,+39.1,0,+5.6,103,4,not read,partition_util
 packer-final-2,bpe_packer,16888,final,+40.4,0,+8.5,not read,1,not read,partition_utilization.rst
 packer-final-3,bpe_packer,16888,final,+43.0,0,+5.0,105,0,9403,partition_utilization.rst
 bank-final-2,bpe_bank,7611,final,+38.9,0,+9.2,7,17,4293,partition_signoff.rst
+packer-final-4,bpe_packer,16843,final,+52.0,0,+9.1,not read,0,9426,partition_signoff.rst
