@@ -12,8 +12,10 @@
     "rtl/bank/bpe_bank_queue.sv",
     "rtl/bank/bpe_bank_stash.sv",
     "rtl/packer/bpe_packer.sv",
+    "rtl/packer/bpe_packer_align_plan.sv",
     "rtl/packer/bpe_packer_aligner.sv",
     "rtl/packer/bpe_packer_crc.sv",
+    "rtl/packer/bpe_packer_enable_reg.sv",
     "rtl/packer/bpe_packer_fifo.sv",
     "rtl/packer/bpe_packer_front.sv",
     "rtl/packer/bpe_packer_parser.sv",
@@ -61,6 +63,7 @@
   "bench": {
     "top": "bpe_tb",
     "files": [
+      "tb/bpe_model_pkg.sv",
       "tb/bpe_tb.sv"
     ],
     "inc": [],

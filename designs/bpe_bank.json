@@ -29,8 +29,10 @@
     "files": [
       "rtl/common/bpe_ram_256x128.sv",
       "rtl/packer/bpe_packer.sv",
+      "rtl/packer/bpe_packer_align_plan.sv",
       "rtl/packer/bpe_packer_aligner.sv",
       "rtl/packer/bpe_packer_crc.sv",
+      "rtl/packer/bpe_packer_enable_reg.sv",
       "rtl/packer/bpe_packer_fifo.sv",
       "rtl/packer/bpe_packer_front.sv",
       "rtl/packer/bpe_packer_parser.sv",
@@ -49,6 +51,7 @@
       "rtl/top/bpe_stream_fifo.sv",
       "rtl/top/bpe_stream_slice.sv",
       "rtl/top/bpe_top.sv",
+      "tb/bpe_model_pkg.sv",
       "tb/bpe_tb.sv"
     ],
     "inc": [],
