@@ -221,7 +221,7 @@ module bpe_tb;
       unit_beat = 0;
       unit_first_valid = -1;
       flash_was_stalled = 0;
-      if (core_in_reset && flash_tvalid) fail("flash_tvalid high during core reset");
+      if (core_in_reset && flash_tvalid) fail($sformatf("flash_tvalid high on core edge %0d after rst_n fell", core_reset_edges + 1));
     end else begin
       if (flash_was_stalled) begin
         if (!flash_tvalid) fail("flash_tvalid fell before its beat was taken");
@@ -295,7 +295,7 @@ module bpe_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       // responses on the reset's first two edges are not judged
-      if (core_in_reset && lkup_rsp_valid) fail("lkup_rsp_valid high during core reset");
+      if (core_in_reset && lkup_rsp_valid) fail($sformatf("lkup_rsp_valid high on core edge %0d after rst_n fell", core_reset_edges + 1));
       if (core_in_reset) sb.lookup_outstanding.delete();
       rsp_was_stalled = 0;
     end else begin
@@ -347,9 +347,9 @@ module bpe_tb;
 
   always @(posedge clk) begin
     if (core_in_reset) begin
-      if (host_tready) fail("host_tready high during core reset");
-      if (lkup_req_ready) fail("lkup_req_ready high during core reset");
-      if (rcv_tready) fail("rcv_tready high during core reset");
+      if (host_tready) fail($sformatf("host_tready high on core edge %0d after rst_n fell", core_reset_edges + 1));
+      if (lkup_req_ready) fail($sformatf("lkup_req_ready high on core edge %0d after rst_n fell", core_reset_edges + 1));
+      if (rcv_tready) fail($sformatf("rcv_tready high on core edge %0d after rst_n fell", core_reset_edges + 1));
     end
     if (rst_n && ports_closed) begin
       if (host_tready) fail("host_tready high while the log is closed or recovering");
@@ -376,7 +376,7 @@ module bpe_tb;
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_bytes.delete();
-      if (ring_in_reset && ring_out_valid) fail("ring_out_valid high during ring reset");
+      if (ring_in_reset && ring_out_valid) fail($sformatf("ring_out_valid high on ring edge %0d after ring_rst_n fell", ring_reset_edges + 1));
     end else if (ring_out_valid) begin
       ring_out_bytes.push_back(ring_out_data);
       if (ring_out_bytes.size() == 6) begin
@@ -946,6 +946,15 @@ module bpe_tb;
     rsp_ready_percent = 100;
     for (int i = 0; i < 200; i++) lookup_queue.push_back(random_lookup_hash());
     wait_lookups_done(4000);
+    check_log_registers();
+
+    // OPEN_LOG is ignored while the log is open
+    reg_write(7'h02, 32'h0000_0777);
+    sb.reg_first_sequence = 32'h0000_0777;
+    reg_write(7'h01, 32'h1);
+    sb.queue_puts('{sb.random_put(5, 3)}, 0, 0);
+    settle(20000);
+    check_known();
     check_log_registers();
   endtask
 
