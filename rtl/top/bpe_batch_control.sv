@@ -354,7 +354,9 @@ module bpe_batch_control (
           end
         end
         P_REPLAY: begin
-          if (rrec_valid) begin
+          // DONE reaches the queue before it is popped, so it must not
+          // overwrite the kind of the item ahead of it
+          if (rrec_valid && rrec_kind != RREC_DONE) begin
             last_was_rollback <= rrec_kind == RREC_ROLLBACK;
           end
           if (done_popped) begin
