@@ -112,7 +112,7 @@ and data until that happens.
    * - ``lkup_req_ready``
      - out
      - 1
-     - low while the log is closed, during recovery, or when 32 lookups are
+     - low while the log is closed, during recovery, or when 16 lookups are
        outstanding
    * - ``lkup_req_hash``
      - in
@@ -499,7 +499,7 @@ Lookups
 =======
 
 A lookup is accepted at a rising edge of ``clk`` with ``lkup_req_valid`` and
-``lkup_req_ready`` high. Responses come back in request order, and at most 32
+``lkup_req_ready`` high. Responses come back in request order, and at most 16
 lookups are outstanding. When no other index operation is in flight and
 ``lkup_rsp_ready`` is high, a lookup accepted at edge 0 has
 ``lkup_rsp_valid`` high at edge 11 at the latest.
@@ -551,8 +551,9 @@ Flow control
 ============
 
 ``host_tready`` can go low at any cycle and the engine holds no beat
-combinationally. ``lkup_req_ready`` goes low when 32 lookups are outstanding,
-which happens when ``lkup_rsp_ready`` is held low. ``flash_tvalid`` may have
+combinationally. ``lkup_req_ready`` goes low when 16 lookups are outstanding,
+which happens when ``lkup_rsp_ready`` is held low. It can also go low for a
+few cycles while host traffic holds the crossbar's path to a bank. ``flash_tvalid`` may have
 gaps between the beats of a unit, and once high it stays high until its beat is
 taken. ``rcv_tready`` may go low at any cycle during recovery, because the
 index operations of the replay are held back by the banks. The back-pressure
@@ -640,7 +641,7 @@ ring node's own state is reset by ``rst_n``, and none by ``ring_rst_n``.
    * - 0x04
      - STATUS
      - RO
-     - 0
+     - 1
      - [1:0] state (0 CLOSED, 1 CLEARING, 2 OPEN, 3 RECOVERING), [2] the
        last recovery ended at a bad batch, [3] a bank is busy, [4] D valid
    * - 0x05
@@ -781,7 +782,7 @@ half of the ring handshake.
 Core reset
 ----------
 
-By the third rising edge of ``clk`` after ``rst_n`` falls, ``host_tready``,
+By the fourth rising edge of ``clk`` after ``rst_n`` falls, ``host_tready``,
 ``lkup_req_ready``, ``lkup_rsp_valid``, ``flash_tvalid`` and ``rcv_tready`` are
 low, and they stay low for the rest of the reset. Beats and lookups in flight
 are lost. No response is given for an outstanding lookup, a unit being sent
@@ -803,8 +804,10 @@ pass on as usual.
 Ring reset
 ----------
 
-While ``ring_rst_n`` is low ``ring_out_valid`` is low and ``ring_in_*`` is
-ignored. A frame being received or sent is lost. A write that was waiting for
+From the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` falls until
+the reset ends, ``ring_out_valid`` is low and ``ring_in_*`` is ignored. The
+two-flop synchronizer and the node's reset register account for the four
+edges. A frame being received or sent is lost. A write that was waiting for
 the core may have been performed or not, which is free, and the register
 otherwise keeps its value. The core keeps running and no core register is
 changed. The node takes a frame whose first byte arrives at the fourth rising

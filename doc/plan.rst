@@ -126,7 +126,7 @@ Index bank
 ----------
 
 A bank takes one operation a cycle through a queue of four entries, with
-credits to the top (four after its clear). Each operation then runs through
+credits to the top (eight after its clear, one per slot of its input queue, enough to cover the six-cycle credit loop at one operation a cycle). Each operation then runs through
 five stages.
 
 .. list-table::
