@@ -125,9 +125,10 @@ stream stalls.
 Index bank
 ----------
 
-A bank takes one operation a cycle through a queue of four entries, with
-credits to the top (eight after its clear, one per slot of its input queue, enough to cover the six-cycle credit loop at one operation a cycle). Each operation then runs through
-five stages.
+A bank takes one operation a cycle through a queue of eight entries, with
+credits to the top (eight after its clear, one per queue slot). Eight covers
+the six-cycle credit loop at one operation a cycle. Each operation then runs
+through five stages.
 
 .. list-table::
    :header-rows: 1
