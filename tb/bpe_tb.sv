@@ -958,29 +958,58 @@ module bpe_tb;
     check_log_registers();
   endtask
 
+  // a put of 2 to 6 beats whose key selects the given bank and bucket
+  function automatic put_t spaced_put(int bank, int bucket);
+    put_t put;
+    bit [31:0] hash;
+    int klen;
+    int vlen;
+    klen = sb.rng.range(4, 48);
+    vlen = sb.rng.chance(50) ? 0 : sb.rng.range(1, 32);
+    forever begin
+      put = sb.random_put(klen, vlen);
+      hash = sb.key_hash(put.key, klen);
+      if (hash[1:0] == bank[1:0] && hash[10:2] == bucket[8:0]) return put;
+    end
+  endfunction
+
   task automatic test_bucket_spacing();
-    put_t same [$];
     put_t other [$];
     bit [31:0] same_hashes [$];
     open_log(32'h0001_0000, 1024);
-    for (int i = 0; i < 24; i++) same.push_back(sb.targeted_put(1, 77, 0));
-    for (int i = 0; i < 16; i++) other.push_back(sb.targeted_put(i % 4 == 1 ? 2 : i % 4, 200 + i, 0));
-    foreach (same[i]) same_hashes.push_back(sb.key_hash(same[i].key, same[i].klen));
+    for (int i = 0; i < 16; i++) other.push_back(spaced_put(i % 4 == 1 ? 2 : i % 4, 200 + i));
 
-    // Updates to one bucket with 0 to 4 other puts between them, while a
-    // lookup of that bucket goes in every cycle.
-    for (int round = 0; round < 12; round++) begin
+    // Each round brings eight new keys into one of four buckets of a bank,
+    // with 0 to 4 other puts of 2 to 6 beats between them, while a lookup of
+    // one of those keys goes in every cycle. New keys take free slots, so an
+    // update that reads the bucket before an older one's write loses that
+    // key. The slots, then the stash, fill, and replacement follows. An abort
+    // holds the banks for its rollback, so the next batch's updates leave
+    // their queues back to back.
+    for (int round = 0; round < 16; round++) begin
+      put_t fresh [$];
+      bit [31:0] fresh_hashes [$];
       put_t puts [$];
-      while (puts.size() < 60) begin
+      for (int i = 0; i < 8; i++) begin
+        fresh.push_back(spaced_put(1, 77 + round % 4));
+        fresh_hashes.push_back(sb.key_hash(fresh[i].key, fresh[i].klen));
+        same_hashes.push_back(fresh_hashes[i]);
+      end
+      foreach (fresh[i]) begin
         int spacing;
-        puts.push_back(same[sb.rng.range(0, round < 4 ? 5 : 23)]);
+        puts.push_back(fresh[i]);
+        if (sb.rng.chance(30)) puts.push_back(fresh[sb.rng.range(0, i)]);
         spacing = sb.rng.range(0, 4);
         for (int s = 0; s < spacing; s++) puts.push_back(other[sb.rng.range(0, 15)]);
       end
-      while (puts.size() > 64) void'(puts.pop_back());
-      sb.queue_puts(puts, round % 5 == 4, sb.rng.range(0, 3));
+      if (round % 3 == 2) begin
+        put_t undone [$];
+        for (int i = 0; i < 40; i++) undone.push_back(other[sb.rng.range(0, 15)]);
+        sb.queue_puts(undone, 1, 0);
+      end
+      sb.queue_puts(puts, round % 5 == 4, 0);
       while (sb.host_queue.size() > 0) begin
-        lookup_queue.push_back(same_hashes[sb.rng.range(0, round < 4 ? 5 : 23)]);
+        lookup_queue.push_back(fresh_hashes[sb.rng.range(0, 7)]);
         @(posedge clk);
       end
     end
