@@ -1225,8 +1225,10 @@ module bpe_tb;
     bit [31:0] filler_hashes [$];
     bit [31:0] doomed [$];
     int old_zone;
+    bit wrap_seen;
 
     // unit 480 opens zone 15, so one lap wraps the offset and comes back
+    wrap_seen = 0;
     open_log(32'h5A00_01E0, 1024);
 
     // buckets filled past their slots and the stash in every bank
@@ -1255,6 +1257,16 @@ module bpe_tb;
     poll_enable = 1;
     forever begin
       int zone;
+      // When the write offset wraps, lookups go in every cycle until D has
+      // wrapped too, so that some meet the cycle in which D crosses zero.
+      if (old_zone == 0 && !wrap_seen) begin
+        wrap_seen = 1;
+        lookup_random_percent = 100;
+      end
+      if (lookup_random_percent == 100 && sb.durable_valid && sb.durable < 19'h08000 &&
+          cycle - sb.durable_change_cycle > 300) begin
+        lookup_random_percent = 0;
+      end
       puts.delete();
       for (int i = 0; i < 8; i++) puts.push_back(filler[sb.rng.range(0, 15)]);
       sb.queue_puts(puts, 0, 0);
