@@ -955,14 +955,18 @@ package bpe_model_pkg;
     endfunction
 
     // a key whose hash selects the given bank and bucket
+    // The search is bounded because a loop that takes no simulated time is
+    // beyond the watchdog.
     function put_t targeted_put(int bank, int bucket, int vlen);
       put_t put;
       bit [31:0] hash;
-      forever begin
+      repeat (1000000) begin
         put = random_put(8, vlen);
         hash = key_hash(put.key, 8);
         if (int'(hash[1:0]) == bank && int'(hash[10:2]) == bucket) return put;
       end
+      fail($sformatf("no key found for bank %0d bucket %0d", bank, bucket));
+      return put;
     endfunction
 
     function void plan_reset();
@@ -1206,7 +1210,7 @@ package bpe_model_pkg;
     // number of words before the end of a unit, so that its COMMIT record
     // starts there.
     function void queue_to_unit_end(int words_left);
-      forever begin
+      repeat (8) begin
         int room;
         int value_words;
         room = UNIT_WORDS - log.position;
@@ -1222,6 +1226,7 @@ package bpe_model_pkg;
         if (value_words < 0) value_words = 0;
         queue_puts('{random_put(4, 4 * value_words)}, 0, 0);
       end
+      fail("no batch ends at the chosen word of a unit");
     endfunction
 
     // the number of units the log has closed since it was opened

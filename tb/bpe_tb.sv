@@ -966,11 +966,13 @@ module bpe_tb;
     int vlen;
     klen = sb.rng.range(4, 48);
     vlen = sb.rng.chance(50) ? 0 : sb.rng.range(1, 32);
-    forever begin
+    repeat (1000000) begin
       put = sb.random_put(klen, vlen);
       hash = sb.key_hash(put.key, klen);
       if (hash[1:0] == bank[1:0] && hash[10:2] == bucket[8:0]) return put;
     end
+    sb.fail($sformatf("no key found for bank %0d bucket %0d", bank, bucket));
+    return put;
   endfunction
 
   task automatic test_bucket_spacing();
