@@ -732,11 +732,15 @@ module bpe_tb;
 
   // Replays recovery_units on rcv_*, ending with an erased unit when asked,
   // and checks the rebuilt index and log position against the model.
+  // Lookups that run into a recovery are answered from the index before the
+  // clear. The model changes only once the ports open again.
+  bit lookups_into_recovery = 0;
+
   task automatic recover(bit end_with_erased);
     replay_result result;
     int start;
 
-    wait_lookups_done(20000);
+    if (!lookups_into_recovery) wait_lookups_done(20000);
     wait_host_idle(20000);
     result = replay_model::run(recovery_units, recovery_ok);
     $display("%0d: recovery of %0d units starts", cycle, recovery_units.size());
@@ -745,6 +749,12 @@ module bpe_tb;
     reg_write(7'h01, 32'h2);
     repeat (16) @(posedge clk);
     ports_closed = 1;
+    lookup_random_percent = 0;
+    start = cycle;
+    while (sb.lookup_outstanding.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fail("lookups accepted before the recovery were not answered");
+    end
 
     // the engine stops taking beats after the first bad unit
     foreach (recovery_units[u]) begin
@@ -1146,8 +1156,11 @@ module bpe_tb;
     settle(200000);
     check_known();
 
+    lookup_random_percent = 60;
+    lookups_into_recovery = 1;
     recovery_add_captured(0, sb.captured.size() - 1);
     recover(1);
+    lookups_into_recovery = 0;
     check_known();
     check_counters();
     for (int i = 0; i < 5; i++) sb.queue_mixed_batch(0);
