@@ -127,9 +127,11 @@ module bpe_packer_parser (
   logic [1:0]  start_lane;
   logic [31:0] sequence_here;
   logic        header_here;
+  logic        cut_here;
   logic [1:0]  header_lane;
   logic        stream_end;
   logic        unit_entry;
+  logic        record_cut;
   logic        process_header;
   logic [1:0]  word1_lane;
   logic [31:0] header_word0;
@@ -173,11 +175,16 @@ module bpe_packer_parser (
   assign sequence_here = entering ? beat_word[0] : unit_sequence;
   assign header_lane   = header_word[1:0];
   assign header_here   = !split_hold && !resync && (!header_next_unit || entering) && (header_word[9:2] == beat_index);
+  // A unit that starts a record at word 2 while one is still open was
+  // written after a restart of the log, so the open record was cut there.
+  // The one-word filler at word 1023 is caught here as a split header.
+  assign cut_here      = !beat_first_none && (beat_first_position == 10'd2) && (split_hold || (header_word != 10'd2));
   assign working       = beat_valid && !crc_wait && ((mode == PARSE_DISCARD) || ((mode == PARSE_RUN) && credit_available));
 
   always_comb begin
     stream_end     = 1'b0;
     unit_entry     = 1'b0;
+    record_cut     = 1'b0;
     process_header = 1'b0;
     word1_lane     = 2'd0;
     header_word0   = beat_word[0];
@@ -195,6 +202,10 @@ module bpe_packer_parser (
         stream_end = 1'b1;
       end else if (entering && (resync || (mode == PARSE_DISCARD))) begin
         unit_entry = 1'b1;
+      end else if (entering && cut_here) begin
+        // The beat stays for a cycle, and the header at word 2 is then
+        // taken as usual.
+        record_cut = 1'b1;
       end else if (split_hold) begin
         // header word 1 opens this beat
         process_header = 1'b1;
@@ -300,6 +311,8 @@ module bpe_packer_parser (
       end else if (is_restart) begin
         emit = batch_open;
       end
+    end else if (record_cut) begin
+      emit = batch_open;
     end
 
     if (mode == PARSE_DISCARD) begin
@@ -329,7 +342,7 @@ module bpe_packer_parser (
         crc_check   = is_commit;
         crc_words   = body_words && is_commit;
       end
-    end else if (leave_discard) begin
+    end else if (leave_discard || record_cut) begin
       crc_request = 1'b1;
       crc_close   = 1'b1;
       crc_words   = 1'b0;
@@ -653,6 +666,13 @@ module bpe_packer_parser (
           // ordinary unit entry
           if (ordinary_entry) begin
             last_good_valid <= 1'b1;
+          end
+          if (record_cut) begin
+            header_word <= 10'd2;
+            split_hold  <= 1'b0;
+            body_is_put <= 1'b0;
+            batch_open  <= 1'b0;
+            put_count   <= '0;
           end
 
           // split header
