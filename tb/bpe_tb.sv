@@ -1319,6 +1319,35 @@ module bpe_tb;
     return -1;
   endfunction
 
+  // Forges a log that the engine never writes: a committed batch, then a
+  // batch of 65 PUT records or a record of type 5, then a committed batch
+  // that the discard state must skip.
+  task automatic forge_log(bit [31:0] first_sequence, bit illegal_type);
+    log_model forged;
+    forged = new();
+    forged.start(first_sequence);
+    for (int batch = 0; batch < 3; batch++) begin
+      int records;
+      records = (batch == 1 && !illegal_type) ? 65 : 3;
+      for (int i = 0; i < records; i++) begin
+        put_t put;
+        bit [31:0] hash;
+        put = sb.random_put(4, sb.rng.range(0, 40));
+        hash = sb.key_hash(put.key, 4);
+        void'(forged.put_record(hash, 4, put.vlen, put.key, put.value, -1));
+        sb.known_hashes.push_back(hash);
+      end
+      if (batch == 1 && illegal_type) begin
+        forged.mark_record_start();
+        forged.put_word(sb.rng.next(), 0);
+        forged.put_word({4'd0, 4'd5, 24'd0}, 0);
+      end
+      void'(forged.end_record(0, 16'(sb.rng.next()), records, -1));
+    end
+    forged.flush();
+    foreach (forged.finished[i]) recovery_add(forged.finished[i], 1, 255);
+  endtask
+
   task automatic test_recovery();
     int torn_unit;
     int second_start;
@@ -1329,23 +1358,38 @@ module bpe_tb;
     bit [18:0] long_offset;
     bit [31:0] long_sequence;
     log_unit damaged;
+    int live_start;
 
     open_log(32'h0000_0700, 300);
     sb.capture_units = 1;
+
+    // replay stops at the 65th PUT of a batch, and at a record type that is
+    // not legal
+    forge_log(32'h0000_0300, 0);
+    recover(1);
+    check_known();
+    forge_log(32'h0000_0400, 1);
+    live_start = sb.captured.size();
+    recover(1);
+    check_known();
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
     lookup_random_percent = 20;
 
     // committed batches, with long records across unit boundaries
     for (int i = 0; i < 10; i++) sb.queue_mixed_batch(10);
     settle(200000);
     // a batch of long values over several units, whose tail will be lost
-    torn_unit = sb.units_closed();
+    torn_unit = sb.units_closed() - (sb.units_seen - sb.captured.size());
+    if (torn_unit < live_start) fail("the long batch starts before the live log");
     sb.queue_puts('{sb.random_put(64, 2048), sb.random_put(64, 2048), sb.random_put(64, 2048),
                     sb.random_put(64, 2048)}, 0, 0);
     for (int i = 0; i < 3; i++) sb.queue_mixed_batch(0);
     settle(200000);
 
     // replay stops inside the long batch, which is rolled back
-    recovery_add_captured(0, torn_unit);
+    recovery_add_captured(live_start, torn_unit);
     second_start = sb.captured.size();
     recover(1);
     check_known();
@@ -1360,7 +1404,7 @@ module bpe_tb;
     sb.queue_puts('{sb.random_put(16, 2048)}, 0, 0);
     for (int i = 0; i < 4; i++) sb.queue_mixed_batch(10);
     settle(200000);
-    recovery_add_captured(0, torn_unit);
+    recovery_add_captured(live_start, torn_unit);
     recovery_add_captured(second_start, sb.captured.size() - 1);
     third_start = sb.captured.size();
     recover(1);
@@ -1377,7 +1421,7 @@ module bpe_tb;
     if (damaged_index < 0) fail("the unit to damage was not captured");
     damaged = sb.copy_unit(sb.captured[damaged_index]);
     damaged.word[damaged_word] ^= 32'h0000_0100;
-    recovery_add_captured(0, torn_unit);
+    recovery_add_captured(live_start, torn_unit);
     recovery_add_captured(second_start, damaged_index - 1);
     recovery_add(damaged, 1, 255);
     recovery_add_captured(damaged_index + 1, third_start - 1);
@@ -1394,7 +1438,7 @@ module bpe_tb;
     split_index = sb.units_closed();
     for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
     settle(200000);
-    recovery_add_captured(0, torn_unit);
+    recovery_add_captured(live_start, torn_unit);
     recovery_add_captured(second_start, damaged_index - 1);
     recovery_add(damaged, 1, 255);
     recovery_add_captured(damaged_index + 1, sb.captured.size() - 1);
