@@ -105,9 +105,7 @@ module bpe_packer_parser (
   logic        batch_open;
   logic [6:0]  put_count;
   logic [31:0] unit_sequence;
-  logic [31:0] last_good_sequence;
   logic        last_good_valid;
-  logic        discard_next_unit;
   logic        rollback_pending;
   logic [3:0]  credits;
   logic        crc_wait;
@@ -125,7 +123,7 @@ module bpe_packer_parser (
   logic        working;
   logic        entering;
   logic [1:0]  start_lane;
-  logic [31:0] sequence_here;
+  logic [8:0]  sequence_here;
   logic        header_here;
   logic        cut_here;
   logic [1:0]  header_lane;
@@ -172,7 +170,7 @@ module bpe_packer_parser (
 
   assign entering      = beat_first && !entered;
   assign start_lane    = (beat_first && lane < 2'd2) ? 2'd2 : lane;
-  assign sequence_here = entering ? beat_word[0] : unit_sequence;
+  assign sequence_here = entering ? beat_word[0][8:0] : unit_sequence[8:0];
   assign header_lane   = header_word[1:0];
   assign header_here   = !split_hold && !resync && (!header_next_unit || entering) && (header_word[9:2] == beat_index);
   // A unit that starts a record at word 2 while one is still open was
@@ -232,7 +230,7 @@ module bpe_packer_parser (
           process_header = 1'b1;
           word1_lane     = header_lane + 2'd1;
           header_word0   = beat_word[header_lane];
-          header_offset  = {sequence_here[8:0], beat_index, header_lane};
+          header_offset  = {sequence_here, beat_index, header_lane};
           pop            = !lane_same_beat[header_lane + 2'd1];
           lane_next      = header_lane + 2'd2;
         end
@@ -253,9 +251,9 @@ module bpe_packer_parser (
 
   always_comb begin
     if ({beat_index, word1_lane} == 10'd1023) begin
-      record_end = {sequence_here[8:0] + 9'd1, 10'd2};
+      record_end = {sequence_here + 9'd1, 10'd2};
     end else begin
-      record_end = {sequence_here[8:0], {beat_index, word1_lane} + 10'd1};
+      record_end = {sequence_here, {beat_index, word1_lane} + 10'd1};
     end
   end
 
@@ -480,7 +478,7 @@ module bpe_packer_parser (
   assign commit_passed  = crc_wait && result_valid && result_ok;
   assign abort_here     = process_header && (mode == PARSE_RUN) && is_abort;
   assign ordinary_entry = working && entering && !unit_entry && !stream_end;
-  assign entry_recorded = ordinary_entry || (unit_entry && !((mode == PARSE_DISCARD) && discard_next_unit));
+  assign entry_recorded = ordinary_entry || unit_entry;
 
   bpe_packer_enable_reg #(
     .WIDTH (49)
@@ -488,7 +486,7 @@ module bpe_packer_parser (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (split_start),
-    .d       ({beat_word[3], sequence_here[8:0], beat_index}),
+    .d       ({beat_word[3], sequence_here, beat_index}),
     .q       ({split_word, split_place})
   );
 
@@ -532,16 +530,6 @@ module bpe_packer_parser (
     .q       (unit_sequence)
   );
 
-  bpe_packer_enable_reg #(
-    .WIDTH (32)
-  ) u_last_good (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (ordinary_entry || (unit_entry && (mode == PARSE_RUN)) || leave_discard),
-    .d       (leave_discard ? sequence_here : beat_word[0]),
-    .q       (last_good_sequence)
-  );
-
   // beat consumption
   assign beat_pop = pop || stream_end || (beat_valid && (mode == PARSE_DRAIN));
 
@@ -561,7 +549,6 @@ module bpe_packer_parser (
       batch_open         <= 1'b0;
       put_count          <= '0;
       last_good_valid    <= 1'b0;
-      discard_next_unit  <= 1'b0;
       rollback_pending   <= 1'b0;
       crc_wait           <= 1'b0;
       restart_valid      <= 1'b0;
@@ -598,7 +585,6 @@ module bpe_packer_parser (
             batch_open        <= 1'b0;
             put_count         <= '0;
             last_good_valid   <= 1'b0;
-            discard_next_unit <= 1'b0;
             rollback_pending  <= 1'b0;
             crc_wait          <= 1'b0;
             durable_valid     <= 1'b0;
@@ -645,21 +631,13 @@ module bpe_packer_parser (
             split_hold   <= 1'b0;
             body_is_put  <= 1'b0;
             restart_body <= 1'b0;
-            if (mode == PARSE_DISCARD && discard_next_unit) begin
-              mode <= PARSE_DRAIN;
+            last_good_valid <= 1'b1;
+            if (beat_first_none) begin
+              header_next_unit <= 1'b1;
             end else begin
-              if (mode == PARSE_RUN) begin
-                last_good_valid <= 1'b1;
-              end else begin
-                discard_next_unit <= 1'b1;
-              end
-              if (beat_first_none) begin
-                header_next_unit <= 1'b1;
-              end else begin
-                resync           <= 1'b0;
-                header_word      <= beat_first_position;
-                header_next_unit <= 1'b0;
-              end
+              resync           <= 1'b0;
+              header_word      <= beat_first_position;
+              header_next_unit <= 1'b0;
             end
           end
 
@@ -726,14 +704,12 @@ module bpe_packer_parser (
 
           if (enter_discard) begin
             mode              <= PARSE_DISCARD;
-            discard_next_unit <= 1'b0;
             batch_open        <= 1'b0;
             put_count         <= '0;
             body_is_put       <= 1'b0;
           end
           if (leave_discard) begin
             mode              <= PARSE_RUN;
-            discard_next_unit <= 1'b0;
             restart_body      <= 1'b0;
             last_good_valid   <= 1'b1;
           end
@@ -774,6 +750,6 @@ module bpe_packer_parser (
   );
 
   // next sequence once replay ends
-  assign done_sequence = last_good_valid ? last_good_sequence + 32'd1 : current_sequence;
+  assign done_sequence = last_good_valid ? unit_sequence + 32'd1 : current_sequence;
 
 endmodule
