@@ -352,8 +352,12 @@ module bpe_tb;
       if (rcv_tready) fail($sformatf("rcv_tready high on core edge %0d after rst_n fell", core_reset_edges + 1));
     end
     if (rst_n && ports_closed) begin
-      if (host_tready) fail("host_tready high while the log is closed or recovering");
-      if (lkup_req_ready) fail("lkup_req_ready high while the log is closed or recovering");
+      if (host_tready)
+        fail($sformatf("host_tready high while the log is closed or recovering, %0d recovery beats not taken",
+                       sb.rcv_queue.size()));
+      if (lkup_req_ready)
+        fail($sformatf("lkup_req_ready high while the log is closed or recovering, %0d recovery beats not taken",
+                       sb.rcv_queue.size()));
     end
     if (rst_n && !recovery_window && rcv_tready) fail("rcv_tready high outside recovery");
   end
