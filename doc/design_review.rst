@@ -113,13 +113,16 @@ Second review
 The second review worked the first review's fixes through the recovery, reset
 and durability rules. Its six cases changed the plan as follows.
 
-1. **A second recovery stops at the same damaged batch.** A batch whose commit
-   record fails its CRC ends a replay, and the log is restarted after the last
-   unit read. A later recovery meets the same damaged batch first and would
-   stop there again, losing everything written since. The log restart now
-   begins with a RESTART record that names the last valid commit, and a
-   replay in the discard state skips to the RESTART that matches. Covered by
-   ``recovery`` and the ``commit_replay`` model.
+1. **A second recovery stops at the same damaged batch.** Unit 100 holds
+   good batch A, then batch B with damaged record bytes and a readable commit
+   record. Recovery 1 replays A, rolls B back and ends, and the log goes on at
+   unit 101 with C and D committed. Recovery 2 meets B again, its CRC fails,
+   and the replay stopped there, losing C and D. The abort record written
+   after recovery 1 did not help, because it follows B's own commit record. A
+   restarted log now begins with a RESTART record that names the last valid
+   commit, and a replay in the discard state skips to the RESTART that
+   matches. Covered by ``recovery`` (two recoveries of one log) and the
+   ``commit_replay`` model.
 
 2. **Replaced committed puts.** When a replacement drops a committed entry,
    the read path misses in the index although the record may still sit in an
@@ -138,16 +141,24 @@ and durability rules. Its six cases changed the plan as follows.
    A rollback now writes such entries back as empty, and replay runs the
    scrub from the replayed offsets. Covered by ``capacity`` and ``recovery``.
 
-5. **One domain's reset and the ring handshake.** A reset of one domain left
-   the other half of the toggle handshake waiting, or replayed a stale
-   access. Either reset now clears both halves, and an access that a reset
-   interrupts ends with error status. Covered by ``reset_ring`` and
-   ``reset_both``.
+5. **One domain's reset and the ring handshake.** After an odd number of ring
+   accesses the request toggle rests at 1. A core reset alone returned the
+   core's remembered toggle to 0, so the core saw a new request and repeated
+   the last write (an OPEN_LOG, say, reopening a log at an old sequence
+   number). A ring reset alone made a false request the same way. Each reset
+   is now synchronized into the other domain, either reset clears both halves
+   of the handshake, no access starts until both are out of reset, and an
+   access that a reset interrupts ends with error status. Covered by
+   ``reset_ring`` and ``reset_both``.
 
-6. **Commit record fill-in.** A commit record reserved in a unit and filled in
-   later could be sent before it was written. The record stream is now
+6. **Commit record fill-in.** Back-to-back one-put batches with a 16-byte key
+   and no value take three host beats each but 2.25 buffer writes, and
+   filling in a reserved commit record once its CRC arrived took one or two
+   more writes to the same single-port buffer. The host stalled and
+   throughput fell to about 0.92 beats a cycle. The record stream is now
    delayed ahead of the aligner by the batch CRC's latency, and each commit
-   record is written once, in order. Covered by ``workload`` and ``durable``.
+   record is written once, in order, with its CRC. Covered by ``workload``
+   (one-put batches in its mix, ``beats_per_cycle`` of 1.0).
 
 Cases found by the models
 =========================
