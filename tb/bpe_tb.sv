@@ -1675,7 +1675,9 @@ module bpe_tb;
     fork
       begin
         #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog after %0.0f us", watchdog_us));
+        fail($sformatf("watchdog after %0.0f us: %0d host beats queued, host_tvalid %0d host_tready %0d, %0d units expected, flash_tvalid %0d flash_tready %0d, %0d lookups outstanding",
+                       watchdog_us, sb.host_queue.size(), host_tvalid, host_tready, sb.log.finished.size(),
+                       flash_tvalid, flash_tready, sb.lookup_outstanding.size()));
       end
     join_none
 
