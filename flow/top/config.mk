@@ -45,7 +45,10 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.60
+# At 0.60 the top's logic spread over the whole west column and the
+# crossbar's credit path missed by 280 ps at placement; 0.70 keeps it together
+# (+68 ps) and still routes.
+export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
