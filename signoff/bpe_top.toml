@@ -54,6 +54,17 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# inputs that the engine does not use
+[[allow]]
+what = "unread_input"
+names = ["host_tkeep"]
+reason = "the record lengths come from the put headers, so tkeep is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["lkup_req_hash[23]", "lkup_req_hash[24]", "lkup_req_hash[25]", "lkup_req_hash[26]", "lkup_req_hash[27]", "lkup_req_hash[28]", "lkup_req_hash[29]", "lkup_req_hash[30]", "lkup_req_hash[31]"]
+reason = "bank, bucket and tag take hash bits 22:0 only"
+
 # resets, asserted asynchronously at the pins
 [[crossing]]
 scheme = "reset"
