@@ -107,6 +107,7 @@ module bpe_packer_parser (
   logic [31:0] unit_sequence;
   logic        last_good_valid;
   logic        rollback_pending;
+  logic        ended_bad;
   logic [3:0]  credits;
   logic        crc_wait;
   logic [18:0] commit_end_pending;
@@ -295,6 +296,7 @@ module bpe_packer_parser (
     end else if (mode == PARSE_FINISH) begin
       emit        = credit_available;
       emit_kind   = rollback_pending ? RREC_ROLLBACK : RREC_DONE;
+      emit_hash   = {31'd0, ended_bad};
       emit_offset = rollback_pending ? 19'd0 : {done_sequence[8:0], 10'd2};
     end else if (process_header && (mode == PARSE_RUN)) begin
       if (!header_legal || too_many) begin
@@ -550,6 +552,7 @@ module bpe_packer_parser (
       put_count          <= '0;
       last_good_valid    <= 1'b0;
       rollback_pending   <= 1'b0;
+      ended_bad          <= 1'b0;
       crc_wait           <= 1'b0;
       restart_valid      <= 1'b0;
       durable_valid      <= 1'b0;
@@ -586,6 +589,7 @@ module bpe_packer_parser (
             put_count         <= '0;
             last_good_valid   <= 1'b0;
             rollback_pending  <= 1'b0;
+            ended_bad         <= 1'b0;
             crc_wait          <= 1'b0;
             durable_valid     <= 1'b0;
             restart_valid     <= 1'b0;
@@ -622,6 +626,7 @@ module bpe_packer_parser (
           // end of the stream or of the discard window
           if (stream_end) begin
             rollback_pending <= (mode == PARSE_RUN) && batch_open;
+            ended_bad        <= (mode == PARSE_DISCARD) || batch_open;
             mode             <= beat_last ? PARSE_FINISH : PARSE_DRAIN;
             split_hold       <= 1'b0;
           end
@@ -745,7 +750,7 @@ module bpe_packer_parser (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (emit),
-    .d       ({(emit_kind == RREC_RECORD || emit_kind == RREC_COMMIT) ? emit_hash : 32'd0, emit_offset}),
+    .d       ({(emit_kind != RREC_ROLLBACK) ? emit_hash : 32'd0, emit_offset}),
     .q       ({rrec_hash, rrec_offset})
   );
 

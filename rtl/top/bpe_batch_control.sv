@@ -272,7 +272,6 @@ module bpe_batch_control (
   logic open_due;
   logic recover_due;
   logic done_popped;
-  logic last_was_rollback;
 
   assign done_popped = item_pop && head_kind == RREC_DONE;
 
@@ -295,7 +294,6 @@ module bpe_batch_control (
       open_due          <= 1'b0;
       recover_due       <= 1'b0;
       last_recovery_bad <= 1'b0;
-      last_was_rollback <= 1'b0;
     end else begin
       if (command_taken) begin
         if (timeout_due) begin
@@ -308,6 +306,9 @@ module bpe_batch_control (
       end
       if (timeout_written) begin
         timeout_due <= 1'b1;
+      end
+      if (recovery_started) begin
+        last_recovery_bad <= 1'b0;
       end
 
       unique case (phase)
@@ -354,13 +355,10 @@ module bpe_batch_control (
           end
         end
         P_REPLAY: begin
-          // DONE reaches the queue before it is popped, so it must not
-          // overwrite the kind of the item ahead of it
-          if (rrec_valid && rrec_kind != RREC_DONE) begin
-            last_was_rollback <= rrec_kind == RREC_ROLLBACK;
-          end
+          // bit 0 of a DONE item's hash says replay ended discarding or
+          // inside a batch
           if (done_popped) begin
-            last_recovery_bad <= last_was_rollback;
+            last_recovery_bad <= item_head[0];
             phase             <= P_OPEN;
           end
         end
