@@ -293,7 +293,6 @@ module bpe_top (
     rrec_kind_q      <= rrec_kind;
     rrec_hash_q      <= rrec_hash[22:0];
     rrec_offset_q    <= rrec_offset;
-    durable_offset_q <= stat_durable;
     write_offset_q   <= stat_write_offset;
     next_sequence_q  <= stat_next_sequence;
   end
@@ -303,12 +302,43 @@ module bpe_top (
       ptr_valid_q     <= 1'b0;
       cmt_valid_q     <= 1'b0;
       rrec_valid_q    <= 1'b0;
-      durable_valid_q <= 1'b0;
     end else begin
       ptr_valid_q     <= ptr_valid;
       cmt_valid_q     <= cmt_valid;
       rrec_valid_q    <= rrec_valid;
+    end
+  end
+
+  // The packer moves D when the flash slice takes a unit's beat 255, and the
+  // slice can hold that beat for as long as flash_tready stays low. D is
+  // therefore held here until the beat has been taken at the pins.
+  logic flash_last_entered;
+  logic flash_last_left;
+  logic flash_last_held;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flash_last_entered <= 1'b0;
+      flash_last_left    <= 1'b0;
+      flash_last_held    <= 1'b0;
+    end else begin
+      flash_last_entered <= packer_flash_tvalid && packer_flash_tready && packer_flash_tlast;
+      flash_last_left    <= flash_tvalid && flash_tready && flash_tlast;
+      flash_last_held    <= flash_last_entered || (flash_last_held && !flash_last_left);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      durable_valid_q <= 1'b0;
+    end else if (!flash_last_held) begin
       durable_valid_q <= stat_durable_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!flash_last_held) begin
+      durable_offset_q <= stat_durable;
     end
   end
 
