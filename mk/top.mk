@@ -136,21 +136,21 @@ $(call layout_script,$(1),FLAT_LIBS="$(call top_corner_libs,$(2))" FLAT_NETLISTS
   FLAT_SPEFS="$(TOP_FLAT_SPEFS)" FLAT_CONSTRAINTS=$(4) FLAT_CORNER=$(2) SIGNOFF_MODE=$(3) FLAT_REPORT=$(5))
 endef
 
-.PHONY: flat-timing-top clock-report-top flat-checks-fail
 # One flat run: its log, and its verdict line or a failure of its own
 define top_flat_run
 $(call top_flat,$(1),$(2),$(3),$(top_SDC),$(top_DIR)/flat/$(4).rpt) > $(top_DIR)/flat/$(4).log 2>&1 || status=1; \
 grep -h "^FLAT\|^CLOCK" $(top_DIR)/flat/$(4).log || { echo "FLAT FAIL $(4): no verdict"; status=1; };
 endef
 
-flat-timing-top:
+.PHONY: flat-timing-top clock-report-top flat-checks-fail
+flat-timing-top: final-top
 	mkdir -p $(top_DIR)/flat
 	@status=0; \
 	$(foreach corner,SS FF,$(foreach mode,func shift,\
 	  $(call top_flat_run,flow/top/flat_timing.tcl,$(corner),$(mode),timing_$(mode)_$(corner)))) \
 	exit $$status
 
-clock-report-top:
+clock-report-top: final-top
 	mkdir -p $(top_DIR)/flat
 	@status=0; \
 	$(foreach corner,SS TT FF,$(call top_flat_run,flow/top/clock_report.tcl,$(corner),func,clock_$(corner))) \
@@ -159,7 +159,7 @@ clock-report-top:
 # Both flat scripts must fail on bad inputs: a clock that the layout cannot
 # meet, a clock arriving 700 ps late, one bank's tree 150 ps slow, and a
 # missing SPEF.
-flat-checks-fail:
+flat-checks-fail: final-top
 	mkdir -p $(top_DIR)/flat_bad
 	@if $(call top_flat,flow/top/flat_timing.tcl,SS,func,tests/cases/flat_bad/fast_clock.sdc,$(top_DIR)/flat_bad/timing.rpt) \
 	  > $(top_DIR)/flat_bad/timing.log 2>&1; then echo "flat-checks-fail: flat timing passed a 400 ps clock"; exit 1; fi
