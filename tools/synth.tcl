@@ -23,6 +23,11 @@ set_keep_registers
 set_design_rules -same_polarity -keep_tap_names
 
 # Design
+# SYNTH_BLACKBOXES keeps the named modules as boxes with their RTL ports,
+# for a top synthesized before its partitions have timing views.
+foreach box [setting SYNTH_BLACKBOXES] {
+  read_rtl -blackbox $box
+}
 read_slang -top [setting SYNTH_TOP] {*}[setting SYNTH_FILES]
 link_design [setting SYNTH_TOP]
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
