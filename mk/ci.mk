@@ -45,5 +45,17 @@ ci-early-bpe_bank: place-bank
 ci-early-bpe_packer: synth-packer
 	signoff run signoff/bpe_packer.toml -j $(CI_JOBS) --early $(packer_RESULTS)/1_2_yosys.v --out $(CI_OUT)/early-bpe_packer
 
-ci-early-bpe_top: synth-top
-	signoff run signoff/bpe_top.toml -j $(CI_JOBS) --early build/top/results/1_2_yosys.v --out $(CI_OUT)/early-bpe_top
+ci-early-bpe_top: synth-topbox
+	signoff run signoff/bpe_top.toml -j $(CI_JOBS) --early $(topbox_DIR)/1_2_yosys.v --out $(CI_OUT)/early-bpe_top
+
+# The top before its partitions have views: the banks and the packer stay
+# boxes with their RTL ports, which is all the early checks need.
+topbox_TOP := bpe_top
+topbox_RTL = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(bank_RTL) $(packer_RTL) $(top_RTL)))
+topbox_SDC := flow/constraints/bpe_top.sdc
+topbox_DIR = $(CI_OUT)/topbox
+
+.PHONY: synth-topbox
+synth-topbox:
+	mkdir -p $(topbox_DIR)/synth
+	SYNTH_BLACKBOXES="bpe_bank bpe_packer" $(call synthesize,topbox,$(topbox_DIR)/1_2_yosys.v,$(topbox_DIR)/synth)
