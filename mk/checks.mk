@@ -1,0 +1,107 @@
+# The project's own checks on the routed netlists and the RTL
+
+include tools/checks.mk
+
+CHECKS_DIR = $(BUILD)/checks
+CHECKS_THREADS ?= 4
+VERILATOR ?= verilator
+
+# The routed databases that the checks read. Set CHECKS_NEED empty to check
+# the netlists already in the build folder without bringing them up to date.
+CHECKS_NEED ?= final-bank final-packer final-top
+
+.PHONY: check-scan check-xprop check-vt check-scan-fails check-xprop-fails check-vt-fails
+
+# Scan shift
+CHECK_LIBERTY = $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt)))
+SCAN_MODELS = sim/cells/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard rtl/macros/*.sv))
+TOP_SCAN_OWNERS = 3:0=u_bank0 7:4=u_bank1 11:8=u_bank2 15:12=u_bank3 19:16=u_packer 22:20=clk 23=ring_clk
+
+# Chains of level $(1), module $(2), in netlists $(3), shifted on clocks $(4),
+# with further options $(5)
+define scan_shift
+$(PYTHON) checks/scan_shift.py --level $(1) --top $(2) $(foreach file,$(3),--netlist $(file)) \
+  $(foreach lib,$(CHECK_LIBERTY),--liberty $(lib)) $(foreach model,$(SCAN_MODELS),--model $(model)) \
+  $(foreach clock,$(4),--clock $(clock)) $(5) --threads $(CHECKS_THREADS) --verilator $(VERILATOR) \
+  --work $(CHECKS_DIR)/scan/$(1)
+endef
+
+check-scan: $(CHECKS_NEED)
+	@status=0; \
+	$(call scan_shift,bank,bpe_bank,$(bank_RESULTS)/6_final.v,clk) || status=1; \
+	$(call scan_shift,packer,bpe_packer,$(packer_RESULTS)/6_final.v,clk) || status=1; \
+	$(call scan_shift,top,bpe_top,$(top_RESULTS)/6_final.v $(bank_RESULTS)/6_final.v $(packer_RESULTS)/6_final.v,\
+	  clk ring_clk,$(foreach owner,$(TOP_SCAN_OWNERS),--owner $(owner))) || status=1; \
+	exit $$status
+
+# The bank with one scan input tied low must fail on that chain, in the
+# trace and in the shift
+check-scan-fails: $(filter final-bank,$(CHECKS_NEED))
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	@$(PYTHON) tests/cases/scan_bad/cut_chain.py $(bank_RESULTS)/6_final.v $(CHECKS_DIR)/scan_bad/bpe_bank.v
+	@if $(call scan_shift,cut,bpe_bank,$(CHECKS_DIR)/scan_bad/bpe_bank.v,clk) > $(CHECKS_DIR)/scan_bad/check.log; then \
+	  cat $(CHECKS_DIR)/scan_bad/check.log; echo "check-scan-fails: the check passed a cut chain"; exit 1; fi
+	@cat $(CHECKS_DIR)/scan_bad/check.log
+	@grep -q "^FAIL cut chain [0-3]: .*broken after.*no shift" $(CHECKS_DIR)/scan_bad/check.log \
+	  || { echo "check-scan-fails: the cut was not seen by both the trace and the shift"; exit 1; }
+	@echo "check-scan-fails: the check failed on the cut chain, as it must"
+
+# Four-state power-up
+XPROP_FILES = $(top_RTL) $(filter-out $(top_RTL),$(bank_RTL)) $(filter-out $(top_RTL) $(bank_RTL),$(packer_RTL)) \
+  $(sort $(wildcard rtl/macros/*.sv)) sim/cells/ICGx1_ASAP7_75t_R.sv checks/xprop_tb.sv
+
+# Power-up run of the files $(1) in folder $(2), with plusargs $(3)
+define xprop_run
+mkdir -p $(2) && printf '%s\n' $(abspath $(1)) > $(2)/files.f && \
+$(PYTHON) checks/xprop.py --log $(2)/run.log -- $(call four_state_simulation,$(2)/files.f,xprop_tb,$(3))
+endef
+
+check-xprop:
+	@$(call xprop_run,$(XPROP_FILES),$(CHECKS_DIR)/xprop)
+
+# Two runs must fail: resets of one edge, below the minimum length, and a
+# copy of the lookup port whose response valid is not reset
+XPROP_SHORT_RESET = +core_reset_core_edges=1 +core_reset_ring_edges=0 +ring_reset_core_edges=0 +ring_reset_ring_edges=1
+XPROP_PATCHED = $(CHECKS_DIR)/xprop_bad/bpe_lookup_port.sv
+
+check-xprop-fails:
+	@mkdir -p $(CHECKS_DIR)/xprop_bad
+	@if { $(call xprop_run,$(XPROP_FILES),$(CHECKS_DIR)/xprop_short,$(XPROP_SHORT_RESET)); } \
+	  > $(CHECKS_DIR)/xprop_bad/short.log; then \
+	  cat $(CHECKS_DIR)/xprop_bad/short.log; echo "check-xprop-fails: the check passed a cut-short reset"; exit 1; fi
+	@cat $(CHECKS_DIR)/xprop_bad/short.log
+	@grep -q "^FAIL .* unknown in" $(CHECKS_DIR)/xprop_bad/short.log \
+	  || { echo "check-xprop-fails: no unknown output after the cut-short reset"; exit 1; }
+	@$(PYTHON) tests/cases/xprop_bad/unreset.py rtl/top/bpe_lookup_port.sv $(XPROP_PATCHED) --register lkup_rsp_valid
+	@if { $(call xprop_run,$(patsubst rtl/top/bpe_lookup_port.sv,$(XPROP_PATCHED),$(XPROP_FILES)),$(CHECKS_DIR)/xprop_unreset); } \
+	  > $(CHECKS_DIR)/xprop_bad/unreset.log; then \
+	  cat $(CHECKS_DIR)/xprop_bad/unreset.log; echo "check-xprop-fails: the check passed an unreset valid"; exit 1; fi
+	@cat $(CHECKS_DIR)/xprop_bad/unreset.log
+	@grep -q "^FAIL lkup_rsp_valid unknown in" $(CHECKS_DIR)/xprop_bad/unreset.log \
+	  || { echo "check-xprop-fails: the unreset lkup_rsp_valid was not seen"; exit 1; }
+	@echo "check-xprop-fails: both runs failed on an unknown output, as they must"
+
+# Threshold flavours
+# The current database is the base design, so both limits apply.
+VT_LIMITS ?= 35 25
+VT_MACROS = $(bank_MACROS) $(packer_MACROS)
+
+# Shares in the top $(1), the bank $(2) and the packer $(3)
+define vt_share
+$(PYTHON) checks/vt_share.py --level top bpe_top 1 $(1) --level bank bpe_bank 4 $(2) --level packer bpe_packer 1 $(3) \
+  $(foreach macro,$(VT_MACROS),--exclude $(macro)) $(foreach limit,$(VT_LIMITS),--limit $(limit))
+endef
+
+check-vt: $(CHECKS_NEED)
+	@$(call vt_share,$(top_RESULTS)/6_final.v,$(bank_RESULTS)/6_final.v,$(packer_RESULTS)/6_final.v)
+
+# A bank of ten cells, four of them SLVT, must fail
+check-vt-fails: $(filter final-top final-packer,$(CHECKS_NEED))
+	@mkdir -p $(CHECKS_DIR)/vt_bad
+	@if $(call vt_share,$(top_RESULTS)/6_final.v,tests/cases/vt_bad/bpe_bank.v,$(packer_RESULTS)/6_final.v) \
+	  > $(CHECKS_DIR)/vt_bad/check.log; then \
+	  cat $(CHECKS_DIR)/vt_bad/check.log; echo "check-vt-fails: the check passed a bank at 40% SLVT"; exit 1; fi
+	@cat $(CHECKS_DIR)/vt_bad/check.log
+	@grep -q "^FAIL bank: SLVT 40.00%" $(CHECKS_DIR)/vt_bad/check.log \
+	  || { echo "check-vt-fails: the bank's share was not failed"; exit 1; }
+	@echo "check-vt-fails: the check failed on the bank at 40% SLVT, as it must"
