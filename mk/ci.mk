@@ -32,8 +32,8 @@ ci-lock:
 
 ci-model: model-python
 
-ci-function-%:
-	signoff run signoff/$*.toml -j $(CI_JOBS) --only $(CI_FUNCTION) --out $(CI_OUT)/signoff-$*
+# Pattern rules are not searched for phony targets, so each level gets its own.
+$(foreach level,$(CI_LEVELS),$(eval ci-function-$(level): ; signoff run signoff/$(level).toml -j $$(CI_JOBS) --only $$(CI_FUNCTION) --out $$(CI_OUT)/signoff-$(level)))
 
 ci-flow-bank: ci-flow check-floorplan-bank check-floorplan-fails
 
