@@ -38,6 +38,7 @@ module bpe_lookup_port (
   // log positions
   input  logic              durable_valid,
   input  logic [18:0]       durable_offset,
+  input  logic              durable_wrapped,
   input  logic [18:0]       write_offset
 );
 
@@ -107,13 +108,9 @@ module bpe_lookup_port (
   // Pending rule per returning bank. An offset is at or after the durable
   // position D when it lies in the circular interval from D to the write
   // offset W; two plain compares replace the subtractions of the rule.
-  logic             durable_wrapped;
+  // durable_wrapped (D above W) is registered in step with D and W.
   logic [3:0]       return_pending;
   logic [3:0][18:0] return_value;
-
-  always_ff @(posedge clk) begin
-    durable_wrapped <= durable_offset > write_offset;
-  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_judge
     logic from_durable;

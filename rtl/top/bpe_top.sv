@@ -342,6 +342,18 @@ module bpe_top (
     end
   end
 
+  // The lookup port judges pending from D, W and this flag in one cycle, so
+  // the flag is taken from the values that D and W are about to hold. A flag
+  // formed from the registered pair would lag them by a cycle as either wraps.
+  logic [18:0] durable_offset_next;
+  logic        durable_wrapped_q;
+
+  assign durable_offset_next = flash_last_held ? durable_offset_q : stat_durable;
+
+  always_ff @(posedge clk) begin
+    durable_wrapped_q <= durable_offset_next > stat_write_offset;
+  end
+
   // host stream, hasher and delay line
   logic         accept_batches;
   logic         parser_idle;
@@ -554,6 +566,7 @@ module bpe_top (
     .return_replaced  (return_replaced),
     .durable_valid    (durable_valid_q),
     .durable_offset   (durable_offset_q),
+    .durable_wrapped  (durable_wrapped_q),
     .write_offset     (write_offset_q)
   );
 
