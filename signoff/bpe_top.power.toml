@@ -1,5 +1,5 @@
 # Bumps of the top, written by flow/top/bumps.py from the routed DEF
-# one bump a rail every 50 um, 16 um pads on the M9 straps, die 341.496 x 159.300 um
+# one bump a rail every 50 um, 16 um pads on the M9 straps, die 341.928 x 159.300 um
 
 [power]
 # 21 bumps
