@@ -237,6 +237,12 @@ module bpe_lookup_port (
   end
 
   // ids and ready
+  // A response waiting in the port register still counts as outstanding,
+  // so at most 16 lookups are accepted and not yet taken.
+  logic response_held;
+
+  assign response_held = lkup_rsp_valid && !lkup_rsp_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate_pointer <= '0;
@@ -252,7 +258,7 @@ module bpe_lookup_port (
       end
       outstanding    <= outstanding + {4'b0, request_beat} - {4'b0, response_load};
       lkup_req_ready <= port_open
-                        && ({1'b0, outstanding} + {5'b0, request_beat} + {5'b0, lkup_req_ready}) <= 6'd15
+                        && ({1'b0, outstanding} + {5'b0, request_beat} + {5'b0, lkup_req_ready} + {5'b0, response_held}) <= 6'd15
                         && ({1'b0, queue_count} + {3'b0, request_beat} + {3'b0, lkup_req_ready}) <= 4'd3;
     end
   end
