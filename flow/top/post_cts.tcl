@@ -65,10 +65,20 @@ for { set chain 20 } { $chain < 24 } { incr chain } {
     set step [scan_successor [[$flop findITerm QN] getNet]]
   }
 
-  # the pin that the last flop drives toward scan_out, through buffers
-  set tail_net [$scan_out getNet]
+  # The pin to move onto the new last flop: the one nearest scan_out whose
+  # net carries nothing else. A buffer that also feeds logic keeps its input.
   set tail_pin $scan_out
+  set tail_net [$scan_out getNet]
   while { 1 } {
+    set loads [llength [$tail_net getBTerms]]
+    foreach iterm [$tail_net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 1 } {
+      break
+    }
     set driver [$tail_net getFirstOutput]
     if { $driver == "NULL" } {
       utl::error FLW 142 "scan_out\[$chain\] has no driver."
