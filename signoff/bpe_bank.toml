@@ -35,6 +35,11 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# the packer's memory, which the bench around the bank simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

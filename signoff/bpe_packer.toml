@@ -31,6 +31,15 @@ load_ff = 10.0
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# the banks' memories, which the bench around the packer simulates
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
