@@ -26,3 +26,16 @@ packer-final-2,bpe_packer,16888,final,+40.4,0,+8.5,not read,1,not read,partition
 packer-final-3,bpe_packer,16888,final,+43.0,0,+5.0,105,0,9403,partition_utilization.rst
 bank-final-2,bpe_bank,7611,final,+38.9,0,+9.2,7,17,4293,partition_signoff.rst
 packer-final-4,bpe_packer,16843,final,+52.0,0,+9.1,not read,0,9426,partition_signoff.rst
+top-place-1,bpe_top,19138,placement,+104.8,0,+16.0,not run,not run,38598,top_floorplan.rst
+top-place-2,bpe_top,19138,placement,+78.3,0,+18.2,not run,not run,38463,top_floorplan.rst
+top-final-1,bpe_top,26946,final,+102.1,0,+6.9,36,0,not read,top_power_grid.rst
+top-place-3,bpe_top,not read,global route,-573.9,not read,+13.8,2761,not run,not read,top_floorplan.rst
+top-place-4,bpe_top,not read,placement,+33.3,0,+18.2,not run,not run,not read,top_floorplan.rst
+top-place-5,bpe_top,not read,placement,-278.1,not read,+13.9,not run,not run,not read,top_floorplan.rst
+top-place-6,bpe_top,18235,placement,+56.5,0,+13.6,not run,not run,41114,top_floorplan.rst
+top-final-6,bpe_top,27426,final,+66.1,0,+7.4,not read,1,not read,top_routed.rst
+top-final-8,bpe_top,28124,final,+102.3,0,+7.6,190,1,not read,top_routed.rst
+top-final-9,bpe_top,not read,final,not read,not read,not read,not read,0,not read,top_routed.rst
+top-place-11,bpe_top,not read,placement,-90.3,not read,+17.8,not run,not run,not read,top_floorplan.rst
+top-place-12,bpe_top,18454,placement,+70.7,0,+18.0,not run,not run,41036,top_floorplan.rst
+top-final-12,bpe_top,25800,final,+80.4,0,+9.9,941,0,not read,top_routed.rst
