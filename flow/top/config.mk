@@ -46,9 +46,10 @@ export REMOVE_ABC_BUFFERS = 1
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # At 0.60 the top's logic spread over the whole west column and the
-# crossbar's credit path missed by 280 ps at placement; 0.70 keeps it together
-# (+68 ps) and still routes.
-export PLACE_DENSITY = 0.70
+# crossbar's credit path missed by 280 ps at placement; at 0.70 the flow's
+# drop estimate reached 2.4% on the latest views. 0.65 met both (+71 ps,
+# 2.05%), though placed setup moves by some 100 ps between runs.
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

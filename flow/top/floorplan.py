@@ -123,10 +123,22 @@ def plan(netlist, lefs):
     # Rows, south to north
     # The height is the packer's or the bank rows' with the least corridor,
     # whichever is more; the north row stands against the top of the core.
+    # Its origin snaps down to its grid, which can take the corridor under
+    # its least height; the core then grows by a row.
     banks_height = 2 * bank["height"] + CHANNEL
     packer_y = snap_up(CORE_MARGIN, Y_GRID)
     core_top = max(packer_y + packer["height"], CORE_MARGIN + MIN_CORRIDOR + banks_height)
     core_top = snap_up(core_top, ROW_HEIGHT)
+    while True:
+        north_y = snap_down(core_top - bank["height"], Y_GRID)
+        south_y = snap_up(north_y - CHANNEL - bank["height"], ROW_HEIGHT)
+        channel = north_y - (south_y + bank["height"])
+        corridor = south_y - CORE_MARGIN
+        if corridor >= MIN_CORRIDOR - 1e-6:
+            break
+        core_top = snap_up(core_top + ROW_HEIGHT, ROW_HEIGHT)
+    if channel > CHANNEL + 1e-6:
+        sys.exit(f"floorplan.py: channel {channel:.2f} um is over {CHANNEL} um")
 
     # Columns, west to east
     core_x = CORE_MARGIN
@@ -135,12 +147,6 @@ def plan(netlist, lefs):
     east_bank_x = snap_up(west_bank_x + bank["width"] + BANK_GAP, X_GRID)
     packer_x = snap_up(east_bank_x + bank["width"] + PACKER_GAP, X_GRID)
     core_right = snap_up(packer_x + packer["width"] + EAST_COLUMN, SITE_WIDTH)
-    north_y = snap_down(core_top - bank["height"], Y_GRID)
-    south_y = snap_up(north_y - CHANNEL - bank["height"], ROW_HEIGHT)
-    channel = north_y - (south_y + bank["height"])
-    corridor = south_y - CORE_MARGIN
-    if channel > CHANNEL + 1e-6 or corridor < MIN_CORRIDOR - 1e-6:
-        sys.exit(f"floorplan.py: channel {channel:.2f} um or corridor {corridor:.2f} um out of range")
 
     die = (0.0, 0.0, core_right + CORE_MARGIN, core_top + CORE_MARGIN)
     core = (CORE_MARGIN, CORE_MARGIN, core_right, core_top)
