@@ -492,6 +492,7 @@ package bpe_model_pkg;
     int        kind;
     bit [31:0] hash;
     bit [18:0] offset;
+    bit [3:0]  zone;
   } replay_op_t;
 
   class replay_result;
@@ -503,17 +504,23 @@ package bpe_model_pkg;
     bit [15:0]  commit_id;
     bit [18:0]  commit_end;
     bit [18:0]  commit_end_alt;
+    bit         durable_valid;
+    bit [18:0]  durable_end;
+    bit [18:0]  durable_end_alt;
     int         commits;
     bit         ended_bad;
     int         units_read;
+    int         units_taken;
+    bit         stream_ended;
     bit         tail_partial;
   endclass
 
-  // Replays a stream of units as the specification's recovery rules say. Each
-  // unit is 1024 words; unit_ok is 0 for a unit whose rcv_tlast is not on beat
-  // 255. Replay ends at the first bad unit.
+  // Replays a stream of units as the specification's recovery rules say.
+  // Each unit is sent up to its last_beat. Replay ends at the first unit with
+  // a bad header, which is taken whole and dropped, or after the records of
+  // a good unit cut short by an early rcv_tlast.
   class replay_model;
-    static function replay_result run(log_unit units [$], bit unit_ok [$]);
+    static function replay_result run(log_unit units [$], int last_beat [$]);
       replay_result result;
       bit        have_previous;
       bit [31:0] previous_sequence;
@@ -528,6 +535,8 @@ package bpe_model_pkg;
       int        record_length;
       bit        in_record;
       int        good_units [$];
+      int        good_words [$];
+      int        zone_seen;
 
       result = new();
       result.any_good = 0;
@@ -536,21 +545,32 @@ package bpe_model_pkg;
       result.commit_id = 0;
       result.commit_end = 0;
       result.commit_end_alt = 0;
+      result.durable_valid = 0;
+      result.durable_end = 0;
+      result.durable_end_alt = 0;
       result.commits = 0;
       result.ended_bad = 0;
       result.units_read = 0;
+      result.units_taken = 0;
+      result.stream_ended = 0;
       result.tail_partial = 0;
       have_previous = 0;
+      zone_seen = -1;
 
       // units that pass the header checks, in order
       foreach (units[u]) begin
         bit [31:0] sequence_value;
         sequence_value = units[u].word[0];
-        if (!unit_ok[u] || units[u].word[1][31:16] != MAGIC) break;
+        result.units_taken++;
+        result.stream_ended = 1;
+        if (units[u].word[1][31:16] != MAGIC) break;
         if (have_previous && sequence_value != previous_sequence + 1) break;
         have_previous = 1;
         previous_sequence = sequence_value;
         good_units.push_back(u);
+        good_words.push_back(last_beat[u] < 255 ? 4 * (last_beat[u] + 1) : UNIT_WORDS);
+        if (last_beat[u] < 255) break;
+        result.stream_ended = 0;
       end
       result.units_read = good_units.size();
       if (good_units.size() == 0) return result;
@@ -583,7 +603,7 @@ package bpe_model_pkg;
           need_start = 0;
           in_record = 0;
         end
-        while (word_index < UNIT_WORDS) begin
+        while (word_index < good_words[g]) begin
           bit [31:0] value;
           value = units[u].word[word_index];
           if (!in_record) begin
@@ -666,6 +686,14 @@ package bpe_model_pkg;
                     discard = 1;
                   end else begin
                     replay_op_t op;
+                    // the scrub walk starts when a replayed offset enters a
+                    // new zone
+                    if (zone_seen != int'(zone_of(record_offset))) begin
+                      zone_seen = zone_of(record_offset);
+                      op.kind = OP_SCRUB;
+                      op.zone = zone_of(record_offset) + 4'd1;
+                      result.ops.push_back(op);
+                    end
                     op.kind = OP_UPDATE;
                     op.hash = record_word[0];
                     op.offset = record_offset;
@@ -682,6 +710,9 @@ package bpe_model_pkg;
                     result.commit_id = record_word[1][15:0];
                     result.commit_end = after;
                     result.commit_end_alt = after_alt;
+                    result.durable_valid = 1;
+                    result.durable_end = after;
+                    result.durable_end_alt = after_alt;
                     result.commits++;
                   end else begin
                     op.kind = OP_ROLLBACK;
@@ -696,6 +727,9 @@ package bpe_model_pkg;
                   replay_op_t op;
                   op.kind = OP_ROLLBACK;
                   result.ops.push_back(op);
+                  result.durable_valid = 1;
+                  result.durable_end = after;
+                  result.durable_end_alt = after_alt;
                   records = 0;
                   batch_open = 0;
                   crc = 32'hFFFFFFFF;
@@ -777,6 +811,7 @@ package bpe_model_pkg;
   // a gap this much longer than IDLE_TIMEOUT always ends in a flush
   localparam int FLUSH_MARGIN  = 160;
   localparam int LOOKUP_BUDGET = 11;
+  localparam int LOOKUPS_OUTSTANDING = 16;
   // D may be judged old or new within 16 cycles of its change; 4 more
   // cycles cover the flash pin register between the port and the packer
   localparam int DURABLE_SLACK = 20;
@@ -924,6 +959,12 @@ package bpe_model_pkg;
     function void open_log(bit [31:0] first_sequence);
       log.start(first_sequence);
       set_durable(0, 0, 0);
+    endfunction
+
+    // START_RECOVERY from OPEN drops the partly filled unit, so no flush of
+    // it is expected
+    function void drop_partial_unit();
+      log.current.last_batch = -1;
     endfunction
 
     // the engine flushes a partly filled unit only after a batch's end
@@ -1442,6 +1483,7 @@ package bpe_model_pkg;
         op.bucket = result.ops[i].hash[10:2];
         op.tag = result.ops[i].hash[22:11];
         op.offset = result.ops[i].offset;
+        op.zone = result.ops[i].zone;
         op.batch = -1;
         if (op.kind == OP_UPDATE) settled[result.ops[i].hash[1:0]].apply(op);
         else for (int b = 0; b < 4; b++) settled[b].apply(op);
@@ -1451,7 +1493,7 @@ package bpe_model_pkg;
         log.restart_record(result.commit_valid, result.commit_crc, result.commit_id,
                            result.commit_end, result.commit_end_alt);
       end
-      set_durable(result.commit_valid, result.commit_end, result.commit_end_alt);
+      set_durable(result.durable_valid, result.durable_end, result.durable_end_alt);
       durable_previous_valid = durable_valid;
       durable_previous = durable;
       if (result.commit_valid) begin

@@ -124,8 +124,8 @@ module bpe_tb;
 
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
-  bit core_in_reset;
-  bit ring_in_reset;
+  bit core_reset_held;
+  bit ring_reset_held;
 
   always @(posedge clk) begin
     if (!rst_n) core_reset_edges <= core_reset_edges + 1;
@@ -136,9 +136,11 @@ module bpe_tb;
     else ring_reset_edges <= 0;
   end
 
-  // outputs are judged from the value that the third edge after the fall left
-  assign core_in_reset = !rst_n && core_reset_edges >= 3;
-  assign ring_in_reset = !ring_rst_n && ring_reset_edges >= 3;
+  // Outputs are judged, at the next edge, on the value that each reset edge
+  // from the fourth on left. That edge comes after the release when a reset
+  // has its minimum length, so these flags do not look at the reset pins.
+  assign core_reset_held = core_reset_edges >= 4;
+  assign ring_reset_held = ring_reset_edges >= 4;
 
   // port rules
   bit ports_closed = 1;
@@ -216,12 +218,13 @@ module bpe_tb;
   end
 
   always @(posedge clk) begin
+    if (core_reset_held && flash_tvalid)
+      fail($sformatf("flash_tvalid high on the value left by core edge %0d after rst_n fell", core_reset_edges));
     if (!rst_n) begin
       // a unit cut by the reset is dropped by the back end
       unit_beat = 0;
       unit_first_valid = -1;
       flash_was_stalled = 0;
-      if (core_in_reset && flash_tvalid) fail($sformatf("flash_tvalid high on core edge %0d after rst_n fell", core_reset_edges + 1));
     end else begin
       if (flash_was_stalled) begin
         if (!flash_tvalid) fail("flash_tvalid fell before its beat was taken");
@@ -292,11 +295,19 @@ module bpe_tb;
     lkup_rsp_ready <= sb.rng.chance(rsp_ready_percent);
   end
 
+  // counted between edges, once both the acceptance and the response of an
+  // edge are in
+  always @(negedge clk) begin
+    if (sb.lookup_outstanding.size() > LOOKUPS_OUTSTANDING)
+      fail($sformatf("%0d lookups outstanding, at most %0d allowed", sb.lookup_outstanding.size(), LOOKUPS_OUTSTANDING));
+  end
+
   always @(posedge clk) begin
+    if (core_reset_held && lkup_rsp_valid)
+      fail($sformatf("lkup_rsp_valid high on the value left by core edge %0d after rst_n fell", core_reset_edges));
     if (!rst_n) begin
-      // responses on the reset's first two edges are not judged
-      if (core_in_reset && lkup_rsp_valid) fail($sformatf("lkup_rsp_valid high on core edge %0d after rst_n fell", core_reset_edges + 1));
-      if (core_in_reset) sb.lookup_outstanding.delete();
+      // responses on the reset's first three edges are not judged
+      if (core_reset_held) sb.lookup_outstanding.delete();
       rsp_was_stalled = 0;
     end else begin
       if (rsp_was_stalled) begin
@@ -346,10 +357,10 @@ module bpe_tb;
   //--------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (core_in_reset) begin
-      if (host_tready) fail($sformatf("host_tready high on core edge %0d after rst_n fell", core_reset_edges + 1));
-      if (lkup_req_ready) fail($sformatf("lkup_req_ready high on core edge %0d after rst_n fell", core_reset_edges + 1));
-      if (rcv_tready) fail($sformatf("rcv_tready high on core edge %0d after rst_n fell", core_reset_edges + 1));
+    if (core_reset_held) begin
+      if (host_tready) fail($sformatf("host_tready high on the value left by core edge %0d after rst_n fell", core_reset_edges));
+      if (lkup_req_ready) fail($sformatf("lkup_req_ready high on the value left by core edge %0d after rst_n fell", core_reset_edges));
+      if (rcv_tready) fail($sformatf("rcv_tready high on the value left by core edge %0d after rst_n fell", core_reset_edges));
     end
     if (rst_n && ports_closed) begin
       if (host_tready)
@@ -378,9 +389,10 @@ module bpe_tb;
   bit       ring_answer_lost;
 
   always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (ring_reset_held && ring_out_valid)
+      fail($sformatf("ring_out_valid high on the value left by ring edge %0d after ring_rst_n fell", ring_reset_edges));
+    if (!ring_rst_n || ring_reset_held) begin
       ring_out_bytes.delete();
-      if (ring_in_reset && ring_out_valid) fail($sformatf("ring_out_valid high on ring edge %0d after ring_rst_n fell", ring_reset_edges + 1));
     end else if (ring_out_valid) begin
       ring_out_bytes.push_back(ring_out_data);
       if (ring_out_bytes.size() == 6) begin
@@ -506,7 +518,7 @@ module bpe_tb;
   endtask
 
   // frames for other nodes pass through with their hop count lowered
-  task automatic check_forwarding();
+  task automatic forward_frames();
     bit [7:0] frame_in [6];
     bit [7:0] frame_out [6];
     bit [7:0] hops [5];
@@ -525,6 +537,10 @@ module bpe_tb;
           fail($sformatf("forwarded frame byte %0d is %02h, expected %02h", i, frame_out[i], expected));
       end
     end
+  endtask
+
+  task automatic check_forwarding();
+    forward_frames();
     // none of them wrote FIRST_SEQUENCE
     reg_expect(7'h02, sb.reg_first_sequence, '1);
   endtask
@@ -548,10 +564,17 @@ module bpe_tb;
     while (ring_busy) @(posedge ring_clk);
   endtask
 
+  // The poller pauses after each read, so that an access waiting on
+  // ring_busy at a ring edge gets the ring. Without the pause it took the
+  // ring again in the same time step and could hold it for good.
   initial begin
     forever begin
-      if (poll_enable && rst_n && ring_rst_n) sync_counters();
-      else @(posedge ring_clk);
+      if (poll_enable && rst_n && ring_rst_n) begin
+        sync_counters();
+        repeat (4) @(posedge ring_clk);
+      end else begin
+        @(posedge ring_clk);
+      end
     end
   end
 
@@ -568,7 +591,7 @@ module bpe_tb;
   endfunction
 
   // asserted and released at a random point within a core cycle
-  task automatic core_reset_pulse();
+  task automatic core_reset_assert();
     #(sb.rng.range(1, 997) * 0.001);
     rst_n = 0;
     sb.forget_core_state();
@@ -576,9 +599,41 @@ module bpe_tb;
     ports_closed = 1;
     recovery_window = 0;
     probe_ports(1);
-    #(reset_min_ns());
+  endtask
+
+  task automatic core_reset_release();
     #(sb.rng.range(1, 997) * 0.001);
     rst_n = 1;
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    #(reset_min_ns());
+    core_reset_release();
+  endtask
+
+  // A long core reset. Frames for other nodes pass as usual, and frames for
+  // this node are answered with error status or performed, so a read gives
+  // a register's reset value.
+  task automatic core_reset_with_frames();
+    core_reset_assert();
+    #(reset_min_ns());
+    forward_frames();
+    ring_access(0, 7'h04, 0);
+    if (access_lost) fail("no ring answer to a STATUS read during a core reset");
+    if (access_status == 8'h80 && (access_value & 32'hFFFF_FFF7) != 32'h1)
+      fail($sformatf("STATUS read %08h during a core reset, its reset value is 1", access_value));
+    ring_access(0, 7'h00, 0);
+    if (access_lost) fail("no ring answer to an ID read during a core reset");
+    if (access_status == 8'h80 && access_value != 32'h42504531)
+      fail($sformatf("ID read %08h during a core reset", access_value));
+    ring_access(0, 7'h08, 0);
+    if (access_lost) fail("no ring answer to a counter read during a core reset");
+    if (access_status == 8'h80 && access_value != 0)
+      fail($sformatf("BATCHES_COMMITTED read %08h during a core reset", access_value));
+    forward_frames();
+    #(reset_min_ns());
+    core_reset_release();
   endtask
 
   task automatic ring_reset_pulse();
@@ -644,6 +699,15 @@ module bpe_tb;
     while (sb.host_queue.size() > 0 || host_tvalid) begin
       @(posedge clk);
       if (cycle - start > limit) fail($sformatf("host stream still has %0d beats after %0d cycles", sb.host_queue.size(), limit));
+    end
+  endtask
+
+  task automatic wait_batch_header(int serial, int limit);
+    int start;
+    start = cycle;
+    while (sb.batch_header_cycle[serial] < 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) fail($sformatf("the header of batch %0d was not taken in %0d cycles", serial, limit));
     end
   endtask
 
@@ -721,36 +785,32 @@ module bpe_tb;
   //--------------------------------------------------------------------------
 
   log_unit recovery_units [$];
-  bit      recovery_ok [$];
   int      recovery_beats [$];
 
-  task automatic recovery_add(log_unit unit, bit ok, int last_beat);
+  // a unit sent up to the given beat, which carries rcv_tlast
+  task automatic recovery_add(log_unit unit, int last_beat);
     recovery_units.push_back(unit);
-    recovery_ok.push_back(ok);
     recovery_beats.push_back(last_beat);
   endtask
 
   task automatic recovery_add_captured(int first, int last);
-    for (int i = first; i <= last; i++) recovery_add(sb.captured[i], 1, 255);
+    for (int i = first; i <= last; i++) recovery_add(sb.captured[i], 255);
   endtask
 
-  // Replays recovery_units on rcv_*, ending with an erased unit when asked,
-  // and checks the rebuilt index and log position against the model.
   // Lookups that run into a recovery are answered from the index before the
   // clear. The model changes only once the ports open again.
   bit lookups_into_recovery = 0;
+  int host_beats_at_recovery;
 
-  task automatic recover(bit end_with_erased);
-    replay_result result;
+  // Writes START_RECOVERY and waits until the ports have closed, the lookups
+  // taken before have been answered and the full units have been sent. A
+  // batch in progress on the host stream is let end first.
+  task automatic start_recovery();
     int start;
-
-    if (!lookups_into_recovery) wait_lookups_done(20000);
-    wait_host_idle(20000);
-    result = replay_model::run(recovery_units, recovery_ok);
-    $display("%0d: recovery of %0d units starts", cycle, recovery_units.size());
-
     recovery_window = 1;
     reg_write(7'h01, 32'h2);
+    host_beats_at_recovery = sb.host_queue.size();
+    wait_host_idle(20000);
     repeat (16) @(posedge clk);
     ports_closed = 1;
     lookup_random_percent = 0;
@@ -759,12 +819,32 @@ module bpe_tb;
       @(posedge clk);
       if (cycle - start > 20000) fail("lookups accepted before the recovery were not answered");
     end
-
-    // the engine stops taking beats after the first bad unit
-    foreach (recovery_units[u]) begin
-      if (u <= result.units_read) sb.queue_rcv_unit(recovery_units[u], recovery_beats[u]);
+    start = cycle;
+    while (sb.log.finished.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 20000)
+        fail($sformatf("%0d full units not sent after START_RECOVERY", sb.log.finished.size()));
     end
-    if (end_with_erased && result.units_read == recovery_units.size()) begin
+    sb.drop_partial_unit();
+  endtask
+
+  // Replays recovery_units on rcv_*, ending with an erased unit when asked,
+  // and checks the rebuilt index and log position against the model.
+  replay_result last_replay;
+
+  task automatic replay_recovery(bit end_with_erased);
+    replay_result result;
+    int start;
+
+    result = replay_model::run(recovery_units, recovery_beats);
+    last_replay = result;
+    $display("%0d: recovery of %0d units starts", cycle, recovery_units.size());
+
+    // the engine stops taking beats where reading ends
+    foreach (recovery_units[u]) begin
+      if (u < result.units_taken) sb.queue_rcv_unit(recovery_units[u], recovery_beats[u]);
+    end
+    if (end_with_erased && !result.stream_ended) begin
       log_unit erased;
       erased = new(0);
       sb.queue_rcv_unit(erased, 255);
@@ -786,17 +866,23 @@ module bpe_tb;
     @(posedge clk);
     recovery_window = 0;
     sb.apply_replay(result);
+    // a unit that holds only the RESTART record may or may not be flushed
+    sb.optional_flush = 1;
 
     reg_access(0, 7'h04, 0);
     if (access_value[1:0] != 2'd2) fail($sformatf("STATUS state %0d after recovery", access_value[1:0]));
     if (!result.tail_partial && access_value[2] != result.ended_bad)
       fail($sformatf("STATUS bad-batch bit is %0d after recovery, expected %0d", access_value[2], result.ended_bad));
-    if (access_value[4] != result.commit_valid) fail($sformatf("STATUS D valid is %0d after recovery", access_value[4]));
+    if (access_value[4] != result.durable_valid)
+      fail($sformatf("STATUS D valid is %0d after recovery, expected %0d", access_value[4], result.durable_valid));
+    if (result.durable_valid) begin
+      reg_access(0, 7'h07, 0);
+      if (access_value[18:0] != result.durable_end && access_value[18:0] != result.durable_end_alt)
+        fail($sformatf("DURABLE_OFFSET reads %05h after recovery, expected %05h", access_value[18:0], result.durable_end));
+    end
     reg_expect(7'h0A, result.commits, '1);
     if (result.commit_valid) reg_expect(7'h0B, {1'b1, 15'd0, result.commit_id}, 32'h8000FFFF);
 
-    // a unit that holds only the RESTART record may or may not be flushed
-    sb.optional_flush = 1;
     repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
     sb.optional_flush = 0;
     if (result.any_good) begin
@@ -806,8 +892,14 @@ module bpe_tb;
     $display("%0d: recovery read %0d units, %0d operations, %0d batches committed, bad end %0d",
              cycle, result.units_read, result.ops.size(), result.commits, result.ended_bad);
     recovery_units.delete();
-    recovery_ok.delete();
     recovery_beats.delete();
+  endtask
+
+  task automatic recover(bit end_with_erased);
+    if (!lookups_into_recovery) wait_lookups_done(20000);
+    wait_host_idle(20000);
+    start_recovery();
+    replay_recovery(end_with_erased);
   endtask
 
   //--------------------------------------------------------------------------
@@ -948,13 +1040,14 @@ module bpe_tb;
     sb.measure_latency = 0;
     $display("FIGURE idle_lookup_cycles %0d", sb.max_idle_latency);
 
-    // back to back, in order, and at most 32 outstanding
+    // back to back, in order, and at most 16 outstanding
     rsp_ready_percent = 0;
     repeat (2) @(posedge clk);
     for (int i = 0; i < 40; i++) lookup_queue.push_back(sb.known_hashes[i % sb.known_hashes.size()]);
     repeat (200) @(posedge clk);
-    if (sb.lookup_outstanding.size() != 32)
-      fail($sformatf("%0d lookups outstanding with lkup_rsp_ready low, 32 expected", sb.lookup_outstanding.size()));
+    if (sb.lookup_outstanding.size() != LOOKUPS_OUTSTANDING)
+      fail($sformatf("%0d lookups outstanding with lkup_rsp_ready low, %0d expected",
+                     sb.lookup_outstanding.size(), LOOKUPS_OUTSTANDING));
     rsp_ready_percent = 60;
     wait_lookups_done(2000);
     rsp_ready_percent = 100;
@@ -1245,10 +1338,12 @@ module bpe_tb;
     bit [31:0] doomed [$];
     int old_zone;
     bit wrap_seen;
+    int live_drops [4];
 
     // unit 480 opens zone 15, so one lap wraps the offset and comes back
     wrap_seen = 0;
     open_log(32'h5A00_01E0, 1024);
+    sb.capture_units = 1;
 
     // buckets filled past their slots and the stash in every bank
     for (int b = 0; b < 4; b++) begin
@@ -1315,6 +1410,18 @@ module bpe_tb;
     check_hashes(filler_hashes);
     for (int b = 0; b < 4; b++) $display("capacity: bank %0d scrub dropped %0d", b, sb.settled[b].scrub_drops);
     check_log_registers();
+
+    // The whole lap replayed. Its scrubs must drop the old entries again, and
+    // the rollback at the start of a walk must restore them empty.
+    for (int b = 0; b < 4; b++) live_drops[b] = sb.settled[b].scrub_drops;
+    recovery_add_captured(0, sb.captured.size() - 1);
+    recover(1);
+    for (int b = 0; b < 4; b++)
+      $display("capacity: bank %0d scrub dropped %0d in the replay", b, sb.settled[b].scrub_drops - live_drops[b]);
+    check_hashes(bulk[0:999]);
+    check_hashes(doomed);
+    check_hashes(filler_hashes);
+    check_log_registers();
   endtask
 
   // the captured unit with the given sequence number, from index first on
@@ -1349,7 +1456,7 @@ module bpe_tb;
       void'(forged.end_record(0, 16'(sb.rng.next()), records, -1));
     end
     forged.flush();
-    foreach (forged.finished[i]) recovery_add(forged.finished[i], 1, 255);
+    foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
   endtask
 
   task automatic test_recovery();
@@ -1363,6 +1470,13 @@ module bpe_tb;
     bit [31:0] long_sequence;
     log_unit damaged;
     int live_start;
+    int in_flight;
+    int cut_sequence;
+    int cut_word;
+    int cut_index;
+    int restart_index;
+    int recovery_length;
+    put_t puts [$];
 
     open_log(32'h0000_0700, 300);
     sb.capture_units = 1;
@@ -1427,7 +1541,7 @@ module bpe_tb;
     damaged.word[damaged_word] ^= 32'h0000_0100;
     recovery_add_captured(live_start, torn_unit);
     recovery_add_captured(second_start, damaged_index - 1);
-    recovery_add(damaged, 1, 255);
+    recovery_add(damaged, 255);
     recovery_add_captured(damaged_index + 1, third_start - 1);
     third_start = sb.captured.size();
     recover(1);
@@ -1444,7 +1558,7 @@ module bpe_tb;
     settle(200000);
     recovery_add_captured(live_start, torn_unit);
     recovery_add_captured(second_start, damaged_index - 1);
-    recovery_add(damaged, 1, 255);
+    recovery_add(damaged, 255);
     recovery_add_captured(damaged_index + 1, sb.captured.size() - 1);
     recover(1);
     check_known();
@@ -1454,9 +1568,63 @@ module bpe_tb;
     if (sb.captured[split_index].word[1][15:0] != 16'd3)
       fail($sformatf("unit %0d does not start inside a COMMIT record", split_index));
     recovery_add_captured(split_index, sb.captured.size() - 1);
-    recovery_add(sb.captured[split_index], 0, 100);
+    recovery_add(sb.captured[split_index], 100);
+    restart_index = sb.captured.size();
     recover(0);
     check_known();
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+
+    // A unit cut short by an early rcv_tlast ends reading. The batches
+    // committed before the cut stand and the one open at the cut is rolled
+    // back.
+    if (sb.log.position > 600) sb.queue_to_unit_end(2);
+    for (int i = 0; i < 3; i++) sb.queue_puts('{sb.random_put(sb.rng.range(1, 16), sb.rng.range(0, 16))}, 0, 0);
+    puts.delete();
+    for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(4, 8));
+    cut_sequence = sb.log.next_sequence();
+    cut_word = sb.log.position;
+    sb.queue_puts(puts, 0, 0);
+    if (sb.log.next_sequence() != cut_sequence) fail("the batch to cut does not fit its unit");
+    cut_word = (cut_word + sb.log.position) / 2;
+    sb.queue_puts('{sb.random_put(5, 5)}, 0, 0);
+    settle(100000);
+    cut_index = captured_index(restart_index, cut_sequence);
+    if (cut_index < 0) fail("the unit to cut was not captured");
+    recovery_add_captured(restart_index, cut_index - 1);
+    recovery_add(sb.captured[cut_index], cut_word / 4);
+    recovery_length = recovery_units.size();
+    restart_index = sb.captured.size();
+    recover(0);
+    if (!last_replay.ended_bad || last_replay.tail_partial || last_replay.units_read != recovery_length)
+      fail("the cut unit did not end the replay inside a batch");
+    check_known();
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+
+    // START_RECOVERY while a batch is on the host stream: the batch is taken
+    // whole, the full units are sent, and the unit that holds its COMMIT is
+    // dropped, so the replay finds it torn
+    lookup_random_percent = 30;
+    lookups_into_recovery = 1;
+    for (int i = 0; i < 2; i++) sb.queue_mixed_batch(0);
+    puts.delete();
+    for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(sb.rng.range(8, 64), sb.rng.range(200, 400)));
+    sb.queue_puts(puts, 0, 0);
+    in_flight = sb.batch_serial - 1;
+    wait_batch_header(in_flight, 20000);
+    start_recovery();
+    lookups_into_recovery = 0;
+    if (host_beats_at_recovery == 0) fail("the batch had ended before START_RECOVERY took effect");
+    $display("%0d: START_RECOVERY took effect with %0d beats of the batch to come", cycle, host_beats_at_recovery);
+    recovery_add_captured(restart_index, sb.captured.size() - 1);
+    replay_recovery(1);
+    check_known();
+    check_counters();
     sb.queue_mixed_batch(0);
     settle(100000);
     check_known();
@@ -1474,7 +1642,8 @@ module bpe_tb;
       start_traffic(25, 5, 4000);
       repeat (sb.rng.range(3000, 6000)) @(posedge clk);
       stop_traffic();
-      core_reset_pulse();
+      if (round == 0) core_reset_pulse();
+      else core_reset_with_frames();
       lookup_random_percent = 0;
       flash_stall_percent = 0;
 
@@ -1671,7 +1840,7 @@ module bpe_tb;
     #0;
     if (crc_of_bytes('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}) != 32'hE3069283)
       fail("the bench's CRC-32C misses its check value");
-    watchdog_us = (test_name == "capacity" || test_name == "workload") ? 400.0 : 200.0;
+    watchdog_us = (test_name == "capacity") ? 600.0 : (test_name == "workload") ? 400.0 : 200.0;
     fork
       begin
         #(watchdog_us * 1000.0);
