@@ -60,9 +60,21 @@ module bpe_bank_queue #(
   assign empty = count == '0;
   assign head  = entry[read_pointer];
 
+  // Checks wait for four reset edges in a row. Every flop powers up random,
+  // the reset pipeline included, so nothing before that is judged.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_edges = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // The credit count bounds the queue, so these never fire in legal traffic.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_edges == 3'd4) begin
       assert (!(push && !pop && count == COUNT_W'(DEPTH)));
       assert (!(pop && count == '0));
     end

@@ -278,6 +278,18 @@ module bpe_packer (
     .cmt_end             (cmt_end)
   );
 
+  // Checks wait for four reset edges in a row. Every flop powers up random,
+  // the reset pipeline included, so nothing before that is judged.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_edges = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_q_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // unit buffers: the front end never allocates a buffer that is still
   // being sent, so a buffer is written or read in a cycle, never both
   logic              read_valid;
@@ -319,7 +331,7 @@ module bpe_packer (
     );
 
     always_ff @(posedge clk) begin
-      if (rst_q_n) begin
+      if (rst_q_n && reset_edges == 3'd4) begin
         assert (!((hit_a || hit_b) && hit_read));
         assert (!(hit_a && hit_b));
       end

@@ -520,9 +520,21 @@ module bpe_packer_front (
 
   assign current_sequence = sequence_number;
 
+  // Checks wait for four reset edges in a row. Every flop powers up random,
+  // the reset pipeline included, so nothing before that is judged.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_edges = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_q_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // the top never sends a record beat to a log that is not open
   always_ff @(posedge clk) begin
-    if (rst_q_n && record_beat_waiting) begin
+    if (rst_q_n && reset_edges == 3'd4 && record_beat_waiting) begin
       assert (state == LOG_OPEN);
     end
   end

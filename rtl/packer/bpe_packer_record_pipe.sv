@@ -183,9 +183,21 @@ module bpe_packer_record_pipe (
   assign out_end            = outgoing.end_record;
   assign out_end_offset     = outgoing.end_offset;
 
+  // Checks wait for four reset edges in a row. Every flop powers up random,
+  // the reset pipeline included, so nothing before that is judged.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_edges = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_q_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // an END reaches stage 2 together with its closing CRC step
   always_ff @(posedge clk) begin
-    if (rst_q_n && delayed_valid && delayed.end_record) begin
+    if (rst_q_n && reset_edges == 3'd4 && delayed_valid && delayed.end_record) begin
       assert (crc_out_valid && crc_out_close);
     end
   end

@@ -64,6 +64,18 @@ module bpe_bank_crossbar (
   logic [3:0] lookup_grant_bank;
   logic [3:0] credits_full;
 
+  // Checks wait for four reset edges in a row. Every flop powers up random,
+  // the reset pipeline included, so nothing before that is judged.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_edges = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic       credit_q;
     logic [CREDIT_W-1:0] credits;
@@ -193,7 +205,7 @@ module bpe_bank_crossbar (
 
     // a bank never returns more credits than it has slots
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_edges == 3'd4) begin
         assert (!(credits == CREDIT_W'(BANK_CREDITS) && credit_q && !granted));
       end
     end

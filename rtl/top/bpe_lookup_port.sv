@@ -263,9 +263,21 @@ module bpe_lookup_port (
     end
   end
 
+  // Checks wait for four reset edges in a row. Every flop powers up random,
+  // the reset pipeline included, so nothing before that is judged.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_edges = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // every result belongs to an open entry
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_edges == 3'd4) begin
       for (int bank = 0; bank < 4; bank++) begin
         if (return_valid[bank]) begin
           assert (!entry_filled[return_id[bank][3:0]]);

@@ -176,10 +176,22 @@ module bpe_record_line (
 
   assign line_empty = !first_valid && stage_valid == '0;
 
+  // Checks wait for four reset edges in a row. Every flop powers up random,
+  // the reset pipeline included, so nothing before that is judged.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_edges = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
   // the packer grants at most its eight slots, and a HEAD never leaves
   // without a hash in the queue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_edges == 3'd4) begin
       assert (!(credits == 4'(REC_CREDITS) && credit_q && !send));
       assert (!(hash_pop && !hash_ready));
     end
