@@ -689,10 +689,11 @@ OPEN_LOG is acted on only in state CLOSED and is ignored otherwise, clearing
 included. It starts an empty log at unit FIRST_SEQUENCE, word 2, opens the host
 and lookup ports and enters OPEN. START_RECOVERY is acted on in CLOSED and
 OPEN. From OPEN it first lets the batch in progress on the host stream end,
-then closes the ports. The units that are full are still sent, and the partly
-filled unit is dropped, so software lets the idle flush run before it starts a
-recovery from OPEN. A write of IDLE_TIMEOUT applies from the next unit flush
-decision.
+then closes the ports. The packer then flushes the partly filled unit as the
+idle flush would (a PAD record and zeros), sends every unit it holds, and only
+then raises ``rcv_tready``, so every batch that ended before the recovery
+started reaches the flash. A write of IDLE_TIMEOUT applies from the next unit
+flush decision.
 
 Recovery
 ========
