@@ -41,7 +41,10 @@ SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 # bottom of the row, next to the logic and its clock tree.
 # Pin channels are the gaps between the pin edges of two facing macros. The
 # bank's undo macro faces the core edge, whose margin adds to its channel.
-BANK_CHANNEL = 3.0
+# The bank's pair channels are 3.5 um. A pin under an M6 strap reaches a free
+# M6 track by a jog on M5 beside the pin edge, and at 3 um the router could
+# not keep those jogs apart, which left end-of-line faults on M5 there.
+BANK_CHANNEL = 3.5
 UNDO_CHANNEL = 1.5
 PACKER_CHANNEL = 5.0
 

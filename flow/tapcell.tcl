@@ -5,12 +5,17 @@
 source $::env(OUTLINE_TCL)
 
 set halo $::env(MACRO_HALO)
+
+# Rows end 0.2 um further below the macros than the halo. The core's M5
+# straps stop short of the macro grid's halo, and a top rail within 0.05 um of
+# the halo got vias from only 5 of the packer's 32 straps, which put its
+# static drop over the limit.
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $halo \
-  -halo_width_y $halo \
+  -halo_width_y [expr { $halo + 0.2 }] \
   -row_min_width 14
 
 # Nothing is placed in the macro band, halo included
