@@ -77,3 +77,79 @@ The packer's rebuild on its new RTL (packer-final-4) routed with no fault, at
 The bench, coverage, gate simulation, mutants, power and ``ir`` checks stop
 at the testbench's build, as for the packer, so the static drop of neither
 partition has been measured.
+
+Rebuild on the current RTL
+--------------------------
+
+Both partitions were rebuilt on the current RTL and went through full sign-off
+runs with ``-j 6 --record``, one at a time. The bank (bank-final-3) has the
+3.5 um pair channels of "Bank pin channels at 3.5 um", and its first run
+failed only on the two pending rows of its old markers, which nothing failed
+under any more:
+
+::
+
+    FAIL  routing      6 of 7 items passed, 83 s
+            fail pending/rules/*: nothing fails under the pending row bpe_bank:routing:rules/*: remove the row
+    FAIL  drc          3 of 4 items passed, 225 s
+            fail pending/rule/M5.S.2: nothing fails under the pending row bpe_bank:drc:rule/M5.S.2: remove the row
+
+Both rows have been removed. The bench then built at both levels, once each
+partition's configuration listed the other partitions' memory models, and
+the packer (packer-final-5) failed its static drop on VSS:
+
+::
+
+    FAIL  ir           1 of 2 items passed, 399 s
+            fail drop/VSS: 0.94443 % (at most 0.7), 6.61 mV at _26445_ (46.278, 62.1)
+
+The drop sat on the VSS rail at the top of the highest row, 0.044 um below
+the macro grid's halo. The core's M5 straps stop short of that halo, and
+only 5 of the 32 straps reached that rail, against all 32 on the rail below.
+Every other row read under 0.8 mV. The rows now end 0.2 um further below the
+macros than the halo (``flow/tapcell.tcl``), which drops the packer's top
+row and leaves the bank's rows as they were. In packer-final-6 the drop is
+0.12% on both nets. The bank's highest rail lies 0.206 um below its halo and
+gets every strap, so its layout is unchanged.
+
+==========================  =============================  =============================
+Figure (sign-off)           bank-final-3 (SS / TT / FF)    packer-final-6 (SS / TT / FF)
+==========================  =============================  =============================
+Setup slack, func (ps)      +55.1 / +293.8 / +329.4        +64.4 / +190.3 / +253.3
+Hold slack, func (ps)       +24.0 / +12.0 / +5.8           +25.5 / +14.1 / +8.6
+Clock latency, skew (ps)    170, 38                        206, 14
+Port skew (ps)              24                             7
+Static drop, VDD and VSS    0.52%, 0.54%                   0.12%, 0.12%
+Power, workload at TT (mW)  57.4                           29.9
+Router and DRC markers      0 and 0                        0 and 0
+==========================  =============================  =============================
+
+Latency and skew are at SS. The DRC deck left out 22,840 markers on the bank
+and 26,344 on the packer in rules that stock blocks break too, and ran on 36
+of each die's windows of 10 um (70 for the bank, 135 for the packer), so part
+of each die was not checked by the deck. Two more draws on the bank
+(``--only drc --seed 2`` and ``--seed 3``) also passed. Which windows the
+three draws shared was not read. The router's check covers the whole die.
+Hold at FF on the bank is 5.8 ps, against 9.2 ps in bank-final-2, and flat
+timing at the top can read a block a few ps worse than alone, so hold through
+the bank must be read at the top on these views. The macros' power is only
+what their Liberty states, and every figure rests on their typical-only
+views, so all are estimates.
+
+The last runs of both levels failed only on the bench's ``recovery`` run,
+which the bench, coverage, mutants and gate simulation checks all stop at.
+The bench and the RTL are outside the layout flow, and this record lists no
+pending row for them:
+
+::
+
+    FAIL  bench        14 of 15 items passed, 326 s
+            fail run/test=recovery: BENCH FAIL unit 0000043f was sent but the bench expects no unit (next record
+            word at 0fe48, last host beat at cycle 78458, first beat of the unit at 78628) ...
+    FAIL  gatesim      22 of 24 items passed, 401 s
+            fail synth/test=recovery: fails from seed1, seed2, seed3, ones: BENCH FAIL unit 0000043f was sent ...
+            fail final/test=recovery: fails from seed1, seed2, seed3, ones: BENCH FAIL unit 0000043f was sent ...
+    PASS  drc          3 of 3 items passed, 416 s
+    SIGNOFF FAIL bpe_bank (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim
+
+    SIGNOFF FAIL bpe_packer (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim

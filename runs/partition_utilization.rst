@@ -44,7 +44,6 @@ own supply rails:
     violation type: Corner Spacing
             srcs: net:VSS net:net1060
             bbox = (78.4120, 35.2560) - (78.4210, 35.2560) on Layer M4
-    [WARNING DRT-9910] 541 violations are left after 8 rounds; this layout does not close.
 
 The macro pins are 24 nm squares on the edge, with an M4 supply rail starting
 48 nm inside, so the router can reach a pin only from outside the macro. Which
@@ -81,11 +80,7 @@ figure rests on the macros' typical-only views and is an estimate.
 The global router still ends a few tens of tracks over its adjusted capacity
 on every floorplan tried, and detailed routing was started anyway, since
 each of those edges had free tracks and the detailed router cleared them. The
-bank's detailed route can still leave a few end-of-line faults on M5 at two
+bank's detailed route still left a few end-of-line faults on M5 at two
 pin pairs of some macros (18 in bank-final-1 and 17 in bank-final-2, after
-an RTL change to 7,611 cells), which the router's own
-diagnosis puts on the pins:
-
-::
-
-    [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move.
+an RTL change to 7,611 cells). They went away with 3.5 um pair channels
+("Bank pin channels at 3.5 um").

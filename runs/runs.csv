@@ -26,6 +26,14 @@ packer-final-2,bpe_packer,16888,final,+40.4,0,+8.5,not read,1,not read,partition
 packer-final-3,bpe_packer,16888,final,+43.0,0,+5.0,105,0,9403,partition_utilization.rst
 bank-final-2,bpe_bank,7611,final,+38.9,0,+9.2,7,17,4293,partition_signoff.rst
 packer-final-4,bpe_packer,16843,final,+52.0,0,+9.1,not read,0,9426,partition_signoff.rst
+bank-route-4,bpe_bank,7611,detailed route,not read,not read,not read,7,17,not read,bank_pin_channel.rst
+bank-route-5,bpe_bank,7611,detailed route,not read,not read,not read,7,15,not read,bank_pin_channel.rst
+bank-route-6,bpe_bank,7611,detailed route,not read,not read,not read,8,0,not read,bank_pin_channel.rst
+bank-route-7,bpe_bank,7611,detailed route,not read,not read,not read,8,0,not read,bank_pin_channel.rst
+bank-route-8,bpe_bank,7611,detailed route,not read,not read,not read,6,0,not read,bank_pin_channel.rst
+bank-final-3,bpe_bank,7611,final,+46.7,0,+6.3,8,0,4290,bank_pin_channel.rst
+packer-final-5,bpe_packer,16838,final,+37.7,0,+7.7,51,0,9415,partition_signoff.rst
+packer-final-6,bpe_packer,16838,final,+47.6,0,+9.1,71,0,9370,partition_signoff.rst
 top-place-1,bpe_top,19138,placement,+104.8,0,+16.0,not run,not run,38598,top_floorplan.rst
 top-place-2,bpe_top,19138,placement,+78.3,0,+18.2,not run,not run,38463,top_floorplan.rst
 top-final-1,bpe_top,26946,final,+102.1,0,+6.9,36,0,not read,top_power_grid.rst
