@@ -31,10 +31,11 @@ group lies just below an M6 supply strap pair (VSS at y 52.893, 55.593 and
 58.293 um, 0.16 um wide, with VDD 0.256 um above). The write data and most
 read data leave the pins on M6, and a pin under a strap pair has no free M6
 track at its own height. Its net therefore drops through a via on the pin
-edge and jogs on M5 along that edge to the nearest free M6 track. The pins
-are 0.144 um apart, so the jogs of two neighbouring pins end on the same M5
-track less than the end-of-line keep-out (0.048 um) apart, as in the
-``_02877_`` and ``_02878_`` pair:
+edge and jogs on M5 along that edge to a free M6 track below the strap,
+which pushes the pins just below the strap off their nearest tracks in turn.
+The pins are 0.144 um apart, so the jogs of two neighbouring pins end on the
+same M5 track less than the end-of-line keep-out (0.048 um) apart, as in the
+``_02877_`` and ``_02878_`` pair, which both turn south to M6:
 
 ::
 
