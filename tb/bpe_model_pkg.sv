@@ -812,6 +812,9 @@ package bpe_model_pkg;
   localparam int FLUSH_MARGIN  = 160;
   localparam int LOOKUP_BUDGET = 11;
   localparam int LOOKUPS_OUTSTANDING = 16;
+  // one host beat a cycle, sustained; a few stalled cycles in the whole
+  // measurement are let pass
+  localparam real MIN_BEATS_PER_CYCLE = 0.999;
   // D may be judged old or new within 16 cycles of its change; 4 more
   // cycles cover the flash pin register between the port and the packer
   localparam int DURABLE_SLACK = 20;

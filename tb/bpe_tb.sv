@@ -260,7 +260,13 @@ module bpe_tb;
   bit        rsp_was_stalled = 0;
   logic [20:0] rsp_held;
 
+  // random lookups draw from lookup_focus instead of every known key while
+  // it holds any
+  bit [31:0] lookup_focus [$];
+
   function automatic bit [31:0] random_lookup_hash();
+    if (lookup_focus.size() > 0 && sb.rng.chance(75))
+      return lookup_focus[sb.rng.range(0, lookup_focus.size() - 1)];
     if (sb.known_hashes.size() > 0 && sb.rng.chance(75))
       return sb.known_hashes[sb.rng.range(0, sb.known_hashes.size() - 1)];
     return sb.rng.next();
@@ -987,6 +993,8 @@ module bpe_tb;
     rate = real'(beats_accepted) / real'(valid_cycles);
     $display("workload: %0d beats in %0d cycles with host_tvalid high, %0d cycles in all",
              beats_accepted, valid_cycles, cycle - start_cycle);
+    if (rate < MIN_BEATS_PER_CYCLE)
+      fail($sformatf("the host stream took %0.4f beats per cycle with flash_tready high", rate));
 
     flash_stall_percent = 3;
     start_traffic(40, 5, 3000);
@@ -1064,6 +1072,17 @@ module bpe_tb;
     check_known();
     check_log_registers();
   endtask
+
+  // a put with a 4-byte key and no value whose key selects the given bank
+  function automatic put_t bank_put(int bank);
+    put_t put;
+    repeat (1000) begin
+      put = sb.random_put(4, 0);
+      if (sb.key_hash(put.key, 4) % 4 == bank) return put;
+    end
+    sb.fail($sformatf("no key found for bank %0d", bank));
+    return put;
+  endfunction
 
   // a put of 2 to 6 beats whose key selects the given bank and bucket
   function automatic put_t spaced_put(int bank, int bucket);
@@ -1143,6 +1162,20 @@ module bpe_tb;
     sb.queue_puts(keys[40:keys.size()-1], 0, 0);
     settle(50000);
     check_hashes(hashes);
+
+    // Buckets with full slots in every bank, so that the updates of aborted
+    // batches take free stash entries, which the rollbacks must free again.
+    // Bank 3's stash is already full.
+    puts.delete();
+    for (int b = 0; b < 4; b++) for (int i = 0; i < 4; i++) puts.push_back(sb.targeted_put(b, 40 + b, 4));
+    sb.queue_puts(puts, 0, 0);
+    for (int round = 0; round < 3; round++) begin
+      puts.delete();
+      for (int b = 0; b < 4; b++) for (int i = 0; i < 3; i++) puts.push_back(sb.targeted_put(b, 40 + b, 4));
+      sb.queue_puts(puts, round != 1, 0);
+    end
+    settle(50000);
+    check_known();
 
     // lookups in every cycle around an abort
     for (int round = 0; round < 4; round++) begin
@@ -1240,6 +1273,7 @@ module bpe_tb;
   endtask
 
   task automatic test_cut_short();
+    put_t puts [$];
     open_log(32'h0000_0500, 300);
     sb.capture_units = 1;
     lookup_random_percent = 25;
@@ -1250,6 +1284,15 @@ module bpe_tb;
     sb.queue_error_batch(ERR_CUT, -1, 0, 2, 0, 40, 2048);
     sb.queue_error_batch(ERR_CUT, -1, 2, 0, 0, 64, 2048);
     for (int i = 0; i < 8; i++) sb.queue_mixed_batch(0);
+    // An abort of 64 updates in bank 1, then 64 short records for the same
+    // bank. In the replay the bank holds them back during the rollback while
+    // the records keep coming.
+    for (int round = 0; round < 2; round++) begin
+      puts.delete();
+      for (int i = 0; i < 64; i++) puts.push_back(bank_put(1));
+      sb.queue_puts(puts, round == 0, 0);
+    end
+    for (int i = 0; i < 2; i++) sb.queue_mixed_batch(0);
     settle(200000);
     check_known();
 
@@ -1293,6 +1336,13 @@ module bpe_tb;
     wait_log_out(20000);
     repeat (50) @(posedge clk);
     check_hashes('{hash});
+    check_log_registers();
+
+    // A COMMIT that ends on word 1023 puts D at the start of the next unit,
+    // the one that W is in. Entries before D are not pending.
+    sb.queue_to_unit_end(2);
+    wait_log_out(20000);
+    check_known();
     check_log_registers();
 
     // a replaced entry stays pending until its record is durable
@@ -1373,13 +1423,17 @@ module bpe_tb;
       int zone;
       // When the write offset wraps, lookups go in every cycle until D has
       // wrapped too, so that some meet the cycle in which D crosses zero.
+      // Most are of the filler keys, whose newest entries lie between D and
+      // W while D is above W.
       if (old_zone == 0 && !wrap_seen) begin
         wrap_seen = 1;
         lookup_random_percent = 100;
+        lookup_focus = filler_hashes;
       end
       if (lookup_random_percent == 100 && sb.durable_valid && sb.durable < 19'h08000 &&
           cycle - sb.durable_change_cycle > 300) begin
         lookup_random_percent = 0;
+        lookup_focus.delete();
       end
       puts.delete();
       for (int i = 0; i < 8; i++) puts.push_back(filler[sb.rng.range(0, 15)]);
@@ -1459,6 +1513,31 @@ module bpe_tb;
     foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
   endtask
 
+  // Forges a log whose first batch fails its CRC, so that replay discards
+  // before any valid COMMIT, and holds no RESTART. The committed batches and
+  // the padding after it must all be skipped to the end of the log.
+  task automatic forge_torn_first_batch(bit [31:0] first_sequence);
+    log_model forged;
+    forged = new();
+    forged.start(first_sequence);
+    for (int batch = 0; batch < 4; batch++) begin
+      for (int i = 0; i < 3; i++) begin
+        put_t put;
+        bit [31:0] hash;
+        put = sb.random_put(4, sb.rng.range(0, 40));
+        hash = sb.key_hash(put.key, 4);
+        void'(forged.put_record(hash, 4, put.vlen, put.key, put.value, -1));
+        sb.known_hashes.push_back(hash);
+      end
+      void'(forged.end_record(0, 16'(sb.rng.next()), 3, -1));
+      if (batch == 1) forged.flush();
+    end
+    forged.flush();
+    // a key byte of the first PUT record
+    forged.finished[0].word[4] ^= 32'h0000_0001;
+    foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
+  endtask
+
   task automatic test_recovery();
     int torn_unit;
     int second_start;
@@ -1484,6 +1563,9 @@ module bpe_tb;
     // replay stops at the 65th PUT of a batch, and at a record type that is
     // not legal
     forge_log(32'h0000_0300, 0);
+    recover(1);
+    check_known();
+    forge_torn_first_batch(32'h0000_0380);
     recover(1);
     check_known();
     forge_log(32'h0000_0400, 1);
