@@ -888,6 +888,8 @@ package bpe_model_pkg;
     int   plan_junk;
     bit   plan_abort;
     int   plan_gap;
+    // chance in percent of a gap of 1 to 3 cycles before a beat inside a batch
+    int   beat_gap_percent;
 
     function new(string name, int seed);
       test_name = name;
@@ -907,6 +909,7 @@ package bpe_model_pkg;
       lookups_exact = 0;
       max_idle_latency = 0;
       measure_latency = 0;
+      beat_gap_percent = 0;
       reset_index_model();
       forget_core_state();
     endfunction
@@ -1037,6 +1040,7 @@ package bpe_model_pkg;
       beat.serial = serial;
       beat.header = header;
       beat.gap = gap;
+      if (!header && beat_gap_percent > 0 && rng.chance(beat_gap_percent)) beat.gap = rng.range(1, 3);
       host_queue.push_back(beat);
     endfunction
 

@@ -1104,7 +1104,10 @@ module bpe_tb;
   task automatic test_bucket_spacing();
     put_t other [$];
     bit [31:0] same_hashes [$];
-    open_log(32'h0001_0000, 1024);
+    // The log opens in the last unit of zone 0, so that it enters zone 1
+    // while the walk that scrubs zone 1 may still run. Entries written in
+    // zone 1 must stay.
+    open_log(32'h0001_001F, 1024);
     for (int i = 0; i < 16; i++) other.push_back(spaced_put(i % 4 == 1 ? 2 : i % 4, 200 + i));
 
     // Each round brings eight new keys into one of four buckets of a bank,
@@ -1153,6 +1156,7 @@ module bpe_tb;
     put_t puts [$];
     bit [31:0] hashes [$];
     open_log(32'h0000_0200, 1024);
+    sb.beat_gap_percent = 5;
     for (int i = 0; i < 24; i++) keys.push_back(sb.random_put(sb.rng.range(1, 40), sb.rng.range(0, 40)));
     // a bucket filled past its slots and the stash, so that a rollback
     // restores stash entries and replaced slots
@@ -1222,6 +1226,7 @@ module bpe_tb;
     open_log(32'h0000_0300, 400);
     sb.capture_units = 1;
     lookup_random_percent = 20;
+    sb.beat_gap_percent = 10;
 
     // put count
     sb.queue_error_batch(ERR_COUNT, 0, 0, 0, 0, 0, 0);
@@ -1277,6 +1282,7 @@ module bpe_tb;
     open_log(32'h0000_0500, 300);
     sb.capture_units = 1;
     lookup_random_percent = 25;
+    sb.beat_gap_percent = 10;
     for (int i = 0; i < 6; i++) sb.queue_mixed_batch(0);
     // tlast on the tenth value beat of a 2,048-byte value
     sb.queue_error_batch(ERR_CUT, -1, 1, 4 + 10, 0, 64, 2048);
