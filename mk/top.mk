@@ -177,3 +177,9 @@ flat-checks-fail: final-top
 	  > $(top_DIR)/flat_bad/spef.log 2>&1; then echo "flat-checks-fail: the clock report ran without partition SPEFs"; exit 1; fi
 	@grep -q "^FLAT FAIL no SPEF for bpe_bank" $(top_DIR)/flat_bad/spef.log || { tail -5 $(top_DIR)/flat_bad/spef.log; exit 1; }
 	@echo "flat-checks-fail: both scripts failed on every bad input, as they must"
+
+.PHONY: picture-top-routed
+picture-top-routed: final-top
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(top_RESULTS)/6_final.def LAYOUT_IMAGE=runs/top_routed.png LAYOUT_RESOLUTION=0.4 \
+	  LAYOUT_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(top_lefs)" \
+	  openroad -exit -no_init flow/picture.tcl
