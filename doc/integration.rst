@@ -44,7 +44,7 @@ Hand-off views
 Outline and pins
 ================
 
-The block is 341.9 by 159.3 um (about 2.1 to 1), from ``top-final-8``. It
+The block is 345.4 by 157.7 um (about 2.2 to 1), from the top's sign-off run. It
 routes signals on M1 to M7 and carries its power mesh on M8 and M9, so the
 parent must not route over it below M10.
 
@@ -87,19 +87,19 @@ and skew below, measured flat across the levels from the ``clk`` pin.
      - skew
      - limit
    * - SS
-     - 404.2 ps
-     - 71.4 ps
+     - 437 ps
+     - 71 ps
      - 595 ps and 100 ps
    * - TT
-     - 302.2 ps
-     - 55.2 ps
+     - 331 ps
+     - 54 ps
      -
    * - FF
-     - 244.6 ps
-     - 46.2 ps
+     - 271 ps
+     - 46 ps
      -
 
-(``make clock-report-top`` on ``top-final-8``.) ``ring_clk`` is the 100 MHz
+(``make clock-report-top`` on ``top-final-12``.) ``ring_clk`` is the 100 MHz
 register ring clock, asynchronous to ``core_clk``. Scan shift runs
 ``core_clk`` and ``ring_clk`` at 100 MHz with ``scan_en`` high.
 
