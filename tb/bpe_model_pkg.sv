@@ -313,6 +313,7 @@ package bpe_model_pkg;
     bit [31:0] word [UNIT_WORDS];
     bit [15:0] first_record;
     bit        flushed;
+    bit        recovery_flushed;
     int        last_batch;
     bit        has_end;
     bit [18:0] end_offset;
@@ -326,6 +327,7 @@ package bpe_model_pkg;
       foreach (word[i]) word[i] = 0;
       first_record = 16'hFFFF;
       flushed = 0;
+      recovery_flushed = 0;
       last_batch = -1;
       has_end = 0;
     endfunction
@@ -859,6 +861,7 @@ package bpe_model_pkg;
     bit [15:0] last_commit_id;
 
     bit        optional_flush;
+    bit        recovery_flush;
     int        last_rcv_beat;
     int        last_host_beat;
     bit        capture_units;
@@ -960,6 +963,7 @@ package bpe_model_pkg;
       last_commit_valid = 0;
       last_commit_id = 0;
       optional_flush = 0;
+      recovery_flush = 0;
     endfunction
 
     function void open_log(bit [31:0] first_sequence);
@@ -967,10 +971,17 @@ package bpe_model_pkg;
       set_durable(0, 0, 0);
     endfunction
 
-    // START_RECOVERY from OPEN drops the partly filled unit, so no flush of
-    // it is expected
-    function void drop_partial_unit();
-      log.current.last_batch = -1;
+    // START_RECOVERY from OPEN pads and sends the partly filled unit, with
+    // no wait for IDLE_TIMEOUT
+    function void flush_for_recovery();
+      if (!log.has_content()) return;
+      log.flush();
+      log.finished[$].recovery_flushed = 1;
+    endfunction
+
+    // units that must leave before rcv_tready rises
+    function bit units_held();
+      return log.finished.size() > 0 || log.current.last_batch >= 0;
     endfunction
 
     // the engine flushes a partly filled unit only after a batch's end
@@ -1288,6 +1299,11 @@ package bpe_model_pkg;
 
     function void check_unit(bit [31:0] words [UNIT_WORDS], int first_valid);
       log_unit expected;
+      // once the batch on the host stream has ended, a START_RECOVERY from
+      // OPEN flushes the partly filled unit. One that holds only the RESTART
+      // record may be flushed too.
+      if (log.finished.size() == 0 && recovery_flush && host_queue.size() == 0)
+        flush_for_recovery();
       // the host has been idle long enough for the engine's own flush
       if (log.finished.size() == 0 && host_queue.size() == 0 && log.current.last_batch >= 0 &&
           first_valid - last_host_beat >= idle_timeout) begin
@@ -1316,7 +1332,8 @@ package bpe_model_pkg;
       end
 
       // flush timing against the last host beat
-      if (expected.flushed && expected.last_batch >= 0 && batch_end_cycle[expected.last_batch] >= 0) begin
+      if (expected.flushed && !expected.recovery_flushed && expected.last_batch >= 0 &&
+          batch_end_cycle[expected.last_batch] >= 0) begin
         int quiet;
         int last_beat;
         last_beat = batch_end_cycle[expected.last_batch];
@@ -1335,6 +1352,7 @@ package bpe_model_pkg;
         log_unit copy;
         copy = new(words[0]);
         copy.word = words;
+        copy.recovery_flushed = expected.recovery_flushed;
         captured.push_back(copy);
       end
       units_seen++;

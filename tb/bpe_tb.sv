@@ -201,6 +201,7 @@ module bpe_tb;
   int        unit_beat = 0;
   int        unit_first_valid = -1;
   bit        flash_was_stalled = 0;
+  bit        held_at_recovery = 0;
   logic [127:0] flash_held_data;
   logic      flash_held_last;
 
@@ -226,6 +227,16 @@ module bpe_tb;
       unit_first_valid = -1;
       flash_was_stalled = 0;
     end else begin
+      // judged before this edge's beat, so rcv_tready may rise only after
+      // the last held unit has been taken
+      held_at_recovery = sb.recovery_flush && sb.units_held();
+      if (recovery_window && rcv_tready) begin
+        if (held_at_recovery)
+          fail($sformatf("rcv_tready high while %0d units held at START_RECOVERY are not sent",
+                         sb.log.finished.size() + (sb.log.current.last_batch >= 0)));
+        sb.recovery_flush = 0;
+      end
+
       if (flash_was_stalled) begin
         if (!flash_tvalid) fail("flash_tvalid fell before its beat was taken");
         else if (flash_tdata !== flash_held_data || flash_tlast !== flash_held_last)
@@ -809,11 +820,13 @@ module bpe_tb;
   int host_beats_at_recovery;
 
   // Writes START_RECOVERY and waits until the ports have closed, the lookups
-  // taken before have been answered and the full units have been sent. A
-  // batch in progress on the host stream is let end first.
+  // taken before have been answered and every unit has been sent, the
+  // flushed partial one included. A batch in progress on the host stream is
+  // let end first.
   task automatic start_recovery();
     int start;
     recovery_window = 1;
+    sb.recovery_flush = sb.log.open;
     reg_write(7'h01, 32'h2);
     host_beats_at_recovery = sb.host_queue.size();
     wait_host_idle(20000);
@@ -825,13 +838,13 @@ module bpe_tb;
       @(posedge clk);
       if (cycle - start > 20000) fail("lookups accepted before the recovery were not answered");
     end
+    if (sb.recovery_flush && sb.log.current.last_batch >= 0) sb.flush_for_recovery();
     start = cycle;
     while (sb.log.finished.size() > 0) begin
       @(posedge clk);
       if (cycle - start > 20000)
-        fail($sformatf("%0d full units not sent after START_RECOVERY", sb.log.finished.size()));
+        fail($sformatf("%0d units not sent after START_RECOVERY", sb.log.finished.size()));
     end
-    sb.drop_partial_unit();
   endtask
 
   // Replays recovery_units on rcv_*, ending with an erased unit when asked,
@@ -1556,6 +1569,7 @@ module bpe_tb;
     log_unit damaged;
     int live_start;
     int in_flight;
+    bit [15:0] in_flight_id;
     int cut_sequence;
     int cut_word;
     int cut_index;
@@ -1695,8 +1709,8 @@ module bpe_tb;
     check_log_registers();
 
     // START_RECOVERY while a batch is on the host stream: the batch is taken
-    // whole, the full units are sent, and the unit that holds its COMMIT is
-    // dropped, so the replay finds it torn
+    // whole and the unit that holds its COMMIT is flushed before rcv_tready
+    // rises, so the replay commits it
     lookup_random_percent = 30;
     lookups_into_recovery = 1;
     for (int i = 0; i < 2; i++) sb.queue_mixed_batch(0);
@@ -1709,8 +1723,12 @@ module bpe_tb;
     lookups_into_recovery = 0;
     if (host_beats_at_recovery == 0) fail("the batch had ended before START_RECOVERY took effect");
     $display("%0d: START_RECOVERY took effect with %0d beats of the batch to come", cycle, host_beats_at_recovery);
+    if (!sb.captured[$].recovery_flushed) fail("the partly filled unit was not flushed for the recovery");
+    in_flight_id = sb.last_commit_id;
     recovery_add_captured(restart_index, sb.captured.size() - 1);
     replay_recovery(1);
+    if (!last_replay.commit_valid || last_replay.commit_id != in_flight_id || last_replay.ended_bad)
+      fail($sformatf("the replay did not end at batch %04h, which ended before the recovery", in_flight_id));
     check_known();
     check_counters();
     sb.queue_mixed_batch(0);
@@ -1761,6 +1779,7 @@ module bpe_tb;
     // a reset during a recovery ends it without opening the ports
     wait_lookups_done(1000);
     recovery_window = 1;
+    sb.recovery_flush = sb.log.open;
     reg_write(7'h01, 32'h2);
     repeat (16) @(posedge clk);
     ports_closed = 1;
