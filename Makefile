@@ -183,7 +183,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 help:
 	@echo "Stages by level: synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL droute-LEVEL final-LEVEL"
 	@echo "Views for the top: views-LEVEL"
-	@echo "Checks: check-floorplan-LEVEL checks-LEVEL ci-flow eqcheck-bank"
+	@echo "Checks: check-floorplan-LEVEL checks-LEVEL ci-flow equivalence-bank"
 	@echo "Failing cases: check-floorplan-fails checks-fail"
 	@echo "Pictures: picture-LEVEL"
 	@echo "Levels: $(LEVELS)"
@@ -217,9 +217,9 @@ checks-fail: place-bank
 	@echo "checks-fail: the checks failed on every fault, as they must"
 
 # Equivalence of the placed bank with its RTL, scan held off
-.PHONY: eqcheck-bank
-eqcheck-bank: place-bank
-	$(call equivalence,bank,$(bank_RESULTS)/3_place.v,$(realpath $(BUILD))/bank/eqcheck)
+.PHONY: equivalence-bank
+equivalence-bank: place-bank
+	$(call equivalence,bank,$(bank_RESULTS)/3_place.v,$(realpath $(BUILD))/bank/equivalence)
 
 # Continuous integration: the bank through placement and its checks
 .PHONY: ci-flow

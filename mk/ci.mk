@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench
 
 ci_steps := ci-lock ci-model \
   $(addprefix ci-function-,$(CI_LEVELS)) \
-  ci-flow-bank ci-eqcheck-bank ci-xprop \
+  ci-flow-bank ci-equivalence-bank ci-xprop \
   ci-early-bpe_bank ci-early-bpe_packer ci-early-bpe_top
 
 .PHONY: ci $(ci_steps)
@@ -37,7 +37,7 @@ $(foreach level,$(CI_LEVELS),$(eval ci-function-$(level): ; signoff run signoff/
 
 ci-flow-bank: ci-flow check-floorplan-bank check-floorplan-fails
 
-ci-eqcheck-bank: eqcheck-bank
+ci-equivalence-bank: equivalence-bank
 
 ci-xprop: check-xprop check-xprop-fails
 
