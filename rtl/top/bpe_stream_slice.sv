@@ -14,7 +14,8 @@ module bpe_stream_slice #(
   output logic             in_ready,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
-  input  logic             out_ready
+  input  logic             out_ready,
+  output logic             empty
 );
 
   logic             in_valid_q;
@@ -103,5 +104,8 @@ module bpe_stream_slice #(
       in_ready <= held_next + {2'b0, in_ready} <= 3'd2;
     end
   end
+
+  // nothing captured, queued or shown
+  assign empty = !in_valid_q && !queue_not_empty && !out_valid;
 
 endmodule

@@ -617,6 +617,21 @@ module bpe_top (
   );
 
   // flash and recovery streams
+  logic flash_slice_empty;
+  logic recovery_slice_open;
+
+  // The recovery slice opens only once the packer shows rcv_tready, which it
+  // does after it has sent every unit it held, and the flash slice has shown
+  // the last of those beats on the pins. rcv_tready therefore rises only
+  // after every held unit has been taken on flash_*.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !recovery_stream_open) begin
+      recovery_slice_open <= 1'b0;
+    end else if (packer_rcv_tready && flash_slice_empty) begin
+      recovery_slice_open <= 1'b1;
+    end
+  end
+
   bpe_stream_slice #(
     .WIDTH (129)
   ) u_flash_slice (
@@ -629,7 +644,8 @@ module bpe_top (
     .in_ready  (packer_flash_tready),
     .out_valid (flash_tvalid),
     .out_data  ({flash_tlast, flash_tdata}),
-    .out_ready (flash_tready)
+    .out_ready (flash_tready),
+    .empty     (flash_slice_empty)
   );
 
   bpe_stream_slice #(
@@ -638,13 +654,14 @@ module bpe_top (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .enable    (recovery_stream_open),
+    .enable    (recovery_stream_open && recovery_slice_open),
     .in_valid  (rcv_tvalid),
     .in_data   ({rcv_tlast, rcv_tdata}),
     .in_ready  (rcv_tready),
     .out_valid (packer_rcv_tvalid),
     .out_data  ({packer_rcv_tlast, packer_rcv_tdata}),
-    .out_ready (packer_rcv_tready)
+    .out_ready (packer_rcv_tready),
+    .empty     ()
   );
 
   // register ring
