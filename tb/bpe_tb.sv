@@ -78,6 +78,11 @@ module bpe_tb;
     .ring_out_data    (ring_out_data)
   );
 
+  // Inputs change INPUT_DELAY_NS after the edge that samples them, as a real
+  // driver's would. Changed at the edge itself, they can be taken a cycle
+  // early by zero-delay netlist flops on a buffered or gated clock.
+  localparam real INPUT_DELAY_NS = 0.1;
+
   // minimum reset lengths: 8 core_clk and 4 ring_clk cycles each
   localparam real RESET_MIN_RING_CYCLES = 4.0;
   localparam real RESET_MIN_CORE_CYCLES = 8.0;
@@ -101,6 +106,8 @@ module bpe_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     sb = new(test_name, seed);
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.1494;
+    if (INPUT_DELAY_NS >= core_period_ns / 2.0)
+      fail($sformatf("a core period of %0.4f ns leaves no room for the input delay", core_period_ns));
     forever #(core_period_ns / 2.0) clk = ~clk;
   end
 
@@ -170,23 +177,23 @@ module bpe_tb;
     if (measure_throughput && host_tvalid) valid_cycles++;
 
     if (host_probe) begin
-      host_tvalid <= 1;
-      host_tdata <= sb.junk_beat();
-      host_tlast <= 1;
-      host_tuser <= 0;
+      host_tvalid <= #(INPUT_DELAY_NS) 1;
+      host_tdata <= #(INPUT_DELAY_NS) sb.junk_beat();
+      host_tlast <= #(INPUT_DELAY_NS) 1;
+      host_tuser <= #(INPUT_DELAY_NS) 0;
     end else if (host_tvalid && !host_tready) begin
       // hold the beat
     end else if (sb.host_queue.size() > 0 && sb.host_queue[0].gap > 0) begin
       sb.host_queue[0].gap--;
-      host_tvalid <= 0;
+      host_tvalid <= #(INPUT_DELAY_NS) 0;
     end else if (sb.host_queue.size() > 0) begin
-      host_tvalid <= 1;
-      host_tdata <= sb.host_queue[0].data;
-      host_tlast <= sb.host_queue[0].last;
-      host_tuser <= sb.host_queue[0].user;
-      host_tkeep <= 16'(sb.rng.next());
+      host_tvalid <= #(INPUT_DELAY_NS) 1;
+      host_tdata <= #(INPUT_DELAY_NS) sb.host_queue[0].data;
+      host_tlast <= #(INPUT_DELAY_NS) sb.host_queue[0].last;
+      host_tuser <= #(INPUT_DELAY_NS) sb.host_queue[0].user;
+      host_tkeep <= #(INPUT_DELAY_NS) 16'(sb.rng.next());
     end else begin
-      host_tvalid <= 0;
+      host_tvalid <= #(INPUT_DELAY_NS) 0;
     end
   end
 
@@ -215,7 +222,7 @@ module bpe_tb;
       flash_stall_left = sb.rng.range(0, 12);
       allow = 0;
     end
-    flash_tready <= allow;
+    flash_tready <= #(INPUT_DELAY_NS) allow;
   end
 
   always @(posedge clk) begin
@@ -295,21 +302,21 @@ module bpe_tb;
     end
 
     if (lookup_probe) begin
-      lkup_req_valid <= 1;
-      lkup_req_hash <= sb.rng.next();
+      lkup_req_valid <= #(INPUT_DELAY_NS) 1;
+      lkup_req_hash <= #(INPUT_DELAY_NS) sb.rng.next();
     end else if (lkup_req_valid && !lkup_req_ready) begin
       // hold the request
     end else begin
       if (lookup_queue.size() == 0 && lookup_random_percent > 0 && sb.rng.chance(lookup_random_percent))
         lookup_queue.push_back(random_lookup_hash());
       if (lookup_queue.size() > 0) begin
-        lkup_req_valid <= 1;
-        lkup_req_hash <= lookup_queue[0];
+        lkup_req_valid <= #(INPUT_DELAY_NS) 1;
+        lkup_req_hash <= #(INPUT_DELAY_NS) lookup_queue[0];
       end else begin
-        lkup_req_valid <= 0;
+        lkup_req_valid <= #(INPUT_DELAY_NS) 0;
       end
     end
-    lkup_rsp_ready <= sb.rng.chance(rsp_ready_percent);
+    lkup_rsp_ready <= #(INPUT_DELAY_NS) sb.rng.chance(rsp_ready_percent);
   end
 
   // counted between edges, once both the acceptance and the response of an
@@ -355,17 +362,17 @@ module bpe_tb;
       sb.last_rcv_beat = cycle;
     end
     if (rcv_probe) begin
-      rcv_tvalid <= 1;
-      rcv_tdata <= sb.junk_beat();
-      rcv_tlast <= sb.rng.next() % 2 == 1;
+      rcv_tvalid <= #(INPUT_DELAY_NS) 1;
+      rcv_tdata <= #(INPUT_DELAY_NS) sb.junk_beat();
+      rcv_tlast <= #(INPUT_DELAY_NS) sb.rng.next() % 2 == 1;
     end else if (rcv_tvalid && !rcv_tready) begin
       // hold
     end else if (sb.rcv_queue.size() > 0) begin
-      rcv_tvalid <= 1;
-      rcv_tdata <= sb.rcv_queue[0].data;
-      rcv_tlast <= sb.rcv_queue[0].last;
+      rcv_tvalid <= #(INPUT_DELAY_NS) 1;
+      rcv_tdata <= #(INPUT_DELAY_NS) sb.rcv_queue[0].data;
+      rcv_tlast <= #(INPUT_DELAY_NS) sb.rcv_queue[0].last;
     end else begin
-      rcv_tvalid <= 0;
+      rcv_tvalid <= #(INPUT_DELAY_NS) 0;
     end
   end
 
@@ -451,12 +458,12 @@ module bpe_tb;
       ring_expect = 1;
       for (int i = 0; i < 6; i++) begin
         @(posedge ring_clk);
-        ring_in_valid <= 1;
-        ring_in_data <= ring_request_frame[i];
+        ring_in_valid <= #(INPUT_DELAY_NS) 1;
+        ring_in_data <= #(INPUT_DELAY_NS) ring_request_frame[i];
       end
       @(posedge ring_clk);
-      ring_in_valid <= 0;
-      ring_in_data <= 0;
+      ring_in_valid <= #(INPUT_DELAY_NS) 0;
+      ring_in_data <= #(INPUT_DELAY_NS) 0;
       waited = 0;
       while (ring_frames_seen == seen_before && waited < 65) begin
         @(posedge ring_clk);
@@ -667,9 +674,9 @@ module bpe_tb;
     rcv_probe = on;
     if (!on) begin
       @(posedge clk);
-      host_tvalid <= 0;
-      lkup_req_valid <= 0;
-      rcv_tvalid <= 0;
+      host_tvalid <= #(INPUT_DELAY_NS) 0;
+      lkup_req_valid <= #(INPUT_DELAY_NS) 0;
+      rcv_tvalid <= #(INPUT_DELAY_NS) 0;
       @(posedge clk);
     end
   endtask
