@@ -3,7 +3,7 @@
 CI_OUT ?= build/ci
 CI_JOBS ?= 4
 CI_LEVELS := bpe_top bpe_bank bpe_packer
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci_steps := ci-lock ci-model \
   $(addprefix ci-function-,$(CI_LEVELS)) \
