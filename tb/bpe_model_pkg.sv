@@ -138,6 +138,13 @@ package bpe_model_pkg;
     bit [15:0] scrubbed_zones;
     int        scrub_drops;
 
+    // Entries that the last scrub dropped from slots, kept until the next
+    // scrub because the engine may drop them at any time in between. An
+    // update that finds their bucket full may replace one of them, so its
+    // offset is a newest replaced offset the engine can give as well.
+    bit [31:0] stale [BUCKETS*SLOTS];
+    bit [18:0] replaced_choices [$];
+
     function new();
       clear();
     endfunction
@@ -149,6 +156,8 @@ package bpe_model_pkg;
       replaced = 0;
       replaced_offset = 0;
       scrubbed_zones = 0;
+      foreach (stale[i]) stale[i] = 0;
+      replaced_choices.delete();
     endfunction
 
     function void copy_from(index_bank other);
@@ -158,6 +167,8 @@ package bpe_model_pkg;
       replaced = other.replaced;
       replaced_offset = other.replaced_offset;
       scrubbed_zones = other.scrubbed_zones;
+      stale = other.stale;
+      replaced_choices = other.replaced_choices;
     endfunction
 
     function void write_slot(int index, bit [31:0] value);
@@ -183,6 +194,7 @@ package bpe_model_pkg;
       int oldest;
       bit [18:0] oldest_age;
       base = bucket * SLOTS;
+      note_unscrubbed(bucket, tag, offset);
 
       // same key in a slot or in the stash
       for (int i = 0; i < SLOTS; i++) begin
@@ -225,7 +237,48 @@ package bpe_model_pkg;
       end
       replaced = 1;
       replaced_offset = slot[base+oldest][18:0];
+      replaced_choices.delete();
       write_slot(base + oldest, {1'b1, tag, offset});
+    endfunction
+
+    // The same update with the bucket not yet scrubbed. Only the case where
+    // the old entry is replaced is followed, because it leaves the same
+    // entries as the model does.
+    function void note_unscrubbed(bit [8:0] bucket, bit [11:0] tag, bit [18:0] offset);
+      int base;
+      int used;
+      int oldest;
+      bit [18:0] oldest_age;
+      base = bucket * SLOTS;
+      used = 0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (stale[base+i][31] && stale[base+i][30:19] == tag) begin
+          stale[base+i] = 0;
+          return;
+        end
+        if (slot[base+i][31] && slot[base+i][30:19] == tag) return;
+        used += int'(slot[base+i][31]) + int'(stale[base+i][31]);
+      end
+      if (used < SLOTS) return;
+      for (int i = 0; i < STASH_ENTRIES; i++)
+        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) return;
+
+      // oldest of the slots and the unscrubbed entries
+      oldest = -1;
+      oldest_age = 0;
+      for (int i = 0; i < 2 * SLOTS; i++) begin
+        bit [31:0] entry;
+        bit [18:0] age;
+        entry = (i < SLOTS) ? slot[base+i] : stale[base+i-SLOTS];
+        age = offset - entry[18:0];
+        if (entry[31] && (oldest < 0 || age > oldest_age)) begin
+          oldest = i;
+          oldest_age = age;
+        end
+      end
+      if (oldest < SLOTS) return;
+      replaced_choices.push_back(stale[base+oldest-SLOTS][18:0]);
+      stale[base+oldest-SLOTS] = 0;
     endfunction
 
     function lookup_result_t lookup(bit [8:0] bucket, bit [11:0] tag);
@@ -272,8 +325,10 @@ package bpe_model_pkg;
 
     // the whole walk of one zone at once
     function void scrub(bit [3:0] zone);
+      foreach (stale[i]) stale[i] = 0;
       foreach (slot[i]) begin
         if (slot[i][31] && slot[i][18:15] == zone) begin
+          stale[i] = slot[i];
           slot[i] = 0;
           scrub_drops++;
         end
@@ -1370,20 +1425,23 @@ package bpe_model_pkg;
 
     // whether a bank state allows the response, given the D values that the
     // response may have used
-    function bit response_matches(lookup_result_t state, bit hit, bit pending, bit [18:0] offset,
-                                  bit use_previous);
-      bit [18:0] judged;
+    function bit response_matches(index_bank source, lookup_result_t state, bit hit, bit pending,
+                                  bit [18:0] offset, bit use_previous);
+      bit [18:0] judged [$];
       if (state.hit) begin
         if (!hit || offset != state.offset) return 0;
-        judged = state.offset;
+        judged.push_back(state.offset);
       end else begin
         if (hit || offset != 0) return 0;
-        if (!state.replaced) return !pending;
-        judged = state.replaced_offset;
+        if (!state.replaced && !pending) return 1;
+        if (state.replaced) judged.push_back(state.replaced_offset);
+        foreach (source.replaced_choices[i]) judged.push_back(source.replaced_choices[i]);
       end
-      if (pending == pending_for(judged, durable_valid, durable)) return 1;
-      if (pending == pending_for(judged, durable_valid, durable_alt)) return 1;
-      if (use_previous && pending == pending_for(judged, durable_previous_valid, durable_previous)) return 1;
+      foreach (judged[i]) begin
+        if (pending == pending_for(judged[i], durable_valid, durable)) return 1;
+        if (pending == pending_for(judged[i], durable_valid, durable_alt)) return 1;
+        if (use_previous && pending == pending_for(judged[i], durable_previous_valid, durable_previous)) return 1;
+      end
       return 0;
     endfunction
 
@@ -1430,13 +1488,13 @@ package bpe_model_pkg;
       use_previous = (cycle - durable_change_cycle) <= DURABLE_SLACK;
       matched = -1;
       state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
-      if (response_matches(state, hit, pending, offset, use_previous)) matched = 0;
+      if (response_matches(settled[bank], state, hit, pending, offset, use_previous)) matched = 0;
       if (matched < 0 && high > 0) begin
         overlay.copy_from(settled[bank]);
         for (int k = 0; k < high && matched < 0; k++) begin
           overlay.apply(bank_ops[bank][k]);
           state = overlay.lookup(entry.hash[10:2], entry.hash[22:11]);
-          if (response_matches(state, hit, pending, offset, use_previous)) matched = k + 1;
+          if (response_matches(overlay, state, hit, pending, offset, use_previous)) matched = k + 1;
         end
       end
       if (high == 0) lookups_exact++;
