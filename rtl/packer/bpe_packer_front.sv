@@ -181,9 +181,11 @@ module bpe_packer_front (
       candidate_count        = 3'd3;
       candidate_record_start = 1'b1;
     end else if (flush_step == FLUSH_PAD) begin
+      // With only word 1023 free the flush writes it as zero, which closes
+      // the unit, because a PAD record there would open a unit of nothing.
       candidate              = 1'b1;
-      candidate_count        = 3'd2;
-      candidate_record_start = 1'b1;
+      candidate_count        = (word == 10'd1023) ? 3'd1 : 3'd2;
+      candidate_record_start = word != 10'd1023;
     end else if (flush_step == FLUSH_CLOSE) begin
       candidate       = unit_open;
       candidate_close = 1'b1;
