@@ -57,8 +57,10 @@ old data, and the bank's bypass is built around that. Clock gates are
 Cell counts
 -----------
 
-The plan was sized from estimates. The first synthesis replaces them, and the
-outlines below are then derived again from its figures.
+The plan was sized from estimates. Synthesis replaces them, and the outlines
+in Floorplan are derived again from its figures. The counts below are those
+of the frozen RTL (commit ``f90898c``), as the floorplan script counts them
+from the synthesized netlists of the builds that went to sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +68,24 @@ outlines below are then derived again from its figures.
 
    * - level
      - estimate (cells)
-     - first synthesis (cells)
-     - run
+     - synthesis (cells)
+     - build
    * - ``bpe_bank``, each
      - 20,000
-     - to be measured
-     - to be measured
+     - 7,611
+     - bank-final-4
    * - ``bpe_packer``
      - 20,000
-     - to be measured
-     - to be measured
+     - 16,826
+     - packer-final-7
    * - ``bpe_top``, own logic
      - 13,000
-     - to be measured
-     - to be measured
+     - 14,881
+     - top-final-13
    * - engine
      - 113,000 and 40 SRAMs
-     - to be measured
-     - to be measured
+     - 62,151 and 40 SRAMs
+     - the three above
 
 ``STASH_ENTRIES`` is the bank's sizing parameter, legal from 8 to 32. The first
 synthesis gave a bank 4,931 cells at 8 entries, 5,864 at 16 and 7,868 at 32
@@ -386,6 +388,43 @@ tap cells. The record stream enters the packer's west edge from the south
 corridor, and ``flash_*`` and ``rcv_*`` leave its east edge below the macros.
 Macros are placed only in R0, MX, MY or R180, so their M4 pins stay
 horizontal.
+
+Frozen outlines
+---------------
+
+With the RTL frozen, each outline is derived once more from its own
+synthesized netlist and then held. The floorplan script sizes each
+partition's core so that the routed cells and taps fill 54% of the free area,
+using the growth from synthesis to routing that the level's earlier runs
+showed. The top is sized by its partitions, its columns and its channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - die (um)
+     - routed utilization
+     - build
+   * - ``bpe_bank``
+     - 93.366 x 65.880
+     - 54.3% (1,808.6 of 3,330.4 um2)
+     - bank-final-4
+   * - ``bpe_packer``
+     - 88.074 x 148.230
+     - 54.0% (3,744.3 of 6,931.5 um2)
+     - packer-final-7
+   * - ``bpe_top``
+     - 345.384 x 157.680 (2.19:1)
+     - not held to 54%
+     - top-final-13
+
+The bank came out 8.6 um narrower and 5.1 um lower than the planned 102 x 71
+um, because its pin channels are 3.5 um and not 5 and its cells are fewer. The
+top is 15.4 um wider and 8.3 um lower than planned. Its west column is 38.2
+um against the planned 24, because the top's own logic came to 14,881 cells
+and most of it sits there, and its channel and south corridor are 11.88 um
+each.
 
 Die
 ---
