@@ -1575,6 +1575,10 @@ package bpe_model_pkg;
         log.start(result.last_good_sequence + 1);
         log.restart_record(result.commit_valid, result.commit_crc, result.commit_id,
                            result.commit_end, result.commit_end_alt);
+      end else if (log.open) begin
+        // the position stays, and the RESTART record still opens what follows
+        log.restart_record(result.commit_valid, result.commit_crc, result.commit_id,
+                           result.commit_end, result.commit_end_alt);
       end
       set_durable(result.durable_valid, result.durable_end, result.durable_end_alt);
       durable_previous_valid = durable_valid;

@@ -858,6 +858,11 @@ module bpe_tb;
   // and checks the rebuilt index and log position against the model.
   replay_result last_replay;
 
+  // When set, a batch is queued as soon as the ports open, so that its
+  // records share the unit of the RESTART record instead of following an
+  // idle flush of it.
+  bit batch_after_replay = 0;
+
   task automatic replay_recovery(bit end_with_erased);
     replay_result result;
     int start;
@@ -894,6 +899,7 @@ module bpe_tb;
     sb.apply_replay(result);
     // a unit that holds only the RESTART record may or may not be flushed
     sb.optional_flush = 1;
+    if (batch_after_replay) sb.queue_mixed_batch(0);
 
     reg_access(0, 7'h04, 0);
     if (access_value[1:0] != 2'd2) fail($sformatf("STATUS state %0d after recovery", access_value[1:0]));
@@ -907,11 +913,12 @@ module bpe_tb;
         fail($sformatf("DURABLE_OFFSET reads %05h after recovery, expected %05h", access_value[18:0], result.durable_end));
     end
     reg_expect(7'h0A, result.commits, '1);
-    if (result.commit_valid) reg_expect(7'h0B, {1'b1, 15'd0, result.commit_id}, 32'h8000FFFF);
+    if (result.commit_valid && !batch_after_replay) reg_expect(7'h0B, {1'b1, 15'd0, result.commit_id}, 32'h8000FFFF);
 
     repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
     sb.optional_flush = 0;
-    if (result.any_good) begin
+    // the batch behind the RESTART may be in a flushed unit still on its way
+    if (result.any_good && !batch_after_replay) begin
       reg_expect(7'h05, sb.log.next_sequence(), '1);
       reg_expect(7'h06, {13'd0, sb.log.offset()}, 32'h7FFFF);
     end
@@ -1177,6 +1184,17 @@ module bpe_tb;
     bit [31:0] hashes [$];
     open_log(32'h0000_0200, 1024);
     sb.beat_gap_percent = 5;
+
+    // An aborted batch takes all stash entries of bank 0, so the rollback
+    // must free each one by the index in its undo entry.
+    puts.delete();
+    for (int i = 0; i < 4 + STASH_ENTRIES; i++) puts.push_back(sb.targeted_put(0, 60, 4));
+    foreach (puts[i]) hashes.push_back(sb.key_hash(puts[i].key, puts[i].klen));
+    sb.queue_puts(puts[0:3], 0, 0);
+    sb.queue_puts(puts[4:puts.size()-1], 1, 0);
+    settle(50000);
+    check_hashes(hashes);
+    hashes.delete();
     for (int i = 0; i < 24; i++) keys.push_back(sb.random_put(sb.rng.range(1, 40), sb.rng.range(0, 40)));
     // a bucket filled past its slots and the stash, so that a rollback
     // restores stash entries and replaced slots
@@ -1371,6 +1389,19 @@ module bpe_tb;
     check_known();
     check_log_registers();
 
+    // A flush that finds only word 1023 free writes it as zero and closes
+    // the unit. No unit of a bare header may follow, and the next record
+    // opens the next unit at word 2.
+    sb.queue_to_unit_end(3);
+    if (sb.log.position != UNIT_WORDS - 1) fail("the batch does not leave only word 1023 of its unit free");
+    wait_log_out(20000);
+    repeat (2 * (sb.idle_timeout + FLUSH_MARGIN)) @(posedge clk);
+    check_log_registers();
+    sb.queue_puts('{sb.random_put(6, 10)}, 0, 0);
+    wait_log_out(20000);
+    check_known();
+    check_log_registers();
+
     // a replaced entry stays pending until its record is durable
     flash_units_allowed = sb.units_seen;
     puts.delete();
@@ -1473,6 +1504,14 @@ module bpe_tb;
         for (int i = 0; i < 32; i++) puts.push_back(sb.random_put(4, 0));
         sb.queue_puts(puts, 1, 0);
       end
+      if (zone == 10 && old_zone != 10) begin
+        // The scrub of zone 11 starts now. Its rollback restores the
+        // replaced entries of zone 15, which no scrub has reached yet.
+        puts.delete();
+        for (int i = 0; i < 48; i++) puts.push_back(sb.random_put(4, 0));
+        sb.queue_puts(puts, 1, 0);
+      end
+      if (zone == 11 && old_zone == 10) check_hashes(bulk);
       if (zone == 15 && old_zone == 14) break;
       // entries of the zone being scrubbed may be found or missed
       if (zone != 14 && sb.rng.chance(30)) lookup_queue.push_back(random_lookup_hash());
@@ -1569,6 +1608,7 @@ module bpe_tb;
     int second_start;
     int third_start;
     int damaged_index;
+    int damaged_end;
     int damaged_word;
     int split_index;
     bit [18:0] long_offset;
@@ -1602,6 +1642,13 @@ module bpe_tb;
     sb.queue_mixed_batch(0);
     settle(100000);
     check_known();
+
+    // a log whose first unit is erased leaves the sequence and the write
+    // position where they were
+    recover(1);
+    if (last_replay.any_good) fail("the replay of an erased unit found a good unit");
+    check_known();
+    check_log_registers();
     lookup_random_percent = 20;
 
     // committed batches, with long records across unit boundaries
@@ -1652,12 +1699,18 @@ module bpe_tb;
     recovery_add_captured(second_start, damaged_index - 1);
     recovery_add(damaged, 255);
     recovery_add_captured(damaged_index + 1, third_start - 1);
+    damaged_end = third_start - 1;
     third_start = sb.captured.size();
+    batch_after_replay = 1;
     recover(1);
+    batch_after_replay = 0;
     check_known();
 
-    // the next recovery meets the same damage, skips to the RESTART that
-    // followed it and replays the batches after it
+    // The next recovery meets the same damage, skips to the RESTART that
+    // followed it and replays the batch in the RESTART's unit and those
+    // after it. Units sent after the earlier recovery are left out, because
+    // the RESTART unit of that recovery has the same sequence number and
+    // would end reading there.
     for (int i = 0; i < 4; i++) sb.queue_mixed_batch(0);
     // a COMMIT record split by a unit boundary
     split_index = sb.units_closed();
@@ -1668,8 +1721,12 @@ module bpe_tb;
     recovery_add_captured(live_start, torn_unit);
     recovery_add_captured(second_start, damaged_index - 1);
     recovery_add(damaged, 255);
-    recovery_add_captured(damaged_index + 1, sb.captured.size() - 1);
+    recovery_add_captured(damaged_index + 1, damaged_end);
+    recovery_add_captured(third_start, sb.captured.size() - 1);
+    recovery_length = recovery_units.size();
     recover(1);
+    if (last_replay.units_read != recovery_length || last_replay.ended_bad)
+      fail("the replay did not read on past the RESTART that follows the damaged batch");
     check_known();
 
     // a stream whose first unit starts inside a record, ended by a unit
