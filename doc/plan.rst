@@ -81,7 +81,7 @@ from the synthesized netlists of the builds that went to sign-off.
    * - ``bpe_top``, own logic
      - 13,000
      - 14,881
-     - top-final-13
+     - top-final-14
    * - engine
      - 113,000 and 40 SRAMs
      - 62,151 and 40 SRAMs
@@ -417,7 +417,7 @@ showed. The top is sized by its partitions, its columns and its channel.
    * - ``bpe_top``
      - 345.384 x 157.680 (2.19:1)
      - not held to 54%
-     - top-final-13
+     - top-final-14
 
 The bank came out 8.6 um narrower and 5.1 um lower than the planned 102 x 71
 um, because its pin channels are 3.5 um and not 5 and its cells are fewer. The
@@ -522,6 +522,18 @@ bumps per rail and about 6 mW each. A partition draws its current through its
 own M6 pins, so its drop depends mainly on its M5 and M6 straps. If the top
 reads above its share, its M8 and M9 straps are widened and the bump model
 stays as stated in the integration notes.
+
+The routed design draws more than this estimate. In the workload the banks
+take 57.5 mW each and the packer 30.0 mW by their own sign-off runs, and the
+top's own cells 8.8 mW, 268.7 mW in all (4.9 W/mm2, 9.3 W/mm2 over a bank).
+The die is 157.7 um tall, so the bump array has three rows and 21 bumps per
+rail. With the first mesh (1.6 um M8 and M9 straps every 10.8 um) the top
+read 4.8% on VDD. The straps are now 0.98 um every 3.0 um, the widest share
+that the kit's spacing rules allow, and the top reads 2.69% on VDD and 1.86%
+on VSS (run top-irB). The worst points are the banks, whose whole current
+sign-off draws at the middle of each of their 0.16 um M6 supply pins. The
+top's own cells read at most 1.41%. VDD stays over its share and is listed
+as open.
 
 Clock
 -----

@@ -15,8 +15,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # Each rail reaches M7 through a stack of five single vias of about 66 ohm,
 # so the straps stand every 2.7 um: at 10.8 um the stacks alone dropped 4%.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# M8 and M9 carry a third of their area for each rail. Straps of 1 um or
+# more need 1 um of spacing, so 0.98 um straps 0.52 um apart give the most
+# metal; with 1.6 um every 10.8 um the drop at the banks was 4.8%.
+add_pdn_stripe -grid top -layer M8 -width 0.98 -spacing 0.52 -pitch 3.0 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 0.98 -spacing 0.52 -pitch 3.0 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 # Vias up to M7 stand 0.34 um apart along the strap, because V6 cuts at the
 # default pitch break the kit's spacing rule.
