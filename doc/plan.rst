@@ -81,7 +81,7 @@ from the synthesized netlists of the builds that went to sign-off.
    * - ``bpe_top``, own logic
      - 13,000
      - 14,881
-     - top-final-14
+     - top-final-15
    * - engine
      - 113,000 and 40 SRAMs
      - 62,151 and 40 SRAMs
@@ -417,7 +417,7 @@ showed. The top is sized by its partitions, its columns and its channel.
    * - ``bpe_top``
      - 345.384 x 157.680 (2.19:1)
      - not held to 54%
-     - top-final-14
+     - top-final-15
 
 The bank came out 8.6 um narrower and 5.1 um lower than the planned 102 x 71
 um, because its pin channels are 3.5 um and not 5 and its cells are fewer. The
