@@ -153,3 +153,80 @@ pending row for them:
     SIGNOFF FAIL bpe_bank (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim
 
     SIGNOFF FAIL bpe_packer (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim
+
+First full pass on the frozen RTL
+---------------------------------
+
+Both partitions were rebuilt from a clean build folder on the RTL of commit
+``f90898c`` (bank-final-4 and packer-final-7, ``make final-bank views-bank
+final-packer views-packer``). The bank came out equal to bank-final-3 in
+every sign-off figure. The packer's RTL had changed in one place since
+packer-final-6: a flush that finds only word 1023 free now writes that word
+as zero and closes the unit. The coverage build of the bench's
+``reset_ring`` run had reached that case with its own traffic and seen the
+packer send a unit with nothing after its header, which the interface
+forbids.
+
+The first runs at commit ``37acff4`` (bank-signoff-1 and packer-signoff-1,
+``-j 4 --record``) passed every check, with 27 checks passed at each level:
+
+::
+
+    PASS  mutants      2 of 2 items passed
+            note: survivor 4 (all): rtl/common/bpe_clock_gate.sv:9: ... inverted at pin SE of u_result_gate.u_gate
+            ...
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bpe_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS bpe_packer: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Each partition's mutant draw left seven survivors (26 of 30 caught, 17 of 20
+on control logic), above the bars of 85% and 70%. The bench then gained
+directed cases for them, which catch two of the bank's and three of the
+packer's, and every other survivor is listed with its reason in the bench's
+notes. In the runs at commit ``ebd4622`` (bank-signoff-2 and
+packer-signoff-2) the coverage build of the ``abort`` run failed on the new
+bench, while its ordinary build passed:
+
+::
+
+    ERROR coverage     1 of 2 items passed, 440 s
+            error run: run test=abort of bpe_tb does not pass: BENCH FAIL lookup of 47ba439a (bank 2,
+            accepted at cycle 11304): seen hit 1 pending 1 offset 013d2; the oldest allowed state has hit 1
+            offset 013e4 replaced 0/00000, 12 newer operations allowed, D 1/013d8, W 017b0
+
+A look at that build's run found the engine within the interface. The
+bank answered the lookup at cycle 11325 with pending set, as D then stood,
+and the answer waited in the reorder buffer behind an older lookup until
+cycle 11363. D had moved at cycle 11342, and the model accepts the old D
+for only 20 cycles before the answer leaves the port, where the interface
+takes D when the answer reaches the reorder buffer. The ordinary build never
+puts that key, because the bench draws a different number of random values
+in its first batch when built for coverage; which draw differs was not
+found. The run is listed in ``signoff/pending``, so in the runs at commit
+``d9ea9e5`` (bank-signoff-3 and packer-signoff-3) both levels are open on it
+alone and their line and branch coverage is not measured:
+
+::
+
+    OPEN  coverage     1 of 2 items passed, 245 s
+    SIGNOFF OPEN bpe_bank (not signed off): 26 passed; open: coverage; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN bpe_packer (not signed off): 26 passed; open: coverage; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults, record
+
+==========================  =============================  =============================
+Figure (sign-off)           bank-signoff-3 (SS / TT / FF)  packer-signoff-3 (SS / TT / FF)
+==========================  =============================  =============================
+Setup slack, func (ps)      +55.1 / +303.4 / +338.1        +52.1 / +200.5 / +260.4
+Hold slack, func (ps)       +24.0 / +12.0 / +5.8           +17.6 / +9.4 / +5.3
+Port skew at SS (ps)        24                             9
+Static drop, VDD and VSS    0.52%, 0.54%                   0.16%, 0.13%
+Power, workload at TT (mW)  57.5                           30.0
+Mutants caught              28 of 30, 17 of 20 control     27 of 30, 19 of 20 control
+==========================  =============================  =============================
+
+The DRC deck ran on 36 windows of each die (70 for the bank, 135 for the
+packer) and left out the markers in rules that stock blocks break too
+(22,840 and 26,673), so part of each die was not checked by the deck. The
+router's check covers the whole die. The memories' power is only what their
+Liberty states, and every figure rests on their typical-only views.

@@ -47,3 +47,8 @@ top-final-9,bpe_top,not read,final,not read,not read,not read,not read,0,not rea
 top-place-11,bpe_top,not read,placement,-90.3,not read,+17.8,not run,not run,not read,top_floorplan.rst
 top-place-12,bpe_top,18454,placement,+70.7,0,+18.0,not run,not run,41036,top_floorplan.rst
 top-final-12,bpe_top,25800,final,+80.4,0,+9.9,941,0,not read,top_routed.rst
+bank-final-4,bpe_bank,7611,final,+46.7,0,+6.3,126,0,4290,partition_signoff.rst
+packer-final-7,bpe_packer,16826,final,+40.0,0,+5.1,17,0,9362,partition_signoff.rst
+top-final-13,bpe_top,25872,final,not read,not read,not read,38,0,not read,top_power_grid.rst
+top-final-14,bpe_top,25589,final,not read,not read,not read,not read,0,41708,top_power_grid.rst
+top-final-15,bpe_top,30545,final,not read,not read,not read,49,0,42098,top_signoff.rst
