@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# twice the planned 20,000 cells
-cells = 40000
+# twice the planned 8,000 cells, corrected from the first synthesis
+cells = 16000
 
 [limits]
 # partition's share of the 3% static drop per rail
@@ -28,3 +28,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# frozen outline, 93.366 x 65.880 um, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6151.0

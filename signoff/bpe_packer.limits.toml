@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# twice the planned 20,000 cells
-cells = 40000
+# twice the planned 17,000 cells, corrected from the first synthesis
+cells = 34000
 
 [limits]
 # partition's share of the 3% static drop per rail
@@ -27,3 +27,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# frozen outline, 88.074 x 148.230 um, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13056.0

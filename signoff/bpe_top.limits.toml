@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
-# twice the planned 13,000 cells of the top's own logic
-cells = 26000
+# twice the planned 15,000 cells of the top's own logic, corrected from the first synthesis
+cells = 30000
 
 [limits]
 # top's share of the 3% static drop per rail
@@ -80,5 +80,10 @@ min = 1.0
 
 # lookup answer without contention
 [[goal]]
-figure = "bench_max_idle_lookup_cycles"
+figure = "bench_idle_lookup_cycles"
 max = 11
+
+# frozen outline, 345.384 x 157.680 um, sized by the partitions at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 54461.0
