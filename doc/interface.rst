@@ -679,11 +679,26 @@ ring node's own state is reset by ``rst_n``, and none by ``ring_rst_n``.
      - RO
      - 0
      - [15:0] batch id of the last COMMIT written or replayed, [31] valid
+   * - 0x0C
+     - REPLACEMENTS_LOW
+     - RO
+     - 0
+     - [15:0] bank 0's and [31:16] bank 1's replacement count
+   * - 0x0D
+     - REPLACEMENTS_HIGH
+     - RO
+     - 0
+     - [15:0] bank 2's and [31:16] bank 3's replacement count
 
 Counters are 32 bits and wrap. BATCHES_COMMITTED and BATCHES_ABORTED count a
 host batch once its COMMIT or ROLLBACK has been sent to every bank, and never
 count a replayed batch. STATUS bit 2 is set when the last recovery ended in
 the discard state or inside a batch, and cleared when a recovery starts.
+
+A bank's replacement count is the number of updates that replaced an entry
+because its bucket and the stash were full, replayed updates included. It is
+16 bits, stops at 0xFFFF and is cleared with the index. A replacement that a
+ROLLBACK later undoes still counts.
 
 OPEN_LOG is acted on only in state CLOSED and is ignored otherwise, clearing
 included. It starts an empty log at unit FIRST_SEQUENCE, word 2, opens the host

@@ -96,6 +96,8 @@ package bpe_pkg;
   localparam logic [6:0] REG_BATCHES_ABORTED   = 7'h09;
   localparam logic [6:0] REG_RECOVERED_BATCHES = 7'h0A;
   localparam logic [6:0] REG_LAST_COMMIT       = 7'h0B;
+  localparam logic [6:0] REG_REPLACEMENTS_LOW  = 7'h0C;
+  localparam logic [6:0] REG_REPLACEMENTS_HIGH = 7'h0D;
   localparam logic [31:0] ENGINE_ID            = 32'h42504531;
   localparam logic [31:0] IDLE_TIMEOUT_RESET   = 32'd1024;
 

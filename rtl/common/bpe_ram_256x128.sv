@@ -9,8 +9,21 @@ module bpe_ram_256x128 (
   output logic [127:0] read_data
 );
 
+  // Memory clock
+  // The memory draws its clock pin's energy on every edge, so the clock is
+  // gated by the enable. The memory takes no part in scan, so the test
+  // enable stays low.
+  logic memory_clk;
+
+  bpe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (memory_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

@@ -12,12 +12,33 @@ module bpe_ram_64x64 (
   input  logic [63:0] write_mask
 );
 
+  // Memory clocks
+  // The memory draws its clock pins' energy on every edge, read or not, so
+  // each clock is gated by its enable. The memory takes no part in scan, so
+  // the test enable stays low.
+  logic read_clk;
+  logic write_clk;
+
+  bpe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  bpe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -33,6 +33,7 @@ module bpe_register_file (
   input  logic [31:0]  next_sequence,
   input  logic [18:0]  write_offset,
   input  logic [18:0]  durable_offset,
+  input  logic [3:0][15:0] bank_replacements,
 
   // events
   input  logic         batch_committed,
@@ -182,6 +183,8 @@ module bpe_register_file (
       REG_BATCHES_ABORTED:   read_value = batches_aborted;
       REG_RECOVERED_BATCHES: read_value = recovered_batches;
       REG_LAST_COMMIT:       read_value = {last_commit_valid, 15'd0, last_commit_id};
+      REG_REPLACEMENTS_LOW:  read_value = {bank_replacements[1], bank_replacements[0]};
+      REG_REPLACEMENTS_HIGH: read_value = {bank_replacements[3], bank_replacements[2]};
       default:               mapped     = 1'b0;
     endcase
   end

@@ -714,6 +714,7 @@ module bpe_top (
     .next_sequence          (next_sequence_q),
     .write_offset           (write_offset_q),
     .durable_offset         (durable_offset_q),
+    .bank_replacements      (stat_replacements),
     .batch_committed        (batch_committed),
     .batch_aborted          (batch_aborted),
     .commit_written         (cmt_valid_q),
@@ -730,6 +731,6 @@ module bpe_top (
   logic unused;
 
   assign unused = ^{scan_in[23:20], host_tkeep, lkup_req_hash[31:23], rrec_hash[31:23], cmt_end,
-                    stat_state, stat_units_sent, stat_stash_used, stat_replacements};
+                    stat_state, stat_units_sent, stat_stash_used};
 
 endmodule
