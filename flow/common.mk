@@ -51,6 +51,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+export MEMORY_CLOCK_GATE = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
 
 # Margins in ps
 # Hold repair leaves 10 ps because the macros' inputs need about 50 ps of hold

@@ -68,6 +68,7 @@ LEVELS = {
         "top": "bpe_bank",
         "row": BANK_ROW,
         "growth": 1.19,
+        "frozen_die": (93.366, 65.880),
         "channel": BANK_CHANNEL,
         "macro_gap": 0.0,
         "west_strip": 0.0,
@@ -81,6 +82,7 @@ LEVELS = {
         "top": "bpe_packer",
         "row": PACKER_ROW,
         "growth": 1.15,
+        "frozen_die": (88.074, 148.230),
         "channel": PACKER_CHANNEL,
         "macro_gap": 0.2,
         # strip west of the macros for the channel's nets and the clock pin
@@ -180,6 +182,20 @@ def plan(level, netlist, lefs):
         core_height = ((placed + taps * TAP_AREA) / AIM + macro_area) / core_width
     core_height = max(core_height, row_height + MIN_LOGIC_HEIGHT)
     core_height = round(core_height / ROW_HEIGHT) * ROW_HEIGHT
+
+    # Frozen outline
+    # The outline was derived from the netlist at RTL freeze and is held since,
+    # so that the top's floorplan and the partitions' views stay put. The
+    # derivation above still gives the utilization that the netlist expects.
+    if "frozen_die" in settings:
+        frozen_width, frozen_height = settings["frozen_die"]
+        if abs(core_width + 2 * CORE_MARGIN - frozen_width) > 1e-6:
+            sys.exit(f"floorplan.py: macro row gives a die {core_width + 2 * CORE_MARGIN:.3f} um wide, "
+                     f"the frozen outline {frozen_width:.3f}")
+        derived_height = core_height
+        core_height = round((frozen_height - 2 * CORE_MARGIN) / ROW_HEIGHT) * ROW_HEIGHT
+        print(f"{settings['top']}: frozen core height {core_height:.3f} um, the netlist alone would give "
+              f"{derived_height:.3f}")
 
     die = (0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)

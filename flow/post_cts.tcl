@@ -1,6 +1,7 @@
 # Macro clock pins onto the register tree
-# Each macro gets a buffer of its own under its clock pins, fed one level
-# above the nearest leaf buffer of an ungated branch. The extra buffer and
+# Each macro gets a buffer of its own under its clock pins, or its memory
+# clock gates there, fed one level above the nearest leaf buffer of an
+# ungated branch. The extra buffer and
 # the load of two macro pins then make up for the level skipped, and the
 # macros are clocked a little ahead of the flops, which their 50 ps of hold
 # needs.
@@ -26,7 +27,7 @@ proc ungated { net } {
   return 0
 }
 
-set leaves {}
+set ::leaves {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
@@ -38,10 +39,10 @@ foreach inst [$block getInsts] {
   set driver [$net getFirstOutput]
   if { $leaf_ok($net) && $driver != "NULL" } {
     lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $x $y [$driver getInst]]
+    lappend ::leaves [list $x $y [$driver getInst]]
   }
 }
-if { $leaves eq {} } {
+if { $::leaves eq {} } {
   utl::error FLW 41 "No flop on an ungated clock leaf."
 }
 
@@ -50,13 +51,21 @@ source $::env(OUTLINE_TCL)
 set dbu [$block getDbUnitsPerMicron]
 set band_bottom [expr { ([lindex $macro_band 1] - $::env(MACRO_HALO) - 1.0) * $dbu }]
 
+# A memory clock gate takes the place of the macro's buffer, under the pins
+# that it drives.
 set pins_by_macro [dict create]
+set gates {}
 foreach iterm $::macro_clock_pins {
-  dict lappend pins_by_macro [$iterm getInst] $iterm
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    dict lappend pins_by_macro $inst $iterm
+  } else {
+    lappend gates $inst
+  }
 }
-set index 0
-dict for { macro pins } $pins_by_macro {
-  lassign [[lindex $pins 0] getAvgXY] found x y
+
+proc nearest_feed { x y } {
+  global leaves
   set best {}
   set distance inf
   foreach leaf $leaves {
@@ -67,14 +76,21 @@ dict for { macro pins } $pins_by_macro {
       set best $leaf_buffer
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
   set feed [[$best findITerm A] getNet]
   set parent [$feed getFirstOutput]
   if { $parent != "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]] } {
     set feed [[[$parent getInst] findITerm A] getNet]
   }
+  return [list $best $feed]
+}
+
+set index 0
+dict for { macro pins } $pins_by_macro {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  lassign [nearest_feed $x $y] best feed
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
@@ -84,6 +100,22 @@ dict for { macro pins } $pins_by_macro {
   $buffer setPlacementStatus PLACED
   utl::info FLW 42 "[$macro getName] on clkbuf_macro_$index, fed like [$best getName]."
   incr index
+}
+
+# The RTL's gate is the smallest, and a memory clock pin of 25 fF slowed it to
+# 400 ps of slew.
+set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set load [lindex [lsearch -all -inline -not [$output getITerms] [$gate findITerm GCLK]] 0]
+  lassign [$load getAvgXY] found x y
+  lassign [nearest_feed $x $y] best feed
+  [$gate findITerm CLK] connect $feed
+  $output setSigType CLOCK
+  $gate setLocation [expr { int($x) }] [expr { int($band_bottom) }]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 44 "[$gate getName] under [[$load getInst] getName], fed like [$best getName]."
 }
 global_connect
 
