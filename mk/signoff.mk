@@ -10,7 +10,7 @@ signoff_levels := bpe_bank bpe_packer bpe_top
 signoff_checks := check-floorplan-bank check-floorplan-packer check-scan check-vt check-xprop \
   flat-timing-top clock-report-top
 
-.PHONY: signoff signoff-build handoff $(addprefix signoff-,$(signoff_levels))
+.PHONY: signoff signoff-build $(addprefix signoff-,$(signoff_levels))
 
 signoff-build:
 	$(MAKE) --no-print-directory $(signoff_build)
@@ -34,33 +34,163 @@ signoff: signoff-build
 	[ $$failed -eq 0 ]
 
 # Hand-off views for chip integration
-HANDOFF ?= build/handoff
+# The base (870 MHz) comes from each level's results/ and the ECO database
+# (900 MHz) from its eco/, which holds the same file names. Each goes to a
+# folder of its own with its manifest.
+HANDOFF ?= $(BUILD)/handoff
+BASE_PERIOD_PS ?= 1149.4
+ECO_PERIOD_PS ?= 1111.1
+handoff_levels := bank packer top
+handoff_corners := SS TT FF
+handoff_modes := func shift
+handoff_signoff = $(sort $(SIGNOFF_OUT) $(BUILD)/signoff)
 
-handoff: signoff-build
-	mkdir -p $(HANDOFF)
-	cp build/top/results/6_final.gds $(HANDOFF)/bpe_top.gds
-	cp build/top/results/6_final.v $(HANDOFF)/bpe_top.v
-	cp build/top/results/6_final.spef $(HANDOFF)/bpe_top.spef
-	cp build/top/results/6_final.def $(HANDOFF)/bpe_top.def
-	cp flow/constraints/bpe_top.sdc $(HANDOFF)/bpe_top.sdc
-	$(foreach level,bank packer,cp build/$(level)/views/bpe_$(level).lef build/$(level)/views/bpe_$(level)_*.lib \
-	  build/$(level)/views/bpe_$(level).gds build/$(level)/results/6_final.v $(HANDOFF)/ && \
-	  mv $(HANDOFF)/6_final.v $(HANDOFF)/bpe_$(level).v && \
-	  cp build/$(level)/results/6_final.spef $(HANDOFF)/bpe_$(level).spef && ) true
+.PHONY: handoff handoff-base handoff-eco views-top do-views-top
+.PHONY: $(foreach level,$(handoff_levels),handoff-eco-views-$(level) do-handoff-eco-views-$(level))
+
+# Databases, views and their stages
+handoff_period_base = $(BASE_PERIOD_PS)
+handoff_period_eco = $(ECO_PERIOD_PS)
+handoff_database_base = $(BUILD)/$(1)/results
+handoff_database_eco = $(BUILD)/$(1)/eco
+handoff_database_stage_base = final-$(1)
+handoff_database_stage_eco = eco
+handoff_database_stamp_base = $(BUILD)/$(1)/final.stamp
+handoff_database_stamp_eco = $(firstword $(wildcard $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/eco/*.stamp) -)
+handoff_views_base = $(BUILD)/$(1)/views
+handoff_views_eco = $(BUILD)/$(1)/eco_views
+handoff_views_stage_base = views-$(1)
+handoff_views_stage_eco = handoff-eco-views-$(1)
+handoff_views_stamp_base = $(BUILD)/$(1)/views.stamp
+handoff_views_stamp_eco = $(BUILD)/$(1)/eco_views.stamp
+
+# Libraries beside the cells: the memories in a partition, the partitions'
+# views at the top
+handoff_libs_base = $(if $(filter top,$(1)),$(call top_libs,$(2)),$(call macro_libs,$($(1)_MACROS)))
+handoff_libs_eco = $(if $(filter top,$(1)),$(foreach level,$(TOP_PARTITIONS),$(BUILD)/$(level)/eco_views/$($(level)_TOP)_$(2).lib),\
+  $(call macro_libs,$($(1)_MACROS)))
+
+# Constraints of level $(2) at SKU $(1) in mode $(3), resolved on its database
+define handoff_sdc
+SIGNOFF_MODE=$(3) CORE_PERIOD_PS=$(handoff_period_$(1)) $(call layout_script,flow/handoff_sdc.tcl,\
+  LAYOUT_IN=$(call handoff_database_$(1),$(2))/6_final.odb LAYOUT_SPEF=$(call handoff_database_$(1),$(2))/6_final.spef \
+  LAYOUT_CONSTRAINTS=$($(2)_SDC) LAYOUT_LIBS="$(SLOW_CELL_LIBS) $(call handoff_libs_$(1),$(2),SS)" \
+  LAYOUT_SDC=$(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP)_$(3).sdc) > $(BUILD)/$(2)/handoff_$(1)_$(3).log 2>&1 \
+  || { tail -5 $(BUILD)/$(2)/handoff_$(1)_$(3).log; exit 1; }
+endef
+
+# Views of level $(2) at SKU $(1)
+define handoff_level
+mkdir -p $(HANDOFF)/$(1)/$($(2)_TOP)
+cp $(call handoff_database_$(1),$(2))/6_final.gds $(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP).gds
+cp $(call handoff_database_$(1),$(2))/6_final.v $(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP).v
+cp $(call handoff_database_$(1),$(2))/6_final.spef $(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP).spef
+cp $(call handoff_views_$(1),$(2))/$($(2)_TOP).lef \
+  $(foreach corner,$(handoff_corners),$(call handoff_views_$(1),$(2))/$($(2)_TOP)_$(corner).lib) $(HANDOFF)/$(1)/$($(2)_TOP)/
+$(call handoff_sdc,$(1),$(2),func)
+$(call handoff_sdc,$(1),$(2),shift)
+endef
+
+# Manifest entries of level $(2) at SKU $(1): the database, then each file
+# with its source, stage and stamp
+handoff_record = --file $($(2)_TOP) $(3) $($(2)_TOP)/$(4) $(5) $(6) $(7)
+handoff_database_record = $(call handoff_record,$(1),$(2),$(3),$(4),$(call handoff_database_$(1),$(2))/$(5),\
+  $(call handoff_database_stage_$(1),$(2)),$(call handoff_database_stamp_$(1),$(2)))
+handoff_view_record = $(call handoff_record,$(1),$(2),$(3),$(4),$(call handoff_views_$(1),$(2))/$(4),\
+  $(call handoff_views_stage_$(1),$(2)),$(call handoff_views_stamp_$(1),$(2)))
+define handoff_entries
+--database $($(2)_TOP) $(call handoff_database_$(1),$(2))/6_final.def $(call handoff_database_stage_$(1),$(2)) \
+  $(call handoff_database_stamp_$(1),$(2)) \
+$(call handoff_database_record,$(1),$(2),gds,$($(2)_TOP).gds,6_final.gds) \
+$(call handoff_database_record,$(1),$(2),netlist,$($(2)_TOP).v,6_final.v) \
+$(call handoff_database_record,$(1),$(2),spef,$($(2)_TOP).spef,6_final.spef) \
+$(call handoff_view_record,$(1),$(2),lef,$($(2)_TOP).lef) \
+$(foreach corner,$(handoff_corners),$(call handoff_view_record,$(1),$(2),liberty-$(corner),$($(2)_TOP)_$(corner).lib)) \
+$(foreach mode,$(handoff_modes),$(call handoff_record,$(1),$(2),sdc-$(mode),$($(2)_TOP)_$(mode).sdc,$($(2)_SDC),handoff-$(1),-))
+endef
+
+# Every level at SKU $(1), then its manifest
+define handoff_sku
+rm -rf $(HANDOFF)/$(1)
+$(foreach level,$(handoff_levels),$(call handoff_level,$(1),$(level))
+)
+$(PYTHON) flow/handoff_manifest.py --sku $(1) --period $(handoff_period_$(1)) --folder $(HANDOFF)/$(1) \
+  $(foreach folder,$(handoff_signoff),--signoff $(folder)) --rules $(KIT_DIR)/rcx_patterns.rules \
+  $(foreach macro,$(bank_MACROS) $(packer_MACROS),--memory $(call macro_libs,$(macro))) \
+  $(foreach level,$(handoff_levels),$(call handoff_entries,$(1),$(level)))
+endef
+
+# An ECO database that is there only in part fails in handoff-eco.
+handoff: handoff-base
+	@if [ -n "$(wildcard $(foreach level,$(handoff_levels),$(BUILD)/$(level)/eco/6_final.*))" ]; then \
+	  $(MAKE) --no-print-directory handoff-eco; \
+	else \
+	  echo "handoff: no ECO database in $(BUILD)/LEVEL/eco, so $(HANDOFF)/eco is not written"; \
+	fi
+
+handoff-base:
+	$(MAKE) --no-print-directory signoff-build
 	$(MAKE) --no-print-directory views-top
-	cp $(top_DIR)/views/bpe_top.lef $(top_DIR)/views/bpe_top_*.lib $(HANDOFF)/
-	ls -l $(HANDOFF)
+	$(call handoff_sku,base)
+
+# The ECO half needs every level's ECO database
+handoff_eco_inputs = $(foreach level,$(handoff_levels),\
+  $(addprefix $(BUILD)/$(level)/eco/,6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef))
+
+handoff-eco:
+	@missing="$(filter-out $(wildcard $(handoff_eco_inputs)),$(handoff_eco_inputs))"; \
+	if [ -n "$$missing" ]; then \
+	  echo "handoff-eco: the ECO database is incomplete, missing:"; printf '  %s\n' $$missing; exit 1; \
+	fi
+	$(MAKE) --no-print-directory handoff-eco-views-bank handoff-eco-views-packer
+	$(MAKE) --no-print-directory handoff-eco-views-top
+	$(call handoff_sku,eco)
+
+# The ECO views of level $(1) at corner $(2) from the cells of corner $(3)
+define eco_view
+CORE_PERIOD_PS=$(ECO_PERIOD_PS) TIMING_VIEW=1 $(call layout_script,flow/views.tcl,\
+  LAYOUT_IN=$(BUILD)/$(1)/eco/6_final.odb LAYOUT_CONSTRAINTS=$($(1)_SDC) \
+  LAYOUT_LIBS="$($(3)_CELL_LIBS) $(call handoff_libs_eco,$(1),$(2))" LAYOUT_SPEF=$(BUILD)/$(1)/eco/6_final.spef \
+  LAYOUT_CORNER=$(2) LAYOUT_VIEWS=$(BUILD)/$(1)/eco_views LAYOUT_LEF=$(if $(filter SS,$(2)),1,0)) \
+  > $(BUILD)/$(1)/eco_views/$(2).log 2>&1 || { tail -5 $(BUILD)/$(1)/eco_views/$(2).log; exit 1; }
+endef
+
+define handoff_eco_views_rules
+handoff_eco_view_inputs_$(1) = $$(BUILD)/$(1)/eco/6_final.odb $$(BUILD)/$(1)/eco/6_final.spef $$($(1)_SDC) \
+  flow/views.tcl flow/kit.mk mk/signoff.mk $$(foreach corner,$$(handoff_corners),$$(call handoff_libs_eco,$(1),$$(corner)))
+
+handoff-eco-views-$(1):
+	@$$(STAMP) fresh $$(BUILD)/$(1)/eco_views.stamp $$(handoff_eco_view_inputs_$(1)) \
+	  || $$(MAKE) --no-print-directory do-handoff-eco-views-$(1)
+
+do-handoff-eco-views-$(1):
+	mkdir -p $$(BUILD)/$(1)/eco_views
+	$$(call eco_view,$(1),SS,slow)
+	$$(call eco_view,$(1),TT,typical)
+	$$(call eco_view,$(1),FF,fast)
+	$$(STAMP) save $$(BUILD)/$(1)/eco_views.stamp $$(handoff_eco_view_inputs_$(1))
+endef
+
+$(foreach level,$(handoff_levels),$(eval $(call handoff_eco_views_rules,$(level))))
 
 # The engine's own abstract and timing views, one corner a session, from the
 # SDC without driver lines, with the partitions by their views of that corner
-.PHONY: views-top
-top_view_corner = TIMING_VIEW=1 $(call layout_script,flow/views.tcl,LAYOUT_IN=$(top_RESULTS)/6_final.odb \
+define top_view_corner
+TIMING_VIEW=1 $(call layout_script,flow/views.tcl,LAYOUT_IN=$(top_RESULTS)/6_final.odb \
   LAYOUT_CONSTRAINTS=$(top_SDC) LAYOUT_LIBS="$($(2)_CELL_LIBS) $(call top_libs,$(1))" \
   LAYOUT_SPEF=$(top_RESULTS)/6_final.spef LAYOUT_CORNER=$(1) LAYOUT_VIEWS=$(top_DIR)/views \
-  LAYOUT_LEF=$(if $(filter SS,$(1)),1,0)) > $(top_DIR)/views/$(1).log 2>&1
+  LAYOUT_LEF=$(if $(filter SS,$(1)),1,0)) > $(top_DIR)/views/$(1).log 2>&1 || { tail -5 $(top_DIR)/views/$(1).log; exit 1; }
+endef
+
+top_VIEW_INPUTS = $(top_RESULTS)/6_final.odb $(top_RESULTS)/6_final.spef $(top_SDC) flow/views.tcl flow/kit.mk \
+  $(foreach corner,$(handoff_corners),$(call top_libs,$(corner)))
 
 views-top: final-top
+	@$(STAMP) fresh $(top_DIR)/views.stamp $(top_VIEW_INPUTS) || $(MAKE) --no-print-directory do-views-top
+
+do-views-top:
 	mkdir -p $(top_DIR)/views
 	$(call top_view_corner,SS,slow)
 	$(call top_view_corner,TT,typical)
 	$(call top_view_corner,FF,fast)
+	$(STAMP) save $(top_DIR)/views.stamp $(top_VIEW_INPUTS)
