@@ -182,7 +182,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: help
 help:
 	@echo "Stages by level: synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL droute-LEVEL final-LEVEL"
-	@echo "Views for the top: views-LEVEL"
+	@echo "Views for the top: views-LEVEL views-top"
+	@echo "Hand-off for chip integration: handoff handoff-base handoff-eco handoff-fails"
 	@echo "Checks: check-floorplan-LEVEL checks-LEVEL ci-flow equivalence-bank"
 	@echo "Failing cases: check-floorplan-fails checks-fail"
 	@echo "Pictures: picture-LEVEL"

@@ -194,3 +194,27 @@ do-views-top:
 	$(call top_view_corner,TT,typical)
 	$(call top_view_corner,FF,fast)
 	$(STAMP) save $(top_DIR)/views.stamp $(top_VIEW_INPUTS)
+
+# The manifest must refuse extraction rules of two models and a copy that
+# differs from its source, and handoff-eco a build without ECO databases
+handoff_bad = $(BUILD)/handoff_bad
+handoff_bad_manifest = $(PYTHON) flow/handoff_manifest.py --sku base --period $(BASE_PERIOD_PS) \
+  --folder $(handoff_bad)/folder --database bpe_bank $(handoff_bad)/bpe_bank.def final-bank -
+
+.PHONY: handoff-fails
+handoff-fails:
+	@rm -rf $(handoff_bad) && mkdir -p $(handoff_bad)/folder/bpe_bank $(handoff_bad)/build
+	@printf 'DESIGN bpe_bank ;\n' > $(handoff_bad)/bpe_bank.def
+	@printf 'MACRO bpe_bank\n' > $(handoff_bad)/bpe_bank.lef
+	@printf 'MACRO bpe_bank_other\n' > $(handoff_bad)/folder/bpe_bank/bpe_bank.lef
+	@if $(handoff_bad_manifest) --rules tests/cases/handoff_bad/two_models.rules > $(handoff_bad)/models.log 2>&1; then \
+	  echo "handoff-fails: the manifest took rules of two extraction models"; exit 1; fi
+	@grep -q "holds 2 extraction models" $(handoff_bad)/models.log || { cat $(handoff_bad)/models.log; exit 1; }
+	@if $(handoff_bad_manifest) --rules $(KIT_DIR)/rcx_patterns.rules \
+	  --file bpe_bank lef bpe_bank/bpe_bank.lef $(handoff_bad)/bpe_bank.lef views-bank - > $(handoff_bad)/copy.log 2>&1; then \
+	  echo "handoff-fails: the manifest took a copy that differs from its source"; exit 1; fi
+	@grep -q "differs from its source" $(handoff_bad)/copy.log || { cat $(handoff_bad)/copy.log; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-eco BUILD=$(handoff_bad)/build > $(handoff_bad)/eco.log 2>&1; then \
+	  echo "handoff-fails: handoff-eco ran without ECO databases"; exit 1; fi
+	@grep -q "the ECO database is incomplete" $(handoff_bad)/eco.log || { cat $(handoff_bad)/eco.log; exit 1; }
+	@echo "handoff-fails: the manifest and handoff-eco failed on every bad input, as they must"
