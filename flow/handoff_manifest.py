@@ -30,7 +30,9 @@ def signoff_reports(folders):
     reports = []
     seen = set()
     for folder in folders:
-        for path in sorted(Path(folder).glob("*/report.json")):
+        paths = sorted(Path(folder).glob("*/report.json"))
+        print(f"handoff_manifest.py: {len(paths)} sign-off reports in {folder}")
+        for path in paths:
             if path.resolve() in seen:
                 continue
             seen.add(path.resolve())
@@ -122,7 +124,7 @@ def main():
         "memory_views": memory_views(args.memory),
         "memory_note": "the memories have a typical view only, so every figure at SS or FF "
                        "that runs through a memory is an estimate",
-        "signoff_folders": args.signoff,
+        "signoff_reports": [run["report"] for _, run in reports],
         "levels": {},
     }
 
