@@ -3,179 +3,513 @@ Integration notes
 =================
 
 The batch-put engine is delivered as one hard block, ``bpe_top``, with its
-four index banks and its packer already placed inside it. Chip integration
-sees only the top's pins, its abstract and its timing views. This page gives
-what the parent floorplan, clock tree, power grid and scan need from us. The
-ports, formats and registers themselves are specified in *Batch-put engine:
-ports and registers*.
+four index banks (``u_bank0`` to ``u_bank3``) and its packer (``u_packer``)
+already placed inside it. Chip integration sees only the top's pins, its
+abstract and its timing views. There are two SKUs of the same layout: the base
+at 870 MHz (1149.4 ps) for the current stepping, and the ECO database at
+900 MHz (1111.1 ps) for the next. The ECO keeps the RTL, floorplan, pins,
+macros, power grid, scan order and clock-tree topology of the base, so
+everything on this page that is fixed by those holds for both SKUs. The
+ports, formats and registers are specified in *Batch-put engine: ports and
+registers*.
 
-Every figure below comes from the runs named beside it, in ``runs/``, and
-rests on the memories' typical-only timing views, so all of them are
-estimates until the memories get slow and fast views.
+Figures below name the run that made them. Unless a row says otherwise they
+come from the base build top-final-15 on bank-final-4 and packer-final-7,
+and from the sign-off runs top-signoff-2, bank-signoff-3 and
+packer-signoff-3 (see ``runs/``). The memories have a typical view only, and
+the figures that rest on it are marked as estimates (see `Memory views`_).
+The ECO database has not been built yet, and rows for it that need a
+measurement say *not yet measured*.
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views into ``build/handoff``.
+``make handoff`` writes the views of every level into ``build/handoff/base``,
+and into ``build/handoff/eco`` when the ECO databases exist in
+``build/LEVEL/eco``. ``make handoff-eco`` writes the ECO half alone and fails
+when any ECO file is missing. Each folder holds one folder per level
+(``bpe_top``, ``bpe_bank``, ``bpe_packer``) with these files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
 
    * - file
      - contents
-   * - ``bpe_top.gds``
-     - the block's layout, partitions and memories merged
-   * - ``bpe_top.lef``
-     - abstract: outline, pins, obstructions on M1 to M7, supply pins
-   * - ``bpe_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing views, one per corner, each written in a session of its own
-       from the constraints without driver lines
-   * - ``bpe_top.v``, ``bpe_bank.v``, ``bpe_packer.v``
-     - routed netlists (the top instantiates the partitions as cells)
-   * - ``bpe_top.spef``, ``bpe_bank.spef``, ``bpe_packer.spef``
-     - extracted parasitics; read a partition's with ``read_spef -path``
-       for each of its instances
-   * - ``bpe_top.sdc``
-     - the block's constraints, with both modes (see Constraints)
-   * - ``bpe_bank.lef``, ``bpe_packer.lef`` and their ``.lib`` and ``.gds``
-     - the partitions' own views, for flat timing
+   * - ``LEVEL.gds``
+     - layout. The top's holds the partitions' layouts, and the memories as
+       empty cells, because the kit gives them as abstracts only.
+   * - ``LEVEL.lef``
+     - abstract: outline, signal and supply pins, and every layer from M1 to
+       M9 blocked over the whole die
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views, each written in a session of its own at its SKU's period
+   * - ``LEVEL.v``
+     - routed netlist without fill, tap and decap cells. The top instantiates
+       the partitions as cells.
+   * - ``LEVEL.spef``
+     - parasitics of the routed database, for every corner (see below)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints of one mode, resolved on the routed database
+   * - ``MANIFEST.json``
+     - the commit and whether the tree was clean, and for every file its
+       source, the build stage and stamp that made it, its SHA-256 and the
+       sign-off runs that read it
+
+Chip integration needs the ``bpe_top`` folder. The partitions' files are
+there for a flat timing run of the block, in which each partition's SPEF is
+read with ``read_spef -path`` for each of its instances.
+
+The kit's extraction rules hold a single model, so there is one extraction
+corner and one SPEF per level, which serves SS, TT and FF. The manifest says
+so, and ``make handoff`` stops if the rules ever hold more than one model.
+These are the SPEF files that the timing views and the flat timing were made
+from. Sign-off extracts its own parasitics from the same database.
+
+Each SDC is written by the layout tool from the level's file in
+``flow/constraints`` with the mode and the period set, after the clock tree is
+taken as built, so it needs no environment variable and no helper script. A
+port delay there counts from the clock at one register of the block, named by
+``-reference_pin``, the register whose arrival lies nearest the mean arrival
+at SS. In the base hand-off of top-final-15 every SDC was read back into
+OpenSTA with its level's netlist, SPEF and SS views, without an error. In
+``shift``, OpenSTA then reports the registers behind clock gates as
+unconstrained (6,555 endpoints at the top), because it stops the clock at a
+clock gate whose test enable is held at 1. Sign-off times those registers.
+
+The timing view writer leaves out exceptions with ``-to`` or ``-through``.
+In the top these are the bounds between ``ring_clk`` and ``core_clk``, which
+run between the block's own registers and touch no port, so the boundary
+arcs are complete.
 
 Outline and pins
 ================
 
-The block is 345.4 by 157.7 um (about 2.2 to 1), from the top's sign-off run. It
-routes signals on M1 to M7 and carries its power mesh on M8 and M9, so the
-parent must not route over it below M10.
+The block is 345.384 by 157.680 um (2.19 to 1, top-final-15). Signals are
+routed on M1 to M7, and the power mesh is on M8 and M9. The abstract blocks
+M1 to M9 over the whole die, so the parent routes over the block only on M10
+and above.
+
+Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east
+edges and on M5 on the north and south edges, with their centres at least
+0.096 um apart (two M4 or M5 tracks). Positions are taken from the routed DEF
+of top-final-15 and the abstract written from it, in um from the south-west
+corner along the edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 10 36 8 12 34
 
    * - edge
+     - ports
+     - layer
      - pins
+     - position along the edge (um)
    * - west
-     - ``host_*`` (AXI4-Stream from the NVMe command layer) and ``lkup_*``
-       (lookup port from the read path)
+     - ``host_tdata``
+     - M4
+     - 128
+     - 6.636 to 36.492
+   * - west
+     - ``host_tvalid``, ``host_tready``, ``host_tlast``, ``host_tuser``
+     - M4
+     - 4
+     - 36.108 to 37.548
+   * - west
+     - ``lkup_*`` and ``lkup_req_hash[22:0]``
+     - M4
+     - 48
+     - 80.172 to 87.276
+   * - west
+     - ``host_tkeep``, ``lkup_req_hash[31:23]`` (not read)
+     - M4
+     - 25
+     - 3.180 to 5.292, and 154.380, 154.476
    * - east
-     - ``flash_*`` (units to the flash back end) and ``rcv_*`` (recovery
-       stream)
-   * - south-west corner
+     - ``rcv_*``
+     - M4
+     - 131
+     - 5.004 to 38.412
+   * - east
+     - ``flash_*``
+     - M4
+     - 131
+     - 39.468 to 64.236
+   * - south
      - ``clk``
-   * - south, beside ``clk``
-     - ``rst_n``, ``scan_en``, ``ring_clk``, ``ring_rst_n``,
-       ``ring_in_*``, ``ring_out_*``
-   * - north and south
-     - ``scan_in`` and ``scan_out`` bits, each next to the partition whose
-       chain it serves
+     - M5
+     - 1
+     - 2.988
+   * - south
+     - ``scan_en``
+     - M5
+     - 1
+     - 11.436
+   * - south
+     - ``scan_in[23]``, ``scan_out[23]``, ``rst_n``, ``ring_rst_n``,
+       ``ring_out_*``, ``ring_in_*``, ``ring_clk``
+     - M5
+     - 23
+     - 36.108 to 38.220
+   * - south
+     - ``scan_in``, ``scan_out`` bits 11:8 (``u_bank2``) and 15:12
+       (``u_bank3``)
+     - M5
+     - 16
+     - 41.196 to 226.188
+   * - north
+     - ``scan_in``, ``scan_out`` bits 22:20 (top, ``core_clk``)
+     - M5
+     - 6
+     - 19.692 to 38.220
+   * - north
+     - ``scan_in``, ``scan_out`` bits 3:0 (``u_bank0``) and 7:4
+       (``u_bank1``)
+     - M5
+     - 16
+     - 41.196 to 226.188
+   * - north
+     - ``scan_in``, ``scan_out`` bits 19:16 (``u_packer``)
+     - M5
+     - 8
+     - 242.028 to 326.412
+
+``VDD`` and ``VSS`` are pins of the abstract on every layer of the grid. The
+parent connects to the M9 straps, which run north-south, 0.98 um wide,
+alternating between the rails every 1.5 um, so each rail has a strap every
+3.0 um from x = 4.79 um to 344.77 um. M8 carries the same pattern east-west.
 
 Clock
 =====
 
-``core_clk`` enters at ``clk`` and runs at 870 MHz (1149.4 ps) in the
-current SKU. The block is built so that the next stepping's 900 MHz
-(1111.1 ps) can be reached by a timing ECO. The neighbours that share the
-clock should expect the registers of every level within the insertion delay
-and skew below, measured flat across the levels from the ``clk`` pin.
+``core_clk`` enters at ``clk``, 2.988 um from the south-west corner on the
+south edge. Its trunk runs up the west column to the channel between the bank
+rows and east along it to one clock pin per partition. Neighbours that share
+the clock must balance their registers to the insertion delay below, which is
+measured flat across the levels from the ``clk`` pin to every register of the
+engine, with nominal delays. The skew is the spread between the earliest and
+the latest register. The top's timing views also describe the tree, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables on ``clk``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 14 10 19 19 14 24
 
-   * - corner
-     - insertion
-     - skew
-     - limit
-   * - SS
-     - 437 ps
-     - 71 ps
-     - 595 ps and 100 ps
-   * - TT
-     - 331 ps
-     - 54 ps
+   * - SKU
+     - corner
+     - earliest register (ps)
+     - insertion, latest register (ps)
+     - skew (ps)
+     - run
+   * - 870 MHz
+     - SS
+     - 373.6
+     - 459.1
+     - 85.5
+     - ``make clock-report-top``, top-final-15
+   * - 870 MHz
+     - TT
+     - 292.0
+     - 352.9
+     - 69.0
+     - same
+   * - 870 MHz
+     - FF
+     - 232.4
+     - 295.0
+     - 62.6
+     - same
+   * - 900 MHz
+     - SS, TT, FF
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - ECO database not built
+   * - limit
+     - every corner
      -
-   * - FF
-     - 271 ps
-     - 46 ps
+     - 595
+     - 100
      -
 
-(``make clock-report-top`` on ``top-final-12``.) ``ring_clk`` is the 100 MHz
-register ring clock, asynchronous to ``core_clk``. Scan shift runs
-``core_clk`` and ``ring_clk`` at 100 MHz with ``scan_en`` high.
+The figures are estimates, because the partitions' trees also drive the
+memories' clock pins, whose load comes from the typical-only view. The ECO
+keeps the tree's topology but may resize its cells, so the 900 MHz figures
+are measured again on the ECO database. The latest registers at SS
+are the top's own (459.1 ps) and the banks' (448.1 ps), and the packer's all
+arrive between 373.6 and 417.9 ps.
+
+``ring_clk`` is the 100 MHz register ring clock, asynchronous to
+``core_clk``, and enters on the south edge at 38.220 um. It drives the top's
+79 ring registers. The top's SS timing view (``views-top`` on top-final-15)
+gives its tree 91 to 165 ps, over the input slews of the table. In scan shift
+both clocks run at 100 MHz with ``scan_en`` high.
 
 Port budgets
 ============
 
-Every input and output of the block is registered beside its pin, so a port
-path inside the block is one flop and a short wire. The parent owns the rest
-of the period, counted from the mean clock arrival at the block's registers.
-Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs drive 10 fF.
+Every input and output of the block is registered beside its pin, so the
+path inside the block is one flop and a short wire. Each budget gives the
+world outside a share of the period, counted from the clock at the block's
+registers (the reference pin of the SDC), with a ``BUFx2_ASAP7_75t_R`` driving
+each input and 10 fF on each output. The block keeps the rest. For example, a
+``host_tdata`` bit driven by the NVMe command layer must reach its pin 459.8
+ps after the clock edge reaches the block's registers at 870 MHz, and 444.4
+ps after it at 900 MHz. These figures are derived in *Timing constraints*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 26 12 12 12 12 13 13
 
    * - ports
-     - share of the period outside the block
-     - at 870 MHz
+     - clock
+     - share outside
+     - outside at 870 MHz (ps)
+     - outside at 900 MHz (ps)
+     - inside at 870 MHz (ps)
+     - inside at 900 MHz (ps)
    * - ``host_*``
+     - ``core_clk``
      - 40%
-     - 459.8 ps
+     - 459.8
+     - 444.4
+     - 689.6
+     - 666.7
    * - ``lkup_*``
+     - ``core_clk``
      - 50%
-     - 574.7 ps
+     - 574.7
+     - 555.6
+     - 574.7
+     - 555.6
    * - ``flash_*``
+     - ``core_clk``
      - 50%
-     - 574.7 ps
+     - 574.7
+     - 555.6
+     - 574.7
+     - 555.6
    * - ``rcv_*``
+     - ``core_clk``
      - 45%
-     - 517.2 ps
-   * - ``ring_in_*``, ``ring_out_*``
-     - 40% of ``ring_clk``
-     - 4,000 ps
+     - 517.2
+     - 500.0
+     - 632.2
+     - 611.1
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``core_clk``
+     - 40%
+     - 459.8
+     - 444.4
+     - 689.6
+     - 666.7
+   * - ``ring_in_*``, ``ring_out_*``, ``scan_in[23]``, ``scan_out[23]``
+     - ``ring_clk``
+     - 40%
+     - 4,000
+     - 4,000
+     - 6,000
+     - 6,000
+   * - ``scan_en``
+     - ``core_clk``
+     - 0
+     - 0
+     - 0
+     - 1,149.4
+     - 1,111.1
 
-*Timing constraints* derives these and the shift-mode figures.
+In ``shift`` every ``core_clk`` budget is taken at 10 ns (4,000 ps outside for
+the scan pins). ``scan_en`` changes only while the clocks run at the shift
+rate. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and only need
+to reach the block's synchronizers within one core period, so they have no
+budget at the boundary.
 
 Resets
 ======
 
-``rst_n`` and ``ring_rst_n`` may be asserted asynchronously. Each is
-synchronized inside the block, and both clocks must run while either is low.
-The minimum lengths, and what each reset does to traffic and to a ring access
-in flight, are in *Batch-put engine: ports and registers*, section Resets.
-After a core reset the host and lookup ports stay closed until software
-writes OPEN_LOG over the ring or runs a recovery, because the index and the
-log position are lost with the reset.
+``rst_n`` and ``ring_rst_n`` may be asserted and released at any time with
+respect to either clock, and both clocks must run while either reset is low.
+Each reset passes a two-flop synchronizer (``bpe_sync``) in its own domain and
+another in the other domain. The core reset is registered once more in the
+top and once more at each partition's edge, and the ring reset once more in
+the ring node.
 
-Power
-=====
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
 
-The block has one supply pair, VDD and VSS, at 0.63 V at SS. The static drop
-limit of 3% per rail is shared as 2.3% for the top and 0.7% for each
-partition, because their drops add. Sign-off feeds the top from the chip's
-bumps, modelled as one bump per rail every 50 um over the block, each a
-16 um pad on the M9 straps (``signoff/bpe_top.power.toml``, written by
-``flow/top/bumps.py``). The parent's bump map must be at least that dense
-over the block. The memories are counted at 1.5 mW per 128x64, 1.0 mW per
-64x64 and 3 mW per 256x128 macro.
+   * - reset
+     - minimum length
+     - synchronizer chain
+   * - ``rst_n``
+     - 8 ``core_clk`` cycles and 4 ``ring_clk`` cycles (40 ns at 100 MHz
+       ring clock, in both SKUs)
+     - ``u_core_reset_sync`` (2 flops), the top's register, the partition's
+       edge register; ``u_core_reset_to_ring`` (2 flops) into ``ring_clk``
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles and 8 ``core_clk`` cycles
+     - ``u_ring_reset_sync`` (2 flops), the ring node's register;
+       ``u_ring_reset_to_core`` (2 flops) into ``core_clk``
+
+By the fourth rising edge of ``clk`` after ``rst_n`` falls, every ready and
+valid output of the core domain is low. After a core reset the banks clear
+themselves for about 140 cycles, and ``host_tready`` and ``lkup_req_ready``
+stay low until software writes OPEN_LOG over the ring or runs a recovery,
+because the index and the log position are lost with the reset. What each
+reset does to traffic and to a ring access in flight is given in *Batch-put
+engine: ports and registers*, section Resets.
 
 Scan
 ====
 
-There are 24 chains, all mux-D scan flops, each inside one level, on
-``scan_in[23:0]`` to ``scan_out[23:0]``. Bits 3:0 serve ``u_bank0``, 7:4
-``u_bank1``, 11:8 ``u_bank2``, 15:12 ``u_bank3``, 19:16 ``u_packer``, 22:20
-the top's ``core_clk`` flops and 23 its ``ring_clk`` flops. ASAP7's scan
-flop has only an inverted output, so most chains invert. The lengths and
-polarities measured on the routed netlists are in ``checks/README.rst``
-(``make check-scan``). The clock gates open while ``scan_en`` is high.
+There are 24 chains of mux-D scan flops, each inside one level. Every flop is
+``SDFH``, which has only an inverted output, and every chain inverts. The
+lengths were traced and shifted on the routed netlists of bank-final-4,
+packer-final-7 and top-final-15 (``make check-scan``).
 
-Constraints
-===========
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
 
-``bpe_top.sdc`` serves both modes. The environment variable
-``SIGNOFF_MODE`` selects ``func`` (``scan_en`` held at 0) or ``shift``
-(``scan_en`` at 1, 10 ns clocks). ``CORE_PERIOD_PS`` sets the core period
-for the 900 MHz ECO. ``TIMING_VIEW=1`` leaves out the driver lines, as they
-must be when a timing view is written. The crossings between ``ring_clk`` and
-``core_clk`` are bounded by ``set_max_delay`` and need no parent exception.
+   * - chains
+     - serve
+     - flops each
+     - clock
+   * - 0 to 3
+     - ``u_bank0``
+     - 641, 641, 641, 639
+     - ``clk``
+   * - 4 to 7, 8 to 11, 12 to 15
+     - ``u_bank1``, ``u_bank2``, ``u_bank3``
+     - as ``u_bank0``
+     - ``clk``
+   * - 16 to 19
+     - ``u_packer``
+     - 1,325
+     - ``clk``
+   * - 20 to 22
+     - top, core domain
+     - 1,835
+     - ``clk``
+   * - 23
+     - top, ring domain
+     - 79
+     - ``ring_clk``
+
+The longest chain takes 1,835 shift cycles, 18.35 us at 100 MHz. Clock gates
+open while ``scan_en`` is high. The same chains serve the ECO database,
+because the ECO adds no flop and keeps the scan order.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS. Sign-off feeds it from the chip's
+bumps, modelled as one bump per rail every 50 um in x and in y, each a 16 um
+pad on the M9 straps, VDD and VSS alternating 25 um apart along each row, and
+the array centred on the die (``signoff/bpe_top.power.toml``, written by
+``flow/top/bumps.py``). That gives three rows at y = 28.84, 78.84 and
+128.84 um and 21 bumps per rail, VDD at x = 10.19 + 50k um and VSS at
+x = 35.19 + 50k um (k = 0 to 6). The parent's bumps must be at least this
+dense over the block, or the drop below no longer holds.
+
+The static drop is taken against 0.70 V with the workload's power at TT. Each
+partition draws the power of its own sign-off run, which sign-off feeds in at
+the middle of each of the partition's M6 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 16 16 20
+
+   * - source
+     - count
+     - power each (mW)
+     - of which memories (mW)
+     - current each (mA)
+     - run
+   * - ``bpe_bank``
+     - 4
+     - 57.5
+     - 56.3
+     - 82.1
+     - bank-signoff-3
+   * - ``bpe_packer``
+     - 1
+     - 30.0
+     - 22.0
+     - 42.9
+     - packer-signoff-3
+   * - ``bpe_top``'s own cells
+     - 1
+     - 9.6
+     - 0
+     - 13.7
+     - top-signoff-2
+   * - engine
+     -
+     - 269.5
+     - 247.2
+     - 385
+     - top-signoff-2
+
+All of these are estimates, because the memories' share is what sign-off
+takes from their typical Liberty views and the specification's figures (1.5
+mW per 128x64, 1.0 mW per 64x64 and 3 mW per 256x128 macro). On average each
+bump carries 18.3 mA of the engine's 385 mA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - level
+     - share of the 3% limit
+     - VDD
+     - VSS
+     - run
+   * - ``bpe_top`` (870 MHz)
+     - 2.3%
+     - 2.69% (18.8 mV), open
+     - 1.86% (13.0 mV)
+     - top-signoff-2
+   * - ``bpe_bank`` (870 MHz)
+     - 0.7%
+     - 0.52%
+     - 0.54%
+     - bank-signoff-3
+   * - ``bpe_packer`` (870 MHz)
+     - 0.7%
+     - 0.16%
+     - 0.13%
+     - packer-signoff-3
+   * - all levels (900 MHz)
+     - as above
+     - not yet measured
+     - not yet measured
+     - ECO database not built
+
+The drops are estimates, as the currents are. The top's worst point on VDD
+lies at the middle of ``u_bank1``'s M6 supply pins, where sign-off draws the
+bank's whole current. It is over the top's share and is listed as open in
+``signoff/pending``. At 900 MHz the dynamic part of the current should grow
+with the clock, by about 3.4%, which has not been measured.
+
+Memory views
+============
+
+The kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64`` (in each bank) and
+``fakeram_256x128`` (in the packer) have one Liberty view, at typical
+(``tt_1.0_25.0``, 0.7 V, 25 C). It stands in at SS and FF, and the
+partitions' constraints derate the memories' cell delays by 10% (0.90 early,
+1.10 late) instead of the 5% that every other cell gets. The following rest
+on that view and are estimates in both SKUs:
+
+* every SS and FF timing figure of a path to, from or through a memory, in
+  each partition's own timing and in the flat timing of the block (setup
+  +40.0 ps at SS and hold +8.7 ps at FF, ``make flat-timing-top`` on
+  top-final-15);
+* the memories' arcs inside the partitions' SS and FF timing views;
+* the partitions' power, and so every current and drop in `Power`_.
+
+Every port of the block and of each partition starts or ends at a register,
+so no boundary arc of a timing view runs through a memory. The kit gives
+the memories as abstracts, so the delivered GDS holds them as empty cells,
+and their layout must be merged by whoever supplies them.
