@@ -78,9 +78,10 @@ unconstrained (6,555 endpoints at the top), because it stops the clock at a
 clock gate whose test enable is held at 1. Sign-off times those registers.
 
 The timing view writer leaves out exceptions with ``-to`` or ``-through``.
-In the top these are the bounds between ``ring_clk`` and ``core_clk``, which
-run between the block's own registers and touch no port, so the boundary
-arcs are complete.
+In the top these are the bounds between ``ring_clk`` and ``core_clk``. They
+lie between the block's own registers, except on ``scan_en``, whose setup and
+hold arcs to ``ring_clk`` in the views therefore go without the one-period
+bound. ``scan_en`` changes only while the clocks run at the shift rate.
 
 Outline and pins
 ================
