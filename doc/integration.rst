@@ -81,7 +81,7 @@ The timing view writer leaves out exceptions with ``-to`` or ``-through``.
 In the top these are the bounds between ``ring_clk`` and ``core_clk``. They
 lie between the block's own registers, except on ``scan_en``, whose setup and
 hold arcs to ``ring_clk`` in the views therefore go without the one-period
-bound. ``scan_en`` changes only while the clocks run at the shift rate.
+bound.
 
 Outline and pins
 ================
@@ -236,9 +236,9 @@ the latest register. The top's timing views also describe the tree, as
 The figures are estimates, because the partitions' trees also drive the
 memories' clock pins, whose load comes from the typical-only view. The ECO
 keeps the tree's topology but may resize its cells, so the 900 MHz figures
-are measured again on the ECO database. The latest registers at SS
-are the top's own (459.1 ps) and the banks' (448.1 ps), and the packer's all
-arrive between 373.6 and 417.9 ps.
+are measured again on the ECO database. The latest registers at SS are the
+top's own (459.1 ps) and the banks' (448.1 ps), and the packer's all arrive
+between 373.6 and 417.9 ps.
 
 ``ring_clk`` is the 100 MHz register ring clock, asynchronous to
 ``core_clk``, and enters on the south edge at 38.220 um. It drives the top's
@@ -249,14 +249,15 @@ both clocks run at 100 MHz with ``scan_en`` high.
 Port budgets
 ============
 
-Every input and output of the block is registered beside its pin, so the
-path inside the block is one flop and a short wire. Each budget gives the
+Every input and output of the block, the clocks, resets and scan pins aside,
+is registered beside its pin, so the path inside the block is one flop and a
+short wire. Each budget gives the
 world outside a share of the period, counted from the clock at the block's
 registers (the reference pin of the SDC), with a ``BUFx2_ASAP7_75t_R`` driving
 each input and 10 fF on each output. The block keeps the rest. For example, a
-``host_tdata`` bit driven by the NVMe command layer must reach its pin 459.8
-ps after the clock edge reaches the block's registers at 870 MHz, and 444.4
-ps after it at 900 MHz. These figures are derived in *Timing constraints*.
+``host_tdata`` bit driven by the NVMe command layer must reach its pin at most
+459.8 ps after the clock edge reaches the block's registers at 870 MHz, and
+444.4 ps after it at 900 MHz. These figures are derived in *Timing constraints*.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +333,8 @@ Resets
 respect to either clock, and both clocks must run while either reset is low.
 Each reset passes a two-flop synchronizer (``bpe_sync``) in its own domain and
 another in the other domain. The core reset is registered once more in the
-top and once more at each partition's edge, and the ring reset once more in
-the ring node.
+top and once more at each partition's edge, and the ring reset once more
+before the ring node.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +350,7 @@ the ring node.
        edge register; ``u_core_reset_to_ring`` (2 flops) into ``ring_clk``
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 8 ``core_clk`` cycles
-     - ``u_ring_reset_sync`` (2 flops), the ring node's register;
+     - ``u_ring_reset_sync`` (2 flops), one register before the ring node;
        ``u_ring_reset_to_core`` (2 flops) into ``core_clk``
 
 By the fourth rising edge of ``clk`` after ``rst_n`` falls, every ready and
@@ -451,6 +452,12 @@ the middle of each of the partition's M6 supply pins.
      - 247.2
      - 385
      - top-signoff-2
+   * - engine at 900 MHz
+     -
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - ECO database not built
 
 All of these are estimates, because the memories' share is what sign-off
 takes from their typical Liberty views and the specification's figures (1.5
@@ -491,7 +498,7 @@ The drops are estimates, as the currents are. The top's worst point on VDD
 lies at the middle of ``u_bank1``'s M6 supply pins, where sign-off draws the
 bank's whole current. It is over the top's share and is listed as open in
 ``signoff/pending``. At 900 MHz the dynamic part of the current should grow
-with the clock, by about 3.4%, which has not been measured.
+with the clock, by about 3.4%.
 
 Memory views
 ============
@@ -507,7 +514,8 @@ on that view and are estimates in both SKUs:
   each partition's own timing and in the flat timing of the block (setup
   +40.0 ps at SS and hold +8.7 ps at FF, ``make flat-timing-top`` on
   top-final-15);
-* the memories' arcs inside the partitions' SS and FF timing views;
+* the clock insertion and skew in `Clock`_, because the trees drive the
+  memories' clock pins;
 * the partitions' power, and so every current and drop in `Power`_.
 
 Every port of the block and of each partition starts or ends at a register,
