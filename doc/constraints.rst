@@ -25,7 +25,7 @@ Clocks
      - ``clk``
      - 1149.4 (1111.1 after the ECO)
      - 10,000
-     - 34.5 (33.4 after the ECO), 300 in ``shift``
+     - 34.5 (also after the ECO), 300 in ``shift``
      - 8
    * - ``ring_clk``
      - ``ring_clk``
@@ -39,6 +39,15 @@ never below the specification's figure. The core period comes from the
 environment variable ``CORE_PERIOD_PS`` when it is set, so the ECO
 configuration sets ``CORE_PERIOD_PS=1111.1`` and every figure below that
 depends on the period follows. ``ring_clk`` exists only at the top.
+
+The setup uncertainty is the exception. At 1111.1 ps, 3% would be 33.4 ps,
+but the locked sign-off limits keep it at no less than 34.5 ps, which is 3.1%
+of the new period and so stricter than the specification. We keep 34.5 ps.
+The ECO therefore reads each level through its own file in
+``eco/constraints``, which sources the frozen file and then sets the setup
+uncertainty to the larger of 34.5 ps and 3% of the period (300 ps in
+``shift`` as before). The frozen files stay as they are, so the base is
+rebuilt unchanged.
 
 Cells and nets carry a 5% derate (0.95 early, 1.05 late). The SRAMs have a
 typical view only, so ``fakeregfile_128x64`` and ``fakeregfile_64x64`` in the
@@ -287,7 +296,9 @@ What the flow must do
   view. The file then leaves out every ``set_driving_cell``, because
   ``write_timing_model`` would otherwise add the clock driver's delay to every
   arc of the view.
-- Set ``CORE_PERIOD_PS=1111.1`` for the ECO, in the flow and in the ECO's
-  sign-off modes.
+- For the ECO, set ``CORE_PERIOD_PS=1111.1`` and read the level's file in
+  ``eco/constraints`` in place of the frozen one, in the ECO's scripts and in
+  its sign-off modes. That file stops with an error when the variable is
+  unset.
 - Pass ``/opt/signoff`` to synthesis as the folder that the file sources its
   helper from.
