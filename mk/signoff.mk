@@ -1,14 +1,17 @@
-# Sign-off from a clean checkout: every level to GDS, the sign-off command at
-# each level, then the project's own checks. Every step runs, and the summary
-# counts them, so one miss does not hide the others.
+# Sign-off from a clean checkout: every level to GDS and its 900 MHz ECO, the
+# sign-off command at each level and each ECO, then the project's own checks.
+# Every step runs, and the summary counts them, so one miss does not hide the
+# others.
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-signoff_build := final-bank views-bank final-packer views-packer final-top
-signoff_levels := bpe_bank bpe_packer bpe_top
+signoff_build := final-bank views-bank final-packer views-packer final-top eco-top
+signoff_levels := bpe_bank bpe_packer bpe_top bpe_bank_eco bpe_packer_eco bpe_top_eco
 signoff_checks := check-floorplan-bank check-floorplan-packer check-scan check-vt check-xprop \
-  flat-timing-top clock-report-top
+  flat-timing-top clock-report-top \
+  $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
+  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top
 
 .PHONY: signoff signoff-build handoff $(addprefix signoff-,$(signoff_levels))
 
@@ -23,7 +26,7 @@ signoff: signoff-build
 	@passed=0; failed=0; failures=""; \
 	for step in $(addprefix signoff-,$(signoff_levels)) $(signoff_checks); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step CHECKS_NEED= > $(SIGNOFF_OUT)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step CHECKS_NEED= ECO_NEED= > $(SIGNOFF_OUT)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); tail -2 $(SIGNOFF_OUT)/$$step.log; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; tail -25 $(SIGNOFF_OUT)/$$step.log; \
