@@ -185,6 +185,9 @@ help:
 	@echo "Views for the top: views-LEVEL"
 	@echo "Checks: check-floorplan-LEVEL checks-LEVEL ci-flow equivalence-bank"
 	@echo "Failing cases: check-floorplan-fails checks-fail"
+	@echo "900 MHz ECO: eco eco-LEVEL eco-views-LEVEL eco-changes-LEVEL eco-equivalence-LEVEL eco-record-LEVEL"
+	@echo "ECO checks: eco-flat-timing-top eco-clock-report-top eco-check-vt eco-check-scan"
+	@echo "ECO failing cases: eco-changes-fails eco-equivalence-fails"
 	@echo "Pictures: picture-LEVEL"
 	@echo "Levels: $(LEVELS)"
 

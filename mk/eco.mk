@@ -107,7 +107,7 @@ eco-record-$(1): eco-$(1)
 # The ECO netlist against the frozen netlist
 eco-equivalence-$(1): eco-$(1)
 	$$(call eco_equivalence,$(1),$$(call eco_dir,$(1))/6_final.v,$$($(1)_RESULTS)/6_final.v,$$(realpath $$(BUILD))/$(1)/eco/equivalence,\
-	  $$(eco_slow_libs_$(1)),$(if $(filter top,$(1)),clk ring_clk,clk))
+	  $$(realpath $$(eco_slow_libs_$(1))),$(if $(filter top,$(1)),clk ring_clk,clk))
 endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
