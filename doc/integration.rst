@@ -176,6 +176,8 @@ Constraints
 ``bpe_top.sdc`` serves both modes. The environment variable
 ``SIGNOFF_MODE`` selects ``func`` (``scan_en`` held at 0) or ``shift``
 (``scan_en`` at 1, 10 ns clocks). ``CORE_PERIOD_PS`` sets the core period
-for the 900 MHz ECO. ``TIMING_VIEW=1`` leaves out the driver lines, as they
+for the 900 MHz ECO, whose own file ``eco/constraints/bpe_top.sdc`` reads
+``bpe_top.sdc`` from the project's root and keeps setup uncertainty at
+34.5 ps. ``TIMING_VIEW=1`` leaves out the driver lines, as they
 must be when a timing view is written. The crossings between ``ring_clk`` and
 ``core_clk`` are bounded by ``set_max_delay`` and need no parent exception.

@@ -274,9 +274,10 @@ Clocks, resets and modes
      - 10 ns
      - asynchronous to ``core_clk``
 
-Setup uncertainty is 3% of the period (34.5 ps at 870 MHz, 33.3 ps at 900 MHz,
-300 ps at 100 MHz) and hold uncertainty 8 ps. Timing is signed off at SS and FF
-with 5% OCV.
+Setup uncertainty is 3% of the period (34.5 ps at 870 MHz, 300 ps at 100 MHz)
+and hold uncertainty 8 ps. At 900 MHz the locked sign-off limits keep setup
+uncertainty at 34.5 ps, which is 3.1% of the new period and so stricter than
+3%. Timing is signed off at SS and FF with 5% OCV.
 
 Both resets are asserted asynchronously at the ports, synchronized by
 ``bpe_sync`` in their own domain and used as synchronous resets, because

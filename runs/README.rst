@@ -15,3 +15,8 @@ The pictures ``bank_routed.png`` and ``packer_routed.png`` show the last
 routed database of each partition (``make picture-bank``, ``make
 picture-packer``). ``bank_placed.png`` and ``packer_placed.png`` show the
 earlier placed floorplans with 5 um channels.
+
+Each round of the 900 MHz ECO gets a record of its own,
+``eco_LEVEL_roundN.rst``, written by ``make eco-record-LEVEL`` from the
+round's files (``eco/README.rst``, section Run records). The cause and the
+fix are added to it by hand.
