@@ -85,14 +85,16 @@ foreach net $clock_nets {
 }
 utl::info ECO 1 "Kept [llength $clock_nets] clock nets and [llength $clock_cells] clock cells."
 
-# Repair
-# Only sizes, thresholds and buffers change: no pin swaps or rebuilt logic,
-# no cell moves and no change to the tree, which the frozen netlist and
-# clock need.
+# Fill out and a routing session open
 remove_fillers
 set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
 set_global_routing_layer_adjustment $::env(ECO_LAYERS) 0.25
 global_route -start_incremental
+
+# Repair
+# Only sizes, thresholds and buffers change: no pin swaps or rebuilt logic,
+# no cell moves and no change to the tree, which the frozen netlist and
+# clock need.
 set_opt_config -keep_logic 1
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again \
   -skip_last_gasp -skip_gate_cloning
@@ -162,6 +164,8 @@ if { $antennas > 0 } {
 # Fill and supplies
 filler_placement {FILLER* DECAP*}
 check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Clock marks off again, then the database and its views
