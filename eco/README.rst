@@ -77,7 +77,7 @@ after goes to ``slack.rpt``, and the worst paths to ``base_setup.rpt``,
 Runs on the base at d9ea9e5
 ---------------------------
 
-The stage at commit ``2be1ba3`` was run with ``make eco ECO_NEED=`` on a copy
+The stage at commit ``79214d2`` was run with ``make eco ECO_NEED=`` on a copy
 of the routed build of commit ``d9ea9e5``, which is not signed off. Slack in
 the flow is read on its own extraction, and in sign-off with ``signoff run
 signoff/bpe_LEVEL_eco.toml --only timing,electrical``, which passed at every
@@ -101,8 +101,10 @@ gave the expected result. Sign-off's ``frozen`` and ``equiv`` passed on the
 bank (2 cells resized, 6 nets rerouted by its count) and on the packer. On
 the top ``frozen`` stops, because a round with no edit writes the base's DEF
 again byte for byte, which the check takes for its own start
-(``signoff/pending``). DRC, LVS, routing, the grid, drop, power and the
-bench were not run on the ECO layouts.
+(``signoff/pending``). Placement, routing, DRC and LVS passed on the bank's
+and the packer's ECO layouts (``--only placement,routing,antenna,drc,lvs``;
+the kit has no antenna rules). They were not run on the top's, nor were the
+grid, drop, power, the bench and the gate-level runs at any level.
 
 Counting
 --------
