@@ -501,24 +501,4 @@ bank's whole current. It is over the top's share and is listed as open in
 with the clock, by about 3.4%.
 
 Memory views
-============
-
-The kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64`` (in each bank) and
-``fakeram_256x128`` (in the packer) have one Liberty view, at typical
-(``tt_1.0_25.0``, 0.7 V, 25 C). It stands in at SS and FF, and the
-partitions' constraints derate the memories' cell delays by 10% (0.90 early,
-1.10 late) instead of the 5% that every other cell gets. The following rest
-on that view and are estimates in both SKUs:
-
-* every SS and FF timing figure of a path to, from or through a memory, in
-  each partition's own timing and in the flat timing of the block (setup
-  +40.0 ps at SS and hold +8.7 ps at FF, ``make flat-timing-top`` on
-  top-final-15);
-* the clock insertion and skew in `Clock`_, because the trees drive the
-  memories' clock pins;
-* the partitions' power, and so every current and drop in `Power`_.
-
-Every port of the block and of each partition starts or ends at a register,
-so no boundary arc of a timing view runs through a memory. The kit gives
-the memories as abstracts, so the delivered GDS holds them as empty cells,
-and their layout must be merged by whoever supplies them.
+=====
