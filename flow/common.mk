@@ -50,8 +50,13 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
-export MEMORY_CLOCK_GATE = ICGx4_ASAP7_75t_$(PRIMARY_TAG)
+CTS_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx12f_ASAP7_75t_$(PRIMARY_TAG)
+# Unbounded, the tree builder spent skew on the data paths, and a bank's
+# registers spread over 61 to 79 ps at SS against the 50 ps that the plan
+# gives a partition's tree. The bound leaves room for the spread between a
+# register's early and late arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -buf_list {$(CTS_BUFFERS)}
+export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_$(PRIMARY_TAG)
 
 # Margins in ps
 # Hold repair leaves 10 ps because the macros' inputs need about 50 ps of hold

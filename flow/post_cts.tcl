@@ -1,7 +1,6 @@
 # Macro clock pins onto the register tree
-# Each macro gets a buffer of its own under its clock pins, or its memory
-# clock gates there, fed one level above the nearest leaf buffer of an
-# ungated branch. The extra buffer and
+# Each macro gets a buffer of its own under its clock pins, fed one level
+# above the nearest leaf buffer of an ungated branch. The extra buffer and
 # the load of two macro pins then make up for the level skipped, and the
 # macros are clocked a little ahead of the flops, which their 50 ps of hold
 # needs.
@@ -51,20 +50,26 @@ source $::env(OUTLINE_TCL)
 set dbu [$block getDbUnitsPerMicron]
 set band_bottom [expr { ([lindex $macro_band 1] - $::env(MACRO_HALO) - 1.0) * $dbu }]
 
-# A memory clock gate takes the place of the macro's buffer, under the pins
-# that it drives.
+# A gated memory keeps its buffer, which feeds its clock gates instead of its
+# pins; the gates stand beside the buffer.
 set pins_by_macro [dict create]
+set clock_pin [dict create]
 set gates {}
 foreach iterm $::macro_clock_pins {
   set inst [$iterm getInst]
   if { [[$inst getMaster] isBlock] } {
     dict lappend pins_by_macro $inst $iterm
   } else {
+    set output [[$inst findITerm GCLK] getNet]
+    set load [lindex [lsearch -all -inline -not [$output getITerms] [$inst findITerm GCLK]] 0]
+    dict lappend pins_by_macro [$load getInst] $iterm
+    dict set clock_pin [$load getInst] $load
+    $output setSigType CLOCK
     lappend gates $inst
   }
 }
 
-proc nearest_feed { x y } {
+proc nearest_feed { x y climb } {
   global leaves
   set best {}
   set distance inf
@@ -77,17 +82,24 @@ proc nearest_feed { x y } {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set parent [$feed getFirstOutput]
-  if { $parent != "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]] } {
-    set feed [[[$parent getInst] findITerm A] getNet]
+  for { set level 0 } { $level < $climb } { incr level } {
+    set parent [$feed getFirstOutput]
+    if { $parent != "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]] } {
+      set feed [[[$parent getInst] findITerm A] getNet]
+    }
   }
   return [list $best $feed]
 }
 
 set index 0
 dict for { macro pins } $pins_by_macro {
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  lassign [nearest_feed $x $y] best feed
+  if { [dict exists $clock_pin $macro] } {
+    lassign [[dict get $clock_pin $macro] getAvgXY] found x y
+  } else {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+  }
+  # a gate adds a stage, so its buffer is fed one level higher
+  lassign [nearest_feed $x $y [expr { [dict exists $clock_pin $macro] ? 2 : 1 }]] best feed
   set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
@@ -107,15 +119,10 @@ dict for { macro pins } $pins_by_macro {
 set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
 foreach gate $gates {
   $gate swapMaster $gate_master
-  set output [[$gate findITerm GCLK] getNet]
-  set load [lindex [lsearch -all -inline -not [$output getITerms] [$gate findITerm GCLK]] 0]
-  lassign [$load getAvgXY] found x y
-  lassign [nearest_feed $x $y] best feed
-  [$gate findITerm CLK] connect $feed
-  $output setSigType CLOCK
-  $gate setLocation [expr { int($x) }] [expr { int($band_bottom) }]
+  set buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
+  lassign [[$buffer getInst] getLocation] x y
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  utl::info FLW 44 "[$gate getName] under [[$load getInst] getName], fed like [$best getName]."
 }
 global_connect
 

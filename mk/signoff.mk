@@ -1,7 +1,8 @@
 # Sign-off from a clean checkout: every level to GDS and its 900 MHz ECO, the
 # sign-off command at each level and each ECO, then the project's own checks.
 # Every step runs, and the summary counts them, so one miss does not hide the
-# others.
+# others. A level counts as passed only with SIGNOFF PASS: an open pending
+# item exits 0 but is not signed off.
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
@@ -18,15 +19,18 @@ signoff_checks := check-floorplan-bank check-floorplan-packer check-scan check-v
 signoff-build:
 	$(MAKE) --no-print-directory $(signoff_build)
 
-# One whole run at a time: a level needs up to 36 GB.
-$(foreach level,$(signoff_levels),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $$(SIGNOFF_JOBS) --out $$(SIGNOFF_OUT)/$(level)))
+# One whole run at a time: a level needs up to 36 GB. Each run writes its
+# figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
+$(foreach level,$(signoff_levels),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(level)))
 
 signoff: signoff-build
 	@mkdir -p $(SIGNOFF_OUT)
 	@passed=0; failed=0; failures=""; \
 	for step in $(addprefix signoff-,$(signoff_levels)) $(signoff_checks); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step CHECKS_NEED= ECO_NEED= > $(SIGNOFF_OUT)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step CHECKS_NEED= ECO_NEED= > $(SIGNOFF_OUT)/$$step.log 2>&1 \
+	    && { case $$step in signoff-*) grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$step.log;; esac; }; then \
 	    passed=$$((passed + 1)); tail -2 $(SIGNOFF_OUT)/$$step.log; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; tail -25 $(SIGNOFF_OUT)/$$step.log; \
