@@ -157,13 +157,16 @@ clock-report-top: final-top
 	exit $$status
 
 # Both flat scripts must fail on bad inputs: a clock that the layout cannot
-# meet, a clock arriving 700 ps late, one bank's tree 150 ps slow, and a
-# missing SPEF.
+# meet, a clock arriving 700 ps late, one bank's tree 150 ps slow, a missing
+# SPEF, and a clock inside the packer that the port budgets would count from.
 flat-checks-fail: final-top
 	mkdir -p $(top_DIR)/flat_bad
 	@if $(call top_flat,flow/top/flat_timing.tcl,SS,func,tests/cases/flat_bad/fast_clock.sdc,$(top_DIR)/flat_bad/timing.rpt) \
 	  > $(top_DIR)/flat_bad/timing.log 2>&1; then echo "flat-checks-fail: flat timing passed a 400 ps clock"; exit 1; fi
 	@grep -q "^FLAT FAIL func SS: setup" $(top_DIR)/flat_bad/timing.log || { tail -5 $(top_DIR)/flat_bad/timing.log; exit 1; }
+	@if $(call top_flat,flow/top/flat_timing.tcl,FF,func,tests/cases/flat_bad/inner_clock.sdc,$(top_DIR)/flat_bad/inner.rpt) \
+	  > $(top_DIR)/flat_bad/inner.log 2>&1; then echo "flat-checks-fail: flat timing counted port budgets from the packer's registers"; exit 1; fi
+	@grep -q "^FLAT FAIL port budgets would count from .* inside u_packer" $(top_DIR)/flat_bad/inner.log || { tail -5 $(top_DIR)/flat_bad/inner.log; exit 1; }
 	@if $(call top_flat,flow/top/clock_report.tcl,SS,func,tests/cases/flat_bad/late_clock.sdc,$(top_DIR)/flat_bad/clock.rpt) \
 	  > $(top_DIR)/flat_bad/clock.log 2>&1; then echo "flat-checks-fail: the clock report passed a late clock"; exit 1; fi
 	@grep -q "^FLAT FAIL SS: insertion" $(top_DIR)/flat_bad/clock.log || { tail -5 $(top_DIR)/flat_bad/clock.log; exit 1; }

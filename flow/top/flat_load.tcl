@@ -62,7 +62,31 @@ foreach master {bpe_bank bpe_packer} {
 # The top's SDC times the whole engine from its clock ports. The memories
 # have a typical view only, so they keep the partitions' 10% cell derate.
 set ::clock_tree_built 1
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, which is all that the top and sign-off see beside the partitions'
+# views. Linked flat, the partitions' registers would join that mean and move
+# it about 12 ps earlier at FF and 17 ps at SS, so their clock inputs are held
+# off while the constraints pick the reference register.
+set partition_clocks {}
+foreach copy $::flat_partitions {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $copy/clk] \
+               -filter "direction == input && is_hierarchical == false"]
+  if { [llength $loads] == 0 } {
+    flat_fail "no clock input inside $copy"
+  }
+  lappend partition_clocks {*}$loads
+}
+set_disable_timing $partition_clocks
 read_sdc $::env(FLAT_CONSTRAINTS)
+foreach clock [all_clocks] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if { [regexp {^([^/]+)/} [get_full_name $pin] -> copy] && $copy in $::flat_partitions } {
+      flat_fail "port budgets would count from [get_full_name $pin] inside $copy"
+    }
+  }
+}
+unset_disable_timing $partition_clocks
 set memories [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x128}]
 if { [llength $memories] != 3 } {
   flat_fail "the memories' Liberty cells are not all read"

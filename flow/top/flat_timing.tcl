@@ -13,8 +13,6 @@ foreach figure [list $setup $hold $tns] {
 }
 
 # Worst slack apart from the top's ports
-# Port budgets count from the mean register arrival, which the flat design
-# takes over every level's registers, so port paths are also shown apart.
 set ::clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
