@@ -6,14 +6,18 @@ read_db $::env(LAYOUT_IN)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built $::env(LAYOUT_TREE)
-read_sdc $::env(LAYOUT_CONSTRAINTS)
 
 # Extracted parasitics once routed, estimates before
+# The constraints pick the port budgets' reference register when they are
+# read, so the parasitics come first. The estimate needs the clocks to know
+# the clock nets, so the file is read once before it and once after.
 if { [info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne "" } {
   read_spef $::env(LAYOUT_SPEF)
 } else {
+  read_sdc $::env(LAYOUT_CONSTRAINTS)
   estimate_parasitics -placement
 }
+read_sdc $::env(LAYOUT_CONSTRAINTS)
 
 set report [open $::env(LAYOUT_REPORT) w]
 puts $report "wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
