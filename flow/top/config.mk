@@ -65,10 +65,11 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_$(PRIMARY_TAG) BUFx8_ASAP7_75t_$(PRIMARY_TAG) BUFx
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -buf_list {$(CTS_BUFFERS)}
 
 # Margins in ps
-# Hold through a partition's pins reads up to 11 ps worse flat than on its
-# timing view (scan_in[16] into the packer at FF in top-final-14), so the
-# top repairs hold to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# Flat timing reads hold at the partitions' pins up to 3.8 ps worse at FF
+# than the views do, where a long net inside the packer behind a scan input
+# is lumped into the pin's capacitance, and the repair's estimates miss the
+# extracted hold by up to 2 ps (hold-1). 10 ps covers both.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing and final report
