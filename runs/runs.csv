@@ -52,3 +52,6 @@ packer-final-7,bpe_packer,16826,final,+40.0,0,+5.1,17,0,9362,partition_signoff.r
 top-final-13,bpe_top,25872,final,not read,not read,not read,38,0,not read,top_power_grid.rst
 top-final-14,bpe_top,25589,final,not read,not read,not read,not read,0,41708,top_power_grid.rst
 top-final-15,bpe_top,30545,final,not read,not read,not read,49,0,42098,top_signoff.rst
+hold-0,bpe_top,30545,final,not read,not read,not read,not read,0,42098,top_hold_views.rst
+hold-2,bpe_top,29926,final,not read,not read,not read,not read,not read,not read,top_hold_views.rst
+hold-1,bpe_top,25674,final,not read,not read,not read,not read,0,41720,top_hold_views.rst
