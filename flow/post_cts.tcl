@@ -98,8 +98,7 @@ dict for { macro pins } $pins_by_macro {
   } else {
     lassign [[lindex $pins 0] getAvgXY] found x y
   }
-  # a gate adds a stage, so its buffer is fed one level higher
-  lassign [nearest_feed $x $y [expr { [dict exists $clock_pin $macro] ? 2 : 1 }]] best feed
+  lassign [nearest_feed $x $y [expr { [dict exists $clock_pin $macro] ? $::env(MEMORY_CLOCK_CLIMB) : 1 }]] best feed
   set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
