@@ -154,7 +154,7 @@ handoff-eco:
 	$(call handoff_sku,eco)
 
 # The ECO views of level $(1) at corner $(2) from the cells of corner $(3)
-define eco_view
+define handoff_eco_view
 CORE_PERIOD_PS=$(ECO_PERIOD_PS) TIMING_VIEW=1 $(call layout_script,flow/views.tcl,\
   LAYOUT_IN=$(BUILD)/$(1)/eco/6_final.odb LAYOUT_CONSTRAINTS=$($(1)_SDC) \
   LAYOUT_LIBS="$($(3)_CELL_LIBS) $(call handoff_libs_eco,$(1),$(2))" LAYOUT_SPEF=$(BUILD)/$(1)/eco/6_final.spef \
@@ -172,9 +172,9 @@ handoff-eco-views-$(1):
 
 do-handoff-eco-views-$(1):
 	mkdir -p $$(BUILD)/$(1)/eco_views
-	$$(call eco_view,$(1),SS,slow)
-	$$(call eco_view,$(1),TT,typical)
-	$$(call eco_view,$(1),FF,fast)
+	$$(call handoff_eco_view,$(1),SS,slow)
+	$$(call handoff_eco_view,$(1),TT,typical)
+	$$(call handoff_eco_view,$(1),FF,fast)
 	$$(STAMP) save $$(BUILD)/$(1)/eco_views.stamp $$(handoff_eco_view_inputs_$(1))
 endef
 
