@@ -40,6 +40,10 @@ CHANNEL = 12.0
 MIN_CORRIDOR = 10.0
 MACRO_HALO = 1.0
 
+# Outline frozen with the RTL. The west column is then whatever the frozen
+# width leaves, and the column that the netlist alone would ask for is printed.
+FROZEN_DIE = (345.384, 157.680)
+
 BANK = "bpe_bank"
 PACKER = "bpe_packer"
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -144,9 +148,22 @@ def plan(netlist, lefs):
     core_x = CORE_MARGIN
     west_column = max(MIN_WEST_COLUMN, (standard + scan_extra) * GROWTH / WEST_DENSITY / (core_top - core_x))
     west_bank_x = snap_up(core_x + west_column, X_GRID)
-    east_bank_x = snap_up(west_bank_x + bank["width"] + BANK_GAP, X_GRID)
-    packer_x = snap_up(east_bank_x + bank["width"] + PACKER_GAP, X_GRID)
-    core_right = snap_up(packer_x + packer["width"] + EAST_COLUMN, SITE_WIDTH)
+    for _ in range(1000):
+        east_bank_x = snap_up(west_bank_x + bank["width"] + BANK_GAP, X_GRID)
+        packer_x = snap_up(east_bank_x + bank["width"] + PACKER_GAP, X_GRID)
+        core_right = snap_up(packer_x + packer["width"] + EAST_COLUMN, SITE_WIDTH)
+        excess = core_right + CORE_MARGIN - FROZEN_DIE[0]
+        if abs(excess) < 1e-6:
+            break
+        west_bank_x = snap_up(west_bank_x - excess, X_GRID) if excess < 0 else \
+            round(west_bank_x - X_GRID, 6)
+    else:
+        sys.exit(f"floorplan.py: no west column gives the frozen width {FROZEN_DIE[0]:.3f} um")
+    if abs(core_top + CORE_MARGIN - FROZEN_DIE[1]) > 1e-6:
+        sys.exit(f"floorplan.py: the rows give a die {core_top + CORE_MARGIN:.3f} um high, "
+                 f"the frozen outline {FROZEN_DIE[1]:.3f}")
+    print(f"bpe_top: frozen west column {west_bank_x - core_x:.3f} um, the netlist alone would ask for "
+          f"{west_column:.3f}")
 
     die = (0.0, 0.0, core_right + CORE_MARGIN, core_top + CORE_MARGIN)
     core = (CORE_MARGIN, CORE_MARGIN, core_right, core_top)
