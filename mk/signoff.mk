@@ -19,18 +19,31 @@ signoff_checks := check-floorplan-bank check-floorplan-packer check-scan check-v
 signoff-build:
 	$(MAKE) --no-print-directory $(signoff_build)
 
-# One whole run at a time: a level needs up to 36 GB. Each run writes its
+# The partitions' runs (4 to 8 GB each) go side by side, and then the top's,
+# one at a time, since a top run needs up to 36 GB. Each run writes its
 # figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
-$(foreach level,$(signoff_levels),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(level)))
+SIGNOFF_PARTITION_JOBS ?= 3
+signoff_partition_steps := signoff-bpe_bank signoff-bpe_packer signoff-bpe_bank_eco signoff-bpe_packer_eco
+signoff_jobs = $(if $(filter bpe_top%,$(1)),$(SIGNOFF_JOBS),$(SIGNOFF_PARTITION_JOBS))
+$(foreach level,$(signoff_levels),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $$(call signoff_jobs,$(level)) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(level)))
+
+# One step: its log, and a status file that holds pass or fail
+define signoff_step
+{ if $(MAKE) --no-print-directory $$step CHECKS_NEED= ECO_NEED= > $(SIGNOFF_OUT)/$$step.log 2>&1 \
+    && { case $$step in signoff-*) grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$step.log;; esac; }; \
+  then echo pass > $(SIGNOFF_OUT)/$$step.status; else echo fail > $(SIGNOFF_OUT)/$$step.status; fi; }
+endef
 
 signoff: signoff-build
 	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/*.status
+	@for step in $(signoff_partition_steps); do $(signoff_step) & done; wait
+	@for step in signoff-bpe_top signoff-bpe_top_eco $(signoff_checks); do $(signoff_step); done
 	@passed=0; failed=0; failures=""; \
-	for step in $(addprefix signoff-,$(signoff_levels)) $(signoff_checks); do \
+	for step in $(signoff_partition_steps) signoff-bpe_top signoff-bpe_top_eco $(signoff_checks); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step CHECKS_NEED= ECO_NEED= > $(SIGNOFF_OUT)/$$step.log 2>&1 \
-	    && { case $$step in signoff-*) grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$step.log;; esac; }; then \
+	  if [ "$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null)" = pass ]; then \
 	    passed=$$((passed + 1)); tail -2 $(SIGNOFF_OUT)/$$step.log; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; tail -25 $(SIGNOFF_OUT)/$$step.log; \
