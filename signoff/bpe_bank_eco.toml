@@ -1,5 +1,5 @@
 include = "signoff/bpe_bank.limits.toml"
-design = "designs/bpe_bank.json"
+design = "designs/bpe_bank_eco.json"
 
 # the ECO layout, proved against the frozen synthesis netlist
 [files]

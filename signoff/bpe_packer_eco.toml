@@ -1,5 +1,5 @@
 include = "signoff/bpe_packer.limits.toml"
-design = "designs/bpe_packer.json"
+design = "designs/bpe_packer_eco.json"
 
 # the ECO layout, proved against the frozen synthesis netlist
 [files]

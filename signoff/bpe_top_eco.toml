@@ -1,5 +1,5 @@
 include = ["signoff/bpe_top.limits.toml", "signoff/bpe_top.power.toml"]
-design = "design.json"
+design = "designs/bpe_top_eco.json"
 # the flat top reads five partitions' layouts in each session
 patience = 3
 
