@@ -57,35 +57,45 @@ old data, and the bank's bypass is built around that. Clock gates are
 Cell counts
 -----------
 
-The plan was sized from estimates. Synthesis replaces them, and the outlines
-in Floorplan are derived again from its figures. The counts below are those
-of the frozen RTL (commit ``f90898c``), as the floorplan script counts them
-from the synthesized netlists of the builds that went to sign-off.
+The requirements estimated the engine at about 113,000 cells. The plan was
+sized from those estimates, and synthesis of the frozen RTL replaced them. The
+planned size of each level is now taken from that synthesis, rounded, and the
+locked cell limit of each level is twice it. The synthesized and
+placed counts below come from the sign-off runs of the build at commit
+``4058ecd`` (placed counts hold the clock tree, buffers and repair cells, but
+not taps, fill or decap).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 24 19 19 19 19
 
    * - level
-     - estimate (cells)
-     - synthesis (cells)
-     - build
+     - requirements' estimate
+     - planned
+     - synthesized
+     - placed
    * - ``bpe_bank``, each
      - 20,000
-     - 7,611
-     - bank-final-4
+     - 8,000
+     - 7,766
+     - 10,787
    * - ``bpe_packer``
      - 20,000
-     - 16,826
-     - packer-final-7
+     - 17,000
+     - 16,813
+     - 22,718
    * - ``bpe_top``, own logic
      - 13,000
-     - 14,881
-     - top-final-15
+     - 15,000
+     - 15,061
+     - 26,010
    * - engine
-     - 113,000 and 40 SRAMs
-     - 62,151 and 40 SRAMs
-     - the three above
+     - about 113,000
+     - 64,000
+     - 62,938
+     - 91,876
+
+The engine also holds 40 memories, nine in each bank and four in the packer.
 
 ``STASH_ENTRIES`` is the bank's sizing parameter, legal from 8 to 32. The first
 synthesis gave a bank 4,931 cells at 8 entries, 5,864 at 16 and 7,868 at 32
@@ -524,17 +534,17 @@ own M6 pins, so its drop depends mainly on its M5 and M6 straps. If the top
 reads above its share, its M8 and M9 straps are widened and the bump model
 stays as stated in the integration notes.
 
-The routed design draws more than this estimate. In the workload the banks
-take 57.5 mW each and the packer 30.0 mW by their own sign-off runs, and the
-top's own cells 8.8 mW, 268.7 mW in all (4.9 W/mm2, 9.3 W/mm2 over a bank).
-The die is 157.7 um tall, so the bump array has three rows and 21 bumps per
-rail. With the first mesh (1.6 um M8 and M9 straps every 10.8 um) the top
-read 4.8% on VDD. The straps are now 0.98 um every 3.0 um, the widest share
-that the kit's spacing rules allow, and the top reads 2.69% on VDD and 1.86%
-on VSS (run top-irB). The worst points are the banks, whose whole current
-sign-off draws at the middle of each of their 0.16 um M6 supply pins. The
-top's own cells read at most 1.41%. VDD stays over its share and is listed
-as open.
+The routed design first drew more than this estimate. With every memory
+clocked in every cycle, the banks took 57.5 mW each and the packer 30.0 mW by
+their own sign-off runs, 268.7 mW in all (4.9 W/mm2, 9.3 W/mm2 over a bank),
+and the top read 2.69% on VDD. Nearly all of a bank's power was its memories'
+clock pins, so each memory clock now passes a clock gate enabled by the
+memory's own read, write or chip enable. The banks then draw 16.1 mW each and
+the packer 24.9 mW, and the top reads 0.46% on VDD (runs bank-cg3, packer-cg3
+and top-cg3, described in the closure record). The M8 and M9 straps stay at
+0.98 um every 3.0 um, the widest share that the kit's spacing rules allow,
+and the bump model is the one above. All power and drop figures rest on the
+memories' typical-only views and are estimates.
 
 Clock
 -----
