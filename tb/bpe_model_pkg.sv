@@ -138,6 +138,15 @@ package bpe_model_pkg;
     bit [15:0] scrubbed_zones;
     int        scrub_drops;
 
+    // Replacement count, rolled-back replacements included. While the last
+    // scrub's walk may still be running, a new key whose bucket held an
+    // entry that the scrub dropped, or any new key once it dropped a stash
+    // entry, may find the engine's bucket and stash fuller than the model's,
+    // so each such update widens the range by one.
+    int        replacements;
+    int        replacements_loose;
+    bit        stash_scrubbed;
+
     // Entries that the last scrub dropped from slots, kept until the next
     // scrub because the engine may drop them at any time in between. An
     // update that finds their bucket full may replace one of them, so its
@@ -158,6 +167,9 @@ package bpe_model_pkg;
       scrubbed_zones = 0;
       foreach (stale[i]) stale[i] = 0;
       replaced_choices.delete();
+      replacements = 0;
+      replacements_loose = 0;
+      stash_scrubbed = 0;
     endfunction
 
     function void copy_from(index_bank other);
@@ -169,6 +181,9 @@ package bpe_model_pkg;
       scrubbed_zones = other.scrubbed_zones;
       stale = other.stale;
       replaced_choices = other.replaced_choices;
+      replacements = other.replacements;
+      replacements_loose = other.replacements_loose;
+      stash_scrubbed = other.stash_scrubbed;
     endfunction
 
     function void write_slot(int index, bit [31:0] value);
@@ -193,7 +208,10 @@ package bpe_model_pkg;
       int base;
       int oldest;
       bit [18:0] oldest_age;
+      bit uncertain;
       base = bucket * SLOTS;
+      uncertain = stash_scrubbed;
+      for (int i = 0; i < SLOTS; i++) if (stale[base+i][31]) uncertain = 1;
       note_unscrubbed(bucket, tag, offset);
 
       // same key in a slot or in the stash
@@ -211,6 +229,7 @@ package bpe_model_pkg;
       end
 
       // free slot, then free stash entry
+      if (uncertain) replacements_loose++;
       for (int i = 0; i < SLOTS; i++) begin
         if (!slot[base+i][31]) begin
           write_slot(base + i, {1'b1, tag, offset});
@@ -236,6 +255,7 @@ package bpe_model_pkg;
         end
       end
       replaced = 1;
+      replacements++;
       replaced_offset = slot[base+oldest][18:0];
       replaced_choices.delete();
       write_slot(base + oldest, {1'b1, tag, offset});
@@ -326,6 +346,7 @@ package bpe_model_pkg;
     // the whole walk of one zone at once
     function void scrub(bit [3:0] zone);
       foreach (stale[i]) stale[i] = 0;
+      stash_scrubbed = 0;
       foreach (slot[i]) begin
         if (slot[i][31] && slot[i][18:15] == zone) begin
           stale[i] = slot[i];
@@ -336,10 +357,25 @@ package bpe_model_pkg;
       foreach (stash[i]) begin
         if (stash[i][40] && stash[i][18:15] == zone) begin
           stash[i] = 0;
+          stash_scrubbed = 1;
           scrub_drops++;
         end
       end
       scrubbed_zones[zone] = 1;
+    endfunction
+
+    // the range of counts that the engine may show, at most 0xFFFF
+    function int replacements_low();
+      int low;
+      low = replacements - replacements_loose;
+      if (low < 0) low = 0;
+      return (low > 16'hFFFF) ? 16'hFFFF : low;
+    endfunction
+
+    function int replacements_high();
+      int high;
+      high = replacements + replacements_loose;
+      return (high > 16'hFFFF) ? 16'hFFFF : high;
     endfunction
 
     function void apply(index_op_t op);
@@ -1541,6 +1577,41 @@ package bpe_model_pkg;
       if (sync_points.size() == 0) return 0;
       for (int b = 0; b < 4; b++) if (sync_points[$].bound[b] < bank_ops_end(b)) return 0;
       return 1;
+    endfunction
+
+    // The replacement counts are exact once every queued operation is
+    // covered by a counter read, or none is queued.
+    function bit replacements_known();
+      for (int b = 0; b < 4; b++) if (bank_ops[b].size() > 0) return synced();
+      return 1;
+    endfunction
+
+    // a bank's state after every queued operation
+    function index_bank final_bank(int bank);
+      index_bank view;
+      view = new();
+      view.copy_from(settled[bank]);
+      foreach (bank_ops[bank][k]) view.apply(bank_ops[bank][k]);
+      return view;
+    endfunction
+
+    // judges REPLACEMENTS_LOW (high = 0) or REPLACEMENTS_HIGH (high = 1)
+    function void check_replacements(bit high, bit [31:0] value);
+      for (int half = 0; half < 2; half++) begin
+        index_bank view;
+        int bank;
+        int seen;
+        bank = 2 * int'(high) + half;
+        view = final_bank(bank);
+        seen = value[16*half +: 16];
+        if (seen < view.replacements_low() || seen > view.replacements_high()) begin
+          if (view.replacements_low() == view.replacements_high())
+            fail($sformatf("bank %0d replacement count reads %0d, expected %0d", bank, seen, view.replacements_low()));
+          else
+            fail($sformatf("bank %0d replacement count reads %0d, expected %0d to %0d", bank, seen,
+                           view.replacements_low(), view.replacements_high()));
+        end
+      end
     endfunction
 
     //------------------------------------------------------------------------

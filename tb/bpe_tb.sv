@@ -777,6 +777,15 @@ module bpe_tb;
     reg_expect(7'h09, sb.aborted_serials.size(), '1);
   endtask
 
+  // REPLACEMENTS_LOW and REPLACEMENTS_HIGH, where the model knows them
+  task automatic check_replacement_counts();
+    if (!sb.replacements_known()) return;
+    reg_access(0, 7'h0C, 0);
+    sb.check_replacements(0, access_value);
+    reg_access(0, 7'h0D, 0);
+    sb.check_replacements(1, access_value);
+  endtask
+
   // registers that follow the log, checked while nothing moves
   task automatic check_log_registers();
     reg_access(0, 7'h04, 0);
@@ -792,6 +801,7 @@ module bpe_tb;
     end
     reg_expect(7'h0B, {sb.last_commit_valid, 15'd0, sb.last_commit_id}, 32'h8000FFFF);
     reg_expect(7'h01, 0, '1);
+    check_replacement_counts();
   endtask
 
   // looks up every given hash in turn
@@ -917,6 +927,7 @@ module bpe_tb;
 
     repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
     sb.optional_flush = 0;
+    check_replacement_counts();
     // the batch behind the RESTART may be in a flushed unit still on its way
     if (result.any_good && !batch_after_replay) begin
       reg_expect(7'h05, sb.log.next_sequence(), '1);
@@ -1043,14 +1054,18 @@ module bpe_tb;
     check_forwarding();
     reg_expect(7'h00, 32'h42504531, '1);
     reg_expect_error(1, 7'h00);
-    reg_expect_error(0, 7'h0C);
+    reg_expect_error(0, 7'h0E);
     reg_expect_error(1, 7'h7F);
     reg_expect_error(1, 7'h04);
+    reg_expect_error(1, 7'h0C);
+    reg_expect_error(1, 7'h0D);
+    reg_expect(7'h0C, 0, '1);
+    reg_expect(7'h0D, 0, '1);
     open_log(32'h0000_0040, 1024);
 
     // two keys a bucket in every bank, six in one bucket so that two are in
-    // the stash, and twenty-two in another so that its slots and the stash
-    // fill and the oldest slot is replaced
+    // the stash, and thirty-six in another of bank 2, so that its slots and
+    // the stash fill and the oldest slot is replaced
     for (int b = 0; b < 4; b++) begin
       puts.delete();
       for (int i = 0; i < 2; i++) puts.push_back(sb.targeted_put(b, 10 + b, 8));
@@ -1058,9 +1073,12 @@ module bpe_tb;
       sb.queue_puts(puts, 0, 0);
     end
     puts.delete();
-    for (int i = 0; i < 22; i++) puts.push_back(sb.targeted_put(2, 300, 4));
+    for (int i = 0; i < 4 + STASH_ENTRIES; i++) puts.push_back(sb.targeted_put(2, 300, 4));
     sb.queue_puts(puts, 0, 0);
     settle(100000);
+    $display("lookup_idle: bank 2 replaced %0d entries", sb.final_bank(2).replacements);
+    if (sb.final_bank(2).replacements == 0) fail("the bench's batches replace no entry in bank 2");
+    check_replacement_counts();
 
     // nothing else runs while these are measured
     repeat (3000) @(posedge clk);
@@ -1825,6 +1843,7 @@ module bpe_tb;
         fail($sformatf("ID read %08h just after the core reset", access_value));
       wait_state(2'd0, 4000);
       check_counters();
+      check_replacement_counts();
       reg_expect(7'h03, 1024, '1);
       reg_expect(7'h02, 0, '1);
       set_idle_timeout(300);
