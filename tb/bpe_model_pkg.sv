@@ -891,6 +891,14 @@ package bpe_model_pkg;
     int bound [4];
   } sync_point_t;
 
+  // a durable position and the cycle from which the flash stream shows it
+  typedef struct {
+    int        cycle;
+    bit        valid;
+    bit [18:0] value;
+    bit [18:0] value_alt;
+  } durable_t;
+
   localparam int ERR_NONE        = 0;
   localparam int ERR_COUNT       = 1;
   localparam int ERR_TLAST_HEAD  = 2;
@@ -908,8 +916,10 @@ package bpe_model_pkg;
   // one host beat a cycle, sustained; a few stalled cycles in the whole
   // measurement are let pass
   localparam real MIN_BEATS_PER_CYCLE = 0.999;
-  // D may be judged old or new within 16 cycles of its change; 4 more
-  // cycles cover the flash pin register between the port and the packer
+  // The engine takes D when a lookup's answer reaches the reorder buffer,
+  // which is after the lookup's acceptance and before its response shows at
+  // the port, and may use a D up to 16 cycles old then. Four more cycles
+  // cover the flash pin register between the port and the packer.
   localparam int DURABLE_SLACK = 20;
 
   // The scoreboard: host batch generator, expected log and index, and the
@@ -940,9 +950,8 @@ package bpe_model_pkg;
     bit        durable_valid;
     bit [18:0] durable;
     bit [18:0] durable_alt;
-    bit        durable_previous_valid;
-    bit [18:0] durable_previous;
     int        durable_change_cycle;
+    durable_t  durable_history [$];
 
     // register values the bench expects
     bit [31:0] reg_first_sequence;
@@ -1027,12 +1036,26 @@ package bpe_model_pkg;
     endfunction
 
     function void set_durable(bit valid, bit [18:0] value, bit [18:0] value_alt);
-      durable_previous_valid = durable_valid;
-      durable_previous = durable;
+      durable_t entry;
+      entry.cycle = cycle;
+      entry.valid = valid;
+      entry.value = value;
+      entry.value_alt = value_alt;
+      durable_history.push_back(entry);
       durable_valid = valid;
       durable = value;
       durable_alt = value_alt;
       durable_change_cycle = cycle;
+    endfunction
+
+    // Only the current D is left, as if it had always held. Used where no
+    // lookup is outstanding and none can be taken until D is final.
+    function void settle_durable();
+      durable_t entry;
+      entry = durable_history[$];
+      entry.cycle = -1000000;
+      durable_history.delete();
+      durable_history.push_back(entry);
     endfunction
 
     // what the bench forgets when the core is reset
@@ -1044,7 +1067,7 @@ package bpe_model_pkg;
       log.open = 0;
       reset_index_model();
       set_durable(0, 0, 0);
-      durable_previous_valid = 0;
+      settle_durable();
       durable_change_cycle = -1000;
       committed_serials.delete();
       aborted_serials.delete();
@@ -1103,6 +1126,16 @@ package bpe_model_pkg;
       return put;
     endfunction
 
+    // The key length is drawn before the value length. Drawn as two
+    // arguments of one call, their order would be left to the compiler.
+    function put_t sized_put(int klen_low, int klen_high, int vlen_low, int vlen_high);
+      int klen;
+      int vlen;
+      klen = rng.range(klen_low, klen_high);
+      vlen = rng.range(vlen_low, vlen_high);
+      return random_put(klen, vlen);
+    endfunction
+
     // a key whose hash selects the given bank and bucket
     // The search is bounded because a loop that takes no simulated time is
     // beyond the watchdog.
@@ -1131,7 +1164,9 @@ package bpe_model_pkg;
     endfunction
 
     function logic [127:0] junk_beat();
-      return {rng.next(), rng.next(), rng.next(), rng.next()};
+      logic [127:0] data;
+      for (int i = 0; i < 4; i++) data[32*i +: 32] = rng.next();
+      return data;
     endfunction
 
     function void push_beat(logic [127:0] data, bit last, bit user, int serial, bit header, int gap);
@@ -1146,10 +1181,10 @@ package bpe_model_pkg;
       host_queue.push_back(beat);
     endfunction
 
-    // bytes of a key or value, 16 to a beat, junk in the padding
-    function logic [127:0] data_beat(byte unsigned bytes [$], int length, int beat_index);
+    // bytes of a key or value, 16 to a beat, over the given junk
+    function logic [127:0] data_beat(logic [127:0] junk, byte unsigned bytes [$], int length, int beat_index);
       logic [127:0] data;
-      data = junk_beat();
+      data = junk;
       for (int i = 0; i < 16; i++) begin
         if (16*beat_index + i < length) data[8*i +: 8] = bytes[16*beat_index + i];
       end
@@ -1235,10 +1270,16 @@ package bpe_model_pkg;
 
         for (int beat_index = 0; beat_index <= last_beat; beat_index++) begin
           logic [127:0] data;
+          logic [127:0] junk;
           bit last;
+          // The junk is drawn for every beat, header included. The
+          // simulator made this if-else chain one conditional expression
+          // and ran both of its calls when they drew, but only in a build
+          // without coverage.
+          junk = junk_beat();
           if (beat_index == 0) data = put_header;
-          else if (beat_index <= key_beats) data = data_beat(put.key, put.klen, beat_index - 1);
-          else data = data_beat(put.value, put.vlen, beat_index - 1 - key_beats);
+          else if (beat_index <= key_beats) data = data_beat(junk, put.key, put.klen, beat_index - 1);
+          else data = data_beat(junk, put.value, put.vlen, beat_index - 1 - key_beats);
           last = (beat_index == last_beat) &&
                  ((plan_error == ERR_CUT && p == plan_error_put) ||
                   (p == plan_puts.size() - 1 && plan_error != ERR_EXTRA_BEATS));
@@ -1313,7 +1354,7 @@ package bpe_model_pkg;
     function void queue_error_batch(int error, int count_field, int error_put, int error_beat, int junk,
                                     int klen, int vlen);
       plan_reset();
-      for (int i = 0; i < 3; i++) plan_puts.push_back(random_put(rng.range(1, 64), rng.range(0, 100)));
+      for (int i = 0; i < 3; i++) plan_puts.push_back(sized_put(1, 64, 0, 100));
       if (error == ERR_BAD_PUT) begin
         plan_puts[error_put].klen = klen;
         plan_puts[error_put].vlen = vlen;
@@ -1325,15 +1366,15 @@ package bpe_model_pkg;
       plan_error_beat = error_beat;
       plan_junk = junk;
       queue_batch();
-      queue_puts('{random_put(rng.range(1, 64), rng.range(0, 64))}, 0, 0);
+      queue_puts('{sized_put(1, 64, 0, 64)}, 0, 0);
     endfunction
 
     function put_t mixed_put();
       int choice;
       choice = rng.range(0, 99);
-      if (choice < 50) return random_put(rng.range(1, 16), rng.range(0, 48));
-      if (choice < 80) return random_put(rng.range(1, 64), rng.range(0, 300));
-      if (choice < 95) return random_put(rng.range(1, 64), rng.range(300, 2048));
+      if (choice < 50) return sized_put(1, 16, 0, 48);
+      if (choice < 80) return sized_put(1, 64, 0, 300);
+      if (choice < 95) return sized_put(1, 64, 300, 2048);
       return random_put(64, 2048);
     endfunction
 
@@ -1345,9 +1386,9 @@ package bpe_model_pkg;
       if (choice < 10) begin
         puts.push_back(random_put(64, 2048));
       end else if (choice < 35) begin
-        puts.push_back(random_put(rng.range(1, 16), rng.range(0, 32)));
+        puts.push_back(sized_put(1, 16, 0, 32));
       end else if (choice < 50) begin
-        for (int i = 0; i < 64; i++) puts.push_back(random_put(rng.range(1, 16), rng.range(0, 16)));
+        for (int i = 0; i < 64; i++) puts.push_back(sized_put(1, 16, 0, 16));
       end else begin
         int count;
         count = rng.range(1, 64);
@@ -1462,7 +1503,7 @@ package bpe_model_pkg;
     // whether a bank state allows the response, given the D values that the
     // response may have used
     function bit response_matches(index_bank source, lookup_result_t state, bit hit, bit pending,
-                                  bit [18:0] offset, bit use_previous);
+                                  bit [18:0] offset, durable_t allowed [$]);
       bit [18:0] judged [$];
       if (state.hit) begin
         if (!hit || offset != state.offset) return 0;
@@ -1474,11 +1515,37 @@ package bpe_model_pkg;
         foreach (source.replaced_choices[i]) judged.push_back(source.replaced_choices[i]);
       end
       foreach (judged[i]) begin
-        if (pending == pending_for(judged[i], durable_valid, durable)) return 1;
-        if (pending == pending_for(judged[i], durable_valid, durable_alt)) return 1;
-        if (use_previous && pending == pending_for(judged[i], durable_previous_valid, durable_previous)) return 1;
+        foreach (allowed[k]) begin
+          if (pending == pending_for(judged[i], allowed[k].valid, allowed[k].value)) return 1;
+          if (pending == pending_for(judged[i], allowed[k].valid, allowed[k].value_alt)) return 1;
+        end
       end
       return 0;
+    endfunction
+
+    // Every D that the flash stream showed from DURABLE_SLACK cycles before
+    // the lookup's acceptance until the cycle before its response showed.
+    function void durable_choices(lookup_t entry, output durable_t allowed [$]);
+      int earliest;
+      int latest;
+      earliest = entry.accept_cycle - DURABLE_SLACK;
+      latest = (entry.first_valid >= 0) ? entry.first_valid : cycle;
+      allowed.delete();
+      foreach (durable_history[i]) begin
+        if (durable_history[i].cycle >= latest) break;
+        if (durable_history[i].cycle > earliest || i + 1 == durable_history.size() ||
+            durable_history[i+1].cycle > earliest)
+          allowed.push_back(durable_history[i]);
+      end
+      if (allowed.size() == 0) allowed.push_back(durable_history[0]);
+    endfunction
+
+    // forgets the D values that no outstanding or later lookup can use
+    function void prune_durable();
+      int earliest;
+      earliest = (lookup_outstanding.size() > 0) ? lookup_outstanding[0].accept_cycle : cycle;
+      earliest -= DURABLE_SLACK;
+      while (durable_history.size() > 1 && durable_history[1].cycle <= earliest) void'(durable_history.pop_front());
     endfunction
 
     // Counter reads give a lower bound on the state each bank has reached;
@@ -1489,7 +1556,7 @@ package bpe_model_pkg;
       int bank;
       int high;
       int matched;
-      bit use_previous;
+      durable_t allowed [$];
       lookup_result_t state;
       string message;
       bank = entry.hash[1:0];
@@ -1521,16 +1588,16 @@ package bpe_model_pkg;
         high++;
       end
 
-      use_previous = (cycle - durable_change_cycle) <= DURABLE_SLACK;
+      durable_choices(entry, allowed);
       matched = -1;
       state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
-      if (response_matches(settled[bank], state, hit, pending, offset, use_previous)) matched = 0;
+      if (response_matches(settled[bank], state, hit, pending, offset, allowed)) matched = 0;
       if (matched < 0 && high > 0) begin
         overlay.copy_from(settled[bank]);
         for (int k = 0; k < high && matched < 0; k++) begin
           overlay.apply(bank_ops[bank][k]);
           state = overlay.lookup(entry.hash[10:2], entry.hash[22:11]);
-          if (response_matches(overlay, state, hit, pending, offset, use_previous)) matched = k + 1;
+          if (response_matches(overlay, state, hit, pending, offset, allowed)) matched = k + 1;
         end
       end
       if (high == 0) lookups_exact++;
@@ -1541,12 +1608,15 @@ package bpe_model_pkg;
                             entry.hash, bank, entry.accept_cycle, hit, pending, offset);
         message = {message, $sformatf("the oldest allowed state has hit %0d offset %05h replaced %0d/%05h, ",
                                       state.hit, state.offset, state.replaced, state.replaced_offset)};
-        message = {message, $sformatf("%0d newer operations allowed, D %0d/%05h, W %05h",
-                                      high, durable_valid, durable, log.offset())};
+        message = {message, $sformatf("%0d newer operations allowed, W %05h, D",
+                                      high, log.offset())};
+        foreach (allowed[k])
+          message = {message, $sformatf(" %0d/%05h from cycle %0d", allowed[k].valid, allowed[k].value, allowed[k].cycle)};
         fail(message);
         return;
       end
       bank_low[bank] = bank_ops_base[bank] + matched;
+      prune_durable();
     endfunction
 
     // a read of both batch counters, made before the given cycle
@@ -1652,8 +1722,7 @@ package bpe_model_pkg;
                            result.commit_end, result.commit_end_alt);
       end
       set_durable(result.durable_valid, result.durable_end, result.durable_end_alt);
-      durable_previous_valid = durable_valid;
-      durable_previous = durable;
+      settle_durable();
       if (result.commit_valid) begin
         last_commit_valid = 1;
         last_commit_id = result.commit_id;

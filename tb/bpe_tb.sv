@@ -93,8 +93,25 @@ module bpe_tb;
   int        cycle = 0;
   int        ring_cycle = 0;
 
+  // Every process that draws at a clock edge has a random source of its own,
+  // so that the order in which the simulator runs the processes of one time
+  // step never changes what each of them draws.
+  random_source host_rng;
+  random_source flash_rng;
+  random_source lookup_rng;
+  random_source rcv_rng;
+  random_source traffic_rng;
+  random_source ring_reset_rng;
+
   task automatic fail(string message);
     sb.fail(message);
+  endtask
+
+  // The test and traffic threads act INPUT_DELAY_NS after an edge, once
+  // every process of the edge has run, and read the outputs that it left.
+  task automatic tick();
+    @(posedge clk);
+    #(INPUT_DELAY_NS);
   endtask
 
   //--------------------------------------------------------------------------
@@ -105,6 +122,12 @@ module bpe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     sb = new(test_name, seed);
+    host_rng = new(seed + 32'h1000);
+    flash_rng = new(seed + 32'h2000);
+    lookup_rng = new(seed + 32'h3000);
+    rcv_rng = new(seed + 32'h4000);
+    traffic_rng = new(seed + 32'h5000);
+    ring_reset_rng = new(seed + 32'h6000);
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.1494;
     if (INPUT_DELAY_NS >= core_period_ns / 2.0)
       fail($sformatf("a core period of %0.4f ns leaves no room for the input delay", core_period_ns));
@@ -112,17 +135,20 @@ module bpe_tb;
   end
 
   // The ring clock starts at a seed-dependent phase, so that runs cross the
-  // clock boundary at different points.
+  // clock boundary at different points. The seed is read here again, since
+  // the order of the initial blocks at time 0 is free.
   initial begin
+    int ring_seed;
+    if (!$value$plusargs("seed=%d", ring_seed)) ring_seed = 1;
     ring_period_ns = 10.0;
-    #(0.1 + (seed % 97) * 0.097);
+    #(0.1 + (ring_seed % 97) * 0.097);
     forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
-  always @(posedge clk) begin
-    cycle <= cycle + 1;
-    sb.cycle = cycle + 1;
-  end
+  // The scoreboard's count moves between edges, so that every process of
+  // an edge reads the same value as the bench's own count.
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(negedge clk) if (sb != null) sb.cycle = cycle;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   //--------------------------------------------------------------------------
@@ -178,7 +204,7 @@ module bpe_tb;
 
     if (host_probe) begin
       host_tvalid <= #(INPUT_DELAY_NS) 1;
-      host_tdata <= #(INPUT_DELAY_NS) sb.junk_beat();
+      host_tdata <= #(INPUT_DELAY_NS) random_beat(host_rng);
       host_tlast <= #(INPUT_DELAY_NS) 1;
       host_tuser <= #(INPUT_DELAY_NS) 0;
     end else if (host_tvalid && !host_tready) begin
@@ -191,7 +217,7 @@ module bpe_tb;
       host_tdata <= #(INPUT_DELAY_NS) sb.host_queue[0].data;
       host_tlast <= #(INPUT_DELAY_NS) sb.host_queue[0].last;
       host_tuser <= #(INPUT_DELAY_NS) sb.host_queue[0].user;
-      host_tkeep <= #(INPUT_DELAY_NS) 16'(sb.rng.next());
+      host_tkeep <= #(INPUT_DELAY_NS) 16'(host_rng.next());
     end else begin
       host_tvalid <= #(INPUT_DELAY_NS) 0;
     end
@@ -218,8 +244,8 @@ module bpe_tb;
     if (flash_stall_left > 0) begin
       flash_stall_left--;
       allow = 0;
-    end else if (flash_stall_percent > 0 && sb.rng.chance(flash_stall_percent)) begin
-      flash_stall_left = sb.rng.range(0, 12);
+    end else if (flash_stall_percent > 0 && flash_rng.chance(flash_stall_percent)) begin
+      flash_stall_left = flash_rng.range(0, 12);
       allow = 0;
     end
     flash_tready <= #(INPUT_DELAY_NS) allow;
@@ -282,12 +308,18 @@ module bpe_tb;
   // it holds any
   bit [31:0] lookup_focus [$];
 
-  function automatic bit [31:0] random_lookup_hash();
-    if (lookup_focus.size() > 0 && sb.rng.chance(75))
-      return lookup_focus[sb.rng.range(0, lookup_focus.size() - 1)];
-    if (sb.known_hashes.size() > 0 && sb.rng.chance(75))
-      return sb.known_hashes[sb.rng.range(0, sb.known_hashes.size() - 1)];
-    return sb.rng.next();
+  function automatic bit [31:0] random_lookup_hash(random_source source);
+    if (lookup_focus.size() > 0 && source.chance(75))
+      return lookup_focus[source.range(0, lookup_focus.size() - 1)];
+    if (sb.known_hashes.size() > 0 && source.chance(75))
+      return sb.known_hashes[source.range(0, sb.known_hashes.size() - 1)];
+    return source.next();
+  endfunction
+
+  function automatic logic [127:0] random_beat(random_source source);
+    logic [127:0] data;
+    for (int i = 0; i < 4; i++) data[32*i +: 32] = source.next();
+    return data;
   endfunction
 
   always @(posedge clk) begin
@@ -303,12 +335,12 @@ module bpe_tb;
 
     if (lookup_probe) begin
       lkup_req_valid <= #(INPUT_DELAY_NS) 1;
-      lkup_req_hash <= #(INPUT_DELAY_NS) sb.rng.next();
+      lkup_req_hash <= #(INPUT_DELAY_NS) lookup_rng.next();
     end else if (lkup_req_valid && !lkup_req_ready) begin
       // hold the request
     end else begin
-      if (lookup_queue.size() == 0 && lookup_random_percent > 0 && sb.rng.chance(lookup_random_percent))
-        lookup_queue.push_back(random_lookup_hash());
+      if (lookup_queue.size() == 0 && lookup_random_percent > 0 && lookup_rng.chance(lookup_random_percent))
+        lookup_queue.push_back(random_lookup_hash(lookup_rng));
       if (lookup_queue.size() > 0) begin
         lkup_req_valid <= #(INPUT_DELAY_NS) 1;
         lkup_req_hash <= #(INPUT_DELAY_NS) lookup_queue[0];
@@ -316,7 +348,7 @@ module bpe_tb;
         lkup_req_valid <= #(INPUT_DELAY_NS) 0;
       end
     end
-    lkup_rsp_ready <= #(INPUT_DELAY_NS) sb.rng.chance(rsp_ready_percent);
+    lkup_rsp_ready <= #(INPUT_DELAY_NS) lookup_rng.chance(rsp_ready_percent);
   end
 
   // counted between edges, once both the acceptance and the response of an
@@ -363,8 +395,8 @@ module bpe_tb;
     end
     if (rcv_probe) begin
       rcv_tvalid <= #(INPUT_DELAY_NS) 1;
-      rcv_tdata <= #(INPUT_DELAY_NS) sb.junk_beat();
-      rcv_tlast <= #(INPUT_DELAY_NS) sb.rng.next() % 2 == 1;
+      rcv_tdata <= #(INPUT_DELAY_NS) random_beat(rcv_rng);
+      rcv_tlast <= #(INPUT_DELAY_NS) rcv_rng.next() % 2 == 1;
     end else if (rcv_tvalid && !rcv_tready) begin
       // hold
     end else if (sb.rcv_queue.size() > 0) begin
@@ -467,9 +499,9 @@ module bpe_tb;
       waited = 0;
       while (ring_frames_seen == seen_before && waited < 65) begin
         @(posedge ring_clk);
+        #(INPUT_DELAY_NS);
         waited++;
       end
-      #0;
       ring_answer_lost = (ring_frames_seen == seen_before);
       ring_answer = ring_frame_seen;
       ring_expect = 0;
@@ -661,7 +693,7 @@ module bpe_tb;
   endtask
 
   task automatic ring_reset_pulse();
-    #(sb.rng.range(1, 997) * 0.001);
+    #(ring_reset_rng.range(1, 997) * 0.001);
     ring_rst_n = 0;
     #(reset_min_ns());
     ring_rst_n = 1;
@@ -673,11 +705,11 @@ module bpe_tb;
     lookup_probe = on;
     rcv_probe = on;
     if (!on) begin
-      @(posedge clk);
+      tick();
       host_tvalid <= #(INPUT_DELAY_NS) 0;
       lkup_req_valid <= #(INPUT_DELAY_NS) 0;
       rcv_tvalid <= #(INPUT_DELAY_NS) 0;
-      @(posedge clk);
+      tick();
     end
   endtask
 
@@ -721,7 +753,7 @@ module bpe_tb;
     int start;
     start = cycle;
     while (sb.host_queue.size() > 0 || host_tvalid) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > limit) fail($sformatf("host stream still has %0d beats after %0d cycles", sb.host_queue.size(), limit));
     end
   endtask
@@ -730,7 +762,7 @@ module bpe_tb;
     int start;
     start = cycle;
     while (sb.batch_header_cycle[serial] < 0) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > limit) fail($sformatf("the header of batch %0d was not taken in %0d cycles", serial, limit));
     end
   endtask
@@ -739,7 +771,7 @@ module bpe_tb;
     int start;
     start = cycle;
     while (lookup_queue.size() > 0 || sb.lookup_outstanding.size() > 0 || lkup_req_valid) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > limit)
         fail($sformatf("%0d lookups still waiting after %0d cycles", lookup_queue.size() + sb.lookup_outstanding.size(), limit));
     end
@@ -753,7 +785,7 @@ module bpe_tb;
     sb.flush_after_batch();
     start = cycle;
     while (sb.log.finished.size() > 0) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > limit) fail($sformatf("%0d expected units not sent after %0d cycles", sb.log.finished.size(), limit));
     end
   endtask
@@ -847,18 +879,18 @@ module bpe_tb;
     reg_write(7'h01, 32'h2);
     host_beats_at_recovery = sb.host_queue.size();
     wait_host_idle(20000);
-    repeat (16) @(posedge clk);
+    repeat (16) tick();
     ports_closed = 1;
     lookup_random_percent = 0;
     start = cycle;
     while (sb.lookup_outstanding.size() > 0) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > 20000) fail("lookups accepted before the recovery were not answered");
     end
     if (sb.recovery_flush && sb.log.current.last_batch >= 0) sb.flush_for_recovery();
     start = cycle;
     while (sb.log.finished.size() > 0) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > 20000)
         fail($sformatf("%0d units not sent after START_RECOVERY", sb.log.finished.size()));
     end
@@ -893,7 +925,7 @@ module bpe_tb;
 
     start = cycle;
     while (sb.rcv_queue.size() > 0 || rcv_tvalid) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > 40000 + 600 * recovery_units.size()) fail("the recovery stream was not taken");
     end
 
@@ -901,10 +933,10 @@ module bpe_tb;
     ports_closed = 0;
     start = cycle;
     while (!host_tready) begin
-      @(posedge clk);
+      tick();
       if (cycle - start > 20000) fail("ports did not open after the recovery stream ended");
     end
-    @(posedge clk);
+    tick();
     recovery_window = 0;
     sb.apply_replay(result);
     // a unit that holds only the RESTART record may or may not be flushed
@@ -925,7 +957,7 @@ module bpe_tb;
     reg_expect(7'h0A, result.commits, '1);
     if (result.commit_valid && !batch_after_replay) reg_expect(7'h0B, {1'b1, 15'd0, result.commit_id}, 32'h8000FFFF);
 
-    repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
+    repeat (sb.idle_timeout + FLUSH_MARGIN) tick();
     sb.optional_flush = 0;
     check_replacement_counts();
     // the batch behind the RESTART may be in a flushed unit still on its way
@@ -963,9 +995,13 @@ module bpe_tb;
       traffic_running = 1;
       while (traffic_batches > 0 && !traffic_stop) begin
         if (sb.host_queue.size() > traffic_max_queue) begin
-          @(posedge clk);
+          tick();
         end else begin
+          random_source test_rng;
+          test_rng = sb.rng;
+          sb.rng = traffic_rng;
           sb.queue_mixed_batch(traffic_abort_percent);
+          sb.rng = test_rng;
           traffic_batches--;
         end
       end
@@ -983,12 +1019,12 @@ module bpe_tb;
   endtask
 
   task automatic wait_traffic();
-    while (traffic_batches > 0 || traffic_running) @(posedge clk);
+    while (traffic_batches > 0 || traffic_running) tick();
   endtask
 
   task automatic stop_traffic();
     traffic_stop = 1;
-    while (traffic_running) @(posedge clk);
+    while (traffic_running) tick();
     traffic_stop = 0;
   endtask
 
@@ -1017,10 +1053,10 @@ module bpe_tb;
     start_cycle = cycle;
 
     // one-put batches, 64-put batches, the largest put, and a mix
-    for (int i = 0; i < 200; i++) sb.queue_puts('{sb.random_put(sb.rng.range(1, 16), sb.rng.range(0, 16))}, 0, 0);
+    for (int i = 0; i < 200; i++) sb.queue_puts('{sb.sized_put(1, 16, 0, 16)}, 0, 0);
     for (int i = 0; i < 6; i++) begin
       puts.delete();
-      for (int p = 0; p < 64; p++) puts.push_back(sb.random_put(sb.rng.range(1, 16), sb.rng.range(0, 32)));
+      for (int p = 0; p < 64; p++) puts.push_back(sb.sized_put(1, 16, 0, 32));
       sb.queue_puts(puts, 0, 0);
     end
     for (int i = 0; i < 30; i++) sb.queue_puts('{sb.random_put(64, 2048)}, 0, 0);
@@ -1081,30 +1117,30 @@ module bpe_tb;
     check_replacement_counts();
 
     // nothing else runs while these are measured
-    repeat (3000) @(posedge clk);
+    repeat (3000) tick();
     sb.measure_latency = 1;
     hashes = sb.known_hashes;
     for (int i = 0; i < 12; i++) hashes.push_back(sb.rng.next());
     foreach (hashes[i]) begin
       lookup_queue.push_back(hashes[i]);
       wait_lookups_done(200);
-      repeat (sb.rng.range(2, 6)) @(posedge clk);
+      repeat (sb.rng.range(2, 6)) tick();
     end
     sb.measure_latency = 0;
     $display("FIGURE idle_lookup_cycles %0d", sb.max_idle_latency);
 
     // back to back, in order, and at most 16 outstanding
     rsp_ready_percent = 0;
-    repeat (2) @(posedge clk);
+    repeat (2) tick();
     for (int i = 0; i < 40; i++) lookup_queue.push_back(sb.known_hashes[i % sb.known_hashes.size()]);
-    repeat (200) @(posedge clk);
+    repeat (200) tick();
     if (sb.lookup_outstanding.size() != LOOKUPS_OUTSTANDING)
       fail($sformatf("%0d lookups outstanding with lkup_rsp_ready low, %0d expected",
                      sb.lookup_outstanding.size(), LOOKUPS_OUTSTANDING));
     rsp_ready_percent = 60;
     wait_lookups_done(2000);
     rsp_ready_percent = 100;
-    for (int i = 0; i < 200; i++) lookup_queue.push_back(random_lookup_hash());
+    for (int i = 0; i < 200; i++) lookup_queue.push_back(random_lookup_hash(sb.rng));
     wait_lookups_done(4000);
     check_log_registers();
 
@@ -1186,7 +1222,7 @@ module bpe_tb;
       sb.queue_puts(puts, round % 5 == 4, 0);
       while (sb.host_queue.size() > 0) begin
         lookup_queue.push_back(fresh_hashes[sb.rng.range(0, 7)]);
-        @(posedge clk);
+        tick();
       end
     end
     settle(100000);
@@ -1213,7 +1249,7 @@ module bpe_tb;
     settle(50000);
     check_hashes(hashes);
     hashes.delete();
-    for (int i = 0; i < 24; i++) keys.push_back(sb.random_put(sb.rng.range(1, 40), sb.rng.range(0, 40)));
+    for (int i = 0; i < 24; i++) keys.push_back(sb.sized_put(1, 40, 0, 40));
     // a bucket filled past its slots and the stash, so that a rollback
     // restores stash entries and replaced slots
     for (int i = 0; i < 4 + STASH_ENTRIES + 2; i++) keys.push_back(sb.targeted_put(3, 5, 4));
@@ -1244,7 +1280,7 @@ module bpe_tb;
       sb.queue_puts(puts, 1, 0);
       repeat (400) begin
         lookup_queue.push_back(hashes[sb.rng.range(0, hashes.size() - 1)]);
-        @(posedge clk);
+        tick();
       end
       wait_lookups_done(4000);
     end
@@ -1259,7 +1295,7 @@ module bpe_tb;
       sb.queue_puts(puts, 0, 0);
       repeat (600) begin
         lookup_queue.push_back(hashes[sb.rng.range(0, hashes.size() - 1)]);
-        @(posedge clk);
+        tick();
       end
     end
     settle(50000);
@@ -1317,7 +1353,10 @@ module bpe_tb;
     for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(1, 0));
     sb.queue_puts(puts, 0, 0);
     sb.queue_puts('{sb.random_put(64, 2048)}, 0, 0);
-    sb.queue_puts('{sb.random_put(64, 2048), sb.random_put(1, 0)}, 1, 0);
+    puts.delete();
+    puts.push_back(sb.random_put(64, 2048));
+    puts.push_back(sb.random_put(1, 0));
+    sb.queue_puts(puts, 1, 0);
     settle(200000);
     check_known();
     check_counters();
@@ -1388,15 +1427,15 @@ module bpe_tb;
     sent = sb.log.finished.size();
     wait_host_idle(10000);
     sb.flush_after_batch();
-    repeat (sb.idle_timeout + FLUSH_MARGIN) @(posedge clk);
+    repeat (sb.idle_timeout + FLUSH_MARGIN) tick();
     flash_units_allowed = sent;
-    repeat (2000) @(posedge clk);
+    repeat (2000) tick();
     sync_counters();
     check_hashes('{hash});
     if (sb.units_seen != sent) fail($sformatf("%0d units sent, %0d allowed", sb.units_seen, sent));
     flash_units_allowed = -1;
     wait_log_out(20000);
-    repeat (50) @(posedge clk);
+    repeat (50) tick();
     check_hashes('{hash});
     check_log_registers();
 
@@ -1413,7 +1452,7 @@ module bpe_tb;
     sb.queue_to_unit_end(3);
     if (sb.log.position != UNIT_WORDS - 1) fail("the batch does not leave only word 1023 of its unit free");
     wait_log_out(20000);
-    repeat (2 * (sb.idle_timeout + FLUSH_MARGIN)) @(posedge clk);
+    repeat (2 * (sb.idle_timeout + FLUSH_MARGIN)) tick();
     check_log_registers();
     sb.queue_puts('{sb.random_put(6, 10)}, 0, 0);
     wait_log_out(20000);
@@ -1427,12 +1466,12 @@ module bpe_tb;
     foreach (puts[i]) replaced_hashes.push_back(sb.key_hash(puts[i].key, 8));
     sb.queue_puts(puts, 0, 0);
     wait_host_idle(10000);
-    repeat (400) @(posedge clk);
+    repeat (400) tick();
     sync_counters();
     check_hashes(replaced_hashes);
     flash_units_allowed = -1;
     wait_log_out(20000);
-    repeat (50) @(posedge clk);
+    repeat (50) tick();
     check_hashes(replaced_hashes);
 
     // stalls on the flash stream under traffic, with lookups throughout
@@ -1481,7 +1520,7 @@ module bpe_tb;
       puts.delete();
       for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(4, 0));
       sb.queue_puts(puts, batch % 17 == 16, 0);
-      while (sb.host_queue.size() > 3000) @(posedge clk);
+      while (sb.host_queue.size() > 3000) tick();
     end
     bulk = sb.known_hashes;
     settle(200000);
@@ -1532,10 +1571,10 @@ module bpe_tb;
       if (zone == 11 && old_zone == 10) check_hashes(bulk);
       if (zone == 15 && old_zone == 14) break;
       // entries of the zone being scrubbed may be found or missed
-      if (zone != 14 && sb.rng.chance(30)) lookup_queue.push_back(random_lookup_hash());
+      if (zone != 14 && sb.rng.chance(30)) lookup_queue.push_back(random_lookup_hash(sb.rng));
       else if (sb.rng.chance(30)) lookup_queue.push_back(filler_hashes[sb.rng.range(0, 15)]);
       old_zone = zone;
-      while (sb.host_queue.size() > 2000) @(posedge clk);
+      while (sb.host_queue.size() > 2000) tick();
     end
     for (int i = 0; i < 24; i++) sb.queue_puts('{filler[i % 16]}, 0, 0);
     poll_enable = 0;
@@ -1675,8 +1714,9 @@ module bpe_tb;
     // a batch of long values over several units, whose tail will be lost
     torn_unit = sb.units_closed() - (sb.units_seen - sb.captured.size());
     if (torn_unit < live_start) fail("the long batch starts before the live log");
-    sb.queue_puts('{sb.random_put(64, 2048), sb.random_put(64, 2048), sb.random_put(64, 2048),
-                    sb.random_put(64, 2048)}, 0, 0);
+    puts.delete();
+    for (int i = 0; i < 4; i++) puts.push_back(sb.random_put(64, 2048));
+    sb.queue_puts(puts, 0, 0);
     for (int i = 0; i < 3; i++) sb.queue_mixed_batch(0);
     settle(200000);
 
@@ -1765,7 +1805,7 @@ module bpe_tb;
     // committed before the cut stand and the one open at the cut is rolled
     // back.
     if (sb.log.position > 600) sb.queue_to_unit_end(2);
-    for (int i = 0; i < 3; i++) sb.queue_puts('{sb.random_put(sb.rng.range(1, 16), sb.rng.range(0, 16))}, 0, 0);
+    for (int i = 0; i < 3; i++) sb.queue_puts('{sb.sized_put(1, 16, 0, 16)}, 0, 0);
     puts.delete();
     for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(4, 8));
     cut_sequence = sb.log.next_sequence();
@@ -1797,7 +1837,7 @@ module bpe_tb;
     lookups_into_recovery = 1;
     for (int i = 0; i < 2; i++) sb.queue_mixed_batch(0);
     puts.delete();
-    for (int i = 0; i < 64; i++) puts.push_back(sb.random_put(sb.rng.range(8, 64), sb.rng.range(200, 400)));
+    for (int i = 0; i < 64; i++) puts.push_back(sb.sized_put(8, 64, 200, 400));
     sb.queue_puts(puts, 0, 0);
     in_flight = sb.batch_serial - 1;
     wait_batch_header(in_flight, 20000);
@@ -1828,7 +1868,7 @@ module bpe_tb;
       lookup_random_percent = 30;
       flash_stall_percent = 3;
       start_traffic(25, 5, 4000);
-      repeat (sb.rng.range(3000, 6000)) @(posedge clk);
+      repeat (sb.rng.range(3000, 6000)) tick();
       stop_traffic();
       if (round == 0) core_reset_pulse();
       else core_reset_with_frames();
@@ -1864,13 +1904,13 @@ module bpe_tb;
     recovery_window = 1;
     sb.recovery_flush = sb.log.open;
     reg_write(7'h01, 32'h2);
-    repeat (16) @(posedge clk);
+    repeat (16) tick();
     ports_closed = 1;
     for (int i = 0; i < sb.captured.size(); i++) sb.queue_rcv_unit(sb.captured[i], 255);
-    repeat (600) @(posedge clk);
+    repeat (600) tick();
     core_reset_pulse();
     wait_state(2'd0, 4000);
-    repeat (200) @(posedge clk);
+    repeat (200) tick();
     if (host_tready || lkup_req_ready) fail("ports open after a reset during recovery");
 
     // a core reset at each point of a ring access
@@ -1973,7 +2013,7 @@ module bpe_tb;
       flash_stall_percent = 2;
       poll_enable = (round % 2 == 0);
       start_traffic(12, 10, 3000);
-      repeat (sb.rng.range(1500, 4000)) @(posedge clk);
+      repeat (sb.rng.range(1500, 4000)) tick();
       next_sequence = sb.log.next_sequence() + 8;
       stop_polling();
       stop_traffic();
@@ -2059,6 +2099,9 @@ module bpe_tb;
 
     $display("%0d lookups checked, %0d of them against one state; %0d units checked; %0d core cycles",
              sb.lookups_checked, sb.lookups_exact, sb.units_seen, cycle);
+    // equal in every build of the bench when the stimulus is
+    $display("random sources end at %016h %016h %016h %016h %016h %016h %016h", sb.rng.state, host_rng.state,
+             flash_rng.state, lookup_rng.state, rcv_rng.state, traffic_rng.state, ring_reset_rng.state);
     if (!sb.finished) begin
       sb.finished = 1;
       $display("BENCH PASS");
