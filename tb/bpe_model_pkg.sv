@@ -1007,6 +1007,7 @@ package bpe_model_pkg;
       last_host_beat = 0;
       units_seen = 0;
       last_unit_done_cycle = 0;
+      last_rcv_beat = 0;
       capture_units = 0;
       lookups_checked = 0;
       lookups_exact = 0;

@@ -1660,6 +1660,81 @@ module bpe_tb;
     foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
   endtask
 
+  // a forged PUT record of value_words words and a 4-byte key
+  task automatic forge_put(log_model forged, int value_words);
+    put_t put;
+    bit [31:0] hash;
+    put = sb.random_put(4, 4 * value_words);
+    hash = sb.key_hash(put.key, 4);
+    void'(forged.put_record(hash, 4, put.vlen, put.key, put.value, -1));
+    sb.known_hashes.push_back(hash);
+  endtask
+
+  // a forged PUT record after which the record that follows words_after
+  // more words starts at the given word of a beat
+  task automatic forge_put_to_lane(log_model forged, int lane, int words_after);
+    int value_words;
+    value_words = ((lane - words_after - forged.position - 3) % 4 + 4) % 4 + 4 * sb.rng.range(0, 1);
+    forge_put(forged, value_words);
+  endtask
+
+  // Forges a unit with RESTART records at every word of a beat, each with
+  // records after it in the same unit. The engine writes RESTART only at
+  // word 2. In each round a batch whose CRC fails puts replay in the discard
+  // state, a RESTART that names another COMMIT is skipped, and one that
+  // names the last valid COMMIT ends the discard state. Then a RESTART
+  // outside the discard state rolls back the batch open before it.
+  task automatic forge_restarts(bit [31:0] first_sequence);
+    log_model forged;
+    bit [31:0] commit_crc;
+    bit [15:0] commit_id;
+    bit [18:0] commit_end;
+    forged = new();
+    forged.start(first_sequence);
+    for (int lane = 0; lane < 4; lane++) begin
+      int damaged_word;
+      log_unit damaged_unit;
+
+      // a committed batch
+      for (int i = 0; i < 2; i++) forge_put(forged, sb.rng.range(0, 6));
+      commit_id = 16'(sb.rng.next());
+      commit_crc = forged.end_record(0, commit_id, 2, -1);
+      commit_end = forged.offset();
+
+      // a batch whose first key word is flipped after its CRC is taken
+      damaged_unit = forged.current;
+      damaged_word = forged.position + 2;
+      forge_put(forged, sb.rng.range(0, 6));
+      forge_put_to_lane(forged, (lane + 1) % 4, 2);
+      void'(forged.end_record(0, 16'(sb.rng.next()), 2, -1));
+      if (damaged_unit != forged.current) fail("the forged batch to damage does not fit its unit");
+      damaged_unit.word[damaged_word] ^= 32'h0000_0001;
+
+      // in the discard state: a RESTART naming another COMMIT, then the
+      // one naming the last valid COMMIT, and a committed batch after it
+      forged.restart_record(1, commit_crc, commit_id, commit_end ^ 19'h4, commit_end ^ 19'h4);
+      forged.restart_record(1, commit_crc, commit_id, commit_end, commit_end);
+      forged.batch_crc = 32'hFFFFFFFF;
+      forge_put(forged, sb.rng.range(0, 6));
+      commit_id = 16'(sb.rng.next());
+      commit_crc = forged.end_record(0, commit_id, 1, -1);
+      commit_end = forged.offset();
+
+      // outside the discard state: an open batch that a RESTART ends, and a
+      // committed batch after it
+      forge_put(forged, sb.rng.range(0, 6));
+      forge_put_to_lane(forged, (lane + 2) % 4, 0);
+      forged.restart_record(1, commit_crc, commit_id, commit_end, commit_end);
+      forged.batch_crc = 32'hFFFFFFFF;
+      forge_put(forged, sb.rng.range(0, 6));
+      commit_id = 16'(sb.rng.next());
+      commit_crc = forged.end_record(0, commit_id, 1, -1);
+      commit_end = forged.offset();
+    end
+    forged.flush();
+    foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
+  endtask
+
   task automatic test_recovery();
     int torn_unit;
     int second_start;
@@ -1691,6 +1766,12 @@ module bpe_tb;
     check_known();
     forge_torn_first_batch(32'h0000_0380);
     recover(1);
+    check_known();
+    forge_restarts(32'h0000_03C0);
+    recover(1);
+    if (last_replay.ended_bad || last_replay.commits != 12)
+      fail($sformatf("the replay of RESTART records in mid-unit committed %0d batches, bad end %0d",
+                     last_replay.commits, last_replay.ended_bad));
     check_known();
     forge_log(32'h0000_0400, 1);
     live_start = sb.captured.size();
