@@ -1140,6 +1140,21 @@ package bpe_model_pkg;
     // a key whose hash selects the given bank and bucket
     // The search is bounded because a loop that takes no simulated time is
     // beyond the watchdog.
+    // A 4-byte key with the given hash and no value. Over four bytes the
+    // CRC is a bijection, so the key is found by running it backwards.
+    function put_t put_with_hash(bit [31:0] hash);
+      put_t put;
+      bit [31:0] state;
+      state = ~hash;
+      repeat (32) state = state[31] ? (((state ^ 32'h82F63B78) << 1) | 32'h1) : (state << 1);
+      state = ~state;
+      put.klen = 4;
+      put.vlen = 0;
+      for (int i = 0; i < 4; i++) put.key.push_back(state[8*i +: 8]);
+      if (key_hash(put.key, 4) != hash) fail($sformatf("no key found for hash %08h", hash));
+      return put;
+    endfunction
+
     function put_t targeted_put(int bank, int bucket, int vlen);
       put_t put;
       bit [31:0] hash;

@@ -1152,6 +1152,31 @@ module bpe_tb;
     settle(20000);
     check_known();
     check_log_registers();
+
+    // Over 65,535 replacements in one bucket of bank 0, whose count must
+    // stop at 0xFFFF. The slots and the stash are filled first, then new
+    // tags take turns, so that every update replaces the oldest slot.
+    begin
+      int fill;
+      int sent;
+      fill = SLOTS + STASH_ENTRIES - sb.final_bank(0).stash_used();
+      sent = 0;
+      while (sent < fill + 16'hFFFF + 8) begin
+        puts.delete();
+        for (int i = 0; i < 64; i++) begin
+          bit [11:0] tag;
+          tag = (sent < fill) ? 12'(sent + 1) : 12'(1000 + (sent - fill) % 100);
+          puts.push_back(sb.put_with_hash({9'd0, tag, 9'd200, 2'd0}));
+          sent++;
+        end
+        sb.queue_puts(puts, 0, 0);
+        while (sb.host_queue.size() > 3000) tick();
+      end
+    end
+    settle(400000);
+    if (sb.final_bank(0).replacements <= 16'hFFFF)
+      fail($sformatf("the bench's batches replace only %0d entries in bank 0", sb.final_bank(0).replacements));
+    check_log_registers();
   endtask
 
   // a put with a 4-byte key and no value whose key selects the given bank
@@ -2151,7 +2176,7 @@ module bpe_tb;
     #0;
     if (crc_of_bytes('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}) != 32'hE3069283)
       fail("the bench's CRC-32C misses its check value");
-    watchdog_us = (test_name == "capacity") ? 600.0 : (test_name == "workload") ? 400.0 : 200.0;
+    watchdog_us = (test_name == "capacity") ? 600.0 : (test_name == "workload" || test_name == "lookup_idle") ? 400.0 : 200.0;
     fork
       begin
         #(watchdog_us * 1000.0);
