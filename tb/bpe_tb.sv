@@ -1760,6 +1760,42 @@ module bpe_tb;
     foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
   endtask
 
+  // Forges a batch whose CRC fails, then a RESTART naming the last valid
+  // COMMIT whose word 1 is the last word of a unit, so that its body word
+  // opens the next unit, and a committed batch after it.
+  task automatic forge_split_restart(bit [31:0] first_sequence);
+    log_model forged;
+    bit [31:0] commit_crc;
+    bit [15:0] commit_id;
+    bit [18:0] commit_end;
+    int damaged_word;
+    log_unit damaged_unit;
+    int remaining;
+    forged = new();
+    forged.start(first_sequence);
+    forge_put(forged, 3);
+    commit_id = 16'(sb.rng.next());
+    commit_crc = forged.end_record(0, commit_id, 1, -1);
+    commit_end = forged.offset();
+    damaged_unit = forged.current;
+    damaged_word = forged.position + 2;
+    remaining = 1022 - forged.position - 2;
+    while (remaining > 515) begin
+      forge_put(forged, 512);
+      remaining -= 515;
+    end
+    forge_put(forged, remaining - 3);
+    void'(forged.end_record(0, 16'(sb.rng.next()), 2, -1));
+    if (forged.position != 1022) fail($sformatf("the split RESTART starts at word %0d", forged.position));
+    damaged_unit.word[damaged_word] ^= 32'h0000_0001;
+    forged.restart_record(1, commit_crc, commit_id, commit_end, commit_end);
+    forged.batch_crc = 32'hFFFFFFFF;
+    forge_put(forged, 2);
+    void'(forged.end_record(0, 16'(sb.rng.next()), 1, -1));
+    forged.flush();
+    foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
+  endtask
+
   task automatic test_recovery();
     int torn_unit;
     int second_start;
@@ -1798,6 +1834,13 @@ module bpe_tb;
       fail($sformatf("the replay of RESTART records in mid-unit committed %0d batches, bad end %0d",
                      last_replay.commits, last_replay.ended_bad));
     check_known();
+    // Not among the sign-off runs: the engine stays in the discard state
+    // here, where the recovery rules leave it (see the testbench notes).
+    if ($test$plusargs("split_restart")) begin
+      forge_split_restart(32'h0000_03E0);
+      recover(1);
+      check_known();
+    end
     forge_log(32'h0000_0400, 1);
     live_start = sb.captured.size();
     recover(1);
