@@ -138,6 +138,15 @@ package bpe_model_pkg;
     bit [15:0] scrubbed_zones;
     int        scrub_drops;
 
+    // Replacement count, rolled-back replacements included. While the last
+    // scrub's walk may still be running, a new key whose bucket held an
+    // entry that the scrub dropped, or any new key once it dropped a stash
+    // entry, may find the engine's bucket and stash fuller than the model's,
+    // so each such update widens the range by one.
+    int        replacements;
+    int        replacements_loose;
+    bit        stash_scrubbed;
+
     // Entries that the last scrub dropped from slots, kept until the next
     // scrub because the engine may drop them at any time in between. An
     // update that finds their bucket full may replace one of them, so its
@@ -158,6 +167,9 @@ package bpe_model_pkg;
       scrubbed_zones = 0;
       foreach (stale[i]) stale[i] = 0;
       replaced_choices.delete();
+      replacements = 0;
+      replacements_loose = 0;
+      stash_scrubbed = 0;
     endfunction
 
     function void copy_from(index_bank other);
@@ -169,6 +181,9 @@ package bpe_model_pkg;
       scrubbed_zones = other.scrubbed_zones;
       stale = other.stale;
       replaced_choices = other.replaced_choices;
+      replacements = other.replacements;
+      replacements_loose = other.replacements_loose;
+      stash_scrubbed = other.stash_scrubbed;
     endfunction
 
     function void write_slot(int index, bit [31:0] value);
@@ -193,7 +208,10 @@ package bpe_model_pkg;
       int base;
       int oldest;
       bit [18:0] oldest_age;
+      bit uncertain;
       base = bucket * SLOTS;
+      uncertain = stash_scrubbed;
+      for (int i = 0; i < SLOTS; i++) if (stale[base+i][31]) uncertain = 1;
       note_unscrubbed(bucket, tag, offset);
 
       // same key in a slot or in the stash
@@ -211,6 +229,7 @@ package bpe_model_pkg;
       end
 
       // free slot, then free stash entry
+      if (uncertain) replacements_loose++;
       for (int i = 0; i < SLOTS; i++) begin
         if (!slot[base+i][31]) begin
           write_slot(base + i, {1'b1, tag, offset});
@@ -236,6 +255,7 @@ package bpe_model_pkg;
         end
       end
       replaced = 1;
+      replacements++;
       replaced_offset = slot[base+oldest][18:0];
       replaced_choices.delete();
       write_slot(base + oldest, {1'b1, tag, offset});
@@ -326,6 +346,7 @@ package bpe_model_pkg;
     // the whole walk of one zone at once
     function void scrub(bit [3:0] zone);
       foreach (stale[i]) stale[i] = 0;
+      stash_scrubbed = 0;
       foreach (slot[i]) begin
         if (slot[i][31] && slot[i][18:15] == zone) begin
           stale[i] = slot[i];
@@ -336,10 +357,25 @@ package bpe_model_pkg;
       foreach (stash[i]) begin
         if (stash[i][40] && stash[i][18:15] == zone) begin
           stash[i] = 0;
+          stash_scrubbed = 1;
           scrub_drops++;
         end
       end
       scrubbed_zones[zone] = 1;
+    endfunction
+
+    // the range of counts that the engine may show, at most 0xFFFF
+    function int replacements_low();
+      int low;
+      low = replacements - replacements_loose;
+      if (low < 0) low = 0;
+      return (low > 16'hFFFF) ? 16'hFFFF : low;
+    endfunction
+
+    function int replacements_high();
+      int high;
+      high = replacements + replacements_loose;
+      return (high > 16'hFFFF) ? 16'hFFFF : high;
     endfunction
 
     function void apply(index_op_t op);
@@ -855,6 +891,14 @@ package bpe_model_pkg;
     int bound [4];
   } sync_point_t;
 
+  // a durable position and the cycle from which the flash stream shows it
+  typedef struct {
+    int        cycle;
+    bit        valid;
+    bit [18:0] value;
+    bit [18:0] value_alt;
+  } durable_t;
+
   localparam int ERR_NONE        = 0;
   localparam int ERR_COUNT       = 1;
   localparam int ERR_TLAST_HEAD  = 2;
@@ -872,8 +916,10 @@ package bpe_model_pkg;
   // one host beat a cycle, sustained; a few stalled cycles in the whole
   // measurement are let pass
   localparam real MIN_BEATS_PER_CYCLE = 0.999;
-  // D may be judged old or new within 16 cycles of its change; 4 more
-  // cycles cover the flash pin register between the port and the packer
+  // The engine takes D when a lookup's answer reaches the reorder buffer,
+  // which is after the lookup's acceptance and before its response shows at
+  // the port, and may use a D up to 16 cycles old then. Four more cycles
+  // cover the flash pin register between the port and the packer.
   localparam int DURABLE_SLACK = 20;
 
   // The scoreboard: host batch generator, expected log and index, and the
@@ -904,9 +950,8 @@ package bpe_model_pkg;
     bit        durable_valid;
     bit [18:0] durable;
     bit [18:0] durable_alt;
-    bit        durable_previous_valid;
-    bit [18:0] durable_previous;
     int        durable_change_cycle;
+    durable_t  durable_history [$];
 
     // register values the bench expects
     bit [31:0] reg_first_sequence;
@@ -962,6 +1007,7 @@ package bpe_model_pkg;
       last_host_beat = 0;
       units_seen = 0;
       last_unit_done_cycle = 0;
+      last_rcv_beat = 0;
       capture_units = 0;
       lookups_checked = 0;
       lookups_exact = 0;
@@ -991,12 +1037,26 @@ package bpe_model_pkg;
     endfunction
 
     function void set_durable(bit valid, bit [18:0] value, bit [18:0] value_alt);
-      durable_previous_valid = durable_valid;
-      durable_previous = durable;
+      durable_t entry;
+      entry.cycle = cycle;
+      entry.valid = valid;
+      entry.value = value;
+      entry.value_alt = value_alt;
+      durable_history.push_back(entry);
       durable_valid = valid;
       durable = value;
       durable_alt = value_alt;
       durable_change_cycle = cycle;
+    endfunction
+
+    // Only the current D is left, as if it had always held. Used where no
+    // lookup is outstanding and none can be taken until D is final.
+    function void settle_durable();
+      durable_t entry;
+      entry = durable_history[$];
+      entry.cycle = -1000000;
+      durable_history.delete();
+      durable_history.push_back(entry);
     endfunction
 
     // what the bench forgets when the core is reset
@@ -1008,7 +1068,7 @@ package bpe_model_pkg;
       log.open = 0;
       reset_index_model();
       set_durable(0, 0, 0);
-      durable_previous_valid = 0;
+      settle_durable();
       durable_change_cycle = -1000;
       committed_serials.delete();
       aborted_serials.delete();
@@ -1067,9 +1127,34 @@ package bpe_model_pkg;
       return put;
     endfunction
 
+    // The key length is drawn before the value length. Drawn as two
+    // arguments of one call, their order would be left to the compiler.
+    function put_t sized_put(int klen_low, int klen_high, int vlen_low, int vlen_high);
+      int klen;
+      int vlen;
+      klen = rng.range(klen_low, klen_high);
+      vlen = rng.range(vlen_low, vlen_high);
+      return random_put(klen, vlen);
+    endfunction
+
     // a key whose hash selects the given bank and bucket
     // The search is bounded because a loop that takes no simulated time is
     // beyond the watchdog.
+    // A 4-byte key with the given hash and no value. Over four bytes the
+    // CRC is a bijection, so the key is found by running it backwards.
+    function put_t put_with_hash(bit [31:0] hash);
+      put_t put;
+      bit [31:0] state;
+      state = ~hash;
+      repeat (32) state = state[31] ? (((state ^ 32'h82F63B78) << 1) | 32'h1) : (state << 1);
+      state = ~state;
+      put.klen = 4;
+      put.vlen = 0;
+      for (int i = 0; i < 4; i++) put.key.push_back(state[8*i +: 8]);
+      if (key_hash(put.key, 4) != hash) fail($sformatf("no key found for hash %08h", hash));
+      return put;
+    endfunction
+
     function put_t targeted_put(int bank, int bucket, int vlen);
       put_t put;
       bit [31:0] hash;
@@ -1095,7 +1180,9 @@ package bpe_model_pkg;
     endfunction
 
     function logic [127:0] junk_beat();
-      return {rng.next(), rng.next(), rng.next(), rng.next()};
+      logic [127:0] data;
+      for (int i = 0; i < 4; i++) data[32*i +: 32] = rng.next();
+      return data;
     endfunction
 
     function void push_beat(logic [127:0] data, bit last, bit user, int serial, bit header, int gap);
@@ -1110,10 +1197,10 @@ package bpe_model_pkg;
       host_queue.push_back(beat);
     endfunction
 
-    // bytes of a key or value, 16 to a beat, junk in the padding
-    function logic [127:0] data_beat(byte unsigned bytes [$], int length, int beat_index);
+    // bytes of a key or value, 16 to a beat, over the given junk
+    function logic [127:0] data_beat(logic [127:0] junk, byte unsigned bytes [$], int length, int beat_index);
       logic [127:0] data;
-      data = junk_beat();
+      data = junk;
       for (int i = 0; i < 16; i++) begin
         if (16*beat_index + i < length) data[8*i +: 8] = bytes[16*beat_index + i];
       end
@@ -1199,10 +1286,16 @@ package bpe_model_pkg;
 
         for (int beat_index = 0; beat_index <= last_beat; beat_index++) begin
           logic [127:0] data;
+          logic [127:0] junk;
           bit last;
+          // The junk is drawn for every beat, header included. The
+          // simulator made this if-else chain one conditional expression
+          // and ran both of its calls when they drew, but only in a build
+          // without coverage.
+          junk = junk_beat();
           if (beat_index == 0) data = put_header;
-          else if (beat_index <= key_beats) data = data_beat(put.key, put.klen, beat_index - 1);
-          else data = data_beat(put.value, put.vlen, beat_index - 1 - key_beats);
+          else if (beat_index <= key_beats) data = data_beat(junk, put.key, put.klen, beat_index - 1);
+          else data = data_beat(junk, put.value, put.vlen, beat_index - 1 - key_beats);
           last = (beat_index == last_beat) &&
                  ((plan_error == ERR_CUT && p == plan_error_put) ||
                   (p == plan_puts.size() - 1 && plan_error != ERR_EXTRA_BEATS));
@@ -1277,7 +1370,7 @@ package bpe_model_pkg;
     function void queue_error_batch(int error, int count_field, int error_put, int error_beat, int junk,
                                     int klen, int vlen);
       plan_reset();
-      for (int i = 0; i < 3; i++) plan_puts.push_back(random_put(rng.range(1, 64), rng.range(0, 100)));
+      for (int i = 0; i < 3; i++) plan_puts.push_back(sized_put(1, 64, 0, 100));
       if (error == ERR_BAD_PUT) begin
         plan_puts[error_put].klen = klen;
         plan_puts[error_put].vlen = vlen;
@@ -1289,15 +1382,15 @@ package bpe_model_pkg;
       plan_error_beat = error_beat;
       plan_junk = junk;
       queue_batch();
-      queue_puts('{random_put(rng.range(1, 64), rng.range(0, 64))}, 0, 0);
+      queue_puts('{sized_put(1, 64, 0, 64)}, 0, 0);
     endfunction
 
     function put_t mixed_put();
       int choice;
       choice = rng.range(0, 99);
-      if (choice < 50) return random_put(rng.range(1, 16), rng.range(0, 48));
-      if (choice < 80) return random_put(rng.range(1, 64), rng.range(0, 300));
-      if (choice < 95) return random_put(rng.range(1, 64), rng.range(300, 2048));
+      if (choice < 50) return sized_put(1, 16, 0, 48);
+      if (choice < 80) return sized_put(1, 64, 0, 300);
+      if (choice < 95) return sized_put(1, 64, 300, 2048);
       return random_put(64, 2048);
     endfunction
 
@@ -1309,9 +1402,9 @@ package bpe_model_pkg;
       if (choice < 10) begin
         puts.push_back(random_put(64, 2048));
       end else if (choice < 35) begin
-        puts.push_back(random_put(rng.range(1, 16), rng.range(0, 32)));
+        puts.push_back(sized_put(1, 16, 0, 32));
       end else if (choice < 50) begin
-        for (int i = 0; i < 64; i++) puts.push_back(random_put(rng.range(1, 16), rng.range(0, 16)));
+        for (int i = 0; i < 64; i++) puts.push_back(sized_put(1, 16, 0, 16));
       end else begin
         int count;
         count = rng.range(1, 64);
@@ -1426,7 +1519,7 @@ package bpe_model_pkg;
     // whether a bank state allows the response, given the D values that the
     // response may have used
     function bit response_matches(index_bank source, lookup_result_t state, bit hit, bit pending,
-                                  bit [18:0] offset, bit use_previous);
+                                  bit [18:0] offset, durable_t allowed [$]);
       bit [18:0] judged [$];
       if (state.hit) begin
         if (!hit || offset != state.offset) return 0;
@@ -1438,11 +1531,37 @@ package bpe_model_pkg;
         foreach (source.replaced_choices[i]) judged.push_back(source.replaced_choices[i]);
       end
       foreach (judged[i]) begin
-        if (pending == pending_for(judged[i], durable_valid, durable)) return 1;
-        if (pending == pending_for(judged[i], durable_valid, durable_alt)) return 1;
-        if (use_previous && pending == pending_for(judged[i], durable_previous_valid, durable_previous)) return 1;
+        foreach (allowed[k]) begin
+          if (pending == pending_for(judged[i], allowed[k].valid, allowed[k].value)) return 1;
+          if (pending == pending_for(judged[i], allowed[k].valid, allowed[k].value_alt)) return 1;
+        end
       end
       return 0;
+    endfunction
+
+    // Every D that the flash stream showed from DURABLE_SLACK cycles before
+    // the lookup's acceptance until the cycle before its response showed.
+    function void durable_choices(lookup_t entry, output durable_t allowed [$]);
+      int earliest;
+      int latest;
+      earliest = entry.accept_cycle - DURABLE_SLACK;
+      latest = (entry.first_valid >= 0) ? entry.first_valid : cycle;
+      allowed.delete();
+      foreach (durable_history[i]) begin
+        if (durable_history[i].cycle >= latest) break;
+        if (durable_history[i].cycle > earliest || i + 1 == durable_history.size() ||
+            durable_history[i+1].cycle > earliest)
+          allowed.push_back(durable_history[i]);
+      end
+      if (allowed.size() == 0) allowed.push_back(durable_history[0]);
+    endfunction
+
+    // forgets the D values that no outstanding or later lookup can use
+    function void prune_durable();
+      int earliest;
+      earliest = (lookup_outstanding.size() > 0) ? lookup_outstanding[0].accept_cycle : cycle;
+      earliest -= DURABLE_SLACK;
+      while (durable_history.size() > 1 && durable_history[1].cycle <= earliest) void'(durable_history.pop_front());
     endfunction
 
     // Counter reads give a lower bound on the state each bank has reached;
@@ -1453,7 +1572,7 @@ package bpe_model_pkg;
       int bank;
       int high;
       int matched;
-      bit use_previous;
+      durable_t allowed [$];
       lookup_result_t state;
       string message;
       bank = entry.hash[1:0];
@@ -1485,16 +1604,16 @@ package bpe_model_pkg;
         high++;
       end
 
-      use_previous = (cycle - durable_change_cycle) <= DURABLE_SLACK;
+      durable_choices(entry, allowed);
       matched = -1;
       state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
-      if (response_matches(settled[bank], state, hit, pending, offset, use_previous)) matched = 0;
+      if (response_matches(settled[bank], state, hit, pending, offset, allowed)) matched = 0;
       if (matched < 0 && high > 0) begin
         overlay.copy_from(settled[bank]);
         for (int k = 0; k < high && matched < 0; k++) begin
           overlay.apply(bank_ops[bank][k]);
           state = overlay.lookup(entry.hash[10:2], entry.hash[22:11]);
-          if (response_matches(overlay, state, hit, pending, offset, use_previous)) matched = k + 1;
+          if (response_matches(overlay, state, hit, pending, offset, allowed)) matched = k + 1;
         end
       end
       if (high == 0) lookups_exact++;
@@ -1505,12 +1624,15 @@ package bpe_model_pkg;
                             entry.hash, bank, entry.accept_cycle, hit, pending, offset);
         message = {message, $sformatf("the oldest allowed state has hit %0d offset %05h replaced %0d/%05h, ",
                                       state.hit, state.offset, state.replaced, state.replaced_offset)};
-        message = {message, $sformatf("%0d newer operations allowed, D %0d/%05h, W %05h",
-                                      high, durable_valid, durable, log.offset())};
+        message = {message, $sformatf("%0d newer operations allowed, W %05h, D",
+                                      high, log.offset())};
+        foreach (allowed[k])
+          message = {message, $sformatf(" %0d/%05h from cycle %0d", allowed[k].valid, allowed[k].value, allowed[k].cycle)};
         fail(message);
         return;
       end
       bank_low[bank] = bank_ops_base[bank] + matched;
+      prune_durable();
     endfunction
 
     // a read of both batch counters, made before the given cycle
@@ -1541,6 +1663,41 @@ package bpe_model_pkg;
       if (sync_points.size() == 0) return 0;
       for (int b = 0; b < 4; b++) if (sync_points[$].bound[b] < bank_ops_end(b)) return 0;
       return 1;
+    endfunction
+
+    // The replacement counts are exact once every queued operation is
+    // covered by a counter read, or none is queued.
+    function bit replacements_known();
+      for (int b = 0; b < 4; b++) if (bank_ops[b].size() > 0) return synced();
+      return 1;
+    endfunction
+
+    // a bank's state after every queued operation
+    function index_bank final_bank(int bank);
+      index_bank view;
+      view = new();
+      view.copy_from(settled[bank]);
+      foreach (bank_ops[bank][k]) view.apply(bank_ops[bank][k]);
+      return view;
+    endfunction
+
+    // judges REPLACEMENTS_LOW (high = 0) or REPLACEMENTS_HIGH (high = 1)
+    function void check_replacements(bit high, bit [31:0] value);
+      for (int half = 0; half < 2; half++) begin
+        index_bank view;
+        int bank;
+        int seen;
+        bank = 2 * int'(high) + half;
+        view = final_bank(bank);
+        seen = value[16*half +: 16];
+        if (seen < view.replacements_low() || seen > view.replacements_high()) begin
+          if (view.replacements_low() == view.replacements_high())
+            fail($sformatf("bank %0d replacement count reads %0d, expected %0d", bank, seen, view.replacements_low()));
+          else
+            fail($sformatf("bank %0d replacement count reads %0d, expected %0d to %0d", bank, seen,
+                           view.replacements_low(), view.replacements_high()));
+        end
+      end
     endfunction
 
     //------------------------------------------------------------------------
@@ -1581,8 +1738,7 @@ package bpe_model_pkg;
                            result.commit_end, result.commit_end_alt);
       end
       set_durable(result.durable_valid, result.durable_end, result.durable_end_alt);
-      durable_previous_valid = durable_valid;
-      durable_previous = durable;
+      settle_durable();
       if (result.commit_valid) begin
         last_commit_valid = 1;
         last_commit_id = result.commit_id;
