@@ -105,3 +105,22 @@ check-vt-fails: $(filter final-top final-packer,$(CHECKS_NEED))
 	@grep -q "^FAIL bank: SLVT 40.00%" $(CHECKS_DIR)/vt_bad/check.log \
 	  || { echo "check-vt-fails: the bank's share was not failed"; exit 1; }
 	@echo "check-vt-fails: the check failed on the bank at 40% SLVT, as it must"
+
+# Recovery of a forged log whose RESTART record opens at word 1022 of a unit
+# and ends in the next one, reached while replay discards. The interface's
+# recovery rules leave the discard state there; the engine stays in it, so
+# this run fails and stands in signoff/pending.
+BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
+  $(sort $(wildcard rtl/packer/*.sv)) $(sort $(wildcard rtl/top/*.sv)) tb/bpe_model_pkg.sv tb/bpe_tb.sv
+
+.PHONY: probe-split-restart
+probe-split-restart:
+	@mkdir -p $(CHECKS_DIR)/split_restart
+	@$(VERILATOR) --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --top-module bpe_tb \
+	  -Mdir $(CHECKS_DIR)/split_restart/obj $(BENCH_FILES) > $(CHECKS_DIR)/split_restart/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/split_restart/build.log; exit 1; }
+	@$(CHECKS_DIR)/split_restart/obj/Vbpe_tb +test=recovery +split_restart +period_ns=1.1494 \
+	  > $(CHECKS_DIR)/split_restart/run.log 2>&1; \
+	tail -3 $(CHECKS_DIR)/split_restart/run.log; \
+	tail -1 $(CHECKS_DIR)/split_restart/run.log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(CHECKS_DIR)/split_restart/run.log
