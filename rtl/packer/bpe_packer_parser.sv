@@ -199,7 +199,7 @@ module bpe_packer_parser (
     if (working) begin
       if (beat_bad_end || (entering && !beat_header_ok)) begin
         stream_end = 1'b1;
-      end else if (entering && (resync || (mode == PARSE_DISCARD))) begin
+      end else if (entering && resync) begin
         unit_entry = 1'b1;
       end else if (entering && cut_here) begin
         // The beat stays for a cycle, and the header at word 2 is then
@@ -651,11 +651,12 @@ module bpe_packer_parser (
             last_good_valid <= 1'b1;
           end
           if (record_cut) begin
-            header_word <= 10'd2;
-            split_hold  <= 1'b0;
-            body_is_put <= 1'b0;
-            batch_open  <= 1'b0;
-            put_count   <= '0;
+            header_word  <= 10'd2;
+            split_hold   <= 1'b0;
+            body_is_put  <= 1'b0;
+            restart_body <= 1'b0;
+            batch_open   <= 1'b0;
+            put_count    <= '0;
           end
 
           // split header
