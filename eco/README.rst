@@ -132,5 +132,5 @@ default 1) with ``eco/record.py``. The record names the base it started
 from and what it wrote, lists the edits and the touched share, and gives the
 slack of the base and of the round at both corners. It adds the figures of
 the ECO's sign-off run when ``build/signoff/bpe_LEVEL_eco/report.json``
-exists. The cause and the fix are written into the record by hand. Rounds
+exists. The cause and the fix follow as paragraphs of the record. Rounds
 are recorded when they run on the signed-off base.

@@ -29,5 +29,5 @@ earlier placed floorplans with 5 um channels.
 
 Each round of the 900 MHz ECO gets a record of its own,
 ``eco_LEVEL_roundN.rst``, written by ``make eco-record-LEVEL`` from the
-round's files (``eco/README.rst``, section Run records). The cause and the
-fix are added to it by hand.
+round's files (``eco/README.rst``, section Run records), with the cause and
+the fix as paragraphs after the generated part.

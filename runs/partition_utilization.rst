@@ -74,7 +74,7 @@ stage. WNS and hold are the flow's figures at global route, and for the final
 runs from the extracted SPEF read in one session for each corner. Overflow
 is the global router's count of tracks over the adjusted capacity. The
 experiments bank-grt-2 to bank-route-3 ran in a scratch copy of the flow with
-the outline settings changed by hand, so only their figures are kept. Every
+the outline settings changed in place, so only their figures are kept. Every
 figure rests on the macros' typical-only views and is an estimate.
 
 The global router still ends a few tens of tracks over its adjusted capacity
