@@ -41,9 +41,12 @@ eco_fast_libs_top = $(fast_CELL_LIBS) $(foreach level,$(TOP_PARTITIONS),$(call e
 eco_partition_views = $(foreach level,$(TOP_PARTITIONS),$(foreach view,.lef _SS.lib _TT.lib _FF.lib .gds,\
   $(call eco_view,$(level),$(view))))
 
-# The top is merged with the partitions' ECO layouts.
-eco_gds_args_top = ADDITIONAL_LEFS="$(abspath $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),.lef)))" \
-  ADDITIONAL_GDS="$(abspath $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),.gds)))"
+# The top is merged with the partitions' ECO layouts. The views replace the
+# partitions' own in the top's configuration, because a whole ADDITIONAL_LEFS
+# given here would also drop the RVT cells' LEF that the platform appends, and
+# the merge would then place every flipped RVT cell a row off.
+eco_gds_args_top = TOP_PARTITION_LEFS="$(abspath $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),.lef)))" \
+  TOP_PARTITION_GDS="$(abspath $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),.gds)))"
 
 # Environment of a round on level $(1)
 define eco_env
