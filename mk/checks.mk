@@ -121,5 +121,6 @@ probe-split-restart:
 	  || { tail -20 $(CHECKS_DIR)/split_restart/build.log; exit 1; }
 	@$(CHECKS_DIR)/split_restart/obj/Vbpe_tb +test=recovery +split_restart +period_ns=1.1494 \
 	  > $(CHECKS_DIR)/split_restart/run.log 2>&1; \
-	tail -3 $(CHECKS_DIR)/split_restart/run.log; \
-	tail -1 $(CHECKS_DIR)/split_restart/run.log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(CHECKS_DIR)/split_restart/run.log
+	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1; \
+	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1 | grep -q "^BENCH PASS" \
+	  && ! grep -q "BENCH FAIL" $(CHECKS_DIR)/split_restart/run.log
