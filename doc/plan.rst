@@ -61,8 +61,8 @@ The requirements estimated the engine at about 113,000 cells. The plan was
 sized from those estimates, and synthesis of the frozen RTL replaced them. The
 planned size of each level is now taken from that synthesis, rounded, and the
 locked cell limit of each level is twice it. The synthesized and
-placed counts below come from the sign-off runs of the build at commit
-``4058ecd`` (placed counts hold the clock tree, buffers and repair cells, but
+placed counts below come from the whole sign-off run full-1 at commit
+``c93cd67`` (placed counts hold the clock tree, buffers and repair cells, but
 not taps, fill or decap).
 
 .. list-table::
@@ -82,18 +82,18 @@ not taps, fill or decap).
    * - ``bpe_packer``
      - 20,000
      - 17,000
-     - 16,813
-     - 22,718
+     - 16,968
+     - 22,717
    * - ``bpe_top``, own logic
      - 13,000
      - 15,000
-     - 15,061
-     - 26,010
+     - 15,059
+     - 26,859
    * - engine
      - about 113,000
      - 64,000
-     - 62,938
-     - 91,876
+     - 63,091
+     - 92,724
 
 The engine also holds 40 memories, nine in each bank and four in the packer.
 
@@ -419,22 +419,22 @@ showed. The top is sized by its partitions, its columns and its channel.
      - build
    * - ``bpe_bank``
      - 93.366 x 65.880
-     - 54.3% (1,808.6 of 3,330.4 um2)
-     - bank-final-4
+     - 54.5% (1,813.9 of 3,330.4 um2)
+     - full-1
    * - ``bpe_packer``
      - 88.074 x 148.230
-     - 54.0% (3,744.3 of 6,931.5 um2)
-     - packer-final-7
+     - 54.5% (3,778.4 of 6,931.5 um2)
+     - full-1
    * - ``bpe_top``
      - 345.384 x 157.680 (2.19:1)
      - not held to 54%
-     - top-final-15
+     - full-1
 
 The bank came out 8.6 um narrower and 5.1 um lower than the planned 102 x 71
 um, because its pin channels are 3.5 um and not 5 and its cells are fewer. The
 top is 15.4 um wider and 8.3 um lower than planned. Its west column is 38.2
-um against the planned 24, because the top's own logic came to 14,881 cells
-and most of it sits there, and its channel and south corridor are 11.88 um
+um against the planned 24, because the top's own logic came to about 15,000
+cells and most of it sits there, and its channel and south corridor are 11.88 um
 each.
 
 Die

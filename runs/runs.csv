@@ -55,3 +55,9 @@ top-final-15,bpe_top,30545,final,not read,not read,not read,49,0,42098,top_signo
 hold-0,bpe_top,30545,final,not read,not read,not read,not read,0,42098,top_hold_views.rst
 hold-2,bpe_top,29926,final,not read,not read,not read,not read,not read,not read,top_hold_views.rst
 hold-1,bpe_top,25674,final,not read,not read,not read,not read,0,41720,top_hold_views.rst
+full-1,bpe_bank,10787,final,+31.3,0,+8.2,2,0,6151,full_signoff.rst
+full-1,bpe_packer,22717,final,+62.6,0,+7.5,66,0,13055,full_signoff.rst
+full-1,bpe_top,26859,final,+28.6,0,+9.9,292,0,54460,full_signoff.rst
+full-1-eco,bpe_bank,10787,eco,+25.2,0,+8.2,not read,0,6151,eco_bank_round1.rst
+full-1-eco,bpe_packer,22717,eco,+24.3,0,+7.5,not read,0,13055,eco_packer_round1.rst
+full-1-eco,bpe_top,26859,eco,+26.8,0,+9.9,not read,38472 cells out of place,54460,full_signoff.rst

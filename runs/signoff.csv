@@ -1,47 +1,93 @@
 name,figure,value
 bpe_bank,bench_beats_per_cycle,1
-bpe_bank,bench_cycles,95213
+bpe_bank,bench_cycles,87222
 bpe_bank,bench_idle_lookup_cycles,11
-bpe_bank,cell_area_um2,1797.63
+bpe_bank,cell_area_um2,1802.92
 bpe_bank,core_area_um2,2634.94
 bpe_bank,die_area_um2,6150.95
 bpe_bank,excepted_endpoints,0
 bpe_bank,exceptions,2
-bpe_bank,hold_slack_ns,0.005766
+bpe_bank,hold_slack_ns,0.008161
 bpe_bank,period_ns,1.1494
-bpe_bank,power_mw,57.4718
-bpe_bank,setup_slack_ns,0.055057
-bpe_bank,synth_cells,7611
-bpe_bank,timed_endpoints,12878
-bpe_bank,wire_length_um,100020
+bpe_bank,power_mw,16.0293
+bpe_bank,setup_slack_ns,0.031268
+bpe_bank,synth_cells,7766
+bpe_bank,timed_endpoints,12914
+bpe_bank,wire_length_um,101687
+bpe_bank_eco,bench_beats_per_cycle,1
+bpe_bank_eco,bench_cycles,87334
+bpe_bank_eco,bench_idle_lookup_cycles,11
+bpe_bank_eco,cell_area_um2,1802.79
+bpe_bank_eco,core_area_um2,2634.94
+bpe_bank_eco,die_area_um2,6150.95
+bpe_bank_eco,excepted_endpoints,0
+bpe_bank_eco,exceptions,2
+bpe_bank_eco,hold_slack_ns,0.008161
+bpe_bank_eco,period_ns,1.1111
+bpe_bank_eco,power_mw,16.1035
+bpe_bank_eco,setup_slack_ns,0.025211
+bpe_bank_eco,synth_cells,7766
+bpe_bank_eco,timed_endpoints,12914
+bpe_bank_eco,wire_length_um,101695
 bpe_packer,bench_beats_per_cycle,1
-bpe_packer,bench_cycles,95213
+bpe_packer,bench_cycles,87222
 bpe_packer,bench_idle_lookup_cycles,11
-bpe_packer,cell_area_um2,3721.25
+bpe_packer,cell_area_um2,3755.33
 bpe_packer,core_area_um2,5219.28
 bpe_packer,die_area_um2,13055.2
 bpe_packer,excepted_endpoints,0
 bpe_packer,exceptions,2
-bpe_packer,hold_slack_ns,0.005257
+bpe_packer,hold_slack_ns,0.007545
 bpe_packer,period_ns,1.1494
-bpe_packer,power_mw,30.0123
-bpe_packer,setup_slack_ns,0.052104
-bpe_packer,synth_cells,16826
-bpe_packer,timed_endpoints,23048
-bpe_packer,wire_length_um,188112
+bpe_packer,power_mw,24.752
+bpe_packer,setup_slack_ns,0.062558
+bpe_packer,synth_cells,16968
+bpe_packer,timed_endpoints,23056
+bpe_packer,wire_length_um,189671
+bpe_packer_eco,bench_beats_per_cycle,1
+bpe_packer_eco,bench_cycles,87334
+bpe_packer_eco,bench_idle_lookup_cycles,11
+bpe_packer_eco,cell_area_um2,3755.34
+bpe_packer_eco,core_area_um2,5219.28
+bpe_packer_eco,die_area_um2,13055.2
+bpe_packer_eco,excepted_endpoints,0
+bpe_packer_eco,exceptions,2
+bpe_packer_eco,hold_slack_ns,0.007495
+bpe_packer_eco,period_ns,1.1111
+bpe_packer_eco,power_mw,25.1554
+bpe_packer_eco,setup_slack_ns,0.024287
+bpe_packer_eco,synth_cells,16968
+bpe_packer_eco,timed_endpoints,23056
+bpe_packer_eco,wire_length_um,189662
 bpe_top,bench_beats_per_cycle,1
-bpe_top,bench_cycles,95213
+bpe_top,bench_cycles,87222
 bpe_top,bench_idle_lookup_cycles,11
-bpe_top,cell_area_um2,4353.02
+bpe_top,cell_area_um2,4047.96
 bpe_top,core_area_um2,53378.2
 bpe_top,die_area_um2,54460.1
 bpe_top,excepted_endpoints,324
 bpe_top,exceptions,10
-bpe_top,hold_slack_ns,0.016619
+bpe_top,hold_slack_ns,0.009857
 bpe_top,max_delays_ns,11.1494
 bpe_top,period_ns,1.1494
-bpe_top,power_mw,269.469
-bpe_top,setup_slack_ns,0.072594
-bpe_top,synth_cells,14876
+bpe_top,power_mw,98.0314
+bpe_top,setup_slack_ns,0.028632
+bpe_top,synth_cells,15059
 bpe_top,timed_endpoints,23856
-bpe_top,wire_length_um,199247
+bpe_top,wire_length_um,209371
+bpe_top_eco,bench_beats_per_cycle,1
+bpe_top_eco,bench_cycles,87334
+bpe_top_eco,bench_idle_lookup_cycles,11
+bpe_top_eco,cell_area_um2,4048.22
+bpe_top_eco,core_area_um2,53378.2
+bpe_top_eco,die_area_um2,54460.1
+bpe_top_eco,excepted_endpoints,324
+bpe_top_eco,exceptions,10
+bpe_top_eco,hold_slack_ns,0.009857
+bpe_top_eco,max_delays_ns,11.1111
+bpe_top_eco,period_ns,1.1111
+bpe_top_eco,power_mw,99.0362
+bpe_top_eco,setup_slack_ns,0.026829
+bpe_top_eco,synth_cells,15059
+bpe_top_eco,timed_endpoints,23856
+bpe_top_eco,wire_length_um,209379

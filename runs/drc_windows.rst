@@ -1,0 +1,48 @@
+DRC windows checked on the closing layouts
+==========================================
+
+Sign-off's DRC on ASAP7 runs the deck on a random draw of each die's 10 um
+windows (36 of the bank's 70, 36 of the packer's 135, 112 of the top's 560)
+and says how many it ran, not which. ``--seed`` draws others. We ran further
+draws with ``signoff run signoff/bpe_LEVEL.toml --only drc --seed N`` on the
+layouts of the whole sign-off run full-1 and counted the different windows
+with ``flow/drc_windows.py``, which knows a window by its layers' shape counts
+and extents. Every draw passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - level
+     - draws
+     - windows checked
+     - share
+   * - ``bpe_bank``
+     - sign-off's own and seeds 1 to 9
+     - 61 of 70
+     - 87.1%
+   * - ``bpe_packer``
+     - sign-off's own and seeds 1 to 12
+     - 98 of 135
+     - 72.6%
+   * - ``bpe_top``
+     - sign-off's own and seed 1
+     - 162 of 560
+     - 28.9%
+
+The bank's draws ran on the build of commit ``4058ecd``, whose bank DEF is
+byte for byte the one that full-1 built. The packer's and the top's ran on
+full-1's own layouts. A top draw takes about 45 minutes on three cores, so
+the top has the smallest share.
+
+The draws do not look uniform. On the bank nine windows were still unseen
+after ten draws, where uniform draws of 36 in 70 would leave fewer than one
+unseen. Which windows the deck favours was not found. Not every window of
+any level has been checked, and the ECO layouts have only the draws of their
+own sign-off runs.
+
+::
+
+  bank: 36 windows a draw; 47, 54, 54, 56, 57, 59, 60, 60, 61 after seeds 1 to 9
+  packer: 36 windows a draw; 86 after seeds 1 to 6, 98 after 1 to 12
+  top: 112 windows a draw; 162 after seed 1

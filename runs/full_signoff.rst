@@ -1,0 +1,134 @@
+Whole sign-off run full-1
+=========================
+
+One ``make signoff`` call at commit ``c93cd67``, from a clean checkout with
+an empty build folder. It rebuilt every level and its ECO round from the RTL,
+ran sign-off on the three base and the three ECO configurations with
+``--record``, and then the project's own checks. Every figure rests on the
+memories' typical-only views and is an estimate.
+
+::
+
+  SIGNOFF PASS bpe_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF FAIL bpe_top_eco (not signed off): 27 passed; failed: drc, lvs; not applicable: lock, antenna, rebuilt, faults, record
+  failed: signoff-bpe_top_eco probe-split-restart
+  signoff: 22 passed, 2 failed
+
+``lock`` had nothing to compare in the clean checkout, which has no lock
+folder beside it. In the working checkout the base configurations passed it in
+the runs bank-phys, packer-phys and top-phys at commit ``4058ecd``
+(``PASS lock 2 of 2 items passed``).
+
+What changed since the first full pass
+--------------------------------------
+
+The bench was brought to the register map with REPLACEMENTS_LOW and
+REPLACEMENTS_HIGH, judges D when an answer reaches the reorder buffer, and
+draws the same random traffic in the coverage build (see the testbench
+notes). A forged-log probe then found that the recovery parser, while
+discarding, resumed at every unit's first record position and so missed a
+RESTART whose body word opens the next unit, against the interface's
+recovery rules. Commit ``5de0d82`` mends the parser. The packer grew from
+16,813 to 16,968 synthesized cells with it and still met 1149.4 ps with
++62.6 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (sign-off)
+     - bank
+     - packer
+     - top
+   * - setup at SS, 1149.4 ps
+     - +31.3 ps
+     - +62.6 ps
+     - +28.6 ps
+   * - hold, worst corner
+     - +8.2 ps
+     - +7.5 ps
+     - +9.9 ps
+   * - setup at SS, ECO at 1111.1 ps
+     - +25.2 ps
+     - +24.3 ps
+     - +26.8 ps
+   * - power, workload at TT
+     - 16.0 mW
+     - 24.8 mW
+     - 98.0 mW (engine)
+   * - static drop, VDD and VSS
+     - 0.10%, 0.11%
+     - 0.13%, 0.14%
+     - 0.75%, 0.52%
+   * - lines and branches
+     - 100%, 99.2%
+     - 99.3%, 97.3%
+     - 99.2%, 97.5%
+   * - mutants (control)
+     - 28 of 30 (18 of 20)
+     - 28 of 30 (19 of 20)
+     - 30 of 30 (20 of 20)
+   * - placed cells
+     - 10,787
+     - 22,717
+     - 26,859
+
+The top's drop on VDD rose from 0.45% (its sign-off timing and power run on
+the build of ``4058ecd``) to 0.75%, because the new bench's workload gives
+other activity. It stays under the top's 2.3% share.
+
+Project checks::
+
+  CLOCK PASS SS: insertion 420.8 ps, skew 69.8 ps
+  CLOCK PASS FF: insertion 260.7 ps, skew 41.2 ps
+  FLAT PASS func SS: setup 21.6 ps, hold 25.2 ps
+  FLAT PASS func FF: setup 275.8 ps, hold 8.6 ps
+  FLAT PASS func SS: setup 13.8 ps, hold 25.3 ps      (ECO, 1111.1 ps)
+  PASS overall: SLVT 0.00% (0 of 92724 cells, bank x4), LVT 29.28%, RVT 70.72%
+  PASS top flops of bpe_top on a chain: 5584 of 5584
+  PASS top: 46 of 29821 base instances touched (0.15%; 0 added, 0 removed, 11 resized, 35 swapped, 3 moved)
+  utilization 54.5% (1813.9 um2 of 3330.4 um2)        (bank)
+  utilization 54.5% (3778.4 um2 of 6931.5 um2)        (packer)
+
+The top's ECO layout
+--------------------
+
+Until the packer changed, the top's ECO round found nothing to mend and its
+DEF equalled the base's. With the new packer the base top missed 1111.1 ps
+by 15.0 ps in the flow, and the round resized or swapped 46 instances. Its
+DRC and LVS then failed::
+
+  fail gds/cells: 38472 cells differ between the GDS and the database:
+    FILLER_101_105 (FILLER_ASAP7_75t_R) is not at its place in the GDS, ...
+  fail rule/ACTIVE.S.2A: 7978 of 'Min. horizontal spacing between ACTIVE layers ...'
+
+The DEF places ``FILLER_101_105`` flipped (FS) at (6.750, 28.350) um. The
+ECO's GDS has it mirrored at the same origin, a row lower than the base's
+GDS. The merge had logged ``Macro not found in LEF file`` for every RVT
+cell: the ECO stage gave the merge the partitions' ECO LEFs as the whole
+``ADDITIONAL_LEFS``, which pushed out the RVT cells' LEF that the platform
+appends, so the layout tool took each RVT cell as an empty macro and could
+not offset flipped ones by their height. The bank's and the packer's rounds
+pass no LEFs and were not affected.
+
+Commit ``934085b`` gives the ECO views through the top's own
+``TOP_PARTITION_LEFS`` and ``TOP_PARTITION_GDS``, so the platform's list
+stays whole. A rebuilt round on full-1's databases gave the same DEF, a
+merge without the warning, and sign-off's LVS passed on its GDS (run
+ecotest-lvs, ``--only lvs``)::
+
+  PASS  lvs          7 of 7 items passed, 337 s
+
+The same commit removes the pending row for the top ECO's ``frozen`` check,
+which now judges a round with edits and passed in full-1. The whole run
+full-2 at ``934085b`` is the one that must close the top's ECO.
+
+The split-RESTART probe's step failed although its run ended in
+``BENCH PASS``, because the step read the log's last line, where the
+simulator prints its closing report. Commit ``0b30823`` reads the last
+BENCH line. Full-2 predates that commit, so its probe step fails the same
+way.
