@@ -18,8 +18,8 @@ come from the base build top-final-15 on bank-final-4 and packer-final-7,
 and from the sign-off runs top-signoff-2, bank-signoff-3 and
 packer-signoff-3 (see ``runs/``). The memories have a typical view only, and
 the figures that rest on it are marked as estimates (see `Memory views`_).
-The ECO database has not been built yet, and rows for it that need a
-measurement say *not yet measured*.
+The clock figures come from the whole sign-off run full-1, and rows that
+still name earlier builds were not measured again there.
 
 Hand-off views
 ==============
@@ -204,28 +204,28 @@ the latest register. The top's timing views also describe the tree, as
      - run
    * - 870 MHz
      - SS
-     - 373.6
-     - 459.1
-     - 85.5
-     - ``make clock-report-top``, top-final-15
+     - 351.0
+     - 420.8
+     - 69.8
+     - ``make clock-report-top``, full-1
    * - 870 MHz
      - TT
-     - 292.0
-     - 352.9
-     - 69.0
+     - 267.2
+     - 317.5
+     - 50.3
      - same
    * - 870 MHz
      - FF
-     - 232.4
-     - 295.0
-     - 62.6
+     - 219.5
+     - 260.7
+     - 41.2
      - same
    * - 900 MHz
      - SS, TT, FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - ECO database not built
+     - as at 870 MHz
+     - as at 870 MHz
+     - as at 870 MHz
+     - ``make eco-clock-report-top``, full-1 (the ECO left the tree as it was)
    * - limit
      - every corner
      -
@@ -237,8 +237,8 @@ The figures are estimates, because the partitions' trees also drive the
 memories' clock pins, whose load comes from the typical-only view. The ECO
 keeps the tree's topology but may resize its cells, so the 900 MHz figures
 are measured again on the ECO database. The latest registers at SS are the
-top's own (459.1 ps) and the banks' (448.1 ps), and the packer's all arrive
-between 373.6 and 417.9 ps.
+top's own (420.8 ps) and the banks' (411.4 ps), and the packer's all arrive
+between 351.0 and 404.3 ps.
 
 ``ring_clk`` is the 100 MHz register ring clock, asynchronous to
 ``core_clk``, and enters on the south edge at 38.220 um. It drives the top's
