@@ -2,6 +2,7 @@
 """Stage stamps: the hash of the content of a stage's input files."""
 
 import hashlib
+import os
 import sys
 from pathlib import Path
 
@@ -12,7 +13,10 @@ def digest(files):
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stamp.py: input {name} is missing")
-        total.update(name.encode() + b"\0")
+        # Absolute names are keyed from the checkout, so a build folder
+        # shared between clones at other paths stays valid
+        key = os.path.relpath(name) if os.path.isabs(name) else name
+        total.update(key.encode() + b"\0")
         total.update(hashlib.sha256(path.read_bytes()).digest())
     return total.hexdigest()
 
