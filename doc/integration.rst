@@ -14,12 +14,11 @@ ports, formats and registers are specified in *Batch-put engine: ports and
 registers*.
 
 Figures below name the run that made them. Unless a row says otherwise they
-come from the base build top-final-15 on bank-final-4 and packer-final-7,
-and from the sign-off runs top-signoff-2, bank-signoff-3 and
-packer-signoff-3 (see ``runs/``). The memories have a typical view only, and
-the figures that rest on it are marked as estimates (see `Memory views`_).
-The clock figures come from the whole sign-off run full-1, and rows that
-still name earlier builds were not measured again there.
+come from the whole sign-off run full-2 at commit ``934085b``, which rebuilt
+every level and its ECO from a clean checkout and signed off all six
+configurations (see ``runs/``). Rows that still name top-final-15 were not
+measured again in full-2. The memories have a typical view only, and the
+figures that rest on it are marked as estimates (see `Memory views`_).
 
 Hand-off views
 ==============
@@ -86,7 +85,7 @@ bound.
 Outline and pins
 ================
 
-The block is 345.384 by 157.680 um (2.19 to 1, top-final-15). Signals are
+The block is 345.384 by 157.680 um (2.19 to 1, full-2). Signals are
 routed on M1 to M7, and the power mesh is on M8 and M9. The abstract blocks
 M1 to M9 over the whole die, so the parent routes over the block only on M10
 and above.
@@ -94,8 +93,8 @@ and above.
 Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east
 edges and on M5 on the north and south edges, with their centres at least
 0.096 um apart (two M4 or M5 tracks). Positions are taken from the routed DEF
-of top-final-15 and the abstract written from it, in um from the south-west
-corner along the edge.
+of full-2, in um from the south-west corner along the edge. The ECO's DEF
+places every pin at the same point.
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +109,17 @@ corner along the edge.
      - ``host_tdata``
      - M4
      - 128
-     - 6.636 to 36.492
+     - 6.156 to 32.844
    * - west
      - ``host_tvalid``, ``host_tready``, ``host_tlast``, ``host_tuser``
      - M4
      - 4
-     - 36.108 to 37.548
+     - 29.964 to 33.612
    * - west
      - ``lkup_*`` and ``lkup_req_hash[22:0]``
      - M4
      - 48
-     - 80.172 to 87.276
+     - 73.644 to 93.036
    * - west
      - ``host_tkeep``, ``lkup_req_hash[31:23]`` (not read)
      - M4
@@ -130,12 +129,12 @@ corner along the edge.
      - ``rcv_*``
      - M4
      - 131
-     - 5.004 to 38.412
+     - 4.716 to 36.876
    * - east
      - ``flash_*``
      - M4
      - 131
-     - 39.468 to 64.236
+     - 38.412 to 63.468
    * - south
      - ``clk``
      - M5
@@ -157,18 +156,18 @@ corner along the edge.
        (``u_bank3``)
      - M5
      - 16
-     - 41.196 to 226.188
+     - 41.196 to 225.900
    * - north
      - ``scan_in``, ``scan_out`` bits 22:20 (top, ``core_clk``)
      - M5
      - 6
-     - 19.692 to 38.220
+     - 17.964 to 38.220
    * - north
      - ``scan_in``, ``scan_out`` bits 3:0 (``u_bank0``) and 7:4
        (``u_bank1``)
      - M5
      - 16
-     - 41.196 to 226.188
+     - 41.196 to 225.900
    * - north
      - ``scan_in``, ``scan_out`` bits 19:16 (``u_packer``)
      - M5
@@ -178,7 +177,8 @@ corner along the edge.
 ``VDD`` and ``VSS`` are pins of the abstract on every layer of the grid. The
 parent connects to the M9 straps, which run north-south, 0.98 um wide,
 alternating between the rails every 1.5 um, so each rail has a strap every
-3.0 um from x = 4.79 um to 344.77 um. M8 carries the same pattern east-west.
+3.0 um, centred at x = 3.78 um to 342.78 um for VSS and 5.28 um to
+344.28 um for VDD. M8 carries the same pattern east-west.
 
 Clock
 =====
@@ -207,7 +207,7 @@ the latest register. The top's timing views also describe the tree, as
      - 351.0
      - 420.8
      - 69.8
-     - ``make clock-report-top``, full-1
+     - ``make clock-report-top``, full-2
    * - 870 MHz
      - TT
      - 267.2
@@ -225,7 +225,7 @@ the latest register. The top's timing views also describe the tree, as
      - as at 870 MHz
      - as at 870 MHz
      - as at 870 MHz
-     - ``make eco-clock-report-top``, full-1 (the ECO left the tree as it was)
+     - ``make eco-clock-report-top``, full-2 (the ECO left the tree as it was)
    * - limit
      - every corner
      -
@@ -366,8 +366,8 @@ Scan
 
 There are 24 chains of mux-D scan flops, each inside one level. Every flop is
 ``SDFH``, which has only an inverted output, and every chain inverts. The
-lengths were traced and shifted on the routed netlists of bank-final-4,
-packer-final-7 and top-final-15 (``make check-scan``).
+lengths were traced and shifted on the routed netlists of full-2
+(``make check-scan``).
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,8 @@ packer-final-7 and top-final-15 (``make check-scan``).
 
 The longest chain takes 1,835 shift cycles, 18.35 us at 100 MHz. Clock gates
 open while ``scan_en`` is high. The same chains serve the ECO database,
-because the ECO adds no flop and keeps the scan order.
+because the ECO adds no flop and keeps the scan order, and ``make
+eco-check-scan`` in full-2 found the same lengths there.
 
 Power
 =====
@@ -430,39 +431,42 @@ the middle of each of the partition's M6 supply pins.
      - run
    * - ``bpe_bank``
      - 4
-     - 57.5
-     - 56.3
-     - 82.1
-     - bank-signoff-3
+     - 16.0
+     - 14.9
+     - 22.9
+     - full-2
    * - ``bpe_packer``
      - 1
-     - 30.0
-     - 22.0
-     - 42.9
-     - packer-signoff-3
+     - 24.8
+     - 16.7
+     - 35.4
+     - full-2
    * - ``bpe_top``'s own cells
      - 1
-     - 9.6
+     - 9.2
      - 0
-     - 13.7
-     - top-signoff-2
+     - 13.1
+     - full-2
    * - engine
      -
-     - 269.5
-     - 247.2
-     - 385
-     - top-signoff-2
+     - 98.0
+     - 76.4
+     - 140
+     - full-2
    * - engine at 900 MHz
      -
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - ECO database not built
+     - 99.0
+     - 76.7
+     - 141
+     - full-2, ``bpe_top_eco``
 
 All of these are estimates, because the memories' share is what sign-off
 takes from their typical Liberty views and the specification's figures (1.5
 mW per 128x64, 1.0 mW per 64x64 and 3 mW per 256x128 macro). On average each
-bump carries 18.3 mA of the engine's 385 mA.
+bump carries 6.7 mA of the engine's 140 mA. At 900 MHz a bank draws 16.1 mW
+and the packer 25.2 mW in their own ECO runs. The engine draws 1.0% more
+than at 870 MHz. The power of its standard cells grows with the clock, by
+3.4%, but the memories' figures hardly change.
 
 .. list-table::
    :header-rows: 1
@@ -475,30 +479,61 @@ bump carries 18.3 mA of the engine's 385 mA.
      - run
    * - ``bpe_top`` (870 MHz)
      - 2.3%
-     - 2.69% (18.8 mV), open
-     - 1.86% (13.0 mV)
-     - top-signoff-2
+     - 0.75% (5.27 mV)
+     - 0.52% (3.63 mV)
+     - full-2
    * - ``bpe_bank`` (870 MHz)
      - 0.7%
-     - 0.52%
-     - 0.54%
-     - bank-signoff-3
+     - 0.10%
+     - 0.11%
+     - full-2
    * - ``bpe_packer`` (870 MHz)
      - 0.7%
-     - 0.16%
      - 0.13%
-     - packer-signoff-3
-   * - all levels (900 MHz)
-     - as above
-     - not yet measured
-     - not yet measured
-     - ECO database not built
+     - 0.14%
+     - full-2
+   * - ``bpe_top`` (900 MHz)
+     - 2.3%
+     - 0.76% (5.29 mV)
+     - 0.52% (3.65 mV)
+     - full-2, ``bpe_top_eco``
+   * - ``bpe_bank`` (900 MHz)
+     - 0.7%
+     - 0.10%
+     - 0.11%
+     - full-2, ``bpe_bank_eco``
+   * - ``bpe_packer`` (900 MHz)
+     - 0.7%
+     - 0.13%
+     - 0.15%
+     - full-2, ``bpe_packer_eco``
 
 The drops are estimates, as the currents are. The top's worst point on VDD
-lies at the middle of ``u_bank1``'s M6 supply pins, where sign-off draws the
-bank's whole current. It is over the top's share and is listed as open in
-``signoff/pending``. At 900 MHz the dynamic part of the current should grow
-with the clock, by about 3.4%.
+lies at the middle of ``u_bank1``'s M6 supply pins, and on VSS at
+``u_bank0``'s, where sign-off draws the bank's whole current. The top's
+worst drop and the worst partition's add up to less than 0.91% in either SKU,
+against the 3% limit.
 
 Memory views
-=====
+============
+
+The kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64`` (in each bank) and
+``fakeram_256x128`` (in the packer) have one Liberty view, at typical
+(``tt_1.0_25.0``, 0.7 V, 25 C). It stands in at SS and FF, and the
+partitions' constraints derate the memories' cell delays by 10% (0.90 early,
+1.10 late) instead of the 5% that every other cell gets. The following rest
+on that view and are estimates in both SKUs:
+
+* every SS and FF timing figure of a path to, from or through a memory, in
+  each partition's own timing and in the flat timing of the block (setup
+  +21.6 ps at SS and hold +8.6 ps at FF at 870 MHz, and +13.8 ps and +8.6 ps
+  at 900 MHz, ``make flat-timing-top`` and ``make eco-flat-timing-top`` in
+  full-2);
+* the clock insertion and skew in `Clock`_, because the trees drive the
+  memories' clock pins;
+* the partitions' power, and so every current and drop in `Power`_.
+
+Every port of the block and of each partition starts or ends at a register,
+so no boundary arc of a timing view runs through a memory. The kit gives
+the memories as abstracts, so the delivered GDS holds them as empty cells,
+and their layout must be merged by whoever supplies them.
