@@ -16,8 +16,8 @@ registers*.
 Figures below name the run that made them. Unless a row says otherwise they
 come from the whole sign-off run full-2 at commit ``934085b``, which rebuilt
 every level and its ECO from a clean checkout and signed off all six
-configurations (see ``runs/``). Rows that still name top-final-15 were not
-measured again in full-2. The memories have a typical view only, and the
+configurations (see ``runs/``). The hand-off figures come from ``make
+handoff`` on full-2's build. The memories have a typical view only, and the
 figures that rest on it are marked as estimates (see `Memory views`_).
 
 Hand-off views
@@ -70,11 +70,12 @@ Each SDC is written by the layout tool from the level's file in
 taken as built, so it needs no environment variable and no helper script. A
 port delay there counts from the clock at one register of the block, named by
 ``-reference_pin``, the register whose arrival lies nearest the mean arrival
-at SS. In the base hand-off of top-final-15 every SDC was read back into
+at SS. In both hand-offs of full-2's build every SDC was read back into
 OpenSTA with its level's netlist, SPEF and SS views, without an error. In
 ``shift``, OpenSTA then reports the registers behind clock gates as
-unconstrained (6,555 endpoints at the top), because it stops the clock at a
-clock gate whose test enable is held at 1. Sign-off times those registers.
+unconstrained (2,817 endpoints in the bank, 6,127 in the packer and 6,555 at
+the top, in both SKUs), because it stops the clock at a clock gate whose test
+enable is held at 1. Sign-off times those registers.
 
 The timing view writer leaves out exceptions with ``-to`` or ``-through``.
 In the top these are the bounds between ``ring_clk`` and ``core_clk``. They
@@ -242,8 +243,9 @@ between 351.0 and 404.3 ps.
 
 ``ring_clk`` is the 100 MHz register ring clock, asynchronous to
 ``core_clk``, and enters on the south edge at 38.220 um. It drives the top's
-79 ring registers. The top's SS timing view (``views-top`` on top-final-15)
-gives its tree 91 to 165 ps, over the input slews of the table. In scan shift
+79 ring registers. The top's SS timing view (``views-top`` on full-2's
+build) gives its tree 118 to 172 ps on the rising edge, over the input slews
+of the table (0 to 318 ps). In scan shift
 both clocks run at 100 MHz with ``scan_en`` high.
 
 Port budgets
