@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 
-def digest(files):
+def digest(files, relative=True):
     total = hashlib.sha256()
     for name in files:
         path = Path(name)
@@ -15,7 +15,7 @@ def digest(files):
             sys.exit(f"stamp.py: input {name} is missing")
         # Absolute names are keyed from the checkout, so a build folder
         # shared between clones at other paths stays valid
-        key = os.path.relpath(name) if os.path.isabs(name) else name
+        key = os.path.relpath(name) if relative and os.path.isabs(name) else name
         total.update(key.encode() + b"\0")
         total.update(hashlib.sha256(path.read_bytes()).digest())
     return total.hexdigest()
@@ -34,7 +34,8 @@ def main():
     missing = [name for name in files if not Path(name).is_file()]
     if missing:
         return 1
-    if stamp.read_text().strip() != digest(files):
+    # Stamps saved before the names were keyed from the checkout still count
+    if stamp.read_text().strip() not in (digest(files), digest(files, relative=False)):
         return 1
     print(f"{stamp.stem}: inputs unchanged, {stamp.parent} is kept")
     return 0
