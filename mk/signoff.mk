@@ -66,7 +66,7 @@ handoff_modes := func shift
 handoff_signoff = $(sort $(SIGNOFF_OUT) $(BUILD)/signoff)
 
 .PHONY: handoff handoff-base handoff-eco views-top do-views-top
-.PHONY: $(foreach level,$(handoff_levels),handoff-eco-views-$(level) do-handoff-eco-views-$(level))
+.PHONY: handoff-eco-views-top do-handoff-eco-views-top
 
 # Databases, views and their stages
 handoff_period_base = $(BASE_PERIOD_PS)
@@ -77,24 +77,31 @@ handoff_database_stage_base = final-$(1)
 handoff_database_stage_eco = eco
 handoff_database_stamp_base = $(BUILD)/$(1)/final.stamp
 handoff_database_stamp_eco = $(firstword $(wildcard $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/eco/*.stamp) -)
+# The ECO SKU's partitions ship the views that the top's ECO was built and
+# signed off with. Only the top's own ECO views are written here.
 handoff_views_base = $(BUILD)/$(1)/views
-handoff_views_eco = $(BUILD)/$(1)/eco_views
+handoff_views_eco = $(if $(filter top,$(1)),$(BUILD)/top/eco_views,$(BUILD)/$(1)/eco/views)
 handoff_views_stage_base = views-$(1)
-handoff_views_stage_eco = handoff-eco-views-$(1)
+handoff_views_stage_eco = $(if $(filter top,$(1)),handoff-eco-views-top,eco-views-$(1))
 handoff_views_stamp_base = $(BUILD)/$(1)/views.stamp
-handoff_views_stamp_eco = $(BUILD)/$(1)/eco_views.stamp
+handoff_views_stamp_eco = $(if $(filter top,$(1)),$(BUILD)/top/eco_views.stamp,$(BUILD)/$(1)/eco/views.stamp)
+
+# Constraints of each SKU. The ECO's keep the base's setup uncertainty of
+# 34.5 ps, which the frozen files alone would lower to 3% of the new period.
+handoff_constraints_base = $($(1)_SDC)
+handoff_constraints_eco = eco/constraints/$($(1)_TOP).sdc
 
 # Libraries beside the cells: the memories in a partition, the partitions'
 # views at the top
 handoff_libs_base = $(if $(filter top,$(1)),$(call top_libs,$(2)),$(call macro_libs,$($(1)_MACROS)))
-handoff_libs_eco = $(if $(filter top,$(1)),$(foreach level,$(TOP_PARTITIONS),$(BUILD)/$(level)/eco_views/$($(level)_TOP)_$(2).lib),\
+handoff_libs_eco = $(if $(filter top,$(1)),$(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),_$(2).lib)),\
   $(call macro_libs,$($(1)_MACROS)))
 
 # Constraints of level $(2) at SKU $(1) in mode $(3), resolved on its database
 define handoff_sdc
 SIGNOFF_MODE=$(3) CORE_PERIOD_PS=$(handoff_period_$(1)) $(call layout_script,flow/handoff_sdc.tcl,\
   LAYOUT_IN=$(call handoff_database_$(1),$(2))/6_final.odb LAYOUT_SPEF=$(call handoff_database_$(1),$(2))/6_final.spef \
-  LAYOUT_CONSTRAINTS=$($(2)_SDC) LAYOUT_LIBS="$(SLOW_CELL_LIBS) $(call handoff_libs_$(1),$(2),SS)" \
+  LAYOUT_CONSTRAINTS=$(call handoff_constraints_$(1),$(2)) LAYOUT_LIBS="$(SLOW_CELL_LIBS) $(call handoff_libs_$(1),$(2),SS)" \
   LAYOUT_SDC=$(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP)_$(3).sdc) > $(BUILD)/$(2)/handoff_$(1)_$(3).log 2>&1 \
   || { tail -5 $(BUILD)/$(2)/handoff_$(1)_$(3).log; exit 1; }
 endef
@@ -126,7 +133,7 @@ $(call handoff_database_record,$(1),$(2),netlist,$($(2)_TOP).v,6_final.v) \
 $(call handoff_database_record,$(1),$(2),spef,$($(2)_TOP).spef,6_final.spef) \
 $(call handoff_view_record,$(1),$(2),lef,$($(2)_TOP).lef) \
 $(foreach corner,$(handoff_corners),$(call handoff_view_record,$(1),$(2),liberty-$(corner),$($(2)_TOP)_$(corner).lib)) \
-$(foreach mode,$(handoff_modes),$(call handoff_record,$(1),$(2),sdc-$(mode),$($(2)_TOP)_$(mode).sdc,$($(2)_SDC),handoff-$(1),-))
+$(foreach mode,$(handoff_modes),$(call handoff_record,$(1),$(2),sdc-$(mode),$($(2)_TOP)_$(mode).sdc,$(call handoff_constraints_$(1),$(2)),handoff-$(1),-))
 endef
 
 # Every level at SKU $(1), then its manifest
@@ -162,14 +169,14 @@ handoff-eco:
 	if [ -n "$$missing" ]; then \
 	  echo "handoff-eco: the ECO database is incomplete, missing:"; printf '  %s\n' $$missing; exit 1; \
 	fi
-	$(MAKE) --no-print-directory handoff-eco-views-bank handoff-eco-views-packer
+	$(MAKE) --no-print-directory eco-views-bank eco-views-packer
 	$(MAKE) --no-print-directory handoff-eco-views-top
 	$(call handoff_sku,eco)
 
 # The ECO views of level $(1) at corner $(2) from the cells of corner $(3)
 define handoff_eco_view
 CORE_PERIOD_PS=$(ECO_PERIOD_PS) TIMING_VIEW=1 $(call layout_script,flow/views.tcl,\
-  LAYOUT_IN=$(BUILD)/$(1)/eco/6_final.odb LAYOUT_CONSTRAINTS=$($(1)_SDC) \
+  LAYOUT_IN=$(BUILD)/$(1)/eco/6_final.odb LAYOUT_CONSTRAINTS=$(call handoff_constraints_eco,$(1)) \
   LAYOUT_LIBS="$($(3)_CELL_LIBS) $(call handoff_libs_eco,$(1),$(2))" LAYOUT_SPEF=$(BUILD)/$(1)/eco/6_final.spef \
   LAYOUT_CORNER=$(2) LAYOUT_VIEWS=$(BUILD)/$(1)/eco_views LAYOUT_LEF=$(if $(filter SS,$(2)),1,0)) \
   > $(BUILD)/$(1)/eco_views/$(2).log 2>&1 || { tail -5 $(BUILD)/$(1)/eco_views/$(2).log; exit 1; }
@@ -177,6 +184,7 @@ endef
 
 define handoff_eco_views_rules
 handoff_eco_view_inputs_$(1) = $$(BUILD)/$(1)/eco/6_final.odb $$(BUILD)/$(1)/eco/6_final.spef $$($(1)_SDC) \
+  $$(call handoff_constraints_eco,$(1)) \
   flow/views.tcl flow/kit.mk mk/signoff.mk $$(foreach corner,$$(handoff_corners),$$(call handoff_libs_eco,$(1),$$(corner)))
 
 handoff-eco-views-$(1):
@@ -191,7 +199,7 @@ do-handoff-eco-views-$(1):
 	$$(STAMP) save $$(BUILD)/$(1)/eco_views.stamp $$(handoff_eco_view_inputs_$(1))
 endef
 
-$(foreach level,$(handoff_levels),$(eval $(call handoff_eco_views_rules,$(level))))
+$(eval $(call handoff_eco_views_rules,top))
 
 # The engine's own abstract and timing views, one corner a session, from the
 # SDC without driver lines, with the partitions by their views of that corner
