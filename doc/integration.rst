@@ -49,11 +49,16 @@ when any ECO file is missing. Each folder holds one folder per level
    * - ``LEVEL.spef``
      - parasitics of the routed database, for every corner (see below)
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the level's constraints of one mode, resolved on the routed database
+     - the level's constraints of one mode, resolved on the routed database.
+       The 900 MHz SKU's come from the ECO's constraints, so their setup
+       uncertainty is 34.5 ps, as in its sign-off.
    * - ``MANIFEST.json``
      - the commit and whether the tree was clean, and for every file its
        source, the build stage and stamp that made it, its SHA-256 and the
        sign-off runs that read it
+
+In the 900 MHz SKU the partitions' timing views are the ones that the top's
+ECO round was built and signed off with.
 
 Chip integration needs the ``bpe_top`` folder. The partitions' files are
 there for a flat timing run of the block, in which each partition's SPEF is

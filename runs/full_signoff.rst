@@ -132,3 +132,25 @@ The split-RESTART probe's step failed although its run ended in
 simulator prints its closing report. Commit ``0b30823`` reads the last
 BENCH line. Full-2 predates that commit, so its probe step fails the same
 way.
+
+Whole sign-off run full-2
+=========================
+
+One ``make signoff`` call at commit ``934085b``, again from a clean checkout
+with an empty build folder and with ``--record``. It rebuilt full-1's
+layouts unchanged, apart from the top ECO's GDS, whose merge now has every
+cell's LEF::
+
+  SIGNOFF PASS bpe_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS bpe_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+  failed: probe-split-restart
+  signoff: 23 passed, 1 failed
+
+The figures in the table above hold for full-2 to the digits given, and the
+ECO round of the top is in ``eco_top_round1.rst``. The only failure is the
+probe step that ``0b30823`` mends. ``runs/signoff.csv`` holds full-2's
+recorded figures, against which every later sign-off run is compared.
