@@ -26,14 +26,15 @@ and extents. Every draw passed.
      - 98 of 135
      - 72.6%
    * - ``bpe_top``
-     - sign-off's own and seed 1
-     - 162 of 560
-     - 28.9%
+     - sign-off's own and seeds 1 to 7
+     - 302 of 560
+     - 53.9%
 
 The bank's draws ran on the build of commit ``4058ecd``, whose bank DEF is
-byte for byte the one that full-1 built. The packer's and the top's ran on
-full-1's own layouts. A top draw takes about 45 minutes on three cores, so
-the top has the smallest share.
+byte for byte the one that full-1 built. The packer's ran on full-1's own
+layouts, as did the top's first two seeds. The top's seeds 3 to 7 ran on
+full-2's build, whose top GDS full-1's equals, five side by side with two
+threads each, about an hour apiece. The top still has the smallest share.
 
 The draws do not look uniform. On the bank nine windows were still unseen
 after ten draws, where uniform draws of 36 in 70 would leave fewer than one
@@ -45,4 +46,4 @@ own sign-off runs.
 
   bank: 36 windows a draw; 47, 54, 54, 56, 57, 59, 60, 60, 61 after seeds 1 to 9
   packer: 36 windows a draw; 86 after seeds 1 to 6, 98 after 1 to 12
-  top: 112 windows a draw; 162 after seed 1
+  top: 112 windows a draw; 162, 197, 220, 240, 263, 281, 302 after seeds 1 to 7
