@@ -26,24 +26,42 @@ and extents. Every draw passed.
      - 98 of 135
      - 72.6%
    * - ``bpe_top``
-     - sign-off's own and seeds 1 to 7
-     - 302 of 560
-     - 53.9%
+     - sign-off's own and seeds 1 to 18
+     - 440 of 560
+     - 78.6%
+   * - ``bpe_bank_eco``
+     - sign-off's own and seeds 1 to 4
+     - 56 of 70
+     - 80.0%
+   * - ``bpe_packer_eco``
+     - sign-off's own and seeds 1 to 4
+     - 76 of 135
+     - 56.3%
+   * - ``bpe_top_eco``
+     - sign-off's own and seed 1
+     - 162 of 560
+     - 28.9%
 
 The bank's draws ran on the build of commit ``4058ecd``, whose bank DEF is
 byte for byte the one that full-1 built. The packer's ran on full-1's own
-layouts, as did the top's first two seeds. The top's seeds 3 to 7 ran on
-full-2's build, whose top GDS full-1's equals, five side by side with two
-threads each, about an hour apiece. The top still has the smallest share.
+layouts, as did the top's first two seeds. The top's seeds 3 to 18 and every
+ECO seed ran on full-2's build, four or five side by side with two threads
+each, about an hour apiece at the top. Full-2's DEFs are byte for byte
+full-1's, and its top GDS holds the same layout (the files differ only in
+their time stamps). The counts of the ECO levels are of the ECO layouts'
+own windows, a window that the ECO left unchanged counting once.
 
 The draws do not look uniform. On the bank nine windows were still unseen
 after ten draws, where uniform draws of 36 in 70 would leave fewer than one
 unseen. Which windows the deck favours was not found. Not every window of
-any level has been checked, and the ECO layouts have only the draws of their
-own sign-off runs.
+any level has been checked.
 
 ::
 
   bank: 36 windows a draw; 47, 54, 54, 56, 57, 59, 60, 60, 61 after seeds 1 to 9
   packer: 36 windows a draw; 86 after seeds 1 to 6, 98 after 1 to 12
-  top: 112 windows a draw; 162, 197, 220, 240, 263, 281, 302 after seeds 1 to 7
+  top: 112 windows a draw; 162, 197, 220, 240, 263, 281, 302, 316, 336, 356,
+       368, 375, 383, 391, 403, 414, 430, 440 after seeds 1 to 18
+  bank ECO: 36 a draw; 47, 54, 54, 56 after seeds 1 to 4
+  packer ECO: 36 a draw; 55, 64, 69, 76 after seeds 1 to 4
+  top ECO: 112 a draw; 162 after seed 1
