@@ -55,7 +55,10 @@ when any ECO file is missing. Each folder holds one folder per level
    * - ``MANIFEST.json``
      - the commit and whether the tree was clean, and for every file its
        source, the build stage and stamp that made it, its SHA-256 and the
-       sign-off runs that read it
+       sign-off runs that read it. Paths start at the build folder
+       (``BUILD/``), at a folder of sign-off runs outside it (``RUNS/``, by
+       the folder's name) or at the checkout, so the manifest names nothing
+       of the machine that wrote it
 
 In the 900 MHz SKU the partitions' timing views are the ones that the top's
 ECO round was built and signed off with.

@@ -25,11 +25,33 @@ def git(*words):
     return result.stdout
 
 
-def signoff_reports(folders):
+class Places:
+    """Names a path by the build folder or the checkout, so that a manifest holds on any machine."""
+
+    def __init__(self, build):
+        self.build = Path(build).resolve()
+        self.checkout = Path(git("rev-parse", "--show-toplevel").strip()).resolve()
+
+    def name(self, path):
+        full = Path(path).resolve()
+        if full.is_relative_to(self.build):
+            return "BUILD/" + str(full.relative_to(self.build))
+        if full.is_relative_to(self.checkout):
+            return str(full.relative_to(self.checkout))
+        sys.exit(f"handoff_manifest.py: {path} lies outside the build folder and the checkout")
+
+
+def signoff_reports(folders, places):
     """Every sign-off report one folder below the given ones, by the hashes of its inputs."""
     reports = []
     seen = set()
     for folder in folders:
+        # A folder of release runs may lie outside the build: it is then named by its own name
+        full = Path(folder).resolve()
+        if full.is_relative_to(places.build) or full.is_relative_to(places.checkout):
+            label = places.name(folder)
+        else:
+            label = "RUNS/" + full.name
         paths = sorted(Path(folder).glob("*/report.json"))
         print(f"handoff_manifest.py: {len(paths)} sign-off reports in {folder}")
         for path in paths:
@@ -41,7 +63,7 @@ def signoff_reports(folders):
                 inputs = set(report["inputs"].values())
                 run = {
                     "run": path.parent.name,
-                    "report": str(path),
+                    "report": f"{label}/{path.parent.name}/report.json",
                     "design": report["name"],
                     "verdict": report["verdict"],
                     "version": report["version"],
@@ -56,13 +78,13 @@ def runs_reading(digest, reports):
     return [run for inputs, run in reports if digest in inputs]
 
 
-def stamp_record(path):
+def stamp_record(path, places):
     if path == "-":
         return None
     stamp = Path(path)
     if not stamp.is_file():
         sys.exit(f"handoff_manifest.py: stamp {path} is missing")
-    return {"path": path, "inputs_sha256": stamp.read_text().strip()}
+    return {"path": places.name(path), "inputs_sha256": stamp.read_text().strip()}
 
 
 def extraction_models(rules):
@@ -93,6 +115,7 @@ def main():
     parser.add_argument("--sku", required=True)
     parser.add_argument("--period", type=float, required=True, help="core_clk period in ps")
     parser.add_argument("--folder", required=True, help="hand-off folder; the manifest is written there")
+    parser.add_argument("--build", default="build", help="build folder, which paths are named from")
     parser.add_argument("--signoff", action="append", default=[], help="folder of sign-off runs")
     parser.add_argument("--rules", required=True, help="extraction rules of the SPEF")
     parser.add_argument("--memory", action="append", default=[], help="Liberty view of a memory macro")
@@ -108,8 +131,9 @@ def main():
         sys.exit(f"handoff_manifest.py: {args.rules} holds {len(models)} extraction models; "
                  "write one SPEF per model before handing off")
 
+    places = Places(args.build)
     changes = git("status", "--porcelain").splitlines()
-    reports = signoff_reports(args.signoff)
+    reports = signoff_reports(args.signoff, places)
     manifest = {
         "sku": args.sku,
         "core_clk_period_ps": args.period,
@@ -124,6 +148,8 @@ def main():
         "memory_views": memory_views(args.memory),
         "memory_note": "the memories have a typical view only, so every figure at SS or FF "
                        "that runs through a memory is an estimate",
+        "paths": "BUILD/ stands for the build folder and RUNS/ for a folder of sign-off runs "
+                 "outside it; other paths are in the checkout",
         "signoff_reports": [run["report"] for _, run in reports],
         "levels": {},
     }
@@ -132,10 +158,10 @@ def main():
         digest = sha256(def_file)
         manifest["levels"][level] = {
             "database": {
-                "def": def_file,
+                "def": places.name(def_file),
                 "sha256": digest,
                 "stage": stage,
-                "stamp": stamp_record(stamp),
+                "stamp": stamp_record(stamp, places),
                 "signoff_runs": runs_reading(digest, reports),
             },
             "files": [],
@@ -152,13 +178,13 @@ def main():
 
         # Constraints are resolved on the level's database, every other view is a copy
         if kind.startswith("sdc"):
-            record["resolved_from"] = source
+            record["resolved_from"] = places.name(source)
         else:
             if sha256(source) != digest:
                 sys.exit(f"handoff_manifest.py: {path} differs from its source {source}")
-            record["copied_from"] = source
+            record["copied_from"] = places.name(source)
         record["stage"] = stage
-        record["stamp"] = stamp_record(stamp)
+        record["stamp"] = stamp_record(stamp, places)
         record["signoff_runs"] = runs_reading(digest, reports)
         manifest["levels"][level]["files"].append(record)
 

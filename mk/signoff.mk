@@ -142,7 +142,7 @@ rm -rf $(HANDOFF)/$(1)
 $(foreach level,$(handoff_levels),$(call handoff_level,$(1),$(level))
 )
 $(PYTHON) flow/handoff_manifest.py --sku $(1) --period $(handoff_period_$(1)) --folder $(HANDOFF)/$(1) \
-  $(foreach folder,$(handoff_signoff),--signoff $(folder)) --rules $(KIT_DIR)/rcx_patterns.rules \
+  --build $(BUILD) $(foreach folder,$(handoff_signoff),--signoff $(folder)) --rules $(KIT_DIR)/rcx_patterns.rules \
   $(foreach macro,$(bank_MACROS) $(packer_MACROS),--memory $(call macro_libs,$(macro))) \
   $(foreach level,$(handoff_levels),$(call handoff_entries,$(1),$(level)))
 endef
@@ -223,11 +223,12 @@ do-views-top:
 	$(call top_view_corner,FF,fast)
 	$(STAMP) save $(top_DIR)/views.stamp $(top_VIEW_INPUTS)
 
-# The manifest must refuse extraction rules of two models and a copy that
-# differs from its source, and handoff-eco a build without ECO databases
+# The manifest must refuse extraction rules of two models, a copy that
+# differs from its source and a database that it can name only by this
+# machine's path, and handoff-eco a build without ECO databases
 handoff_bad = $(BUILD)/handoff_bad
 handoff_bad_manifest = $(PYTHON) flow/handoff_manifest.py --sku base --period $(BASE_PERIOD_PS) \
-  --folder $(handoff_bad)/folder --database bpe_bank $(handoff_bad)/bpe_bank.def final-bank -
+  --folder $(handoff_bad)/folder --build $(BUILD) --database bpe_bank $(handoff_bad)/bpe_bank.def final-bank -
 
 .PHONY: handoff-fails
 handoff-fails:
@@ -242,6 +243,13 @@ handoff-fails:
 	  --file bpe_bank lef bpe_bank/bpe_bank.lef $(handoff_bad)/bpe_bank.lef views-bank - > $(handoff_bad)/copy.log 2>&1; then \
 	  echo "handoff-fails: the manifest took a copy that differs from its source"; exit 1; fi
 	@grep -q "differs from its source" $(handoff_bad)/copy.log || { cat $(handoff_bad)/copy.log; exit 1; }
+	@outside=$$(mktemp -d) && printf 'DESIGN bpe_bank ;\n' > $$outside/bpe_bank.def; \
+	if $(PYTHON) flow/handoff_manifest.py --sku base --period $(BASE_PERIOD_PS) --folder $(handoff_bad)/folder \
+	  --build $(BUILD) --database bpe_bank $$outside/bpe_bank.def final-bank - --rules $(KIT_DIR)/rcx_patterns.rules \
+	  > $(handoff_bad)/outside.log 2>&1; then rm -rf $$outside; \
+	  echo "handoff-fails: the manifest named a database by this machine's path"; exit 1; fi; rm -rf $$outside
+	@grep -q "lies outside the build folder and the checkout" $(handoff_bad)/outside.log \
+	  || { cat $(handoff_bad)/outside.log; exit 1; }
 	@if $(MAKE) --no-print-directory handoff-eco BUILD=$(handoff_bad)/build > $(handoff_bad)/eco.log 2>&1; then \
 	  echo "handoff-fails: handoff-eco ran without ECO databases"; exit 1; fi
 	@grep -q "the ECO database is incomplete" $(handoff_bad)/eco.log || { cat $(handoff_bad)/eco.log; exit 1; }
