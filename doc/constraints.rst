@@ -42,7 +42,7 @@ depends on the period follows. ``ring_clk`` exists only at the top.
 
 The setup uncertainty is the exception. At 1111.1 ps, 3% would be 33.4 ps,
 but the locked sign-off limits keep it at no less than 34.5 ps, which is 3.1%
-of the new period and so stricter than the specification. We keep 34.5 ps.
+of the new period and so stricter than the specification. The ECO keeps 34.5 ps.
 The ECO therefore reads each level through its own file in
 ``eco/constraints``, which sources the frozen file and then sets the setup
 uncertainty to the larger of 34.5 ps and 3% of the period (300 ps in
@@ -153,8 +153,7 @@ included, is driven by ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF.
 
 The figures are rounded here. The files compute them from the period.
 
-The scan budgets are our own choice, since the specification gives none. We
-give the scan pins the same 40% as the host stream, which at the shift rate
+The specification gives no scan budgets, so the scan pins are given the same 40% as the host stream, which at the shift rate
 leaves 6 ns inside, far more than a chain end needs. Chain 23 runs through the
 ring domain, so its ends count against ``ring_clk``. ``scan_en`` only changes
 while the clocks run at the shift rate, so in the flow its buffer tree may use

@@ -327,9 +327,9 @@ Floorplan
 
 The outlines are derived from the cell estimates at 54% utilization, which is
 the area of the standard cells (without fill and decap) over the core area less
-the macros. We take 0.1285 um2 as the mean placed cell area, which is what
-20,000 cells at 54% in the planned bank outline give, and we redo the figures
-from the first synthesis.
+the macros. The mean placed cell area is taken as 0.1285 um2, which is what
+20,000 cells at 54% in the planned bank outline give, and the figures are
+redone from the first synthesis.
 
 ::
 
@@ -704,8 +704,8 @@ replacement is two updates away.
      - 27,241,691
      - 129 s
 
-Both ended with no error. To see that the checks bite, we ran copies with one
-rule broken. ``commit_replay`` with the bank taking operations during a
+Both ended with no error. To see that the checks bite, copies with one rule
+broken were run. ``commit_replay`` with the bank taking operations during a
 rollback overflowed the undo log (R6). Without the rollback of an open batch at
 a RESTART, or without the rollback at the end of the log, a batch was left open
 in the bank. Without the RESTART record, a second replay merged a torn batch
@@ -740,8 +740,8 @@ open where the next unit's first record position is 2 was therefore cut by a
 restart, because a record that continued there would have moved that position
 past word 2.
 
-What we decided
----------------
+Decisions
+---------
 
 These points were settled while writing the specification and the models.
 

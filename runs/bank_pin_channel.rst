@@ -45,7 +45,7 @@ same M5 track less than the end-of-line keep-out (0.048 um) apart, as in the
       NEW M5 ( 22380 57808 ) ( * 57852 )
 
 The channel is not full by track count (23 to 33 of its 64 M5 tracks carry
-wire at those heights in bank-final-2). We take it that the jogs all start
+wire at those heights in bank-final-2). The likely cause is that the jogs all start
 on the pin edge, and that the vias and line ends there leave the router too
 few ways to move them apart. A setting that keeps the M4 to M5 vias inside
 the pins changed nothing (bank-route-4), because a via on the M5 track of

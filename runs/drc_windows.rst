@@ -3,8 +3,8 @@ DRC windows checked on the closing layouts
 
 Sign-off's DRC on ASAP7 runs the deck on a random draw of each die's 10 um
 windows (36 of the bank's 70, 36 of the packer's 135, 112 of the top's 560)
-and says how many it ran, not which. ``--seed`` draws others. We ran further
-draws with ``signoff run signoff/bpe_LEVEL.toml --only drc --seed N`` on the
+and says how many it ran, not which. ``--seed`` draws others. Further draws
+were run with ``signoff run signoff/bpe_LEVEL.toml --only drc --seed N`` on the
 layouts of the whole sign-off run full-1 and counted the different windows
 with ``flow/drc_windows.py``, which knows a window by its layers' shape counts
 and extents. Every draw passed.

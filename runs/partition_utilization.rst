@@ -11,8 +11,8 @@ low is in its five pin channels, which carry no rows.
 Channels and outline
 --------------------
 
-We narrowed the bank's pair channels from 5 to 3 um and the undo macro's
-channel, which faces the core edge, to 1.5 um, and dropped the row rule: the
+The bank's pair channels were narrowed from 5 to 3 um and the undo macro's
+channel, which faces the core edge, to 1.5 um, and the row rule was dropped: the
 outline is now sized from the routed cell area that the level's own runs
 measured (``flow/README.rst``, Outline). Global routing then ran over
 capacity on M6 over the macro band, not in the channels:

@@ -1,7 +1,7 @@
 Top floorplan: columns, the gap beside the packer and the placement density
 ============================================================================
 
-The top was first placed on views that we wrote ourselves from the
+The top was first placed on views written by the project's own script from the
 partitions' global-route databases (bank 102.4 x 53.7 um, packer 87.0 x
 149.3 um). The packer then set the height, and the corridor came out at
 30.5 um. Every later run uses the views that the partitions' own flow wrote
@@ -45,8 +45,8 @@ channel's nets to the packer's upper pins all had to pass the 4 um gap. The
 top's logic, about 2,960 um2 with scan flops, was also spread over a thin corridor
 and a narrow west column, so the batch controller's paths crossed the die.
 
-We widened the gap to 12 um, the most that a channel between partitions may
-have, and sized the west column from the netlist (the cells, grown by 20%,
+The gap was widened to 12 um, the most that a channel between partitions may
+have, and the west column was sized the west column from the netlist (the cells, grown by 20%,
 at 60% of the column), which gave 39.1 um. ``top-place-4`` met setup at
 placement and routed without a marker.
 
@@ -57,8 +57,8 @@ After the top's RTL gained six flops and the packer grew to 88.1 x 148.5 um,
 ``top-place-5`` missed by 278 ps at placement. The worst path ran from the
 lookup queue's count through the crossbar's credit logic into the batch
 controller's phase register, across slew buffers on wires of 9 to 13 fF, so
-the logic was again spread over the west column. We ran the same netlist and
-views to the end at densities of 0.70 and 0.80:
+the logic was again spread over the west column. The same netlist and views
+were run to the end at densities of 0.70 and 0.80:
 
 =======  ==============  ============  ===============  =================  ================
 Density  Placed setup    Tree setup    Tree hold (FF)   Channel, worst     Drop (flow)

@@ -5,15 +5,15 @@ The top repairs hold on the partitions' Liberty views, and the project's flat
 timing then reads the same paths with the partitions' netlists and SPEF. In
 top-final-14 flat timing read -1.2 ps at FF from ``scan_in[16]`` into the
 packer where the top's repair had kept 10 ps, so top-final-15 repaired hold to
-20 ps, which cost about 5,000 hold buffers. We looked for the cause on a copy
-of top-final-15. Run hold-0 took that copy again from the tree through to the
+20 ps, which cost about 5,000 hold buffers. The cause was sought on a copy of
+top-final-15. Run hold-0 took that copy again from the tree through to the
 final stage with the old scripts and gave a byte-identical netlist, so
 top-final-15's figures below are also hold-0's.
 
 How the paths were compared
 ---------------------------
 
-For every partition pin we took the worst hold path through it twice, on the
+For every partition pin the worst hold path through it was taken twice, on the
 same layout and the same flow SPEF: flat, as ``flat_timing.tcl`` reads it, and
 at the top on the views, as sign-off reads it (parasitics first, then the
 constraints). Each pair was split at points that both readings share: the
@@ -73,7 +73,7 @@ unwired clock arrivals. At global route top-final-15 took
 final parasitics against 254.0 ps for the register picked there. The repair
 thus read the scan inputs 19 ps worse than the final timing and the output ports
 22 ps better. Which way this falls changes from run to run, so it may explain
-the case in top-final-14, which we could not read again.
+the case in top-final-14, which could not be read again.
 
 Fix
 ---
@@ -150,8 +150,8 @@ and that of the one-corner readings can still differ, by 1.4 ps in hold-1 and
 6.5 ps at the tree stage of top-final-15. The layout tool reads output hold
 against the reference register's late clock arrival with a CRPR credit, and
 sign-off reads it against the early one, so on identical inputs
-``flash_tdata[57]`` read +5.1 ps in the one and +31.6 ps in the other. We did
-not look further. ``doc/integration.rst`` counts the port budgets from the
+``flash_tdata[57]`` read +5.1 ps in the one and +31.6 ps in the other. This
+was not followed further. ``doc/integration.rst`` counts the port budgets from the
 block's registers, which a reader may take for every level's. The engine-wide
 mean lies 12 ps (FF) to 17 ps (SS) before the top's. The new ``load.tcl`` is
 an input of every level's stages, so the partitions' flows will run again.

@@ -16,7 +16,7 @@ densest. The voltage file showed the loss between M7 and the rails, not in
 the mesh. Each rail reaches M7 through a stack of five single cuts, V2 to V6,
 of about 66 ohm in all by the technology's via resistances, and at 10.8 um a
 stack feeds some twenty cells. The stack count, not the strap width, sets
-this drop, so we made the straps denser:
+this drop, so the straps were made denser:
 
 =================  ===========  ==================  =========================
 M7 pair every      Run          Top's cells only    With partitions added
@@ -27,7 +27,7 @@ M7 pair every      Run          Top's cells only    With partitions added
 =================  ===========  ==================  =========================
 
 "With partitions added" gives the banks 20 mW and the packer 30 mW at their
-instances, our own rough figures (the memories alone take 13 and 12 mW), for
+instances, the project's rough figures (the memories alone take 13 and 12 mW), for
 132 mW in all. The two figures for 2.7 um are VDD and VSS.
 
 At 2.7 um the M7 straps take 40% of M7. Global route used 7% of M7 before and
@@ -64,14 +64,14 @@ plan. The drop check then failed on both rails:
 
 Sign-off takes 0.401 ohm a square for M7 to M9, where the flow's final report
 takes the kit's 8.4e-3 and 8.9e-3 for M8 and M9, so the flow's own estimate
-(2.32% and 2.18%) was far too kind. From the current file of the failed run
-we summed I2R over the straps of each layer: M8, the only east-west layer
-above the partitions, dissipated 5.4 mW, M9 1.3 mW and M7 0.8 mW. The mesh
+(2.32% and 2.18%) was far too kind. I2R summed over the straps of each layer,
+from the current file of the failed run, shows that M8, the only east-west
+layer above the partitions, dissipated 5.4 mW, M9 1.3 mW and M7 0.8 mW. The mesh
 was too thin east to west. As the plan provides, the M8 and M9 straps were
 widened. Straps of 1 um or more need 1 um of spacing and none may exceed 2
-um, so no pattern gives a rail more than about a third of a layer. We
-routed two such patterns on the same placement and ran sign-off's ``ir``
-check on each (``--only ir``, which also runs the workload for power):
+um, so no pattern gives a rail more than about a third of a layer. Two such
+patterns were routed on the same placement, and sign-off's ``ir`` check was
+run on each (``--only ir``, which also runs the workload for power):
 
 =============================  ==============  ==========  ==========
 M8 and M9 straps               run             VDD         VSS
@@ -85,8 +85,8 @@ Two patterns at 2.0 um with 0.7 and 0.4 um of spacing routed with 182 and
 204 spacing faults on M8 and M9, and 4.4 um straps stop the grid generator
 at the layer's maximum width. The flow keeps 0.98 um every 3.0 um
 (top-final-14). Its placement and repair came out differently from
-top-final-13's (25,589 cells against 25,872). We did not trace which step
-the new grid changed. In top-final-14 the project's flat timing then read
+top-final-13's (25,589 cells against 25,872). Which step the new grid changed
+was not traced. In top-final-14 the project's flat timing then read
 -1.2 ps of hold at FF from ``scan_in[16]`` into the packer's first scan flop,
 11 ps worse than the top's repair had seen on the packer's timing view, so
 the top's hold margin went from 10 to 20 ps (top-final-15). Flat hold is
@@ -99,8 +99,7 @@ a partition's whole current at the middle of each of its supply pins, which
 are 0.16 um M6 straps 91 um long: in the failed run 55 of bank 1's 82 mA
 entered its pins through the V6 cuts within 2.5 um of x = 181.5 um. A
 bank's cells draw their current along the whole strap, so this point load
-reads higher than the real drop, but we have no check of our own that
-spreads it, and VDD stays open at 2.69%.
+reads higher than the real drop, but no check of the project's spreads it, and VDD stays open at 2.69%.
 
 Not checked: a drop analysis with each partition's current spread over its
 area, and current density, which no limit asks for.

@@ -129,7 +129,7 @@ estimate is 2.05% on VDD and 2.02% on VSS.
 Sign-off
 --------
 
-On ``top-final-12`` we ran every group but the testbench's and DRC
+On ``top-final-12`` every group but the testbench's and DRC was run
 (``signoff run signoff/bpe_top.toml --only logic,timing,layout,lvs``):
 
 ::

@@ -39,8 +39,8 @@ as the hop count and forwarded less one. The rtl and equiv checks prove the
 final netlist equal to the RTL and to the synthesized netlist, so the logic
 is the same. All 79 ``ring_clk`` flops hang three buffers below the port,
 and the bench drives ``ring_in_*`` with non-blocking writes on the rising
-edge of ``ring_clk``. We suspect an ordering of those writes against the
-routed clock tree in a simulation with no delays, but have not shown it. The
+edge of ``ring_clk``. An ordering of those writes against the routed clock
+tree in a simulation with no delays is suspected, but was not shown. The
 power and ``ir`` checks run the workload on the final netlist and fail the
 same way, so the top's power and static drop are not measured by sign-off.
 
