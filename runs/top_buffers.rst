@@ -13,8 +13,8 @@ buffers than logic. Its final report counts these cells:
   Sequential cell                        5584    2035.46
   Multi-Input combinational cell         5796     770.57
 
-We split the 11,391 buffers by the repair that added them and by the nets
-that they sit on, with ``make buffer-census-top`` (``flow/buffer_census.py``
+The 11,391 buffers are split by the repair that added them and by the nets
+that they sit on, by ``make buffer-census-top`` (``flow/buffer_census.py``
 in OpenROAD's Python). It read a copy of full-2's top build, taken unchanged
 (the SHA-256 of every file read was compared with the original), and wrote
 ``build/top/reports/buffer_census.rpt``, ``.tsv`` (one row per buffer and
@@ -37,7 +37,7 @@ Three things are read for every buffer and inverter of the final database.
   ``load_slew``, ``max_length``, ``wire``, ``hold``), checked against the
   count that the stage's log reports for each repair command. A buffer on a
   clock net is counted as the clock tree's.
-* The chain that it belongs to: from the buffer we go upstream through
+* The chain that it belongs to: from the buffer the script goes upstream through
   buffers to the driving pin and downstream through buffers to every sink
   pin. The chain is a bank or packer bus when a pin at its ends is a
   partition's data pin, a top port chain when an end is a data port, a scan
