@@ -112,47 +112,69 @@ package bpe_model_pkg;
     bit [18:0]   offset;
     bit [3:0]    zone;
     int          batch;
+    int          record;
+    bit          walk_first;
+    bit [3:0]    walk_zone;
   } index_op_t;
 
-  typedef struct {
-    bit        hit;
-    bit [18:0] offset;
-    bit        replaced;
-    bit [18:0] replaced_offset;
-  } lookup_result_t;
+  // Model positions for entries that may or may not be present. A bucket
+  // never holds more than SLOTS entries in the engine, nor the stash more
+  // than STASH_ENTRIES, but the model keeps every place an entry may be.
+  localparam int BUCKET_ROOM = 16;
+  localparam int STASH_ROOM  = 256;
+
+  // A zone's walk may reach a bank ahead of the updates of records placed
+  // just before the zone was entered, because the batch controller holds up
+  // to 16 offsets and their items. The model lets a walk start this many
+  // records early.
+  localparam int WALK_LEAD = 24;
+
+  localparam int UNDO_SLOT  = 0;
+  localparam int UNDO_STASH = 1;
+  localparam int UNDO_SURE  = 2;
 
   typedef struct {
-    bit        in_stash;
+    int        kind;
     int        index;
     bit [40:0] old_value;
+    bit        old_maybe;
   } undo_t;
 
-  // One index bank. Slots are {valid, tag, offset}; stash entries are
-  // {valid, bucket, tag, offset}.
+  function automatic void model_fail(string message);
+    $display("BENCH FAIL index model: %s", message);
+    $finish;
+  endfunction
+
+  // One index bank, as the set of states that the engine may be in. Slots
+  // are {valid, tag, offset} and stash entries {valid, bucket, tag, offset}.
+  // An entry marked maybe may be absent. So may every entry of a zone whose
+  // walk is running, because the cycle at which its bucket is scrubbed is
+  // free. A key in sure is present in one of its places. Marks come only
+  // from a walk, and without them the model holds exactly one state.
   class index_bank;
-    bit [31:0] slot [BUCKETS*SLOTS];
-    bit [40:0] stash [STASH_ENTRIES];
+    bit [31:0] slot [BUCKETS*BUCKET_ROOM];
+    bit        slot_maybe [BUCKETS*BUCKET_ROOM];
+    bit [40:0] stash [STASH_ROOM];
+    bit        stash_maybe [STASH_ROOM];
+    int        stash_top;
+    bit        sure [bit [20:0]];
     undo_t     undo [$];
-    bit        replaced;
-    bit [18:0] replaced_offset;
-    bit [15:0] scrubbed_zones;
-    int        scrub_drops;
 
-    // Replacement count, rolled-back replacements included. While the last
-    // scrub's walk may still be running, a new key whose bucket held an
-    // entry that the scrub dropped, or any new key once it dropped a stash
-    // entry, may find the engine's bucket and stash fuller than the model's,
-    // so each such update widens the range by one.
+    // The newest replaced offsets the engine may hold, {replaced, offset};
+    // {0, 0} stands for no replacement since the last clear.
+    bit [19:0] replaced_choices [$];
+
+    // Replacement count, rolled-back replacements included, between
+    // replacements_least and replacements
     int        replacements;
-    int        replacements_loose;
-    bit        stash_scrubbed;
+    int        replacements_least;
 
-    // Entries that the last scrub dropped from slots, kept until the next
-    // scrub because the engine may drop them at any time in between. An
-    // update that finds their bucket full may replace one of them, so its
-    // offset is a newest replaced offset the engine can give as well.
-    bit [31:0] stale [BUCKETS*SLOTS];
-    bit [18:0] replaced_choices [$];
+    // Zones whose walk is running, and the zones that the engine's rollback
+    // may or must restore empty
+    bit [15:0] walking;
+    bit [15:0] zones_may_drop;
+    bit [15:0] zones_drop;
+    int        scrub_drops;
 
     function new();
       clear();
@@ -160,231 +182,403 @@ package bpe_model_pkg;
 
     function void clear();
       foreach (slot[i]) slot[i] = 0;
+      foreach (slot_maybe[i]) slot_maybe[i] = 0;
       foreach (stash[i]) stash[i] = 0;
+      foreach (stash_maybe[i]) stash_maybe[i] = 0;
+      stash_top = 0;
+      sure.delete();
       undo.delete();
-      replaced = 0;
-      replaced_offset = 0;
-      scrubbed_zones = 0;
-      foreach (stale[i]) stale[i] = 0;
       replaced_choices.delete();
+      replaced_choices.push_back(20'd0);
       replacements = 0;
-      replacements_loose = 0;
-      stash_scrubbed = 0;
+      replacements_least = 0;
+      walking = 0;
+      zones_may_drop = 0;
+      zones_drop = 0;
     endfunction
 
     function void copy_from(index_bank other);
       slot = other.slot;
+      slot_maybe = other.slot_maybe;
       stash = other.stash;
+      stash_maybe = other.stash_maybe;
+      stash_top = other.stash_top;
+      sure = other.sure;
       undo = other.undo;
-      replaced = other.replaced;
-      replaced_offset = other.replaced_offset;
-      scrubbed_zones = other.scrubbed_zones;
-      stale = other.stale;
       replaced_choices = other.replaced_choices;
       replacements = other.replacements;
-      replacements_loose = other.replacements_loose;
-      stash_scrubbed = other.stash_scrubbed;
+      replacements_least = other.replacements_least;
+      walking = other.walking;
+      zones_may_drop = other.zones_may_drop;
+      zones_drop = other.zones_drop;
+      scrub_drops = other.scrub_drops;
     endfunction
 
-    function void write_slot(int index, bit [31:0] value);
+    //------------------------------------------------------------------------
+    // places
+    //------------------------------------------------------------------------
+
+    function bit doomed(bit [18:0] offset);
+      return walking[offset[18:15]];
+    endfunction
+
+    function bit slot_certain(int index);
+      return slot[index][31] && !slot_maybe[index] && !doomed(slot[index][18:0]);
+    endfunction
+
+    function bit stash_certain(int index);
+      return stash[index][40] && !stash_maybe[index] && !doomed(stash[index][18:0]);
+    endfunction
+
+    function void set_slot(int index, bit [31:0] value, bit maybe);
       undo_t entry;
-      entry.in_stash = 0;
+      entry.kind = UNDO_SLOT;
       entry.index = index;
       entry.old_value = {9'd0, slot[index]};
+      entry.old_maybe = slot_maybe[index];
       undo.push_back(entry);
       slot[index] = value;
+      slot_maybe[index] = value[31] && maybe;
     endfunction
 
-    function void write_stash(int index, bit [40:0] value);
+    function void set_stash(int index, bit [40:0] value, bit maybe);
       undo_t entry;
-      entry.in_stash = 1;
+      entry.kind = UNDO_STASH;
       entry.index = index;
       entry.old_value = stash[index];
+      entry.old_maybe = stash_maybe[index];
       undo.push_back(entry);
       stash[index] = value;
+      stash_maybe[index] = value[40] && maybe;
+      if (index >= stash_top) stash_top = index + 1;
     endfunction
+
+    function void set_sure(bit [20:0] key, bit value);
+      undo_t entry;
+      if (sure.exists(key) == value) return;
+      entry.kind = UNDO_SURE;
+      entry.index = 0;
+      entry.old_value = {20'd0, key};
+      entry.old_maybe = sure.exists(key);
+      undo.push_back(entry);
+      if (value) sure[key] = 1;
+      else sure.delete(key);
+    endfunction
+
+    function int free_slot_place(bit [8:0] bucket);
+      for (int j = 0; j < BUCKET_ROOM; j++) if (!slot[bucket*BUCKET_ROOM+j][31]) return bucket*BUCKET_ROOM + j;
+      model_fail($sformatf("more than %0d possible entries in bucket %0d", BUCKET_ROOM, bucket));
+      return 0;
+    endfunction
+
+    function int free_stash_place();
+      for (int i = 0; i < STASH_ROOM; i++) if (!stash[i][40]) return i;
+      model_fail($sformatf("more than %0d possible stash entries", STASH_ROOM));
+      return 0;
+    endfunction
+
+    // places that hold the key, in slots and in the stash
+    function void key_places(bit [8:0] bucket, bit [11:0] tag, output int slots [$], output int stashes [$]);
+      slots.delete();
+      stashes.delete();
+      for (int j = 0; j < BUCKET_ROOM; j++) begin
+        int index;
+        index = bucket*BUCKET_ROOM + j;
+        if (slot[index][31] && slot[index][30:19] == tag) slots.push_back(index);
+      end
+      for (int i = 0; i < stash_top; i++)
+        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) stashes.push_back(i);
+    endfunction
+
+    function void add_replaced_choice(bit [18:0] offset);
+      foreach (replaced_choices[i]) if (replaced_choices[i] == {1'b1, offset}) return;
+      replaced_choices.push_back({1'b1, offset});
+    endfunction
+
+    //------------------------------------------------------------------------
+    // operations
+    //------------------------------------------------------------------------
 
     function void update(bit [8:0] bucket, bit [11:0] tag, bit [18:0] offset);
-      int base;
-      int oldest;
-      bit [18:0] oldest_age;
-      bit uncertain;
-      base = bucket * SLOTS;
-      uncertain = stash_scrubbed;
-      for (int i = 0; i < SLOTS; i++) if (stale[base+i][31]) uncertain = 1;
-      note_unscrubbed(bucket, tag, offset);
+      int slots [$];
+      int stashes [$];
+      int certain_place;
+      bit certain_in_stash;
+      bit present;
+      bit [20:0] key;
+      key = {bucket, tag};
+      key_places(bucket, tag, slots, stashes);
 
-      // same key in a slot or in the stash
-      for (int i = 0; i < SLOTS; i++) begin
-        if (slot[base+i][31] && slot[base+i][30:19] == tag) begin
-          write_slot(base + i, {1'b1, tag, offset});
-          return;
-        end
+      // a place that surely holds the key takes the new offset, and the
+      // other places cannot hold it
+      certain_place = -1;
+      foreach (slots[i]) if (slot_certain(slots[i])) certain_place = slots[i];
+      certain_in_stash = 0;
+      foreach (stashes[i]) if (stash_certain(stashes[i])) begin
+        certain_place = stashes[i];
+        certain_in_stash = 1;
       end
-      for (int i = 0; i < STASH_ENTRIES; i++) begin
-        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) begin
-          write_stash(i, {1'b1, bucket, tag, offset});
-          return;
-        end
-      end
-
-      // free slot, then free stash entry
-      if (uncertain) replacements_loose++;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (!slot[base+i][31]) begin
-          write_slot(base + i, {1'b1, tag, offset});
-          return;
-        end
-      end
-      for (int i = 0; i < STASH_ENTRIES; i++) begin
-        if (!stash[i][40]) begin
-          write_stash(i, {1'b1, bucket, tag, offset});
-          return;
-        end
+      if (certain_place >= 0) begin
+        foreach (slots[i]) set_slot(slots[i], (!certain_in_stash && slots[i] == certain_place) ? {1'b1, tag, offset} : 32'd0, 0);
+        foreach (stashes[i]) set_stash(stashes[i], (certain_in_stash && stashes[i] == certain_place) ? {1'b1, bucket, tag, offset} : 41'd0, 0);
+        set_sure(key, 0);
+        return;
       end
 
-      // replace the oldest slot, lowest index on a tie
-      oldest = 0;
-      oldest_age = offset - slot[base][18:0];
-      for (int i = 1; i < SLOTS; i++) begin
-        bit [18:0] age;
-        age = offset - slot[base+i][18:0];
-        if (age > oldest_age) begin
-          oldest = i;
-          oldest_age = age;
-        end
+      // the key is in one of its places, which all take the new offset
+      present = 0;
+      if (sure.exists(key)) begin
+        foreach (slots[i]) if (!doomed(slot[slots[i]][18:0])) present = 1;
+        foreach (stashes[i]) if (!doomed(stash[stashes[i]][18:0])) present = 1;
       end
-      replaced = 1;
-      replacements++;
-      replaced_offset = slot[base+oldest][18:0];
-      replaced_choices.delete();
-      write_slot(base + oldest, {1'b1, tag, offset});
+      foreach (slots[i]) set_slot(slots[i], {1'b1, tag, offset}, 1);
+      foreach (stashes[i]) set_stash(stashes[i], {1'b1, bucket, tag, offset}, 1);
+      if (present) return;
+
+      // Otherwise the key may be absent, and it is placed as a new entry. If
+      // it may also be present, that placement only may have happened.
+      place(bucket, tag, offset, slots.size() + stashes.size() > 0);
+      if (slots.size() + stashes.size() > 0) set_sure(key, 1);
     endfunction
 
-    // The same update with the bucket not yet scrubbed. Only the case where
-    // the old entry is replaced is followed, because it leaves the same
-    // entries as the model does.
-    function void note_unscrubbed(bit [8:0] bucket, bit [11:0] tag, bit [18:0] offset);
+    // rules 3 to 5 for a key that is not in the index
+    function void place(bit [8:0] bucket, bit [11:0] tag, bit [18:0] offset, bit maybe_present);
       int base;
-      int used;
-      int oldest;
-      bit [18:0] oldest_age;
-      base = bucket * SLOTS;
-      used = 0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (stale[base+i][31] && stale[base+i][30:19] == tag) begin
-          stale[base+i] = 0;
-          return;
-        end
-        if (slot[base+i][31] && slot[base+i][30:19] == tag) return;
-        used += int'(slot[base+i][31]) + int'(stale[base+i][31]);
-      end
-      if (used < SLOTS) return;
-      for (int i = 0; i < STASH_ENTRIES; i++)
-        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) return;
+      int bucket_certain;
+      int bucket_possible;
+      int stash_certain_count;
+      int stash_possible;
+      bit may_take_slot;
+      bit may_take_stash;
+      bit may_replace;
+      int victims [$];
+      base = bucket * BUCKET_ROOM;
 
-      // oldest of the slots and the unscrubbed entries
-      oldest = -1;
-      oldest_age = 0;
-      for (int i = 0; i < 2 * SLOTS; i++) begin
-        bit [31:0] entry;
-        bit [18:0] age;
-        entry = (i < SLOTS) ? slot[base+i] : stale[base+i-SLOTS];
-        age = offset - entry[18:0];
-        if (entry[31] && (oldest < 0 || age > oldest_age)) begin
-          oldest = i;
-          oldest_age = age;
-        end
+      bucket_certain = 0;
+      bucket_possible = 0;
+      for (int j = 0; j < BUCKET_ROOM; j++) begin
+        if (slot[base+j][31]) bucket_possible++;
+        if (slot_certain(base + j)) bucket_certain++;
       end
-      if (oldest < SLOTS) return;
-      replaced_choices.push_back(stale[base+oldest-SLOTS][18:0]);
-      stale[base+oldest-SLOTS] = 0;
+      stash_certain_count = 0;
+      stash_possible = 0;
+      for (int i = 0; i < stash_top; i++) begin
+        if (stash[i][40]) stash_possible++;
+        if (stash_certain(i)) stash_certain_count++;
+      end
+
+      // a free slot in every state
+      if (bucket_possible < SLOTS) begin
+        set_slot(free_slot_place(bucket), {1'b1, tag, offset}, maybe_present);
+        return;
+      end
+
+      may_take_slot = bucket_certain < SLOTS;
+      may_take_stash = stash_certain_count < STASH_ENTRIES;
+      may_replace = stash_possible >= STASH_ENTRIES;
+
+      // Slots that may be the oldest of a full bucket: every surely present
+      // slot is younger, and enough others younger than it may be present.
+      if (may_replace) begin
+        for (int j = 0; j < BUCKET_ROOM; j++) begin
+          int older_certain;
+          int others_certain;
+          int younger_possible;
+          bit [18:0] age;
+          if (!slot[base+j][31]) continue;
+          age = offset - slot[base+j][18:0];
+          older_certain = 0;
+          others_certain = 0;
+          younger_possible = 0;
+          for (int k = 0; k < BUCKET_ROOM; k++) begin
+            bit [18:0] other_age;
+            if (k == j || !slot[base+k][31]) continue;
+            other_age = offset - slot[base+k][18:0];
+            if (slot_certain(base + k)) begin
+              others_certain++;
+              if (other_age > age || (other_age == age && k < j)) older_certain++;
+            end else if (other_age < age || (other_age == age && k > j)) begin
+              younger_possible++;
+            end
+          end
+          if (older_certain == 0 && others_certain < SLOTS && others_certain + 1 + younger_possible >= SLOTS)
+            victims.push_back(base + j);
+        end
+        if (victims.size() == 0) model_fail($sformatf("no slot of bucket %0d can be replaced", bucket));
+      end
+
+      // one outcome only
+      if (!maybe_present && int'(may_take_slot) + int'(may_take_stash) + int'(may_replace) == 1) begin
+        if (may_take_stash) begin
+          set_stash(free_stash_place(), {1'b1, bucket, tag, offset}, 0);
+        end else begin
+          if (victims.size() != 1) model_fail($sformatf("%0d slots of bucket %0d may be the oldest", victims.size(), bucket));
+          replaced_choices.delete();
+          replaced_choices.push_back({1'b1, slot[victims[0]][18:0]});
+          replacements++;
+          replacements_least++;
+          set_sure({bucket, slot[victims[0]][30:19]}, 0);
+          set_slot(victims[0], {1'b1, tag, offset}, 0);
+        end
+        return;
+      end
+
+      // several outcomes: the entry may be in the bucket or the stash, and
+      // each possible victim may be gone
+      foreach (victims[v]) begin
+        add_replaced_choice(slot[victims[v]][18:0]);
+        set_sure({bucket, slot[victims[v]][30:19]}, 0);
+        set_slot(victims[v], slot[victims[v]], 1);
+      end
+      if (may_replace) replacements++;
+      if (may_take_slot || may_replace) set_slot(free_slot_place(bucket), {1'b1, tag, offset}, 1);
+      if (may_take_stash) set_stash(free_stash_place(), {1'b1, bucket, tag, offset}, 1);
+      set_sure({bucket, tag}, 1);
     endfunction
 
-    function lookup_result_t lookup(bit [8:0] bucket, bit [11:0] tag);
-      lookup_result_t result;
-      result.hit = 0;
-      result.offset = 0;
-      result.replaced = replaced;
-      result.replaced_offset = replaced_offset;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (slot[bucket*SLOTS+i][31] && slot[bucket*SLOTS+i][30:19] == tag) begin
-          result.hit = 1;
-          result.offset = slot[bucket*SLOTS+i][18:0];
-          return result;
-        end
+    // what a lookup may return: a hit with one of the offsets, or a miss
+    // unless must_hit
+    function void lookup(bit [8:0] bucket, bit [11:0] tag, output bit must_hit, output bit [18:0] offsets [$]);
+      int slots [$];
+      int stashes [$];
+      key_places(bucket, tag, slots, stashes);
+      must_hit = 0;
+      offsets.delete();
+      foreach (slots[i]) begin
+        offsets.push_back(slot[slots[i]][18:0]);
+        if (slot_certain(slots[i])) must_hit = 1;
+        if (sure.exists({bucket, tag}) && !doomed(slot[slots[i]][18:0])) must_hit = 1;
       end
-      for (int i = 0; i < STASH_ENTRIES; i++) begin
-        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) begin
-          result.hit = 1;
-          result.offset = stash[i][18:0];
-          return result;
-        end
+      foreach (stashes[i]) begin
+        offsets.push_back(stash[stashes[i]][18:0]);
+        if (stash_certain(stashes[i])) must_hit = 1;
+        if (sure.exists({bucket, tag}) && !doomed(stash[stashes[i]][18:0])) must_hit = 1;
       end
-      return result;
+    endfunction
+
+    // What a lookup at this state saw. A miss drops the key's places; a hit
+    // makes the key sure and drops places with other offsets.
+    function void learn(bit [8:0] bucket, bit [11:0] tag, bit hit, bit [18:0] offset);
+      int slots [$];
+      int stashes [$];
+      key_places(bucket, tag, slots, stashes);
+      foreach (slots[i]) if (!hit || slot[slots[i]][18:0] != offset) set_slot(slots[i], 32'd0, 0);
+      foreach (stashes[i]) if (!hit || stash[stashes[i]][18:0] != offset) set_stash(stashes[i], 41'd0, 0);
+      if (hit && !doomed(offset)) set_sure({bucket, tag}, 1);
     endfunction
 
     function void commit();
       undo.delete();
-      scrubbed_zones = 0;
+      zones_drop = 0;
+      zones_may_drop = walking;
     endfunction
 
     // Restored entries in a zone scrubbed since the undo log was emptied come
-    // back empty, so that a scrub is never undone.
+    // back empty, so that a scrub is never undone. While that zone's walk
+    // runs, the engine may not have scrubbed any bucket yet.
     function void rollback();
+      bit [20:0] unsure [$];
       for (int i = undo.size() - 1; i >= 0; i--) begin
         bit [40:0] value;
+        bit maybe;
         value = undo[i].old_value;
-        if (value[40 - 9*int'(!undo[i].in_stash)] && scrubbed_zones[value[18:15]]) value = 0;
-        if (undo[i].in_stash) stash[undo[i].index] = value;
-        else slot[undo[i].index] = value[31:0];
+        maybe = undo[i].old_maybe;
+        case (undo[i].kind)
+          UNDO_SURE: begin
+            if (maybe) sure[value[20:0]] = 1;
+            else sure.delete(value[20:0]);
+          end
+          UNDO_SLOT: begin
+            if (value[31] && zones_drop[value[18:15]]) begin
+              value = 0;
+              maybe = 0;
+            end else if (value[31] && zones_may_drop[value[18:15]]) begin
+              maybe = 1;
+              unsure.push_back({9'(undo[i].index / BUCKET_ROOM), value[30:19]});
+            end
+            slot[undo[i].index] = value[31:0];
+            slot_maybe[undo[i].index] = maybe;
+          end
+          default: begin
+            if (value[40] && zones_drop[value[18:15]]) begin
+              value = 0;
+              maybe = 0;
+            end else if (value[40] && zones_may_drop[value[18:15]]) begin
+              maybe = 1;
+              unsure.push_back(value[39:19]);
+            end
+            stash[undo[i].index] = value;
+            stash_maybe[undo[i].index] = maybe;
+          end
+        endcase
       end
+      foreach (unsure[i]) sure.delete(unsure[i]);
       undo.delete();
-      scrubbed_zones = 0;
+      zones_drop = 0;
+      zones_may_drop = walking;
     endfunction
 
-    // the whole walk of one zone at once
-    function void scrub(bit [3:0] zone);
-      foreach (stale[i]) stale[i] = 0;
-      stash_scrubbed = 0;
+    function void walk_start(bit [3:0] zone);
+      walking[zone] = 1;
+      zones_may_drop[zone] = 1;
+    endfunction
+
+    // Once the write offset has entered the zone, its walk has ended and no
+    // entry of it is left.
+    function void walk_end(bit [3:0] zone);
+      if (!walking[zone]) return;
+      walking[zone] = 0;
+      if (zones_may_drop[zone]) zones_drop[zone] = 1;
       foreach (slot[i]) begin
         if (slot[i][31] && slot[i][18:15] == zone) begin
-          stale[i] = slot[i];
+          sure.delete({9'(i / BUCKET_ROOM), slot[i][30:19]});
           slot[i] = 0;
+          slot_maybe[i] = 0;
           scrub_drops++;
         end
       end
       foreach (stash[i]) begin
         if (stash[i][40] && stash[i][18:15] == zone) begin
+          sure.delete(stash[i][39:19]);
           stash[i] = 0;
-          stash_scrubbed = 1;
+          stash_maybe[i] = 0;
           scrub_drops++;
         end
       end
-      scrubbed_zones[zone] = 1;
+    endfunction
+
+    // A REPLACEMENTS read with nothing in flight gives the count.
+    function void learn_replacements(int seen);
+      if (seen < 16'hFFFF) begin
+        replacements = seen;
+        replacements_least = seen;
+      end else if (replacements_least < seen) begin
+        replacements_least = seen;
+      end
     endfunction
 
     // the range of counts that the engine may show, at most 0xFFFF
     function int replacements_low();
-      int low;
-      low = replacements - replacements_loose;
-      if (low < 0) low = 0;
-      return (low > 16'hFFFF) ? 16'hFFFF : low;
+      return (replacements_least > 16'hFFFF) ? 16'hFFFF : replacements_least;
     endfunction
 
     function int replacements_high();
-      int high;
-      high = replacements + replacements_loose;
-      return (high > 16'hFFFF) ? 16'hFFFF : high;
+      return (replacements > 16'hFFFF) ? 16'hFFFF : replacements;
     endfunction
 
+    // SCRUB stands for the write offset entering the zone before the given
+    // one: that zone's walk has ended and the given zone's may start.
     function void apply(index_op_t op);
+      if (op.walk_first) walk_start(op.walk_zone);
       case (op.kind)
         OP_UPDATE:   update(op.bucket, op.tag, op.offset);
         OP_COMMIT:   commit();
         OP_ROLLBACK: rollback();
         OP_CLEAR:    clear();
-        OP_SCRUB:    scrub(op.zone);
+        OP_SCRUB: begin
+          walk_end(op.zone - 4'd1);
+          walk_start(op.zone);
+        end
         default:     ;
       endcase
     endfunction
@@ -392,10 +586,24 @@ package bpe_model_pkg;
     function int stash_used();
       int count;
       count = 0;
-      foreach (stash[i]) if (stash[i][40]) count++;
+      foreach (stash[i]) if (stash_certain(i)) count++;
       return count;
     endfunction
   endclass
+
+  // Marks the first operation of the given records or later, not before
+  // first_open, as the start of a zone's walk. Returns 0 when no such
+  // operation is queued.
+  function automatic bit lead_walk(ref index_op_t ops [$], input int first_open, input int record,
+                                   input bit [3:0] zone);
+    int start;
+    start = ops.size();
+    while (start > first_open && ops[start-1].record >= record - WALK_LEAD) start--;
+    if (start >= ops.size()) return 0;
+    ops[start].walk_first = 1;
+    ops[start].walk_zone = zone;
+    return 1;
+  endfunction
 
   // One expected log unit. An exception lets a word take a second value or
   // leaves some of its bits free, where the specification allows either.
@@ -944,6 +1152,7 @@ package bpe_model_pkg;
     int        committed_serials [$];
     int        aborted_serials [$];
     int        batch_serial;
+    int        records_queued;
     sync_point_t sync_points [$];
 
     // durable position as the flash stream shows it
@@ -1004,6 +1213,7 @@ package bpe_model_pkg;
       for (int b = 0; b < 4; b++) settled[b] = new();
       overlay = new();
       batch_serial = 0;
+      records_queued = 0;
       last_host_beat = 0;
       units_seen = 0;
       last_unit_done_cycle = 0;
@@ -1102,6 +1312,20 @@ package bpe_model_pkg;
     // the engine flushes a partly filled unit only after a batch's end
     function void flush_after_batch();
       if (log.current.last_batch >= 0) log.flush();
+    endfunction
+
+    function index_op_t new_op(int kind, int serial);
+      index_op_t op;
+      op.kind = kind;
+      op.bucket = 0;
+      op.tag = 0;
+      op.offset = 0;
+      op.zone = 0;
+      op.batch = serial;
+      op.record = records_queued;
+      op.walk_first = 0;
+      op.walk_zone = 0;
+      return op;
     endfunction
 
     function int bank_ops_end(int bank);
@@ -1314,18 +1538,18 @@ package bpe_model_pkg;
         if (log.zone_changed) begin
           for (int b = 0; b < 4; b++) begin
             index_op_t scrub_op;
-            scrub_op.kind = OP_SCRUB;
+            lead_walk(b, records_queued, log.new_zone + 4'd1);
+            scrub_op = new_op(OP_SCRUB, serial);
             scrub_op.zone = log.new_zone + 4'd1;
-            scrub_op.batch = serial;
             bank_ops[b].push_back(scrub_op);
           end
         end
-        update_op.kind = OP_UPDATE;
+        update_op = new_op(OP_UPDATE, serial);
         update_op.bucket = hash[10:2];
         update_op.tag = hash[22:11];
         update_op.offset = offset;
-        update_op.batch = serial;
         bank_ops[hash[1:0]].push_back(update_op);
+        records_queued++;
         known_hashes.push_back(hash);
         records++;
 
@@ -1343,8 +1567,7 @@ package bpe_model_pkg;
       void'(log.end_record(abort, plan_id[15:0], records, serial));
       for (int b = 0; b < 4; b++) begin
         index_op_t end_op;
-        end_op.kind = abort ? OP_ROLLBACK : OP_COMMIT;
-        end_op.batch = serial;
+        end_op = new_op(abort ? OP_ROLLBACK : OP_COMMIT, serial);
         bank_ops[b].push_back(end_op);
         batch_op_end.push_back(bank_ops_end(b));
       end
@@ -1516,26 +1739,35 @@ package bpe_model_pkg;
       return at_or_after(value, d, log.offset());
     endfunction
 
+    // whether a pending bit fits an offset under one of the allowed D values
+    function bit pending_allowed(bit [18:0] value, bit pending, durable_t allowed [$]);
+      foreach (allowed[k]) begin
+        if (pending == pending_for(value, allowed[k].valid, allowed[k].value)) return 1;
+        if (pending == pending_for(value, allowed[k].valid, allowed[k].value_alt)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // a miss's pending bit against one newest replaced offset, or none
+    function bit replaced_allowed(bit [19:0] choice, bit pending, durable_t allowed [$]);
+      if (!choice[19]) return !pending;
+      return pending_allowed(choice[18:0], pending, allowed);
+    endfunction
+
     // whether a bank state allows the response, given the D values that the
     // response may have used
-    function bit response_matches(index_bank source, lookup_result_t state, bit hit, bit pending,
+    function bit response_matches(index_bank source, bit [31:0] hash, bit hit, bit pending,
                                   bit [18:0] offset, durable_t allowed [$]);
-      bit [18:0] judged [$];
-      if (state.hit) begin
-        if (!hit || offset != state.offset) return 0;
-        judged.push_back(state.offset);
-      end else begin
-        if (hit || offset != 0) return 0;
-        if (!state.replaced && !pending) return 1;
-        if (state.replaced) judged.push_back(state.replaced_offset);
-        foreach (source.replaced_choices[i]) judged.push_back(source.replaced_choices[i]);
+      bit must_hit;
+      bit [18:0] offsets [$];
+      source.lookup(hash[10:2], hash[22:11], must_hit, offsets);
+      if (hit) begin
+        foreach (offsets[i]) if (offsets[i] == offset && pending_allowed(offset, pending, allowed)) return 1;
+        return 0;
       end
-      foreach (judged[i]) begin
-        foreach (allowed[k]) begin
-          if (pending == pending_for(judged[i], allowed[k].valid, allowed[k].value)) return 1;
-          if (pending == pending_for(judged[i], allowed[k].valid, allowed[k].value_alt)) return 1;
-        end
-      end
+      if (must_hit || offset != 0) return 0;
+      foreach (source.replaced_choices[i])
+        if (replaced_allowed(source.replaced_choices[i], pending, allowed)) return 1;
       return 0;
     endfunction
 
@@ -1573,7 +1805,8 @@ package bpe_model_pkg;
       int high;
       int matched;
       durable_t allowed [$];
-      lookup_result_t state;
+      bit must_hit;
+      bit [18:0] offsets [$];
       string message;
       bank = entry.hash[1:0];
       lookups_checked++;
@@ -1606,24 +1839,34 @@ package bpe_model_pkg;
 
       durable_choices(entry, allowed);
       matched = -1;
-      state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
-      if (response_matches(settled[bank], state, hit, pending, offset, allowed)) matched = 0;
+      if (response_matches(settled[bank], entry.hash, hit, pending, offset, allowed)) matched = 0;
       if (matched < 0 && high > 0) begin
         overlay.copy_from(settled[bank]);
         for (int k = 0; k < high && matched < 0; k++) begin
           overlay.apply(bank_ops[bank][k]);
-          state = overlay.lookup(entry.hash[10:2], entry.hash[22:11]);
-          if (response_matches(overlay, state, hit, pending, offset, allowed)) matched = k + 1;
+          if (response_matches(overlay, entry.hash, hit, pending, offset, allowed)) matched = k + 1;
         end
       end
-      if (high == 0) lookups_exact++;
+
+      // With one allowed position, what the lookup saw narrows the model.
+      if (high == 0 && matched == 0) begin
+        bit [19:0] kept [$];
+        lookups_exact++;
+        settled[bank].learn(entry.hash[10:2], entry.hash[22:11], hit, offset);
+        if (!hit) begin
+          foreach (settled[bank].replaced_choices[i])
+            if (replaced_allowed(settled[bank].replaced_choices[i], pending, allowed)) kept.push_back(settled[bank].replaced_choices[i]);
+          settled[bank].replaced_choices = kept;
+        end
+      end
 
       if (matched < 0) begin
-        state = settled[bank].lookup(entry.hash[10:2], entry.hash[22:11]);
+        settled[bank].lookup(entry.hash[10:2], entry.hash[22:11], must_hit, offsets);
         message = $sformatf("lookup of %08h (bank %0d, accepted at cycle %0d): seen hit %0d pending %0d offset %05h; ",
                             entry.hash, bank, entry.accept_cycle, hit, pending, offset);
-        message = {message, $sformatf("the oldest allowed state has hit %0d offset %05h replaced %0d/%05h, ",
-                                      state.hit, state.offset, state.replaced, state.replaced_offset)};
+        message = {message, $sformatf("the oldest allowed state has %0d offsets for it (%0s), must hit %0d, %0d replaced offsets (newest %05h), ",
+                                      offsets.size(), offsets.size() > 0 ? $sformatf("%05h", offsets[0]) : "none", must_hit,
+                                      settled[bank].replaced_choices.size(), settled[bank].replaced_choices[$])};
         message = {message, $sformatf("%0d newer operations allowed, W %05h, D",
                                       high, log.offset())};
         foreach (allowed[k])
@@ -1696,7 +1939,39 @@ package bpe_model_pkg;
           else
             fail($sformatf("bank %0d replacement count reads %0d, expected %0d to %0d", bank, seen,
                            view.replacements_low(), view.replacements_high()));
+        end else if (view.replacements_low() != view.replacements_high()) begin
+          $display("%0d: bank %0d replacement count reads %0d of %0d to %0d", cycle, bank, seen,
+                   view.replacements_low(), view.replacements_high());
+          learn_replacements(bank, seen);
         end
+      end
+    endfunction
+
+    // Every queued operation has reached the bank, so with no lookup
+    // outstanding the model moves to the end of its queue and takes the count.
+    function void learn_replacements(int bank, int seen);
+      if (lookup_outstanding.size() > 0) return;
+      while (bank_ops[bank].size() > 0) begin
+        settled[bank].apply(bank_ops[bank].pop_front());
+        bank_ops_base[bank]++;
+      end
+      if (bank_low[bank] < bank_ops_base[bank]) bank_low[bank] = bank_ops_base[bank];
+      settled[bank].learn_replacements(seen);
+    endfunction
+
+    // Marks the first queued operation of the given record or the WALK_LEAD
+    // before it as the start of a zone's walk. No lookup has been judged past
+    // that operation.
+    function void lead_walk(int bank, int record, bit [3:0] zone);
+      int start;
+      int first_open;
+      first_open = bank_low[bank] - bank_ops_base[bank];
+      if (first_open < 0) first_open = 0;
+      start = bank_ops[bank].size();
+      while (start > first_open && bank_ops[bank][start-1].record >= record - WALK_LEAD) start--;
+      if (start < bank_ops[bank].size()) begin
+        bank_ops[bank][start].walk_first = 1;
+        bank_ops[bank][start].walk_zone = zone;
       end
     endfunction
 
@@ -1719,14 +1994,21 @@ package bpe_model_pkg;
       reset_index_model();
       foreach (result.ops[i]) begin
         index_op_t op;
-        op.kind = result.ops[i].kind;
+        op = new_op(result.ops[i].kind, -1);
         op.bucket = result.ops[i].hash[10:2];
         op.tag = result.ops[i].hash[22:11];
         op.offset = result.ops[i].offset;
         op.zone = result.ops[i].zone;
-        op.batch = -1;
-        if (op.kind == OP_UPDATE) settled[result.ops[i].hash[1:0]].apply(op);
-        else for (int b = 0; b < 4; b++) settled[b].apply(op);
+        if (op.kind == OP_SCRUB) for (int b = 0; b < 4; b++) lead_walk(b, records_queued, op.zone);
+        if (op.kind == OP_UPDATE) begin
+          bank_ops[result.ops[i].hash[1:0]].push_back(op);
+          records_queued++;
+        end else begin
+          for (int b = 0; b < 4; b++) bank_ops[b].push_back(op);
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        while (bank_ops[b].size() > 0) settled[b].apply(bank_ops[b].pop_front());
       end
       if (result.any_good) begin
         log.start(result.last_good_sequence + 1);

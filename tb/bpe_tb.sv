@@ -1519,18 +1519,85 @@ module bpe_tb;
     check_log_registers();
   endtask
 
+  // words left before the write offset enters the next zone, less the unit
+  // headers on the way
+  function automatic int zone_words_left();
+    bit [18:0] now;
+    bit [18:0] next;
+    int words;
+    now = sb.log.offset();
+    next = {now[18:15] + 4'd1, 15'd0};
+    words = int'(next - now);
+    return words - 2 * (words / UNIT_WORDS);
+  endfunction
+
+  // New keys and rewrites of old ones, two beats apart, in buckets that hold
+  // entries of the zone whose walk starts at the zone boundary that the
+  // batches cross. The keys for the filler keys' buckets, which also hold a
+  // current entry, come first after the boundary, while the stashes are still
+  // full of the first lap's entries. Then come buckets that the walk reaches
+  // first and last, and keys of the first lap. Lookups of them and of the
+  // filler keys go in every cycle.
+  task automatic race_scrub(bit [31:0] filler_hashes [$], bit [31:0] bulk [$], output bit [31:0] race_hashes [$]);
+    put_t puts [$];
+    bit [31:0] early [$];
+    bit [31:0] late [$];
+    int value_words;
+    race_hashes.delete();
+    while (zone_words_left() > 560) sb.queue_puts('{sb.random_put(4, 2048)}, 0, 0);
+    value_words = zone_words_left() - 50;
+    if (value_words > 0) sb.queue_puts('{sb.random_put(4, 4 * value_words)}, 0, 0);
+    for (int b = 0; b < 4; b++) begin
+      int buckets [$];
+      buckets = '{0, 1, 2, 509, 510, 511};
+      foreach (filler_hashes[i]) if (filler_hashes[i][1:0] == b) buckets.push_back(filler_hashes[i][10:2]);
+      foreach (buckets[k]) begin
+        for (int i = 0; i < 2; i++) begin
+          bit [31:0] hash;
+          hash = sb.rng.next();
+          hash[10:0] = {9'(buckets[k]), 2'(b)};
+          if (k < 6) late.push_back(hash);
+          else early.push_back(hash);
+        end
+      end
+    end
+    for (int i = 0; i < 16; i++) late.push_back(bulk[sb.rng.range(0, bulk.size() - 1)]);
+    for (int i = late.size() - 1; i > 0; i--) begin
+      int j;
+      bit [31:0] swap;
+      j = sb.rng.range(0, i);
+      swap = late[i];
+      late[i] = late[j];
+      late[j] = swap;
+    end
+
+    // about 16 puts fall before the boundary
+    race_hashes = late[0:15];
+    foreach (early[i]) race_hashes.push_back(early[i]);
+    for (int i = 16; i < late.size(); i++) race_hashes.push_back(late[i]);
+    foreach (race_hashes[i]) puts.push_back(sb.put_with_hash(race_hashes[i]));
+    lookup_focus = race_hashes;
+    foreach (filler_hashes[i]) lookup_focus.push_back(filler_hashes[i]);
+    lookup_random_percent = 100;
+    for (int first = 0; first < puts.size(); first += 48)
+      sb.queue_puts(puts[first:(first + 47 < puts.size() ? first + 47 : puts.size() - 1)], 0, 0);
+  endtask
+
   task automatic test_capacity();
     put_t puts [$];
     put_t filler [$];
     bit [31:0] bulk [$];
     bit [31:0] filler_hashes [$];
     bit [31:0] doomed [$];
+    bit [31:0] race_hashes [$];
     int old_zone;
     bit wrap_seen;
+    bit raced;
     int live_drops [4];
 
     // unit 480 opens zone 15, so one lap wraps the offset and comes back
     wrap_seen = 0;
+    raced = 0;
     open_log(32'h5A00_01E0, 1024);
     sb.capture_units = 1;
 
@@ -1574,6 +1641,11 @@ module bpe_tb;
         lookup_random_percent = 0;
         lookup_focus.delete();
       end
+      if (old_zone == 13 && !raced && zone_words_left() < 9 * 520) begin
+        while (sb.host_queue.size() > 0) tick();
+        race_scrub(filler_hashes, bulk, race_hashes);
+        raced = 1;
+      end
       puts.delete();
       for (int i = 0; i < 8; i++) puts.push_back(filler[sb.rng.range(0, 15)]);
       sb.queue_puts(puts, 0, 0);
@@ -1585,6 +1657,15 @@ module bpe_tb;
         for (int i = 0; i < 32; i++) doomed.push_back(bulk[sb.rng.range(0, bulk.size() - 1)]);
         for (int i = 0; i < 32; i++) puts.push_back(sb.random_put(4, 0));
         sb.queue_puts(puts, 1, 0);
+
+        // the race's lookups until its batches are in, then the counts
+        wait_host_idle(40000);
+        repeat (200) tick();
+        lookup_random_percent = 0;
+        lookup_focus.delete();
+        wait_lookups_done(4000);
+        while (!sb.synced()) tick();
+        check_replacement_counts();
       end
       if (zone == 10 && old_zone != 10) begin
         // The scrub of zone 11 starts now. Its rollback restores the
@@ -1595,8 +1676,7 @@ module bpe_tb;
       end
       if (zone == 11 && old_zone == 10) check_hashes(bulk);
       if (zone == 15 && old_zone == 14) break;
-      // entries of the zone being scrubbed may be found or missed
-      if (zone != 14 && sb.rng.chance(30)) lookup_queue.push_back(random_lookup_hash(sb.rng));
+      if (sb.rng.chance(30)) lookup_queue.push_back(random_lookup_hash(sb.rng));
       else if (sb.rng.chance(30)) lookup_queue.push_back(filler_hashes[sb.rng.range(0, 15)]);
       old_zone = zone;
       while (sb.host_queue.size() > 2000) tick();
@@ -1609,6 +1689,7 @@ module bpe_tb;
     check_hashes(bulk[0:999]);
     check_hashes(doomed);
     check_hashes(filler_hashes);
+    check_hashes(race_hashes);
     for (int b = 0; b < 4; b++) $display("capacity: bank %0d scrub dropped %0d", b, sb.settled[b].scrub_drops);
     check_log_registers();
 
@@ -1622,6 +1703,7 @@ module bpe_tb;
     check_hashes(bulk[0:999]);
     check_hashes(doomed);
     check_hashes(filler_hashes);
+    check_hashes(race_hashes);
     check_log_registers();
   endtask
 
