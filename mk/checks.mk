@@ -124,3 +124,32 @@ probe-split-restart:
 	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1; \
 	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1 | grep -q "^BENCH PASS" \
 	  && ! grep -q "BENCH FAIL" $(CHECKS_DIR)/split_restart/run.log
+
+# The bench must fail on RTL faults that it claims to catch. Each rule
+# applies its patch from tests/cases/bench_faults/ to a copy of the RTL and
+# runs the bench run that reaches the fault, which must end in BENCH FAIL.
+BENCH_FAULTS_DIR = $(CHECKS_DIR)/bench_faults
+
+# Bench files with the RTL taken from the copy in folder $(1)
+bench_fault_files = $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_FILES))
+
+# Fault $(1) (patch name), run with plusargs $(2)
+define bench_fault
+rm -rf $(BENCH_FAULTS_DIR)/$(1) && mkdir -p $(BENCH_FAULTS_DIR)/$(1) && cp -r rtl $(BENCH_FAULTS_DIR)/$(1)/ && \
+patch -s -p1 -d $(BENCH_FAULTS_DIR)/$(1) < tests/cases/bench_faults/$(1).patch && \
+$(VERILATOR) --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --top-module bpe_tb -Mdir $(BENCH_FAULTS_DIR)/$(1)/obj \
+  $(call bench_fault_files,$(BENCH_FAULTS_DIR)/$(1)) \
+  > $(BENCH_FAULTS_DIR)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_FAULTS_DIR)/$(1)/build.log; exit 1; }; \
+$(BENCH_FAULTS_DIR)/$(1)/obj/Vbpe_tb $(2) +period_ns=1.1494 > $(BENCH_FAULTS_DIR)/$(1)/run.log 2>&1; \
+grep -m1 "BENCH FAIL" $(BENCH_FAULTS_DIR)/$(1)/run.log \
+  || { tail -5 $(BENCH_FAULTS_DIR)/$(1)/run.log; echo "bench fault $(1): the run passed"; exit 1; }
+endef
+
+.PHONY: bench-faults bench-fault-scrub
+bench-faults: bench-fault-scrub
+
+# A bank that, once a zone's walk has scrubbed a bucket of the bank in the
+# current batch, ages the slots of that zone as new and so replaces a current
+# entry while the bucket still holds an entry that the walk drops
+bench-fault-scrub:
+	@$(call bench_fault,replace_current_in_walk,+test=capacity)
