@@ -161,8 +161,12 @@ package bpe_model_pkg;
     undo_t     undo [$];
 
     // The newest replaced offsets the engine may hold, {replaced, offset};
-    // {0, 0} stands for no replacement since the last clear.
+    // {0, 0} stands for no replacement since the last clear. The engine
+    // holds replaced_known if no update that only may have replaced an entry
+    // did so since the count was replacements_least_known.
     bit [19:0] replaced_choices [$];
+    bit [19:0] replaced_known;
+    int        replacements_least_known;
 
     // Replacement count, rolled-back replacements included, between
     // replacements_least and replacements
@@ -190,8 +194,10 @@ package bpe_model_pkg;
       undo.delete();
       replaced_choices.delete();
       replaced_choices.push_back(20'd0);
+      replaced_known = 0;
       replacements = 0;
       replacements_least = 0;
+      replacements_least_known = 0;
       walking = 0;
       zones_may_drop = 0;
       zones_drop = 0;
@@ -206,6 +212,8 @@ package bpe_model_pkg;
       sure = other.sure;
       undo = other.undo;
       replaced_choices = other.replaced_choices;
+      replaced_known = other.replaced_known;
+      replacements_least_known = other.replacements_least_known;
       replacements = other.replacements;
       replacements_least = other.replacements_least;
       walking = other.walking;
@@ -415,8 +423,10 @@ package bpe_model_pkg;
           if (victims.size() != 1) model_fail($sformatf("%0d slots of bucket %0d may be the oldest", victims.size(), bucket));
           replaced_choices.delete();
           replaced_choices.push_back({1'b1, slot[victims[0]][18:0]});
+          replaced_known = {1'b1, slot[victims[0]][18:0]};
           replacements++;
           replacements_least++;
+          replacements_least_known = replacements_least;
           set_sure({bucket, slot[victims[0]][30:19]}, 0);
           set_slot(victims[0], {1'b1, tag, offset}, 0);
         end
@@ -547,8 +557,24 @@ package bpe_model_pkg;
       end
     endfunction
 
-    // A REPLACEMENTS read with nothing in flight gives the count.
+    // Newest replaced offsets that a lookup left. Without replaced_known
+    // among them, an update that only may have replaced an entry did.
+    function void keep_replaced(bit [19:0] kept [$]);
+      bit known_kept;
+      known_kept = 0;
+      foreach (kept[i]) if (kept[i] == replaced_known) known_kept = 1;
+      if (!known_kept && replacements_least == replacements_least_known) replacements_least++;
+      replaced_choices = kept;
+    endfunction
+
+    // A REPLACEMENTS read with nothing in flight gives the count. At its
+    // lowest allowed value, no update that only may have replaced an entry
+    // did, so the newest replaced offset is known again.
     function void learn_replacements(int seen);
+      if (seen == replacements_least && replacements_least == replacements_least_known) begin
+        replaced_choices.delete();
+        replaced_choices.push_back(replaced_known);
+      end
       if (seen < 16'hFFFF) begin
         replacements = seen;
         replacements_least = seen;
@@ -1856,7 +1882,7 @@ package bpe_model_pkg;
         if (!hit) begin
           foreach (settled[bank].replaced_choices[i])
             if (replaced_allowed(settled[bank].replaced_choices[i], pending, allowed)) kept.push_back(settled[bank].replaced_choices[i]);
-          settled[bank].replaced_choices = kept;
+          settled[bank].keep_replaced(kept);
         end
       end
 
