@@ -124,3 +124,42 @@ probe-split-restart:
 	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1; \
 	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1 | grep -q "^BENCH PASS" \
 	  && ! grep -q "BENCH FAIL" $(CHECKS_DIR)/split_restart/run.log
+
+# Packer mutant 30 of sign-off's draw, applied to a copy of the RTL. The
+# recovery run must fail on it, at the RESTART whose header a unit boundary
+# splits, and pass on the RTL itself.
+FAULT_DIR = $(BUILD)/bench_faults
+FAULT_BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
+  $(sort $(wildcard rtl/packer/*.sv)) $(sort $(wildcard rtl/top/*.sv)) tb/bpe_model_pkg.sv tb/bpe_tb.sv
+
+# Bench build in folder $(1), with the RTL taken from folder $(2)
+define fault_bench
+$(VERILATOR) --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --top-module bpe_tb -Mdir $(1)/obj \
+  $(patsubst rtl/%,$(2)/%,$(FAULT_BENCH_FILES)) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# Run $(2) of the bench built in folder $(1); prints its verdict line
+define fault_run
+$(1)/obj/Vbpe_tb $(2) +period_ns=1.1494 > $(1)/run.log 2>&1; \
+grep -E "^BENCH (PASS|FAIL)" $(1)/run.log | tail -1 | sed "s|^|$(notdir $(1)): |"
+endef
+
+SPLIT_HEADER_DIR = $(FAULT_DIR)/split_header
+
+.PHONY: bench-fault-split-header
+bench-fault-split-header:
+	@rm -rf $(SPLIT_HEADER_DIR)
+	@mkdir -p $(SPLIT_HEADER_DIR)/rtl $(SPLIT_HEADER_DIR)/clean $(SPLIT_HEADER_DIR)/mutant
+	@cp -r rtl/. $(SPLIT_HEADER_DIR)/rtl
+	@patch -s -p1 -d $(SPLIT_HEADER_DIR) < tests/cases/bench_faults/packer_split_header.patch
+	@$(call fault_bench,$(SPLIT_HEADER_DIR)/clean,rtl)
+	@$(call fault_bench,$(SPLIT_HEADER_DIR)/mutant,$(SPLIT_HEADER_DIR)/rtl)
+	@$(call fault_run,$(SPLIT_HEADER_DIR)/clean,+test=recovery)
+	@$(call fault_run,$(SPLIT_HEADER_DIR)/mutant,+test=recovery)
+	@grep -E "^BENCH (PASS|FAIL)" $(SPLIT_HEADER_DIR)/clean/run.log | tail -1 | grep -q "^BENCH PASS" \
+	  && ! grep -q "BENCH FAIL" $(SPLIT_HEADER_DIR)/clean/run.log \
+	  || { echo "bench-fault-split-header: the recovery run fails on the RTL"; exit 1; }
+	@grep -q "^BENCH FAIL STATUS bad-batch bit is 1 after recovery, expected 0" $(SPLIT_HEADER_DIR)/mutant/run.log \
+	  || { echo "bench-fault-split-header: the recovery run did not fail on the mutant's bad-batch bit"; exit 1; }
+	@echo "bench-fault-split-header: the recovery run failed on packer mutant 30 and passed on the RTL, as it must"

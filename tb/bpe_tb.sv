@@ -1796,6 +1796,56 @@ module bpe_tb;
     foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
   endtask
 
+  // Forges a batch whose CRC fails, with its COMMIT ending at word 1022, then
+  // a RESTART naming the last valid COMMIT whose header a unit boundary
+  // splits, and a committed batch of one PUT. The RESTART's word 1 and body
+  // word are words 2 and 3 of the next unit and the PUT starts in the beat
+  // after, so the body is compared in a beat that holds no record header.
+  task automatic forge_split_header_restart(bit [31:0] first_sequence, output bit [31:0] last_hash);
+    log_model forged;
+    bit [31:0] commit_crc;
+    bit [15:0] commit_id;
+    bit [18:0] commit_end;
+    int damaged_word;
+    log_unit damaged_unit;
+    int remaining;
+    int records;
+    forged = new();
+    forged.start(first_sequence);
+
+    // a committed batch
+    forge_put(forged, 3);
+    commit_id = 16'(sb.rng.next());
+    commit_crc = forged.end_record(0, commit_id, 1, -1);
+    commit_end = forged.offset();
+
+    // a batch whose first key word is flipped after its CRC is taken
+    damaged_unit = forged.current;
+    damaged_word = forged.position + 2;
+    remaining = 1021 - forged.position;
+    records = 1;
+    while (remaining > 515) begin
+      forge_put(forged, 512);
+      remaining -= 515;
+      records++;
+    end
+    forge_put(forged, remaining - 3);
+    void'(forged.end_record(0, 16'(sb.rng.next()), records, -1));
+    if (forged.position != 1023) fail($sformatf("the split-header RESTART starts at word %0d", forged.position));
+    damaged_unit.word[damaged_word] ^= 32'h0000_0001;
+
+    // the RESTART from word 1023 on, and a committed batch after it
+    forged.restart_record(1, commit_crc, commit_id, commit_end, commit_end);
+    forged.batch_crc = 32'hFFFFFFFF;
+    forge_put(forged, 2);
+    last_hash = sb.known_hashes[$];
+    void'(forged.end_record(0, 16'(sb.rng.next()), 1, -1));
+    if (forged.current.first_record != 4)
+      fail($sformatf("the PUT after the split-header RESTART starts at word %0d", forged.current.first_record));
+    forged.flush();
+    foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
+  endtask
+
   task automatic test_recovery();
     int torn_unit;
     int second_start;
@@ -1804,6 +1854,8 @@ module bpe_tb;
     int damaged_end;
     int damaged_word;
     int split_index;
+    bit [31:0] split_hash;
+    lookup_result_t split_entry;
     bit [18:0] long_offset;
     bit [31:0] long_sequence;
     log_unit damaged;
@@ -1841,6 +1893,17 @@ module bpe_tb;
       recover(1);
       check_known();
     end
+    // a RESTART whose header a unit boundary splits, met in the discard
+    // state, must end it so that the batch after it is committed
+    forge_split_header_restart(32'h0000_03F0, split_hash);
+    recover(1);
+    if (last_replay.ended_bad || last_replay.commits != 2)
+      fail($sformatf("the replay of a RESTART with a split header committed %0d batches, bad end %0d",
+                     last_replay.commits, last_replay.ended_bad));
+    split_entry = sb.settled[split_hash[1:0]].lookup(split_hash[10:2], split_hash[22:11]);
+    if (!split_entry.hit) fail("the key behind the split-header RESTART is missing from the replayed index");
+    check_hashes('{split_hash});
+    check_known();
     forge_log(32'h0000_0400, 1);
     live_start = sb.captured.size();
     recover(1);
