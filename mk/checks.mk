@@ -145,11 +145,19 @@ grep -m1 "BENCH FAIL" $(BENCH_FAULTS_DIR)/$(1)/run.log \
   || { tail -5 $(BENCH_FAULTS_DIR)/$(1)/run.log; echo "bench fault $(1): the run passed"; exit 1; }
 endef
 
-.PHONY: bench-faults bench-fault-scrub
-bench-faults: bench-fault-scrub
+.PHONY: bench-faults bench-fault-scrub bench-fault-split-header
+bench-faults: bench-fault-scrub bench-fault-split-header
 
 # A bank that, once a zone's walk has scrubbed a bucket of the bank in the
 # current batch, ages the slots of that zone as new and so replaces a current
 # entry while the bucket still holds an entry that the walk drops
 bench-fault-scrub:
 	@$(call bench_fault,replace_current_in_walk,+test=capacity)
+
+# Packer mutant 30 of sign-off's draw. The recovery run must fail on it at
+# the RESTART whose header a unit boundary splits.
+bench-fault-split-header:
+	@$(call bench_fault,packer_split_header,+test=recovery)
+	@grep -q "^BENCH FAIL STATUS bad-batch bit is 1 after recovery, expected 0" \
+	  $(BENCH_FAULTS_DIR)/packer_split_header/run.log \
+	  || { echo "bench-fault-split-header: the recovery run did not fail on the bad-batch bit"; exit 1; }
