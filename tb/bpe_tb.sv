@@ -1937,7 +1937,8 @@ module bpe_tb;
     int damaged_word;
     int split_index;
     bit [31:0] split_hash;
-    lookup_result_t split_entry;
+    bit split_must_hit;
+    bit [18:0] split_offsets [$];
     bit [18:0] long_offset;
     bit [31:0] long_sequence;
     log_unit damaged;
@@ -1982,8 +1983,8 @@ module bpe_tb;
     if (last_replay.ended_bad || last_replay.commits != 2)
       fail($sformatf("the replay of a RESTART with a split header committed %0d batches, bad end %0d",
                      last_replay.commits, last_replay.ended_bad));
-    split_entry = sb.settled[split_hash[1:0]].lookup(split_hash[10:2], split_hash[22:11]);
-    if (!split_entry.hit) fail("the key behind the split-header RESTART is missing from the replayed index");
+    sb.settled[split_hash[1:0]].lookup(split_hash[10:2], split_hash[22:11], split_must_hit, split_offsets);
+    if (!split_must_hit) fail("the key behind the split-header RESTART is missing from the replayed index");
     check_hashes('{split_hash});
     check_known();
     forge_log(32'h0000_0400, 1);
