@@ -149,8 +149,9 @@ package bpe_model_pkg;
   // are {valid, tag, offset} and stash entries {valid, bucket, tag, offset}.
   // An entry marked maybe may be absent. So may every entry of a zone whose
   // walk is running, because the cycle at which its bucket is scrubbed is
-  // free. A key in sure is present in one of its places. Marks come only
-  // from a walk, and without them the model holds exactly one state.
+  // free, until a lookup shows that bucket scrubbed. A key in sure is present
+  // in one of its places. Marks come only from a walk, and without them the
+  // model holds exactly one state.
   class index_bank;
     bit [31:0] slot [BUCKETS*BUCKET_ROOM];
     bit        slot_maybe [BUCKETS*BUCKET_ROOM];
@@ -180,6 +181,11 @@ package bpe_model_pkg;
     bit [15:0] zones_drop;
     int        scrub_drops;
 
+    // Buckets that the running walk of each zone has surely scrubbed. A
+    // bucket is scrubbed in one step, so none of its entries of that zone
+    // can be found again.
+    bit [BUCKETS-1:0] scrubbed [16];
+
     function new();
       clear();
     endfunction
@@ -201,6 +207,7 @@ package bpe_model_pkg;
       walking = 0;
       zones_may_drop = 0;
       zones_drop = 0;
+      foreach (scrubbed[z]) scrubbed[z] = 0;
     endfunction
 
     function void copy_from(index_bank other);
@@ -220,6 +227,7 @@ package bpe_model_pkg;
       zones_may_drop = other.zones_may_drop;
       zones_drop = other.zones_drop;
       scrub_drops = other.scrub_drops;
+      scrubbed = other.scrubbed;
     endfunction
 
     //------------------------------------------------------------------------
@@ -228,6 +236,10 @@ package bpe_model_pkg;
 
     function bit doomed(bit [18:0] offset);
       return walking[offset[18:15]];
+    endfunction
+
+    function bit gone(bit [8:0] bucket, bit [18:0] offset);
+      return walking[offset[18:15]] && scrubbed[offset[18:15]][bucket];
     endfunction
 
     function bit slot_certain(int index);
@@ -455,11 +467,13 @@ package bpe_model_pkg;
       must_hit = 0;
       offsets.delete();
       foreach (slots[i]) begin
+        if (gone(bucket, slot[slots[i]][18:0])) continue;
         offsets.push_back(slot[slots[i]][18:0]);
         if (slot_certain(slots[i])) must_hit = 1;
         if (sure.exists({bucket, tag}) && !doomed(slot[slots[i]][18:0])) must_hit = 1;
       end
       foreach (stashes[i]) begin
+        if (gone(bucket, stash[stashes[i]][18:0])) continue;
         offsets.push_back(stash[stashes[i]][18:0]);
         if (stash_certain(stashes[i])) must_hit = 1;
         if (sure.exists({bucket, tag}) && !doomed(stash[stashes[i]][18:0])) must_hit = 1;
@@ -485,7 +499,8 @@ package bpe_model_pkg;
 
     // Restored entries in a zone scrubbed since the undo log was emptied come
     // back empty, so that a scrub is never undone. While that zone's walk
-    // runs, the engine may not have scrubbed any bucket yet.
+    // runs, the engine may not have scrubbed any bucket yet, except those
+    // that a lookup has shown scrubbed.
     function void rollback();
       bit [20:0] unsure [$];
       for (int i = undo.size() - 1; i >= 0; i--) begin
@@ -499,7 +514,7 @@ package bpe_model_pkg;
             else sure.delete(value[20:0]);
           end
           UNDO_SLOT: begin
-            if (value[31] && zones_drop[value[18:15]]) begin
+            if (value[31] && (zones_drop[value[18:15]] || gone(9'(undo[i].index / BUCKET_ROOM), value[18:0]))) begin
               value = 0;
               maybe = 0;
             end else if (value[31] && zones_may_drop[value[18:15]]) begin
@@ -510,7 +525,7 @@ package bpe_model_pkg;
             slot_maybe[undo[i].index] = maybe;
           end
           default: begin
-            if (value[40] && zones_drop[value[18:15]]) begin
+            if (value[40] && (zones_drop[value[18:15]] || gone(value[39:31], value[18:0]))) begin
               value = 0;
               maybe = 0;
             end else if (value[40] && zones_may_drop[value[18:15]]) begin
@@ -529,6 +544,7 @@ package bpe_model_pkg;
     endfunction
 
     function void walk_start(bit [3:0] zone);
+      if (!walking[zone]) scrubbed[zone] = 0;
       walking[zone] = 1;
       zones_may_drop[zone] = 1;
     endfunction
@@ -538,6 +554,7 @@ package bpe_model_pkg;
     function void walk_end(bit [3:0] zone);
       if (!walking[zone]) return;
       walking[zone] = 0;
+      scrubbed[zone] = 0;
       if (zones_may_drop[zone]) zones_drop[zone] = 1;
       foreach (slot[i]) begin
         if (slot[i][31] && slot[i][18:15] == zone) begin
@@ -549,6 +566,50 @@ package bpe_model_pkg;
       end
       foreach (stash[i]) begin
         if (stash[i][40] && stash[i][18:15] == zone) begin
+          sure.delete(stash[i][39:19]);
+          stash[i] = 0;
+          stash_maybe[i] = 0;
+          scrub_drops++;
+        end
+      end
+    endfunction
+
+    // The zone of a place that surely holds the key but for the running walk
+    // of that zone, or -1. A miss of such a key shows its bucket scrubbed.
+    function int walk_zone_of(bit [8:0] bucket, bit [11:0] tag);
+      int slots [$];
+      int stashes [$];
+      key_places(bucket, tag, slots, stashes);
+      foreach (slots[i]) begin
+        bit [18:0] value;
+        value = slot[slots[i]][18:0];
+        if (!slot_maybe[slots[i]] && doomed(value) && !gone(bucket, value)) return value[18:15];
+      end
+      foreach (stashes[i]) begin
+        bit [18:0] value;
+        value = stash[stashes[i]][18:0];
+        if (!stash_maybe[stashes[i]] && doomed(value) && !gone(bucket, value)) return value[18:15];
+      end
+      return -1;
+    endfunction
+
+    // The walk of the zone has scrubbed the bucket. Where the bank's state is
+    // known exactly, its entries of that zone are dropped at once.
+    function void bucket_scrubbed(bit [8:0] bucket, bit [3:0] zone, bit exact);
+      scrubbed[zone][bucket] = 1;
+      if (!exact) return;
+      for (int j = 0; j < BUCKET_ROOM; j++) begin
+        int index;
+        index = bucket*BUCKET_ROOM + j;
+        if (slot[index][31] && slot[index][18:15] == zone) begin
+          sure.delete({bucket, slot[index][30:19]});
+          slot[index] = 0;
+          slot_maybe[index] = 0;
+          scrub_drops++;
+        end
+      end
+      for (int i = 0; i < stash_top; i++) begin
+        if (stash[i][40] && stash[i][39:31] == bucket && stash[i][18:15] == zone) begin
           sure.delete(stash[i][39:19]);
           stash[i] = 0;
           stash_maybe[i] = 0;
@@ -1830,6 +1891,7 @@ package bpe_model_pkg;
       int bank;
       int high;
       int matched;
+      int position;
       durable_t allowed [$];
       bit must_hit;
       bit [18:0] offsets [$];
@@ -1874,6 +1936,9 @@ package bpe_model_pkg;
         end
       end
 
+      position = bank_ops_base[bank] + matched;
+      if (matched >= 0 && !hit) learn_scrub(entry, pending, offset, allowed, matched, high);
+
       // With one allowed position, what the lookup saw narrows the model.
       if (high == 0 && matched == 0) begin
         bit [19:0] kept [$];
@@ -1893,6 +1958,9 @@ package bpe_model_pkg;
         message = {message, $sformatf("the oldest allowed state has %0d offsets for it (%0s), must hit %0d, %0d replaced offsets (newest %05h), ",
                                       offsets.size(), offsets.size() > 0 ? $sformatf("%05h", offsets[0]) : "none", must_hit,
                                       settled[bank].replaced_choices.size(), settled[bank].replaced_choices[$])};
+        for (int z = 0; z < 16; z++)
+          if (settled[bank].walking[z] && settled[bank].scrubbed[z][entry.hash[10:2]])
+            message = {message, $sformatf("bucket %0d shown scrubbed by the walk of zone %0d, ", entry.hash[10:2], z)};
         message = {message, $sformatf("%0d newer operations allowed, W %05h, D",
                                       high, log.offset())};
         foreach (allowed[k])
@@ -1900,8 +1968,36 @@ package bpe_model_pkg;
         fail(message);
         return;
       end
-      bank_low[bank] = bank_ops_base[bank] + matched;
+      bank_low[bank] = position;
       prune_durable();
+    endfunction
+
+    // A miss of a key that surely stands but for the running walk of its zone
+    // shows that walk has scrubbed the key's bucket, at every position that
+    // the answer allows. Lookups to a bank never see an older state, so from
+    // then on no entry of that bucket and zone can be found. The model moves
+    // to the first allowed position and marks the bucket there.
+    function void learn_scrub(lookup_t entry, bit pending, bit [18:0] offset, durable_t allowed [$],
+                              int matched, int high);
+      int bank;
+      int zone;
+      bank = entry.hash[1:0];
+      zone = (matched == 0) ? settled[bank].walk_zone_of(entry.hash[10:2], entry.hash[22:11])
+                            : overlay.walk_zone_of(entry.hash[10:2], entry.hash[22:11]);
+      if (zone < 0) return;
+      if (matched < high) begin
+        if (matched == 0) overlay.copy_from(settled[bank]);
+        for (int k = matched; k < high; k++) begin
+          overlay.apply(bank_ops[bank][k]);
+          if (response_matches(overlay, entry.hash, 0, pending, offset, allowed) &&
+              overlay.walk_zone_of(entry.hash[10:2], entry.hash[22:11]) != zone) return;
+        end
+      end
+      for (int k = 0; k < matched; k++) begin
+        settled[bank].apply(bank_ops[bank].pop_front());
+        bank_ops_base[bank]++;
+      end
+      settled[bank].bucket_scrubbed(entry.hash[10:2], 4'(zone), matched == high);
     endfunction
 
     // a read of both batch counters, made before the given cycle

@@ -83,6 +83,9 @@ module bpe_tb;
   // early by zero-delay netlist flops on a buffered or gated clock.
   localparam real INPUT_DELAY_NS = 0.1;
 
+  // the bucket that the capacity run fills past its slots and the stash
+  localparam int FULL_BUCKET = 400;
+
   // minimum reset lengths: 8 core_clk and 4 ring_clk cycles each
   localparam real RESET_MIN_RING_CYCLES = 4.0;
   localparam real RESET_MIN_CORE_CYCLES = 8.0;
@@ -308,6 +311,11 @@ module bpe_tb;
   // it holds any
   bit [31:0] lookup_focus [$];
 
+  // keys whose last answer a test follows, by group
+  int        watched_lookups [bit [31:0]];
+  bit        watched_missed [2];
+  int        watched_hits [2];
+
   function automatic bit [31:0] random_lookup_hash(random_source source);
     if (lookup_focus.size() > 0 && source.chance(75))
       return lookup_focus[source.range(0, lookup_focus.size() - 1)];
@@ -375,8 +383,15 @@ module bpe_tb;
         if (sb.lookup_outstanding.size() == 0) fail("lookup response without an outstanding lookup");
         else if (sb.lookup_outstanding[0].first_valid < 0) sb.lookup_outstanding[0].first_valid = cycle;
       end
-      if (lkup_rsp_valid && lkup_rsp_ready && sb.lookup_outstanding.size() > 0)
-        sb.check_lookup(sb.lookup_outstanding.pop_front(), lkup_rsp_hit, lkup_rsp_pending, lkup_rsp_offset);
+      if (lkup_rsp_valid && lkup_rsp_ready && sb.lookup_outstanding.size() > 0) begin
+        lookup_t answered;
+        answered = sb.lookup_outstanding.pop_front();
+        if (watched_lookups.exists(answered.hash)) begin
+          watched_missed[watched_lookups[answered.hash]] = !lkup_rsp_hit;
+          if (lkup_rsp_hit) watched_hits[watched_lookups[answered.hash]]++;
+        end
+        sb.check_lookup(answered, lkup_rsp_hit, lkup_rsp_pending, lkup_rsp_offset);
+      end
       rsp_was_stalled = lkup_rsp_valid && !lkup_rsp_ready;
       rsp_held = {lkup_rsp_hit, lkup_rsp_pending, lkup_rsp_offset};
     end
@@ -1561,7 +1576,13 @@ module bpe_tb;
         end
       end
     end
-    for (int i = 0; i < 16; i++) late.push_back(bulk[sb.rng.range(0, bulk.size() - 1)]);
+    for (int i = 0; i < 16; i++) begin
+      bit [31:0] hash;
+      // bank 0's stash bucket stays as the first lap left it
+      do hash = bulk[sb.rng.range(0, bulk.size() - 1)];
+      while (hash[10:0] == {9'(FULL_BUCKET), 2'd0});
+      late.push_back(hash);
+    end
     for (int i = late.size() - 1; i > 0; i--) begin
       int j;
       bit [31:0] swap;
@@ -1581,6 +1602,61 @@ module bpe_tb;
     lookup_random_percent = 100;
     for (int first = 0; first < puts.size(); first += 48)
       sb.queue_puts(puts[first:(first + 47 < puts.size() ? first + 47 : puts.size() - 1)], 0, 0);
+  endtask
+
+  // the hash known to the bench for a key of the given bank, bucket and tag
+  function automatic bit [31:0] hash_of(int bank, bit [8:0] bucket, bit [11:0] tag);
+    foreach (sb.known_hashes[i])
+      if (sb.known_hashes[i][22:0] == {tag, bucket, 2'(bank)}) return sb.known_hashes[i];
+    sb.fail($sformatf("no key of bank %0d bucket %0d tag %03h was put", bank, bucket, tag));
+    return 0;
+  endfunction
+
+  // The walk of zone 15 drops a bucket's entries in one step. Bank 0's
+  // stash holds FULL_BUCKET in entries 0 to 18 from the first lap, all in
+  // zone 15, and so do its slots. From the header of the given batch on, the
+  // key of stash entry 18 and the bucket's other keys are looked up
+  // alternately in every cycle until both have missed. A miss of one must be
+  // followed by misses of the others.
+  task automatic scrub_bucket_lookups(int first_batch);
+    index_bank view;
+    bit [31:0] others [$];
+    bit [31:0] last_key;
+    int start;
+    int turn;
+
+    view = sb.final_bank(0);
+    for (int i = 0; i <= 18; i++) begin
+      if (!view.stash[i][40] || view.stash[i][39:31] != FULL_BUCKET || view.stash[i][18:15] != 4'd15 || view.stash_maybe[i])
+        fail($sformatf("bank 0 stash entry %0d holds %011h, not a zone 15 entry of bucket %0d", i, view.stash[i], FULL_BUCKET));
+    end
+    last_key = hash_of(0, FULL_BUCKET, view.stash[18][30:19]);
+    others.push_back(hash_of(0, FULL_BUCKET, view.stash[17][30:19]));
+    for (int j = 0; j < BUCKET_ROOM; j++) begin
+      bit [31:0] value;
+      value = view.slot[FULL_BUCKET*BUCKET_ROOM + j];
+      if (value[31] && value[18:15] == 4'd15 && !view.slot_maybe[FULL_BUCKET*BUCKET_ROOM + j])
+        others.push_back(hash_of(0, FULL_BUCKET, value[30:19]));
+    end
+
+    while (sb.batch_header_cycle[first_batch] < 0) tick();
+    watched_lookups.delete();
+    watched_lookups[last_key] = 0;
+    foreach (others[i]) watched_lookups[others[i]] = 1;
+    watched_missed = '{0, 0};
+    watched_hits = '{0, 0};
+    start = cycle;
+    turn = 0;
+    while (!(watched_missed[0] && watched_missed[1]) && cycle - start < 12000) begin
+      while (lookup_queue.size() < 2) begin
+        lookup_queue.push_back(turn % 2 == 0 ? last_key : others[(turn / 2) % others.size()]);
+        turn++;
+      end
+      tick();
+    end
+    $display("capacity: bucket %0d of bank 0 looked up %0d times from cycle %0d, stash entry 18 found %0d times, %0d other keys found %0d times, both missed %0d",
+             FULL_BUCKET, turn, start, watched_hits[0], others.size(), watched_hits[1], watched_missed[0] && watched_missed[1]);
+    watched_lookups.delete();
   endtask
 
   task automatic test_capacity();
@@ -1604,7 +1680,7 @@ module bpe_tb;
     // buckets filled past their slots and the stash in every bank
     for (int b = 0; b < 4; b++) begin
       puts.delete();
-      for (int i = 0; i < 4 + STASH_ENTRIES + 8; i++) puts.push_back(sb.targeted_put(b, 400 + b, 0));
+      for (int i = 0; i < 4 + STASH_ENTRIES + 8; i++) puts.push_back(sb.targeted_put(b, FULL_BUCKET + b, 0));
       sb.queue_puts(puts, 0, 0);
     end
     // then more keys than the index holds
@@ -1651,12 +1727,19 @@ module bpe_tb;
       sb.queue_puts(puts, 0, 0);
       zone = sb.log.offset() >> 15;
       if (zone == 14 && old_zone != 14) begin
+        int first_batch;
         // The scrub of zone 15 starts now. An aborted batch that rewrites
         // old entries must not bring them back.
+        first_batch = sb.batch_serial - 1;
         puts.delete();
         for (int i = 0; i < 32; i++) doomed.push_back(bulk[sb.rng.range(0, bulk.size() - 1)]);
         for (int i = 0; i < 32; i++) puts.push_back(sb.random_put(4, 0));
         sb.queue_puts(puts, 1, 0);
+
+        // The race's puts crossed into zone 14, so the walk has begun when
+        // the filler batch after them starts, about 200 cycles before it
+        // can reach bucket FULL_BUCKET.
+        scrub_bucket_lookups(first_batch);
 
         // the race's lookups until its batches are in, then the counts
         wait_host_idle(40000);
