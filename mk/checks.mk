@@ -145,14 +145,23 @@ grep -m1 "BENCH FAIL" $(BENCH_FAULTS_DIR)/$(1)/run.log \
   || { tail -5 $(BENCH_FAULTS_DIR)/$(1)/run.log; echo "bench fault $(1): the run passed"; exit 1; }
 endef
 
-.PHONY: bench-faults bench-fault-scrub bench-fault-split-header
-bench-faults: bench-fault-scrub bench-fault-split-header
+.PHONY: bench-faults bench-fault-scrub bench-fault-bucket-scrub bench-fault-split-header
+bench-faults: bench-fault-scrub bench-fault-bucket-scrub bench-fault-split-header
 
 # A bank that, once a zone's walk has scrubbed a bucket of the bank in the
 # current batch, ages the slots of that zone as new and so replaces a current
 # entry while the bucket still holds an entry that the walk drops
 bench-fault-scrub:
 	@$(call bench_fault,replace_current_in_walk,+test=capacity)
+
+# Bank mutant 98 of sign-off's draw, which drops stash entry 18 at the scrub
+# of another bucket. The capacity run must fail where a key of bank 0's full
+# bucket is found after the entry 18 key of that bucket has missed.
+bench-fault-bucket-scrub:
+	@$(call bench_fault,bank_bucket_scrub,+test=capacity)
+	@grep -q "^BENCH FAIL lookup of .* shown scrubbed by the walk of zone 15" \
+	  $(BENCH_FAULTS_DIR)/bank_bucket_scrub/run.log \
+	  || { echo "bench-fault-bucket-scrub: the capacity run did not fail on a key of a scrubbed bucket"; exit 1; }
 
 # Packer mutant 30 of sign-off's draw. The recovery run must fail on it at
 # the RESTART whose header a unit boundary splits.
