@@ -908,7 +908,8 @@ package bpe_model_pkg;
 
   // the flush begins 64 cycles after IDLE_TIMEOUT at the latest; we allow
   // 8 more for the unit buffer read and the pin register before tvalid
-  localparam int FLUSH_LATE    = 64 + 8;
+  localparam int FLUSH_SPREAD  = 64;
+  localparam int FLUSH_LATE    = FLUSH_SPREAD + 8;
   // a gap this much longer than IDLE_TIMEOUT always ends in a flush
   localparam int FLUSH_MARGIN  = 160;
   localparam int LOOKUP_BUDGET = 11;
@@ -969,6 +970,15 @@ package bpe_model_pkg;
     log_unit   captured [$];
     int        units_seen;
     int        last_unit_done_cycle;
+    int        last_unit_first_valid;
+
+    // An ABORT-only batch aimed at an idle flush. Its record is placed once
+    // the unit that the flush closes shows on which side the engine put it,
+    // and float_sides counts the units that held it (0) and did not (1).
+    bit        float_abort;
+    int        float_serial;
+    bit [15:0] float_id;
+    int        float_sides [2];
     bit [31:0] known_hashes [$];
 
     host_beat_t host_queue [$];
@@ -991,6 +1001,7 @@ package bpe_model_pkg;
     int   plan_junk;
     bit   plan_abort;
     int   plan_gap;
+    bit   plan_float;
     // chance in percent of a gap of 1 to 3 cycles before a beat inside a batch
     int   beat_gap_percent;
 
@@ -1101,7 +1112,7 @@ package bpe_model_pkg;
 
     // the engine flushes a partly filled unit only after a batch's end
     function void flush_after_batch();
-      if (log.current.last_batch >= 0) log.flush();
+      if (log.current.last_batch >= 0 && !float_abort) log.flush();
     endfunction
 
     function int bank_ops_end(int bank);
@@ -1177,6 +1188,7 @@ package bpe_model_pkg;
       plan_junk = 0;
       plan_abort = 0;
       plan_gap = 0;
+      plan_float = 0;
     endfunction
 
     function logic [127:0] junk_beat();
@@ -1227,10 +1239,11 @@ package bpe_model_pkg;
       // A batch that finds the host idle for nearly IDLE_TIMEOUT waits until
       // the flush has surely begun, so that the model knows where its
       // records go.
-      if (host_queue.size() == 0 && cycle - last_host_beat + gap >= idle_timeout - 64) begin
+      if (!plan_float && host_queue.size() == 0 && cycle - last_host_beat + gap >= idle_timeout - 64) begin
         if (cycle - last_host_beat + gap < idle_timeout + FLUSH_MARGIN) gap = idle_timeout + FLUSH_MARGIN - (cycle - last_host_beat);
       end
-      if (gap >= idle_timeout + FLUSH_MARGIN || (host_queue.size() == 0 && cycle - last_host_beat + gap >= idle_timeout + FLUSH_MARGIN))
+      if (!plan_float && (gap >= idle_timeout + FLUSH_MARGIN ||
+                          (host_queue.size() == 0 && cycle - last_host_beat + gap >= idle_timeout + FLUSH_MARGIN)))
         flush_after_batch();
 
       header = junk_beat();
@@ -1340,7 +1353,13 @@ package bpe_model_pkg;
         abort = 1;
       end
 
-      void'(log.end_record(abort, plan_id[15:0], records, serial));
+      if (plan_float) begin
+        float_abort = 1;
+        float_serial = serial;
+        float_id = plan_id[15:0];
+      end else begin
+        void'(log.end_record(abort, plan_id[15:0], records, serial));
+      end
       for (int b = 0; b < 4; b++) begin
         index_op_t end_op;
         end_op.kind = abort ? OP_ROLLBACK : OP_COMMIT;
@@ -1383,6 +1402,39 @@ package bpe_model_pkg;
       plan_junk = junk;
       queue_batch();
       queue_puts('{sized_put(1, 64, 0, 64)}, 0, 0);
+    endfunction
+
+    // A batch of put count 0, whose only record is its ABORT, for the bench
+    // to aim at an idle flush. Its beat goes out as soon as it is queued.
+    function void queue_abort_at_flush();
+      if (log.position >= UNIT_WORDS - 2) fail("the ABORT record to aim at the flush would cross into the next unit");
+      plan_reset();
+      plan_error = ERR_COUNT;
+      plan_count_field = 0;
+      plan_float = 1;
+      queue_batch();
+    endfunction
+
+    // Places the aimed ABORT record by the unit that the flush closed. The
+    // engine may have put it in that unit if its beat came within
+    // IDLE_TIMEOUT + 64 cycles of the last one, and may have left it to the
+    // next unit if it came IDLE_TIMEOUT cycles or more after it.
+    function void place_float(bit [31:0] words [UNIT_WORDS]);
+      int quiet;
+      bit in_unit;
+      quiet = (batch_end_cycle[float_serial] < 0) ? -1 : batch_end_cycle[float_serial] - batch_end_cycle[float_serial - 1];
+      in_unit = words[0] == log.current.sequence_number && words[log.position + 1] == {8'h03, 8'd0, float_id};
+      if (in_unit && (quiet < 0 || quiet > idle_timeout + FLUSH_SPREAD))
+        fail($sformatf("unit %08h holds the ABORT record of a batch whose beat came %0d cycles after the last, IDLE_TIMEOUT is %0d",
+                       words[0], quiet, idle_timeout));
+      if (!in_unit && quiet >= 0 && quiet < idle_timeout)
+        fail($sformatf("unit %08h was flushed without the ABORT record of a batch whose beat came %0d cycles after the last, IDLE_TIMEOUT is %0d",
+                       words[0], quiet, idle_timeout));
+      if (in_unit) void'(log.end_record(1, float_id, 0, float_serial));
+      log.flush();
+      if (!in_unit) void'(log.end_record(1, float_id, 0, float_serial));
+      float_sides[!in_unit]++;
+      float_abort = 0;
     endfunction
 
     function put_t mixed_put();
@@ -1447,6 +1499,17 @@ package bpe_model_pkg;
 
     function void check_unit(bit [31:0] words [UNIT_WORDS], int first_valid);
       log_unit expected;
+      bit empty;
+
+      // Every full unit holds the start of a record, so a unit with no first
+      // record and only zeros after its header can only come from a flush.
+      empty = words[1][15:0] == 16'hFFFF;
+      for (int w = 2; w < UNIT_WORDS && empty; w++) empty = words[w] == 0;
+      if (empty) begin
+        fail($sformatf("unit %08h was sent with nothing after its header", words[0]));
+        return;
+      end
+      if (float_abort && log.finished.size() == 0 && log.current.last_batch >= 0) place_float(words);
       // once the batch on the host stream has ended, a START_RECOVERY from
       // OPEN flushes the partly filled unit. One that holds only the RESTART
       // record may be flushed too.
@@ -1505,6 +1568,7 @@ package bpe_model_pkg;
       end
       units_seen++;
       last_unit_done_cycle = cycle;
+      last_unit_first_valid = first_valid;
     endfunction
 
     //------------------------------------------------------------------------

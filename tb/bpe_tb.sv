@@ -87,6 +87,14 @@ module bpe_tb;
   localparam real RESET_MIN_RING_CYCLES = 4.0;
   localparam real RESET_MIN_CORE_CYCLES = 8.0;
 
+  // ABORT-only batches aimed at an idle flush. Each beat is taken this many
+  // cycles from where the flushed unit's first beat shows when the batch
+  // before it is alone, which brings it to the packer from five cycles
+  // before to five after the flush closes the unit.
+  localparam int AIM_IDLE_TIMEOUT = 100;
+  localparam int AIM_FIRST = -29;
+  localparam int AIM_LAST  = -19;
+
   string     test_name;
   int        seed;
   scoreboard sb;
@@ -102,6 +110,7 @@ module bpe_tb;
   random_source rcv_rng;
   random_source traffic_rng;
   random_source ring_reset_rng;
+  random_source split_rng;
 
   task automatic fail(string message);
     sb.fail(message);
@@ -128,6 +137,7 @@ module bpe_tb;
     rcv_rng = new(seed + 32'h4000);
     traffic_rng = new(seed + 32'h5000);
     ring_reset_rng = new(seed + 32'h6000);
+    split_rng = new(seed + 32'h7000);
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.1494;
     if (INPUT_DELAY_NS >= core_period_ns / 2.0)
       fail($sformatf("a core period of %0.4f ns leaves no room for the input delay", core_period_ns));
@@ -1517,6 +1527,93 @@ module bpe_tb;
     check_known();
     check_counters();
     check_log_registers();
+
+    abort_at_flush();
+    flush_at_last_word();
+  endtask
+
+  // An ABORT-only batch (put count 0) whose beat comes at each cycle in a
+  // stretch around the idle flush of a one-put batch's unit. The stretch is
+  // set from a flush of the same batch alone, and the unit check places the
+  // ABORT record on the side of the flush that the engine chose.
+  task automatic abort_at_flush();
+    int lead;
+    int serial;
+    int start;
+    set_idle_timeout(AIM_IDLE_TIMEOUT);
+    sb.queue_puts('{sb.random_put(4, 8)}, 0, 0);
+    serial = sb.batch_serial - 1;
+    wait_log_out(20000);
+    lead = sb.last_unit_first_valid - sb.batch_end_cycle[serial];
+
+    for (int step = AIM_FIRST; step <= AIM_LAST; step++) begin
+      sb.queue_puts('{sb.random_put(4, 8)}, 0, 0);
+      serial = sb.batch_serial - 1;
+      wait_host_idle(20000);
+      // queued one cycle before the beat is to be taken
+      while (cycle < sb.batch_end_cycle[serial] + lead + step - 1) tick();
+      sb.queue_abort_at_flush();
+      start = cycle;
+      while (sb.float_abort) begin
+        tick();
+        if (cycle - start > 20000) fail("the unit that the aimed ABORT-only batch meets was not sent");
+      end
+      if (sb.debug)
+        $display("%0d: ABORT-only beat taken %0d cycles after the last, queued at %0d for %0d", cycle,
+                 sb.batch_end_cycle[serial + 1] - sb.batch_end_cycle[serial], start - 1 - sb.batch_end_cycle[serial], lead + step);
+      wait_log_out(20000);
+    end
+    $display("durable: %0d ABORT-only batches in the flushed unit, %0d after it", sb.float_sides[0], sb.float_sides[1]);
+    if (sb.float_sides[0] == 0 || sb.float_sides[1] == 0) fail("the aimed ABORT-only batches did not meet the flush from both sides");
+    check_counters();
+    check_log_registers();
+  endtask
+
+  // Batches that end at word 1022, each with more batches queued behind it
+  // that come once the idle flush has begun, under flash stalls and lookups.
+  // Word 1023 must be sent as zero, the next unit must open with the next
+  // batch at word 2, and a replay of these units must read the zero as
+  // padding and commit every batch.
+  task automatic flush_at_last_word();
+    int first;
+    int committed;
+    bit [31:0] filled [$];
+    bit [31:0] hashes [$];
+    int known;
+    sb.capture_units = 1;
+    first = sb.captured.size();
+    committed = sb.committed_serials.size();
+    known = sb.known_hashes.size();
+    set_idle_timeout(200);
+    flash_stall_percent = 12;
+    lookup_random_percent = 30;
+    for (int round = 0; round < 3; round++) begin
+      sb.queue_to_unit_end(3);
+      if (sb.log.position != UNIT_WORDS - 1) fail("the batch does not leave only word 1023 of its unit free");
+      filled.push_back(sb.log.next_sequence());
+      sb.queue_puts('{sb.sized_put(1, 64, 0, 300)}, 0, sb.idle_timeout + FLUSH_MARGIN);
+      for (int i = 0; i < 3; i++) sb.queue_mixed_batch(0);
+      wait_host_idle(40000);
+    end
+    flash_stall_percent = 0;
+    settle(100000);
+    foreach (filled[i]) begin
+      int index;
+      index = captured_index(first, filled[i]);
+      if (index < 0 || index + 1 >= sb.captured.size()) fail($sformatf("unit %08h or the one after it was not captured", filled[i]));
+      else if (sb.captured[index].word[UNIT_WORDS-1] != 0 || sb.captured[index+1].word[0] != filled[i] + 1 ||
+               sb.captured[index+1].word[1] != {MAGIC, 16'd2})
+        fail($sformatf("unit %08h does not end in a zero word followed by a unit that opens at word 2", filled[i]));
+    end
+    for (int i = known; i < sb.known_hashes.size(); i++) hashes.push_back(sb.known_hashes[i]);
+
+    recovery_add_captured(first, sb.captured.size() - 1);
+    recover(1);
+    if (last_replay.ended_bad || last_replay.commits != sb.committed_serials.size() - committed)
+      fail($sformatf("the replay of the units with a zero word 1023 committed %0d of %0d batches, bad end %0d",
+                     last_replay.commits, sb.committed_serials.size() - committed, last_replay.ended_bad));
+    check_hashes(hashes);
+    check_log_registers();
   endtask
 
   task automatic test_capacity();
@@ -1834,12 +1931,19 @@ module bpe_tb;
       fail($sformatf("the replay of RESTART records in mid-unit committed %0d batches, bad end %0d",
                      last_replay.commits, last_replay.ended_bad));
     check_known();
-    // Not among the sign-off runs: the engine stays in the discard state
-    // here, where the recovery rules leave it (see the testbench notes).
-    if ($test$plusargs("split_restart")) begin
+    // The split RESTART draws from a source of its own, so that the rest of
+    // the run keeps the traffic that it had without it.
+    begin
+      random_source test_rng;
+      test_rng = sb.rng;
+      sb.rng = split_rng;
       forge_split_restart(32'h0000_03E0);
       recover(1);
+      if (last_replay.ended_bad || last_replay.commits != 2)
+        fail($sformatf("the replay of a RESTART split across two units committed %0d batches, bad end %0d",
+                       last_replay.commits, last_replay.ended_bad));
       check_known();
+      sb.rng = test_rng;
     end
     forge_log(32'h0000_0400, 1);
     live_start = sb.captured.size();
@@ -2249,8 +2353,8 @@ module bpe_tb;
     $display("%0d lookups checked, %0d of them against one state; %0d units checked; %0d core cycles",
              sb.lookups_checked, sb.lookups_exact, sb.units_seen, cycle);
     // equal in every build of the bench when the stimulus is
-    $display("random sources end at %016h %016h %016h %016h %016h %016h %016h", sb.rng.state, host_rng.state,
-             flash_rng.state, lookup_rng.state, rcv_rng.state, traffic_rng.state, ring_reset_rng.state);
+    $display("random sources end at %016h %016h %016h %016h %016h %016h %016h %016h", sb.rng.state, host_rng.state,
+             flash_rng.state, lookup_rng.state, rcv_rng.state, traffic_rng.state, ring_reset_rng.state, split_rng.state);
     if (!sb.finished) begin
       sb.finished = 1;
       $display("BENCH PASS");
