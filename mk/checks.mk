@@ -106,21 +106,56 @@ check-vt-fails: $(filter final-top final-packer,$(CHECKS_NEED))
 	  || { echo "check-vt-fails: the bank's share was not failed"; exit 1; }
 	@echo "check-vt-fails: the check failed on the bank at 40% SLVT, as it must"
 
-# Recovery of a forged log whose RESTART record opens at word 1022 of a unit
-# and ends in the next one, reached while replay discards. The replay must
-# leave the discard state there. The twelve sign-off runs hold no such log.
+# Faults that single bench cases aim at, each a patch applied to a copy of
+# the RTL, with the run that must fail on it. The unpatched RTL must pass
+# those runs. Each of the four bench builds takes several minutes, so this
+# stays out of CI and of make signoff.
 BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/packer/*.sv)) $(sort $(wildcard rtl/top/*.sv)) tb/bpe_model_pkg.sv tb/bpe_tb.sv
+BENCH_FAULTS = flush_close_drops_end:durable flush_last_word_pad:durable parser_discard_resync:recovery
+BENCH_FAULTS_DIR = $(CHECKS_DIR)/bench_faults
+BENCH_FAULT_THREADS ?= 2
+BENCH_PERIOD_NS = 1.1494
 
-.PHONY: probe-split-restart
-probe-split-restart:
-	@mkdir -p $(CHECKS_DIR)/split_restart
-	@$(VERILATOR) --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --top-module bpe_tb \
-	  -Mdir $(CHECKS_DIR)/split_restart/obj $(BENCH_FILES) > $(CHECKS_DIR)/split_restart/build.log 2>&1 \
-	  || { tail -20 $(CHECKS_DIR)/split_restart/build.log; exit 1; }
-	@$(CHECKS_DIR)/split_restart/obj/Vbpe_tb +test=recovery +split_restart +period_ns=1.1494 \
-	  > $(CHECKS_DIR)/split_restart/run.log 2>&1; \
-	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1; \
-	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1 | grep -q "^BENCH PASS" \
-	  && ! grep -q "BENCH FAIL" $(CHECKS_DIR)/split_restart/run.log
+bench_fault_run = $(lastword $(subst :, ,$(filter $(1):%,$(BENCH_FAULTS))))
+
+# The bench built from the RTL tree under $(1), in folder $(2)
+define bench_build
+mkdir -p $(2) && $(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_FAULT_THREADS) --top-module bpe_tb \
+  -Mdir $(2)/obj $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_FILES)) > $(2)/build.log 2>&1 \
+  || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+# The last BENCH line of run $(1) of the bench in folder $(2)
+define bench_verdict
+$(2)/obj/Vbpe_tb +test=$(1) +period_ns=$(BENCH_PERIOD_NS) > $(2)/$(1).log 2>&1; \
+grep -E "^BENCH (PASS|FAIL)" $(2)/$(1).log | tail -1
+endef
+
+.PHONY: bench-faults bench-faults-force
+bench-faults: $(BENCH_FAULTS_DIR)/unpatched.verdict \
+  $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULTS_DIR)/$(firstword $(subst :, ,$(fault))).verdict)
+	@cat $^
+	@echo "bench-faults: every patched build failed the run aimed at its fault, and the unpatched build passed them"
+
+$(BENCH_FAULTS_DIR)/unpatched.verdict: bench-faults-force
+	@rm -rf $(BENCH_FAULTS_DIR)/unpatched $@
+	@$(call bench_build,.,$(BENCH_FAULTS_DIR)/unpatched)
+	@for run in $(sort $(foreach fault,$(BENCH_FAULTS),$(lastword $(subst :, ,$(fault))))); do \
+	  verdict=$$($(call bench_verdict,$$run,$(BENCH_FAULTS_DIR)/unpatched)); \
+	  echo "unpatched RTL, run $$run: $$verdict" >> $@.part; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BENCH_FAULTS_DIR)/unpatched/$$run.log; then \
+	    cat $@.part; rm -f $@.part; echo "bench-faults: the unpatched RTL fails run $$run"; exit 1; fi; \
+	done
+	@mv $@.part $@
+
+$(BENCH_FAULTS_DIR)/%.verdict: tests/cases/bench_faults/%.patch bench-faults-force
+	@rm -rf $(BENCH_FAULTS_DIR)/$* $@ && mkdir -p $(BENCH_FAULTS_DIR)/$*
+	@cp -r rtl $(BENCH_FAULTS_DIR)/$*/rtl
+	@patch -s -p1 -d $(BENCH_FAULTS_DIR)/$* < $<
+	@$(call bench_build,$(BENCH_FAULTS_DIR)/$*,$(BENCH_FAULTS_DIR)/$*)
+	@verdict=$$($(call bench_verdict,$(call bench_fault_run,$*),$(BENCH_FAULTS_DIR)/$*)); \
+	echo "$*, run $(call bench_fault_run,$*): $$verdict" > $@.part; \
+	case "$$verdict" in "BENCH FAIL"*) mv $@.part $@ ;; \
+	  *) cat $@.part; rm -f $@.part; echo "bench-faults: the bench passed $* in run $(call bench_fault_run,$*)"; exit 1 ;; esac

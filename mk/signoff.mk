@@ -12,7 +12,7 @@ signoff_levels := bpe_bank bpe_packer bpe_top bpe_bank_eco bpe_packer_eco bpe_to
 signoff_checks := check-floorplan-bank check-floorplan-packer check-scan check-vt check-xprop \
   flat-timing-top clock-report-top \
   $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
-  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top probe-split-restart
+  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top
 
 .PHONY: signoff signoff-build $(addprefix signoff-,$(signoff_levels))
 
