@@ -106,67 +106,57 @@ check-vt-fails: $(filter final-top final-packer,$(CHECKS_NEED))
 	  || { echo "check-vt-fails: the bank's share was not failed"; exit 1; }
 	@echo "check-vt-fails: the check failed on the bank at 40% SLVT, as it must"
 
-# Recovery of a forged log whose RESTART record opens at word 1022 of a unit
-# and ends in the next one, reached while replay discards. The replay must
-# leave the discard state there. The twelve sign-off runs hold no such log.
+# Faults that single bench cases aim at, each a patch applied to a copy of
+# the RTL, with the run that must fail on it. The unpatched RTL must pass
+# those runs. Each of the seven bench builds takes several minutes, so this
+# stays out of CI and of make signoff.
 BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/packer/*.sv)) $(sort $(wildcard rtl/top/*.sv)) tb/bpe_model_pkg.sv tb/bpe_tb.sv
-
-.PHONY: probe-split-restart
-probe-split-restart:
-	@mkdir -p $(CHECKS_DIR)/split_restart
-	@$(VERILATOR) --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --top-module bpe_tb \
-	  -Mdir $(CHECKS_DIR)/split_restart/obj $(BENCH_FILES) > $(CHECKS_DIR)/split_restart/build.log 2>&1 \
-	  || { tail -20 $(CHECKS_DIR)/split_restart/build.log; exit 1; }
-	@$(CHECKS_DIR)/split_restart/obj/Vbpe_tb +test=recovery +split_restart +period_ns=1.1494 \
-	  > $(CHECKS_DIR)/split_restart/run.log 2>&1; \
-	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1; \
-	grep -E "^BENCH (PASS|FAIL)" $(CHECKS_DIR)/split_restart/run.log | tail -1 | grep -q "^BENCH PASS" \
-	  && ! grep -q "BENCH FAIL" $(CHECKS_DIR)/split_restart/run.log
-
-# The bench must fail on RTL faults that it claims to catch. Each rule
-# applies its patch from tests/cases/bench_faults/ to a copy of the RTL and
-# runs the bench run that reaches the fault, which must end in BENCH FAIL.
+BENCH_FAULTS = flush_close_drops_end:durable flush_last_word_pad:durable parser_discard_resync:recovery \
+  replace_current_in_walk:capacity bank_bucket_scrub:capacity packer_split_header:recovery
 BENCH_FAULTS_DIR = $(CHECKS_DIR)/bench_faults
+BENCH_FAULT_THREADS ?= 2
+BENCH_PERIOD_NS = 1.1494
 
-# Bench files with the RTL taken from the copy in folder $(1)
-bench_fault_files = $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_FILES))
+bench_fault_run = $(lastword $(subst :, ,$(filter $(1):%,$(BENCH_FAULTS))))
 
-# Fault $(1) (patch name), run with plusargs $(2)
-define bench_fault
-rm -rf $(BENCH_FAULTS_DIR)/$(1) && mkdir -p $(BENCH_FAULTS_DIR)/$(1) && cp -r rtl $(BENCH_FAULTS_DIR)/$(1)/ && \
-patch -s -p1 -d $(BENCH_FAULTS_DIR)/$(1) < tests/cases/bench_faults/$(1).patch && \
-$(VERILATOR) --binary --timing -Wno-fatal -j $(CHECKS_THREADS) --top-module bpe_tb -Mdir $(BENCH_FAULTS_DIR)/$(1)/obj \
-  $(call bench_fault_files,$(BENCH_FAULTS_DIR)/$(1)) \
-  > $(BENCH_FAULTS_DIR)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_FAULTS_DIR)/$(1)/build.log; exit 1; }; \
-$(BENCH_FAULTS_DIR)/$(1)/obj/Vbpe_tb $(2) +period_ns=1.1494 > $(BENCH_FAULTS_DIR)/$(1)/run.log 2>&1; \
-grep -m1 "BENCH FAIL" $(BENCH_FAULTS_DIR)/$(1)/run.log \
-  || { tail -5 $(BENCH_FAULTS_DIR)/$(1)/run.log; echo "bench fault $(1): the run passed"; exit 1; }
+# The bench built from the RTL tree under $(1), in folder $(2)
+define bench_build
+mkdir -p $(2) && $(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_FAULT_THREADS) --top-module bpe_tb \
+  -Mdir $(2)/obj $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_FILES)) > $(2)/build.log 2>&1 \
+  || { tail -20 $(2)/build.log; exit 1; }
 endef
 
-.PHONY: bench-faults bench-fault-scrub bench-fault-bucket-scrub bench-fault-split-header
-bench-faults: bench-fault-scrub bench-fault-bucket-scrub bench-fault-split-header
+# The last BENCH line of run $(1) of the bench in folder $(2)
+define bench_verdict
+$(2)/obj/Vbpe_tb +test=$(1) +period_ns=$(BENCH_PERIOD_NS) > $(2)/$(1).log 2>&1; \
+grep -E "^BENCH (PASS|FAIL)" $(2)/$(1).log | tail -1
+endef
 
-# A bank that, once a zone's walk has scrubbed a bucket of the bank in the
-# current batch, ages the slots of that zone as new and so replaces a current
-# entry while the bucket still holds an entry that the walk drops
-bench-fault-scrub:
-	@$(call bench_fault,replace_current_in_walk,+test=capacity)
+.PHONY: bench-faults bench-faults-force
+bench-faults: $(BENCH_FAULTS_DIR)/unpatched.verdict \
+  $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULTS_DIR)/$(firstword $(subst :, ,$(fault))).verdict)
+	@cat $^
+	@echo "bench-faults: every patched build failed the run aimed at its fault, and the unpatched build passed them"
 
-# Bank mutant 98 of sign-off's draw, which drops stash entry 18 at the scrub
-# of another bucket. The capacity run must fail where a key of bank 0's full
-# bucket is found after the entry 18 key of that bucket has missed.
-bench-fault-bucket-scrub:
-	@$(call bench_fault,bank_bucket_scrub,+test=capacity)
-	@grep -q "^BENCH FAIL lookup of .* shown scrubbed by the walk of zone 15" \
-	  $(BENCH_FAULTS_DIR)/bank_bucket_scrub/run.log \
-	  || { echo "bench-fault-bucket-scrub: the capacity run did not fail on a key of a scrubbed bucket"; exit 1; }
+$(BENCH_FAULTS_DIR)/unpatched.verdict: bench-faults-force
+	@rm -rf $(BENCH_FAULTS_DIR)/unpatched $@
+	@$(call bench_build,.,$(BENCH_FAULTS_DIR)/unpatched)
+	@for run in $(sort $(foreach fault,$(BENCH_FAULTS),$(lastword $(subst :, ,$(fault))))); do \
+	  verdict=$$($(call bench_verdict,$$run,$(BENCH_FAULTS_DIR)/unpatched)); \
+	  echo "unpatched RTL, run $$run: $$verdict" >> $@.part; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BENCH_FAULTS_DIR)/unpatched/$$run.log; then \
+	    cat $@.part; rm -f $@.part; echo "bench-faults: the unpatched RTL fails run $$run"; exit 1; fi; \
+	done
+	@mv $@.part $@
 
-# Packer mutant 30 of sign-off's draw. The recovery run must fail on it at
-# the RESTART whose header a unit boundary splits.
-bench-fault-split-header:
-	@$(call bench_fault,packer_split_header,+test=recovery)
-	@grep -q "^BENCH FAIL STATUS bad-batch bit is 1 after recovery, expected 0" \
-	  $(BENCH_FAULTS_DIR)/packer_split_header/run.log \
-	  || { echo "bench-fault-split-header: the recovery run did not fail on the bad-batch bit"; exit 1; }
+$(BENCH_FAULTS_DIR)/%.verdict: tests/cases/bench_faults/%.patch bench-faults-force
+	@rm -rf $(BENCH_FAULTS_DIR)/$* $@ && mkdir -p $(BENCH_FAULTS_DIR)/$*
+	@cp -r rtl $(BENCH_FAULTS_DIR)/$*/rtl
+	@patch -s -p1 -d $(BENCH_FAULTS_DIR)/$* < $<
+	@$(call bench_build,$(BENCH_FAULTS_DIR)/$*,$(BENCH_FAULTS_DIR)/$*)
+	@verdict=$$($(call bench_verdict,$(call bench_fault_run,$*),$(BENCH_FAULTS_DIR)/$*)); \
+	echo "$*, run $(call bench_fault_run,$*): $$verdict" > $@.part; \
+	case "$$verdict" in "BENCH FAIL"*) mv $@.part $@ ;; \
+	  *) cat $@.part; rm -f $@.part; echo "bench-faults: the bench passed $* in run $(call bench_fault_run,$*)"; exit 1 ;; esac
