@@ -140,7 +140,7 @@ bench-faults: $(BENCH_FAULTS_DIR)/unpatched.verdict \
 	@echo "bench-faults: every patched build failed the run aimed at its fault, and the unpatched build passed them"
 
 $(BENCH_FAULTS_DIR)/unpatched.verdict: bench-faults-force
-	@rm -rf $(BENCH_FAULTS_DIR)/unpatched $@
+	@rm -rf $(BENCH_FAULTS_DIR)/unpatched $@ $@.part
 	@$(call bench_build,.,$(BENCH_FAULTS_DIR)/unpatched)
 	@for run in $(sort $(foreach fault,$(BENCH_FAULTS),$(lastword $(subst :, ,$(fault))))); do \
 	  verdict=$$($(call bench_verdict,$$run,$(BENCH_FAULTS_DIR)/unpatched)); \
