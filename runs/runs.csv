@@ -67,3 +67,9 @@ full-2,bpe_top,26859,final,+28.6,0,+9.9,292,0,54460,full_signoff.rst
 full-2-eco,bpe_bank,10787,eco,+25.2,0,+8.2,not read,0,6151,eco_bank_round1.rst
 full-2-eco,bpe_packer,22717,eco,+24.3,0,+7.5,not read,0,13055,eco_packer_round1.rst
 full-2-eco,bpe_top,26859,eco,+26.8,0,+9.9,not read,0,54460,eco_top_round1.rst
+full-3,bpe_bank,10787,final,+31.3,0,+8.2,2,0,6151,full_signoff.rst
+full-3,bpe_packer,22717,final,+62.6,0,+7.5,66,0,13055,full_signoff.rst
+full-3,bpe_top,26859,final,+28.6,0,+9.9,292,0,54460,full_signoff.rst
+full-3-eco,bpe_bank,10787,eco,+25.2,0,+8.2,not read,0,6151,eco_bank_round1.rst
+full-3-eco,bpe_packer,22717,eco,+24.3,0,+7.5,not read,0,13055,eco_packer_round1.rst
+full-3-eco,bpe_top,26859,eco,+26.8,0,+9.9,not read,0,54460,eco_top_round1.rst
