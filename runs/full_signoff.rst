@@ -154,3 +154,59 @@ The figures in the table above hold for full-2 to the digits given, and the
 ECO round of the top is in ``eco_top_round1.rst``. The only failure is the
 probe step that ``0b30823`` mends. ``runs/signoff.csv`` holds full-2's
 recorded figures, against which every later sign-off run is compared.
+
+Whole sign-off run full-3
+=========================
+
+One ``make signoff`` call at commit ``25dd452``, from a clean checkout with
+an empty build folder and with ``--record``. The checkout stood beside the
+locked limits, so every configuration compared them as well. The RTL,
+constraints, floorplans, flow and ECO scripts are those of ``934085b``, so
+the run rebuilt full-2's layouts. Every DEF came out byte for byte equal to
+full-2's, and the GDS files of the bank, the packer, the top and the top's
+ECO, read record by record with the dates of the library and cell headers
+left out, equal full-2's as well. What changed is the bench: the durable
+run aims ABORT-only batches at an idle flush and ends batches at word 1022
+in traffic, the recovery run holds the RESTART split across two units and
+the one whose header a unit boundary splits, and the index model follows
+every outcome of an update during a scrub walk and holds a bucket's scrub as
+one step (see the testbench notes). The split-RESTART probe is now part of
+the recovery run, so its make step is gone.
+
+The four partition runs passed within the ``make signoff`` call. During the
+top's run the machine's disk filled with the project's own old run folders,
+and every write from then on failed. The top's run lost its mutant and DRC
+checks to it, the top ECO's run and the project's checks failed, and a check
+whose stage stamp could not be read rebuilt the bank's ECO round on the full
+disk, which left a truncated GDS among the bank's ECO views. Once the old
+folders were removed, the bank's and then the top's ECO round were built
+again in the same build folder (their DEFs equal full-2's, and their GDS
+records too, dates aside), and the steps that the full disk had ended were
+run again there from the same checkout, each as ``make signoff`` runs it.
+The rebuilt bank ECO GDS carries new dates, so the top ECO's ``levels``
+check found no run of the bank's own on it and counted each bank with its
+Liberty power alone (34.6 mW for the engine instead of 99.0 mW). The bank
+ECO's sign-off was therefore run again on the rebuilt round. A repeat of the
+top ECO's run that started a minute after it looked for the bank's run while
+that was still running, and failed the same way, so the top ECO's run was
+made once more after the bank's had ended. The lines below are the last run of each
+step::
+
+  SIGNOFF PASS bpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS bpe_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  check-floorplan-bank, check-floorplan-packer, check-scan, check-vt, check-xprop: pass
+  flat-timing-top, clock-report-top: pass (SS insertion 420.8 ps, skew 69.8 ps)
+  eco-changes, eco-equivalence (bank, packer, top), eco-check-scan, eco-check-vt: pass
+  eco-flat-timing-top, eco-clock-report-top: pass
+
+``record`` was not applicable, since the run wrote the figures. They equal
+full-2's to the digits in the table above, so ``runs/signoff.csv`` did not
+change. ``lock`` passed in every configuration. The mutant draws changed with the bench: bank 28 of 30 (19 of 20 on
+control logic), packer 29 of 30 (19 of 20), top 30 of 30 (20 of 20). The survivors
+are bank mutants 5, 19 and 105 and packer mutants 20 and 102, each argued
+from the RTL in the testbench notes under "Not checked". No run failed on
+the frozen RTL, so no functional ECO was made.
