@@ -31,13 +31,13 @@ endef
 # One step of the layout flow for level $(1): the flow's make targets $(2)
 define layout_step
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$($(1)_CONFIG) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS) \
   BPE_SDC_FILE=$(abspath $($(1)_SDC)) \
   DONT_USE_CELLS="$(DONT_USE)" \
   WORK_HOME=$(abspath $(BUILD))/$(1) \
-  RESULTS_DIR=$(abspath $(BUILD))/$(1)/results \
+  RESULTS_DIR=$(abspath $($(1)_OUT)) \
   LOG_DIR=$(abspath $(BUILD))/$(1)/logs \
   REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
   OBJECTS_DIR=$(abspath $(BUILD))/$(1)/objects \
