@@ -6,7 +6,7 @@ KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
 
 # Threshold flavours
 # The first flavour gives the flops and the clock buffers.
-VT_FLAVOURS := LVT RVT
+VT_FLAVOURS ?= LVT RVT
 
 vt_tag = $(patsubst %VT,%,$(1))
 slow_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \

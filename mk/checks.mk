@@ -7,8 +7,16 @@ CHECKS_THREADS ?= 4
 VERILATOR ?= verilator
 
 # The routed databases that the checks read. Set CHECKS_NEED empty to check
-# the netlists already in the build folder without bringing them up to date.
+# the netlists already in the build folder without looking at their stamps.
 CHECKS_NEED ?= final-bank final-packer final-top
+
+# A check finds its layouts up to date or fails: it never builds one.
+LAYOUT_CHECKS = $(foreach level,bank packer,check-floorplan-$(level) checks-$(level)) checks-fail equivalence-bank \
+  check-scan check-vt check-scan-fails check-vt-fails flat-timing-top clock-report-top flat-checks-fail \
+  $(foreach level,bank packer top,eco-changes-$(level) eco-record-$(level) eco-equivalence-$(level)) \
+  eco-flat-timing-top eco-clock-report-top eco-check-vt eco-check-scan eco-changes-fails eco-equivalence-fails \
+  $(foreach level,bank packer,eco-check-floorplan-$(level))
+$(LAYOUT_CHECKS): LAYOUT_BUILD = 0
 
 .PHONY: check-scan check-xprop check-vt check-scan-fails check-xprop-fails check-vt-fails
 
@@ -160,3 +168,30 @@ $(BENCH_FAULTS_DIR)/%.verdict: tests/cases/bench_faults/%.patch bench-faults-for
 	echo "$*, run $(call bench_fault_run,$*): $$verdict" > $@.part; \
 	case "$$verdict" in "BENCH FAIL"*) mv $@.part $@ ;; \
 	  *) cat $@.part; rm -f $@.part; echo "bench-faults: the bench passed $* in run $(call bench_fault_run,$*)"; exit 1 ;; esac
+
+# Stage guards
+# A stage must refuse a truncated GDS and leave results/ as it was, a stamp
+# that cannot be read must stop the build, and a check must refuse to build
+# a layout that is not there.
+STAGE_BAD = $(BUILD)/stage_bad
+
+.PHONY: stage-guards-fail
+stage-guards-fail:
+	@rm -rf $(STAGE_BAD) && mkdir -p $(STAGE_BAD)/results $(STAGE_BAD)/stage $(STAGE_BAD)/bank
+	@printf 'kept\n' > $(STAGE_BAD)/results/6_final.gds
+	@printf '\000\006\000\002\000\003\000\034\001\002' > $(STAGE_BAD)/stage/6_final.gds
+	@if $(PYTHON) flow/stage.py publish $(STAGE_BAD)/stage $(STAGE_BAD)/results > $(STAGE_BAD)/gds.log 2>&1; then \
+	  echo "stage-guards-fail: a truncated GDS was moved into place"; exit 1; fi
+	@grep -q "6_final.gds does not end as a .gds file must" $(STAGE_BAD)/gds.log || { cat $(STAGE_BAD)/gds.log; exit 1; }
+	@grep -qx kept $(STAGE_BAD)/results/6_final.gds || { echo "stage-guards-fail: results/ was changed"; exit 1; }
+	@printf 'not a hash\n' > $(STAGE_BAD)/bank/synth.stamp
+	@if $(MAKE) --no-print-directory synth-bank BUILD=$(STAGE_BAD) > $(STAGE_BAD)/stamp.log 2>&1; then \
+	  echo "stage-guards-fail: a stage ran past a stamp that cannot be read"; exit 1; fi
+	@grep -q "synth.stamp holds no stage hash" $(STAGE_BAD)/stamp.log || { cat $(STAGE_BAD)/stamp.log; exit 1; }
+	@! grep -q "do-synth-bank" $(STAGE_BAD)/stamp.log || { echo "stage-guards-fail: synthesis started"; exit 1; }
+	@rm -f $(STAGE_BAD)/bank/synth.stamp
+	@if $(MAKE) --no-print-directory check-floorplan-bank BUILD=$(STAGE_BAD) > $(STAGE_BAD)/check.log 2>&1; then \
+	  echo "stage-guards-fail: a check passed without a layout"; exit 1; fi
+	@grep -q "do-synth-bank: the layout is not up to date and a check does not rebuild it" $(STAGE_BAD)/check.log \
+	  || { cat $(STAGE_BAD)/check.log; exit 1; }
+	@echo "stage-guards-fail: the truncated GDS, the unreadable stamp and the check without a layout were all refused, as they must be"

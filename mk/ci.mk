@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci_steps := ci-lock ci-model \
   $(addprefix ci-function-,$(CI_LEVELS)) \
-  ci-flow-bank ci-equivalence-bank ci-xprop \
+  ci-flow-bank ci-equivalence-bank ci-xprop ci-guards \
   ci-early-bpe_bank ci-early-bpe_packer ci-early-bpe_top
 
 .PHONY: ci $(ci_steps)
@@ -35,11 +35,16 @@ ci-model: model-python
 # Pattern rules are not searched for phony targets, so each level gets its own.
 $(foreach level,$(CI_LEVELS),$(eval ci-function-$(level): ; signoff run signoff/$(level).toml -j $$(CI_JOBS) --only $$(CI_FUNCTION) --out $$(CI_OUT)/signoff-$(level)))
 
-ci-flow-bank: ci-flow check-floorplan-bank check-floorplan-fails
+# Checks never build a layout, so the stages are brought up to date first.
+ci-flow-bank: ci-flow final-bank
+	$(MAKE) --no-print-directory check-floorplan-bank check-floorplan-fails
 
-ci-equivalence-bank: equivalence-bank
+ci-equivalence-bank: place-bank
+	$(MAKE) --no-print-directory equivalence-bank
 
 ci-xprop: check-xprop check-xprop-fails
+
+ci-guards: stage-guards-fail signoff-space-fails
 
 ci-early-bpe_bank: place-bank
 	signoff run signoff/bpe_bank.toml -j $(CI_JOBS) --early $(bank_RESULTS)/3_place.def --out $(CI_OUT)/early-bpe_bank

@@ -5,7 +5,7 @@
 
 include tools/eco.mk
 
-ECO_PERIOD_PS := 1111.1
+ECO_PERIOD_PS ?= 1111.1
 ECO_LEVELS := bank packer top
 # A round repeats exactly only at a fixed thread count.
 ECO_THREADS := 4
@@ -13,12 +13,12 @@ ECO_THREADS := 4
 # Setup slack that the repair aims for, in ps. The flow's extraction read the
 # base bank 8 ps worse than sign-off at the new period, and the rest is kept
 # for flat timing at the top.
-ECO_SETUP_MARGIN := 15
+ECO_SETUP_MARGIN ?= 15
 # Hold is mended only where it is under this slack, in ps, so that ends
 # which meet are not padded.
-ECO_HOLD_MARGIN := 5
+ECO_HOLD_MARGIN ?= 5
 # Most instances a round may touch, in percent of the base
-ECO_LIMIT_PCT := 5
+ECO_LIMIT_PCT ?= 5
 # Name of the round in its run record
 ECO_ROUND ?= 1
 
@@ -26,18 +26,30 @@ ECO_ROUND ?= 1
 # the databases and views in the build folder as they stand.
 ECO_NEED ?= final-bank views-bank final-packer views-packer final-top
 
+# Constraints of level $(1) at the new period
+ECO_CONSTRAINTS ?= eco/constraints
+ECO_CONSTRAINTS_SUFFIX ?=
+eco_sdc = $(ECO_CONSTRAINTS)/$($(1)_TOP)$(ECO_CONSTRAINTS_SUFFIX).sdc
+
 # Levels
+# A round writes into eco.stage, which takes the place of eco once its files
+# are complete.
 eco_dir = $(BUILD)/$(1)/eco
+eco_stage = $(BUILD)/$(1)/eco.stage
 eco_view = $(call eco_dir,$(1))/views/$($(1)_TOP)$(2)
 ECO_LAYERS_bank := M2-M6
 ECO_LAYERS_packer := M2-M6
 ECO_LAYERS_top := M2-M7
-eco_slow_libs_bank = $(SLOW_CELL_LIBS) $(call macro_libs,$(bank_MACROS))
-eco_fast_libs_bank = $(fast_CELL_LIBS) $(call macro_libs,$(bank_MACROS))
-eco_slow_libs_packer = $(SLOW_CELL_LIBS) $(call macro_libs,$(packer_MACROS))
-eco_fast_libs_packer = $(fast_CELL_LIBS) $(call macro_libs,$(packer_MACROS))
-eco_slow_libs_top = $(SLOW_CELL_LIBS) $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),_SS.lib))
-eco_fast_libs_top = $(fast_CELL_LIBS) $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),_FF.lib))
+# Threshold flavours that a round may swap to
+ECO_VT_FLAVOURS ?= $(VT_FLAVOURS)
+ECO_SLOW_CELL_LIBS = $(foreach vt,$(ECO_VT_FLAVOURS),$(call slow_libs,$(vt)))
+ECO_FAST_CELL_LIBS = $(subst _SS_,_FF_,$(ECO_SLOW_CELL_LIBS))
+eco_slow_libs_bank = $(ECO_SLOW_CELL_LIBS) $(call macro_libs,$(bank_MACROS))
+eco_fast_libs_bank = $(ECO_FAST_CELL_LIBS) $(call macro_libs,$(bank_MACROS))
+eco_slow_libs_packer = $(ECO_SLOW_CELL_LIBS) $(call macro_libs,$(packer_MACROS))
+eco_fast_libs_packer = $(ECO_FAST_CELL_LIBS) $(call macro_libs,$(packer_MACROS))
+eco_slow_libs_top = $(ECO_SLOW_CELL_LIBS) $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),_SS.lib))
+eco_fast_libs_top = $(ECO_FAST_CELL_LIBS) $(foreach level,$(TOP_PARTITIONS),$(call eco_view,$(level),_FF.lib))
 eco_partition_views = $(foreach level,$(TOP_PARTITIONS),$(foreach view,.lef _SS.lib _TT.lib _FF.lib .gds,\
   $(call eco_view,$(level),$(view))))
 
@@ -50,7 +62,7 @@ eco_gds_args_top = TOP_PARTITION_LEFS="$(abspath $(foreach level,$(TOP_PARTITION
 
 # Environment of a round on level $(1)
 define eco_env
-ECO_IN=$($(1)_RESULTS)/6_final.odb ECO_OUT=$(call eco_dir,$(1)) ECO_CONSTRAINTS=eco/constraints/$($(1)_TOP).sdc \
+ECO_IN=$($(1)_RESULTS)/6_final.odb ECO_OUT=$(call eco_stage,$(1)) ECO_CONSTRAINTS=$(call eco_sdc,$(1)) \
 CORE_PERIOD_PS=$(ECO_PERIOD_PS) ECO_SLOW_LIBS="$(eco_slow_libs_$(1))" ECO_FAST_LIBS="$(eco_fast_libs_$(1))" \
 ECO_DONT_USE="$(DONT_USE)" ECO_LAYERS=$(ECO_LAYERS_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(ECO_THREADS) ECO_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
@@ -68,32 +80,33 @@ endef
 # one corner a session, and the abstract with the first
 define eco_timing_view
 TIMING_VIEW=1 CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(call layout_script,flow/views.tcl,\
-  LAYOUT_IN=$(call eco_dir,$(1))/6_final.odb LAYOUT_CONSTRAINTS=eco/constraints/$($(1)_TOP).sdc \
+  LAYOUT_IN=$(call eco_dir,$(1))/6_final.odb LAYOUT_CONSTRAINTS=$(call eco_sdc,$(1)) \
   LAYOUT_LIBS="$($(3)_CELL_LIBS) $(call macro_libs,$($(1)_MACROS))" LAYOUT_SPEF=$(call eco_dir,$(1))/6_final.spef \
-  LAYOUT_CORNER=$(2) LAYOUT_VIEWS=$(call eco_dir,$(1))/views LAYOUT_LEF=$(if $(filter SS,$(2)),1,0)) \
-  > $(call eco_dir,$(1))/views/$(2).log 2>&1
+  LAYOUT_CORNER=$(2) LAYOUT_VIEWS=$(call eco_dir,$(1))/views.stage LAYOUT_LEF=$(if $(filter SS,$(2)),1,0)) \
+  > $(call eco_dir,$(1))/views.stage/$(2).log 2>&1
 endef
 
 define eco_rules
 $(1)_ECO_INPUTS = $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.def eco/repair.tcl \
-  eco/constraints/$$($(1)_TOP).sdc $$($(1)_SDC) checks/eco_changes.py mk/eco.mk flow/kit.mk tools/tools.mk \
+  $$(call eco_sdc,$(1)) $$($(1)_SDC) checks/eco_changes.py mk/eco.mk flow/kit.mk tools/tools.mk $$(SKU_INPUTS) \
   $(if $(filter top,$(1)),$$(eco_partition_views))
 
 .PHONY: eco-$(1) do-eco-$(1) eco-changes-$(1) eco-record-$(1) eco-equivalence-$(1)
 
 eco-$(1): $$(filter final-$(1),$$(ECO_NEED)) $(if $(filter top,$(1)),eco-views-bank eco-views-packer)
 	@$$(STAMP) fresh $$(call eco_dir,$(1))/eco.stamp $$($(1)_ECO_INPUTS) \
-	  || $$(MAKE) --no-print-directory do-eco-$(1)
+	  || $$(call stage_run,do-eco-$(1))
 
 do-eco-$(1):
-	rm -rf $$(call eco_dir,$(1)) && mkdir -p $$(addprefix $$(call eco_dir,$(1))/,logs reports objects)
-	$$(call layout_script,eco/repair.tcl,$$(call eco_env,$(1))) > $$(call eco_dir,$(1))/repair.log 2>&1 \
-	  || { tail -20 $$(call eco_dir,$(1))/repair.log; exit 1; }
-	$$(call layout_step,$(1),do-gds,RESULTS_DIR=$$(abspath $$(call eco_dir,$(1))) \
-	  OBJECTS_DIR=$$(abspath $$(call eco_dir,$(1)))/objects LOG_DIR=$$(abspath $$(call eco_dir,$(1)))/logs \
-	  REPORTS_DIR=$$(abspath $$(call eco_dir,$(1)))/reports $$(eco_gds_args_$(1))) \
-	  > $$(call eco_dir,$(1))/gds.log 2>&1 || { tail -20 $$(call eco_dir,$(1))/gds.log; exit 1; }
-	$$(call eco_changes,$(1),$$(call eco_dir,$(1))/6_final.def,$$(call eco_dir,$(1))/changes.json)
+	rm -rf $$(call eco_stage,$(1)) && mkdir -p $$(addprefix $$(call eco_stage,$(1))/,logs reports objects)
+	$$(call layout_script,eco/repair.tcl,$$(call eco_env,$(1))) > $$(call eco_stage,$(1))/repair.log 2>&1 \
+	  || { tail -20 $$(call eco_stage,$(1))/repair.log; exit 1; }
+	$$(call layout_step,$(1),do-gds,RESULTS_DIR=$$(abspath $$(call eco_stage,$(1))) \
+	  OBJECTS_DIR=$$(abspath $$(call eco_stage,$(1)))/objects LOG_DIR=$$(abspath $$(call eco_stage,$(1)))/logs \
+	  REPORTS_DIR=$$(abspath $$(call eco_stage,$(1)))/reports $$(eco_gds_args_$(1))) \
+	  > $$(call eco_stage,$(1))/gds.log 2>&1 || { tail -20 $$(call eco_stage,$(1))/gds.log; exit 1; }
+	$$(call eco_changes,$(1),$$(call eco_stage,$(1))/6_final.def,$$(call eco_stage,$(1))/changes.json)
+	$$(PYTHON) flow/stage.py publish $$(call eco_stage,$(1)) $$(call eco_dir,$(1)) --replace
 	$$(STAMP) save $$(call eco_dir,$(1))/eco.stamp $$($(1)_ECO_INPUTS)
 
 # Touched instances and added registers against the limit
@@ -118,26 +131,38 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 # Partition views at the new period, written like the base's
 define eco_view_rules
 $(1)_ECO_VIEW_INPUTS = $$(call eco_dir,$(1))/6_final.odb $$(call eco_dir,$(1))/6_final.spef \
-  $$(call eco_dir,$(1))/6_final.gds eco/constraints/$$($(1)_TOP).sdc $$($(1)_SDC) flow/views.tcl flow/kit.mk mk/eco.mk
+  $$(call eco_dir,$(1))/6_final.gds $$(call eco_sdc,$(1)) $$($(1)_SDC) flow/views.tcl flow/kit.mk mk/eco.mk $$(SKU_INPUTS)
 
 .PHONY: eco-views-$(1) do-eco-views-$(1)
 
 eco-views-$(1): eco-$(1) $$(filter views-$(1),$$(ECO_NEED))
 	@$$(STAMP) fresh $$(call eco_dir,$(1))/views.stamp $$($(1)_ECO_VIEW_INPUTS) \
-	  || $$(MAKE) --no-print-directory do-eco-views-$(1)
+	  || $$(call stage_run,do-eco-views-$(1))
 
 do-eco-views-$(1):
-	mkdir -p $$(call eco_dir,$(1))/views
+	$$(PYTHON) flow/stage.py open $$(call eco_dir,$(1))/views.stage
 	$$(call eco_timing_view,$(1),SS,slow)
 	$$(call eco_timing_view,$(1),TT,typical)
 	$$(call eco_timing_view,$(1),FF,fast)
-	cp $$(call eco_dir,$(1))/6_final.gds $$(call eco_view,$(1),.gds)
-	cmp -s $$(call eco_view,$(1),.lef) $$(TOP_VIEWS_$(1))/$$($(1)_TOP).lef \
+	cp $$(call eco_dir,$(1))/6_final.gds $$(call eco_dir,$(1))/views.stage/$$($(1)_TOP).gds
+	cmp -s $$(call eco_dir,$(1))/views.stage/$$($(1)_TOP).lef $$(TOP_VIEWS_$(1))/$$($(1)_TOP).lef \
 	  || { echo "eco-views-$(1): the abstract differs from the base's, which the top's database holds"; exit 1; }
+	$$(PYTHON) flow/stage.py publish $$(call eco_dir,$(1))/views.stage $$(call eco_dir,$(1))/views
 	$$(STAMP) save $$(call eco_dir,$(1))/views.stamp $$($(1)_ECO_VIEW_INPUTS)
 endef
 
 $(foreach level,bank packer,$(eval $(call eco_view_rules,$(level))))
+
+# Outline, utilization, macros and pins of a round's layout
+define eco_floorplan_rules
+.PHONY: eco-check-floorplan-$(1)
+eco-check-floorplan-$(1): eco-$(1)
+	$$(PYTHON) flow/check_floorplan.py --level $(1) --def $$(call eco_dir,$(1))/6_final.def \
+	  --outline $$($(1)_DIR)/outline.tcl --config flow/common.mk \
+	  $$(foreach lef,$$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)),--lef $$(lef))
+endef
+
+$(foreach level,bank packer,$(eval $(call eco_floorplan_rules,$(level))))
 
 .PHONY: eco
 eco: eco-top
@@ -151,7 +176,7 @@ ECO_FLAT_SPEFS = $(foreach level,top bank packer,$($(level)_TOP) $(abspath $(cal
 # and its verdict line or a failure of its own
 define eco_flat_run
 CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(call layout_script,$(1),FLAT_LIBS="$(call top_corner_libs,$(2))" \
-  FLAT_NETLISTS="$(ECO_FLAT_NETLISTS)" FLAT_SPEFS="$(ECO_FLAT_SPEFS)" FLAT_CONSTRAINTS=eco/constraints/bpe_top.sdc \
+  FLAT_NETLISTS="$(ECO_FLAT_NETLISTS)" FLAT_SPEFS="$(ECO_FLAT_SPEFS)" FLAT_CONSTRAINTS=$(call eco_sdc,top) \
   FLAT_CORNER=$(2) SIGNOFF_MODE=$(3) FLAT_REPORT=$(call eco_dir,top)/flat/$(4).rpt) \
   > $(call eco_dir,top)/flat/$(4).log 2>&1 || status=1; \
 grep -h "^FLAT\|^CLOCK" $(call eco_dir,top)/flat/$(4).log || { echo "FLAT FAIL $(4): no verdict"; status=1; };

@@ -1,47 +1,100 @@
-# Sign-off from a clean checkout: every level to GDS and its 900 MHz ECO, the
-# sign-off command at each level and each ECO, then the project's own checks.
+# Sign-off from a clean checkout: every level to GDS at each speed grade, the
+# sign-off command at each level of each, then the project's own checks.
 # Every step runs, and the summary counts them, so one miss does not hide the
 # others. A level counts as passed only with SIGNOFF PASS: an open pending
 # item exits 0 but is not signed off.
+#
+# Speed grades: base is the 870 MHz layout, eco the 900 MHz timing ECO on it,
+# and 1g the 1 GHz layout of the same RTL, built under BUILD/1g. SIGNOFF_SKUS
+# picks some of them, so that two calls can run side by side.
 
+SIGNOFF_SKUS ?= base eco 1g
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-signoff_build := final-bank views-bank final-packer views-packer final-top eco-top
-signoff_levels := bpe_bank bpe_packer bpe_top bpe_bank_eco bpe_packer_eco bpe_top_eco
-signoff_checks := check-floorplan-bank check-floorplan-packer check-scan check-vt check-xprop \
-  flat-timing-top clock-report-top \
-  $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
+signoff_build_base := final-bank views-bank final-packer views-packer final-top
+signoff_build_eco := eco-top
+signoff_build_1g := 1g-eco-top
+signoff_levels_base := bpe_bank bpe_packer bpe_top
+signoff_levels_eco := bpe_bank_eco bpe_packer_eco bpe_top_eco
+signoff_levels_1g := bpe_bank_1g bpe_packer_1g bpe_top_1g
+signoff_checks_base := check-floorplan-bank check-floorplan-packer check-scan check-vt check-xprop \
+  flat-timing-top clock-report-top
+signoff_checks_eco := $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
   eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top
+signoff_checks_1g := $(addprefix 1g-,$(foreach level,bank packer,eco-check-floorplan-$(level)) \
+  $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
+  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top)
 
-.PHONY: signoff signoff-build $(addprefix signoff-,$(signoff_levels))
+signoff_levels := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_levels_$(sku)))
+signoff_checks := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_checks_$(sku)))
+all_signoff_levels := $(signoff_levels_base) $(signoff_levels_eco) $(signoff_levels_1g)
+
+# Targets of another speed grade, run by a make of its own
+SKU_PREFIXED := $(signoff_build_1g) $(signoff_checks_1g) 1g-handoff-sku
+$(SKU_PREFIXED):
+	$(MAKE) --no-print-directory SKU=1g $(patsubst 1g-%,%,$@)
+
+.PHONY: signoff signoff-build signoff-space signoff-space-fails $(addprefix signoff-,$(all_signoff_levels))
 
 signoff-build:
-	$(MAKE) --no-print-directory $(signoff_build)
+	$(MAKE) --no-print-directory $(foreach sku,$(SIGNOFF_SKUS),$(signoff_build_$(sku)))
 
-# The partitions' runs (4 to 8 GB each) go side by side, and then the top's,
-# one at a time, since a top run needs up to 36 GB. Each run writes its
-# figures to runs/signoff.csv.
+# Free space that a whole run needs, in GB. full-3 left 13 GB in its build
+# folder for the base and the ECO, sign-off runs included; the 1 GHz grade is
+# one layout, one ECO round and three runs, taken as 10 GB.
+SIGNOFF_SPACE_base := 7
+SIGNOFF_SPACE_eco := 6
+SIGNOFF_SPACE_1g := 10
+SIGNOFF_SPACE_GB ?= $(shell expr 0 $(foreach sku,$(SIGNOFF_SKUS),+ $(SIGNOFF_SPACE_$(sku))))
+
+signoff-space:
+	@mkdir -p $(BUILD)
+	@free=$$(df --output=avail -BG $(BUILD)/ | tail -1 | tr -dc 0-9); \
+	if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_SPACE_GB) ]; then \
+	  echo "signoff-space: $${free:-unknown} GB free under $(BUILD), and a run of $(SIGNOFF_SKUS) needs $(SIGNOFF_SPACE_GB) GB"; \
+	  exit 1; \
+	fi; \
+	echo "signoff-space: $$free GB free under $(BUILD), $(SIGNOFF_SPACE_GB) GB needed"
+
+# The guard must refuse a run that needs more than the disk holds
+signoff-space-fails:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory signoff-space SIGNOFF_SPACE_GB=1000000 > $(BUILD)/space_bad.log 2>&1; then \
+	  cat $(BUILD)/space_bad.log; echo "signoff-space-fails: the guard let a run start without room"; exit 1; fi
+	@grep -q "needs 1000000 GB" $(BUILD)/space_bad.log || { cat $(BUILD)/space_bad.log; exit 1; }
+	@echo "signoff-space-fails: the guard refused the run, as it must"
+
+# The partitions' runs (4 to 8 GB each) go four side by side, and then the
+# top's, one at a time, since a top run needs up to 36 GB. Each run writes
+# its figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_PARTITION_JOBS ?= 3
-signoff_partition_steps := signoff-bpe_bank signoff-bpe_packer signoff-bpe_bank_eco signoff-bpe_packer_eco
+SIGNOFF_PARTITION_RUNS ?= 4
+signoff_partition_steps := $(addprefix signoff-,$(filter-out bpe_top%,$(signoff_levels)))
+signoff_top_steps := $(addprefix signoff-,$(filter bpe_top%,$(signoff_levels)))
 signoff_jobs = $(if $(filter bpe_top%,$(1)),$(SIGNOFF_JOBS),$(SIGNOFF_PARTITION_JOBS))
-$(foreach level,$(signoff_levels),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $$(call signoff_jobs,$(level)) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(level)))
+$(foreach level,$(all_signoff_levels),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $$(call signoff_jobs,$(level)) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(level)))
 
 # One step: its log, and a status file that holds pass or fail
 define signoff_step
-{ if $(MAKE) --no-print-directory $$step CHECKS_NEED= ECO_NEED= > $(SIGNOFF_OUT)/$$step.log 2>&1 \
+{ if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 \
     && { case $$step in signoff-*) grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$step.log;; esac; }; \
   then echo pass > $(SIGNOFF_OUT)/$$step.status; else echo fail > $(SIGNOFF_OUT)/$$step.status; fi; }
 endef
 
-signoff: signoff-build
+signoff: signoff-space
+	$(MAKE) --no-print-directory signoff-build
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/*.status
-	@for step in $(signoff_partition_steps); do $(signoff_step) & done; wait
-	@for step in signoff-bpe_top signoff-bpe_top_eco $(signoff_checks); do $(signoff_step); done
+	@rm -f $(foreach step,$(signoff_partition_steps) $(signoff_top_steps) $(signoff_checks),$(SIGNOFF_OUT)/$(step).status)
+	@set -- $(signoff_partition_steps); while [ $$# -gt 0 ]; do \
+	  for slot in $$(seq $(SIGNOFF_PARTITION_RUNS)); do \
+	    if [ $$# -gt 0 ]; then step=$$1; shift; $(signoff_step) & fi; \
+	  done; wait; \
+	done
+	@for step in $(signoff_top_steps) $(signoff_checks); do $(signoff_step); done
 	@passed=0; failed=0; failures=""; \
-	for step in $(signoff_partition_steps) signoff-bpe_top signoff-bpe_top_eco $(signoff_checks); do \
+	for step in $(signoff_partition_steps) $(signoff_top_steps) $(signoff_checks); do \
 	  echo "== $$step"; \
 	  if [ "$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null)" = pass ]; then \
 	    passed=$$((passed + 1)); tail -2 $(SIGNOFF_OUT)/$$step.log; \
@@ -86,10 +139,14 @@ handoff_views_stage_eco = $(if $(filter top,$(1)),handoff-eco-views-top,eco-view
 handoff_views_stamp_base = $(BUILD)/$(1)/views.stamp
 handoff_views_stamp_eco = $(if $(filter top,$(1)),$(BUILD)/top/eco_views.stamp,$(BUILD)/$(1)/eco/views.stamp)
 
+# Folder and name of each SKU. The 1 GHz grade is written by the ECO rules of
+# its own make, from BUILD/1g.
+handoff_name = $(or $(HANDOFF_NAME_$(1)),$(1))
+
 # Constraints of each SKU. The ECO's keep the base's setup uncertainty of
 # 34.5 ps, which the frozen files alone would lower to 3% of the new period.
 handoff_constraints_base = $($(1)_SDC)
-handoff_constraints_eco = eco/constraints/$($(1)_TOP).sdc
+handoff_constraints_eco = $(call eco_sdc,$(1))
 
 # Libraries beside the cells: the memories in a partition, the partitions'
 # views at the top
@@ -102,18 +159,18 @@ define handoff_sdc
 SIGNOFF_MODE=$(3) CORE_PERIOD_PS=$(handoff_period_$(1)) $(call layout_script,flow/handoff_sdc.tcl,\
   LAYOUT_IN=$(call handoff_database_$(1),$(2))/6_final.odb LAYOUT_SPEF=$(call handoff_database_$(1),$(2))/6_final.spef \
   LAYOUT_CONSTRAINTS=$(call handoff_constraints_$(1),$(2)) LAYOUT_LIBS="$(SLOW_CELL_LIBS) $(call handoff_libs_$(1),$(2),SS)" \
-  LAYOUT_SDC=$(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP)_$(3).sdc) > $(BUILD)/$(2)/handoff_$(1)_$(3).log 2>&1 \
+  LAYOUT_SDC=$(HANDOFF)/$(call handoff_name,$(1))/$($(2)_TOP)/$($(2)_TOP)_$(3).sdc) > $(BUILD)/$(2)/handoff_$(1)_$(3).log 2>&1 \
   || { tail -5 $(BUILD)/$(2)/handoff_$(1)_$(3).log; exit 1; }
 endef
 
 # Views of level $(2) at SKU $(1)
 define handoff_level
-mkdir -p $(HANDOFF)/$(1)/$($(2)_TOP)
-cp $(call handoff_database_$(1),$(2))/6_final.gds $(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP).gds
-cp $(call handoff_database_$(1),$(2))/6_final.v $(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP).v
-cp $(call handoff_database_$(1),$(2))/6_final.spef $(HANDOFF)/$(1)/$($(2)_TOP)/$($(2)_TOP).spef
+mkdir -p $(HANDOFF)/$(call handoff_name,$(1))/$($(2)_TOP)
+cp $(call handoff_database_$(1),$(2))/6_final.gds $(HANDOFF)/$(call handoff_name,$(1))/$($(2)_TOP)/$($(2)_TOP).gds
+cp $(call handoff_database_$(1),$(2))/6_final.v $(HANDOFF)/$(call handoff_name,$(1))/$($(2)_TOP)/$($(2)_TOP).v
+cp $(call handoff_database_$(1),$(2))/6_final.spef $(HANDOFF)/$(call handoff_name,$(1))/$($(2)_TOP)/$($(2)_TOP).spef
 cp $(call handoff_views_$(1),$(2))/$($(2)_TOP).lef \
-  $(foreach corner,$(handoff_corners),$(call handoff_views_$(1),$(2))/$($(2)_TOP)_$(corner).lib) $(HANDOFF)/$(1)/$($(2)_TOP)/
+  $(foreach corner,$(handoff_corners),$(call handoff_views_$(1),$(2))/$($(2)_TOP)_$(corner).lib) $(HANDOFF)/$(call handoff_name,$(1))/$($(2)_TOP)/
 $(call handoff_sdc,$(1),$(2),func)
 $(call handoff_sdc,$(1),$(2),shift)
 endef
@@ -138,10 +195,10 @@ endef
 
 # Every level at SKU $(1), then its manifest
 define handoff_sku
-rm -rf $(HANDOFF)/$(1)
+rm -rf $(HANDOFF)/$(call handoff_name,$(1))
 $(foreach level,$(handoff_levels),$(call handoff_level,$(1),$(level))
 )
-$(PYTHON) flow/handoff_manifest.py --sku $(1) --period $(handoff_period_$(1)) --folder $(HANDOFF)/$(1) \
+$(PYTHON) flow/handoff_manifest.py --sku $(call handoff_name,$(1)) --period $(handoff_period_$(1)) --folder $(HANDOFF)/$(call handoff_name,$(1)) \
   --build $(BUILD) $(foreach folder,$(handoff_signoff),--signoff $(folder)) --rules $(KIT_DIR)/rcx_patterns.rules \
   $(foreach macro,$(bank_MACROS) $(packer_MACROS),--memory $(call macro_libs,$(macro))) \
   $(foreach level,$(handoff_levels),$(call handoff_entries,$(1),$(level)))
@@ -154,6 +211,16 @@ handoff: handoff-base
 	else \
 	  echo "handoff: no ECO database in $(BUILD)/LEVEL/eco, so $(HANDOFF)/eco is not written"; \
 	fi
+	@if [ -n "$(wildcard $(foreach level,$(handoff_levels),$(BUILD)/1g/$(level)/eco/6_final.*))" ]; then \
+	  $(MAKE) --no-print-directory handoff-1g; \
+	else \
+	  echo "handoff: no 1 GHz database in $(BUILD)/1g/LEVEL/eco, so $(HANDOFF)/1g is not written"; \
+	fi
+
+.PHONY: handoff-1g
+handoff-1g:
+	$(MAKE) --no-print-directory SKU=1g handoff-eco HANDOFF=$(abspath $(HANDOFF)) HANDOFF_NAME_eco=1g \
+	  SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT))
 
 handoff-base:
 	$(MAKE) --no-print-directory signoff-build
@@ -178,8 +245,8 @@ define handoff_eco_view
 CORE_PERIOD_PS=$(ECO_PERIOD_PS) TIMING_VIEW=1 $(call layout_script,flow/views.tcl,\
   LAYOUT_IN=$(BUILD)/$(1)/eco/6_final.odb LAYOUT_CONSTRAINTS=$(call handoff_constraints_eco,$(1)) \
   LAYOUT_LIBS="$($(3)_CELL_LIBS) $(call handoff_libs_eco,$(1),$(2))" LAYOUT_SPEF=$(BUILD)/$(1)/eco/6_final.spef \
-  LAYOUT_CORNER=$(2) LAYOUT_VIEWS=$(BUILD)/$(1)/eco_views LAYOUT_LEF=$(if $(filter SS,$(2)),1,0)) \
-  > $(BUILD)/$(1)/eco_views/$(2).log 2>&1 || { tail -5 $(BUILD)/$(1)/eco_views/$(2).log; exit 1; }
+  LAYOUT_CORNER=$(2) LAYOUT_VIEWS=$(BUILD)/$(1)/eco_views.stage LAYOUT_LEF=$(if $(filter SS,$(2)),1,0)) \
+  > $(BUILD)/$(1)/eco_views.stage/$(2).log 2>&1 || { tail -5 $(BUILD)/$(1)/eco_views.stage/$(2).log; exit 1; }
 endef
 
 define handoff_eco_views_rules
@@ -189,13 +256,14 @@ handoff_eco_view_inputs_$(1) = $$(BUILD)/$(1)/eco/6_final.odb $$(BUILD)/$(1)/eco
 
 handoff-eco-views-$(1):
 	@$$(STAMP) fresh $$(BUILD)/$(1)/eco_views.stamp $$(handoff_eco_view_inputs_$(1)) \
-	  || $$(MAKE) --no-print-directory do-handoff-eco-views-$(1)
+	  || $$(call stage_run,do-handoff-eco-views-$(1))
 
 do-handoff-eco-views-$(1):
-	mkdir -p $$(BUILD)/$(1)/eco_views
+	$$(PYTHON) flow/stage.py open $$(BUILD)/$(1)/eco_views.stage
 	$$(call handoff_eco_view,$(1),SS,slow)
 	$$(call handoff_eco_view,$(1),TT,typical)
 	$$(call handoff_eco_view,$(1),FF,fast)
+	$$(PYTHON) flow/stage.py publish $$(BUILD)/$(1)/eco_views.stage $$(BUILD)/$(1)/eco_views
 	$$(STAMP) save $$(BUILD)/$(1)/eco_views.stamp $$(handoff_eco_view_inputs_$(1))
 endef
 
@@ -206,21 +274,23 @@ $(eval $(call handoff_eco_views_rules,top))
 define top_view_corner
 TIMING_VIEW=1 $(call layout_script,flow/views.tcl,LAYOUT_IN=$(top_RESULTS)/6_final.odb \
   LAYOUT_CONSTRAINTS=$(top_SDC) LAYOUT_LIBS="$($(2)_CELL_LIBS) $(call top_libs,$(1))" \
-  LAYOUT_SPEF=$(top_RESULTS)/6_final.spef LAYOUT_CORNER=$(1) LAYOUT_VIEWS=$(top_DIR)/views \
-  LAYOUT_LEF=$(if $(filter SS,$(1)),1,0)) > $(top_DIR)/views/$(1).log 2>&1 || { tail -5 $(top_DIR)/views/$(1).log; exit 1; }
+  LAYOUT_SPEF=$(top_RESULTS)/6_final.spef LAYOUT_CORNER=$(1) LAYOUT_VIEWS=$(top_DIR)/views.stage \
+  LAYOUT_LEF=$(if $(filter SS,$(1)),1,0)) > $(top_DIR)/views.stage/$(1).log 2>&1 \
+  || { tail -5 $(top_DIR)/views.stage/$(1).log; exit 1; }
 endef
 
 top_VIEW_INPUTS = $(top_RESULTS)/6_final.odb $(top_RESULTS)/6_final.spef $(top_SDC) flow/views.tcl flow/kit.mk \
   $(foreach corner,$(handoff_corners),$(call top_libs,$(corner)))
 
 views-top: final-top
-	@$(STAMP) fresh $(top_DIR)/views.stamp $(top_VIEW_INPUTS) || $(MAKE) --no-print-directory do-views-top
+	@$(STAMP) fresh $(top_DIR)/views.stamp $(top_VIEW_INPUTS) || $(call stage_run,do-views-top)
 
 do-views-top:
-	mkdir -p $(top_DIR)/views
+	$(PYTHON) flow/stage.py open $(top_DIR)/views.stage
 	$(call top_view_corner,SS,slow)
 	$(call top_view_corner,TT,typical)
 	$(call top_view_corner,FF,fast)
+	$(PYTHON) flow/stage.py publish $(top_DIR)/views.stage $(top_DIR)/views
 	$(STAMP) save $(top_DIR)/views.stamp $(top_VIEW_INPUTS)
 
 # The manifest must refuse extraction rules of two models, a copy that

@@ -3,8 +3,13 @@
 top_TOP := bpe_top
 top_RTL = rtl/common/bpe_pkg.sv rtl/common/bpe_clock_gate.sv rtl/common/bpe_sync.sv $(sort $(wildcard rtl/top/*.sv))
 top_SDC ?= flow/constraints/bpe_top.sdc
+top_CONFIG ?= flow/top/config.mk
+top_FLOORPLAN_SCRIPT ?= flow/top/floorplan.py
 top_DIR = $(BUILD)/top
 top_RESULTS = $(BUILD)/top/results
+top_STAGE = $(BUILD)/top/stage
+top_OUT = $(top_RESULTS)
+$(foreach stage,synth floorplan place cts route final,do-$(stage)-top): top_OUT = $(top_STAGE)
 
 # Partition views
 # The partitions' own flow writes these. TOP_VIEWS_bank and TOP_VIEWS_packer
@@ -21,7 +26,8 @@ export TOP_PARTITION_SLOW_LIBS = $(call top_libs,SS)
 export TOP_PARTITION_FAST_LIBS = $(call top_libs,FF)
 export TOP_PARTITION_GDS = $(wildcard $(top_gds))
 
-top_STAGE_COMMON = flow/kit.mk tools/tools.mk flow/load.tcl flow/top/config.mk mk/top.mk $(top_SDC)
+top_STAGE_COMMON = flow/kit.mk tools/tools.mk flow/load.tcl flow/top/config.mk mk/top.mk $(top_SDC) \
+  $(filter-out flow/top/config.mk,$(top_CONFIG)) $(SKU_INPUTS)
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top picture-top
 .PHONY: do-synth-top do-floorplan-top do-place-top do-cts-top do-route-top do-final-top
@@ -29,80 +35,92 @@ top_STAGE_COMMON = flow/kit.mk tools/tools.mk flow/load.tcl flow/top/config.mk m
 # Synthesis
 # The partitions are black boxes: their slow Liberty views follow the cell
 # libraries, and their RTL is not read.
-top_SYNTH_INPUTS = $(top_RTL) $(top_SDC) $(call top_libs,SS) tools/synth.tcl tools/tools.mk flow/kit.mk mk/top.mk
+top_SYNTH_INPUTS = $(top_RTL) $(top_SDC) $(call top_libs,SS) tools/synth.tcl tools/tools.mk flow/kit.mk mk/top.mk $(SKU_INPUTS)
 
 synth-top:
-	@$(STAMP) fresh $(top_DIR)/synth.stamp $(top_SYNTH_INPUTS) || $(MAKE) --no-print-directory do-synth-top
+	@$(STAMP) fresh $(top_DIR)/synth.stamp $(top_SYNTH_INPUTS) || $(call stage_run,do-synth-top)
 
 do-synth-top: SLOW_CELL_LIBS += $(call top_libs,SS)
 do-synth-top:
-	mkdir -p $(top_DIR)/synth $(top_RESULTS)
-	$(call synthesize,top,$(top_RESULTS)/1_2_yosys.v,$(top_DIR)/synth)
-	cp $(top_SDC) $(top_RESULTS)/1_2_yosys.sdc
+	$(PYTHON) flow/stage.py open $(top_STAGE) --copy $(top_RESULTS)
+	mkdir -p $(top_DIR)/synth $(top_OUT)
+	$(call synthesize,top,$(top_OUT)/1_2_yosys.v,$(top_DIR)/synth)
+	cp $(top_SDC) $(top_OUT)/1_2_yosys.sdc
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
 	$(STAMP) save $(top_DIR)/synth.stamp $(top_SYNTH_INPUTS)
 
 # Floorplan
-top_FLOORPLAN_INPUTS = $(top_RESULTS)/1_2_yosys.v $(top_lefs) flow/top/floorplan.py flow/top/macros.tcl \
+top_FLOORPLAN_INPUTS = $(top_RESULTS)/1_2_yosys.v $(top_lefs) $(top_FLOORPLAN_SCRIPT) flow/top/macros.tcl \
   flow/pins.tcl flow/top/tapcell.tcl flow/top/pdn.tcl flow/scan_swap.tcl $(top_STAGE_COMMON)
 
 floorplan-top: synth-top
-	@$(STAMP) fresh $(top_DIR)/floorplan.stamp $(top_FLOORPLAN_INPUTS) || $(MAKE) --no-print-directory do-floorplan-top
+	@$(STAMP) fresh $(top_DIR)/floorplan.stamp $(top_FLOORPLAN_INPUTS) || $(call stage_run,do-floorplan-top)
 
 do-floorplan-top:
-	$(PYTHON) flow/top/floorplan.py --netlist $(top_RESULTS)/1_2_yosys.v \
+	$(PYTHON) flow/stage.py open $(top_STAGE) --copy $(top_RESULTS)
+	$(PYTHON) $(top_FLOORPLAN_SCRIPT) --netlist $(top_OUT)/1_2_yosys.v \
 	  $(foreach lef,$(CELL_LEFS) $(top_lefs),--lef $(lef)) --output $(top_DIR)/outline.tcl
 	$(call layout_step,top,do-1_synth do-floorplan)
-	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_RESULTS)/2_floorplan.odb LAYOUT_OUT=$(top_RESULTS)/2_floorplan)
+	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/2_floorplan.odb LAYOUT_OUT=$(top_OUT)/2_floorplan)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
 	$(STAMP) save $(top_DIR)/floorplan.stamp $(top_FLOORPLAN_INPUTS)
 
 # Placement
 top_PLACE_INPUTS = $(top_RESULTS)/2_floorplan.odb flow/top/scan_stitch.tcl $(top_STAGE_COMMON)
 
 place-top: floorplan-top
-	@$(STAMP) fresh $(top_DIR)/place.stamp $(top_PLACE_INPUTS) || $(MAKE) --no-print-directory do-place-top
+	@$(STAMP) fresh $(top_DIR)/place.stamp $(top_PLACE_INPUTS) || $(call stage_run,do-place-top)
 
 do-place-top:
+	$(PYTHON) flow/stage.py open $(top_STAGE) --copy $(top_RESULTS)
 	$(call layout_step,top,do-place)
-	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_RESULTS)/3_place.odb LAYOUT_OUT=$(top_RESULTS)/3_place)
+	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/3_place.odb LAYOUT_OUT=$(top_OUT)/3_place)
 	$(call top_timing,3_place,0,slow,SS)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
 	$(STAMP) save $(top_DIR)/place.stamp $(top_PLACE_INPUTS)
 
 # Clock tree
 top_CTS_INPUTS = $(top_RESULTS)/3_place.odb flow/top/post_cts.tcl $(top_STAGE_COMMON)
 
 cts-top: place-top
-	@$(STAMP) fresh $(top_DIR)/cts.stamp $(top_CTS_INPUTS) || $(MAKE) --no-print-directory do-cts-top
+	@$(STAMP) fresh $(top_DIR)/cts.stamp $(top_CTS_INPUTS) || $(call stage_run,do-cts-top)
 
 do-cts-top:
+	$(PYTHON) flow/stage.py open $(top_STAGE) --copy $(top_RESULTS)
 	$(call layout_step,top,do-cts)
-	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_RESULTS)/4_cts.odb LAYOUT_OUT=$(top_RESULTS)/4_cts)
+	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/4_cts.odb LAYOUT_OUT=$(top_OUT)/4_cts)
 	$(call top_timing,4_cts,1,slow,SS)
 	$(call top_timing,4_cts,1,fast,FF)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
 	$(STAMP) save $(top_DIR)/cts.stamp $(top_CTS_INPUTS)
 
 # Global and detailed routing
 top_ROUTE_INPUTS = $(top_RESULTS)/4_cts.odb flow/top/channel_usage.py $(top_STAGE_COMMON)
 
 route-top: cts-top
-	@$(STAMP) fresh $(top_DIR)/route.stamp $(top_ROUTE_INPUTS) || $(MAKE) --no-print-directory do-route-top
+	@$(STAMP) fresh $(top_DIR)/route.stamp $(top_ROUTE_INPUTS) || $(call stage_run,do-route-top)
 
 do-route-top:
+	$(PYTHON) flow/stage.py open $(top_STAGE) --copy $(top_RESULTS)
 	$(call layout_step,top,do-5_1_grt)
-	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_RESULTS)/5_1_grt.odb LAYOUT_OUT=$(top_RESULTS)/5_1_grt)
-	$(PYTHON) flow/top/channel_usage.py --guide $(top_RESULTS)/route.guide --def $(top_RESULTS)/5_1_grt.def \
+	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/5_1_grt.odb LAYOUT_OUT=$(top_OUT)/5_1_grt)
+	$(PYTHON) flow/top/channel_usage.py --guide $(top_OUT)/route.guide --def $(top_OUT)/5_1_grt.def \
 	  --outline $(top_DIR)/outline.tcl --report $(top_DIR)/reports/channel_usage.rpt
 	$(call layout_step,top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
 	$(STAMP) save $(top_DIR)/route.stamp $(top_ROUTE_INPUTS)
 
 # Final database, DEF, GDS and reports
 top_FINAL_INPUTS = $(top_RESULTS)/5_route.odb flow/top/final.tcl $(top_STAGE_COMMON)
 
 final-top: route-top
-	@$(STAMP) fresh $(top_DIR)/final.stamp $(top_FINAL_INPUTS) || $(MAKE) --no-print-directory do-final-top
+	@$(STAMP) fresh $(top_DIR)/final.stamp $(top_FINAL_INPUTS) || $(call stage_run,do-final-top)
 
 do-final-top:
+	$(PYTHON) flow/stage.py open $(top_STAGE) --copy $(top_RESULTS)
 	$(call layout_step,top,do-finish do-gds)
-	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_RESULTS)/6_final.odb LAYOUT_OUT=$(top_RESULTS)/6_final)
+	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/6_final.odb LAYOUT_OUT=$(top_OUT)/6_final)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
 	$(STAMP) save $(top_DIR)/final.stamp $(top_FINAL_INPUTS)
 
 picture-top: place-top
@@ -112,15 +130,16 @@ picture-top: place-top
 
 # Timing of the top at database $(1), tree built $(2), at corner $(3) with partition views $(4)
 define top_timing
-$(call layout_script,flow/report_timing.tcl,LAYOUT_IN=$(top_RESULTS)/$(1).odb LAYOUT_TREE=$(2) \
+$(call layout_script,flow/report_timing.tcl,LAYOUT_IN=$(top_OUT)/$(1).odb LAYOUT_TREE=$(2) \
   LAYOUT_CONSTRAINTS=$(top_SDC) LAYOUT_LIBS="$($(3)_CELL_LIBS) $(call top_libs,$(4))" \
   LAYOUT_REPORT=$(top_DIR)/reports/$(1)_$(3).rpt) > $(top_DIR)/reports/$(1)_$(3).log 2>&1
 endef
 
 # Bump model for sign-off, from the routed DEF
 .PHONY: bumps-top
+TOP_POWER_FILE ?= signoff/bpe_top.power.toml
 bumps-top: final-top
-	$(PYTHON) flow/top/bumps.py --def $(top_RESULTS)/6_final.def --output signoff/bpe_top.power.toml
+	$(PYTHON) flow/top/bumps.py --def $(top_RESULTS)/6_final.def --output $(TOP_POWER_FILE)
 
 # Flat timing and clock across the levels
 # Each level's final netlist and SPEF; the partitions' come from their own flow.

@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Stage folders: a stage writes into a copy, and its files move into place
+only once the tools have exited 0 and every new file is complete."""
+
+import argparse
+import os
+import shutil
+import sys
+from pathlib import Path
+
+
+def last_line(path):
+    with path.open("rb") as handle:
+        handle.seek(0, os.SEEK_END)
+        size = handle.tell()
+        handle.seek(max(0, size - 4096))
+        lines = [line.strip() for line in handle.read().splitlines() if line.strip()]
+    return lines[-1].decode(errors="replace") if lines else ""
+
+
+def gds_complete(path):
+    # The stream ends with an ENDLIB record (00 04 04 00), then zero padding
+    # at most, so with the zeros stripped it ends in 00 04 04.
+    with path.open("rb") as handle:
+        handle.seek(0, os.SEEK_END)
+        size = handle.tell()
+        handle.seek(max(0, size - 4096))
+        tail = handle.read().rstrip(b"\0")
+    return tail.endswith(b"\x00\x04\x04")
+
+
+# What a complete file of each kind ends with
+ENDINGS = {
+    ".def": lambda path: last_line(path) == "END DESIGN",
+    ".v": lambda path: last_line(path) == "endmodule",
+    ".lef": lambda path: last_line(path) == "END LIBRARY",
+    ".lib": lambda path: last_line(path).endswith("}"),
+    ".spef": lambda path: last_line(path) == "*END",
+    ".gds": gds_complete,
+}
+
+
+# Layout files that are never empty
+LAYOUT_FILES = set(ENDINGS) | {".odb", ".sdc", ".guide"}
+
+
+def incomplete(path):
+    if path.suffix in LAYOUT_FILES and path.stat().st_size == 0:
+        return "is empty"
+    check = ENDINGS.get(path.suffix)
+    if check and not check(path):
+        return f"does not end as a {path.suffix} file must"
+    return None
+
+
+def changed(source, kept):
+    if not kept.is_file():
+        return True
+    a, b = source.stat(), kept.stat()
+    return (a.st_size, a.st_mtime_ns) != (b.st_size, b.st_mtime_ns)
+
+
+def open_stage(args):
+    stage = Path(args.stage)
+    shutil.rmtree(stage, ignore_errors=True)
+    if args.copy and Path(args.copy).is_dir():
+        shutil.copytree(args.copy, stage, symlinks=True)
+    else:
+        stage.mkdir(parents=True)
+    return 0
+
+
+def publish(args):
+    stage, target = Path(args.stage), Path(args.target)
+    if not stage.is_dir():
+        print(f"stage.py: no stage folder {stage}", file=sys.stderr)
+        return 1
+    files = sorted(path for path in stage.rglob("*") if path.is_file())
+    new = [path for path in files if changed(path, target / path.relative_to(stage))]
+    faults = [(path, incomplete(path)) for path in new]
+    faults = [(path, fault) for path, fault in faults if fault]
+    for path, fault in faults:
+        print(f"stage.py: {path} {fault}; {target} is left as it was", file=sys.stderr)
+    if faults:
+        return 1
+    if args.replace:
+        shutil.rmtree(target, ignore_errors=True)
+        os.replace(stage, target)
+        print(f"stage.py: {len(files)} files in {target}")
+        return 0
+    for path in new:
+        destination = target / path.relative_to(stage)
+        destination.parent.mkdir(parents=True, exist_ok=True)
+        os.replace(path, destination)
+    shutil.rmtree(stage)
+    print(f"stage.py: {len(new)} new or changed files moved into {target}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    opening = commands.add_parser("open")
+    opening.add_argument("stage")
+    opening.add_argument("--copy", help="folder whose files the stage starts from")
+    opening.set_defaults(run=open_stage)
+    closing = commands.add_parser("publish")
+    closing.add_argument("stage")
+    closing.add_argument("target")
+    closing.add_argument("--replace", action="store_true", help="the stage folder takes the target's place")
+    closing.set_defaults(run=publish)
+    args = parser.parse_args()
+    return args.run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
