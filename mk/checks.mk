@@ -195,3 +195,24 @@ stage-guards-fail:
 	@grep -q "do-synth-bank: the layout is not up to date and a check does not rebuild it" $(STAGE_BAD)/check.log \
 	  || { cat $(STAGE_BAD)/check.log; exit 1; }
 	@echo "stage-guards-fail: the truncated GDS, the unreadable stamp and the check without a layout were all refused, as they must be"
+
+# Static drop of the 1 GHz levels with the memories' power scaled with the
+# clock. Sign-off takes the memories' power from the locked limits, which give
+# it at 870 MHz and which no other file may override.
+IR_SCALE := 1.149425
+IR_1G_LEVELS := bank packer top
+ir_scaled = $(PYTHON) checks/ir_scaled.py --scale $(IR_SCALE) \
+  $(foreach level,$(1),--level $(level) $(SIGNOFF_OUT)/bpe_$(level)_1g/report.json signoff/bpe_$(level).limits.toml)
+
+.PHONY: check-ir-1g check-ir-1g-fails
+check-ir-1g:
+	@$(call ir_scaled,$(IR_1G_LEVELS))
+
+# A bank at 0.65% drop, which the scaled power takes over its 0.7%, must fail
+check-ir-1g-fails:
+	@if $(PYTHON) checks/ir_scaled.py --scale $(IR_SCALE) \
+	  --level bad tests/cases/ir_bad/report.json signoff/bpe_bank.limits.toml > $(BUILD)/ir_bad.log; then \
+	  cat $(BUILD)/ir_bad.log; echo "check-ir-1g-fails: the check passed a drop over the limit"; exit 1; fi
+	@grep -q "^FAIL bad: sign-off drop 0.650%, .* at most 0.747%, limit 0.7%" $(BUILD)/ir_bad.log \
+	  || { cat $(BUILD)/ir_bad.log; exit 1; }
+	@echo "check-ir-1g-fails: the check failed on the drop over the limit, as it must"

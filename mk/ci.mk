@@ -44,7 +44,7 @@ ci-equivalence-bank: place-bank
 
 ci-xprop: check-xprop check-xprop-fails
 
-ci-guards: stage-guards-fail signoff-space-fails
+ci-guards: stage-guards-fail signoff-space-fails check-ir-1g-fails
 
 ci-early-bpe_bank: place-bank
 	signoff run signoff/bpe_bank.toml -j $(CI_JOBS) --early $(bank_RESULTS)/3_place.def --out $(CI_OUT)/early-bpe_bank

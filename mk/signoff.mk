@@ -24,14 +24,14 @@ signoff_checks_eco := $(foreach level,bank packer top,eco-changes-$(level) eco-e
   eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top
 signoff_checks_1g := $(addprefix 1g-,$(foreach level,bank packer,eco-check-floorplan-$(level)) \
   $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
-  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top)
+  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top) check-ir-1g
 
 signoff_levels := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_levels_$(sku)))
 signoff_checks := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_checks_$(sku)))
 all_signoff_levels := $(signoff_levels_base) $(signoff_levels_eco) $(signoff_levels_1g)
 
 # Targets of another speed grade, run by a make of its own
-SKU_PREFIXED := $(signoff_build_1g) $(signoff_checks_1g) 1g-handoff-sku
+SKU_PREFIXED := $(signoff_build_1g) $(filter 1g-%,$(signoff_checks_1g)) 1g-bumps-top
 $(SKU_PREFIXED):
 	$(MAKE) --no-print-directory SKU=1g $(patsubst 1g-%,%,$@)
 
