@@ -14,7 +14,7 @@ SIGNOFF_OUT ?= build/signoff
 
 signoff_build_base := final-bank views-bank final-packer views-packer final-top
 signoff_build_eco := eco-top
-signoff_build_1g := 1g-eco-top
+signoff_build_1g := 1g-layouts
 signoff_levels_base := bpe_bank bpe_packer bpe_top
 signoff_levels_eco := bpe_bank_eco bpe_packer_eco bpe_top_eco
 signoff_levels_1g := bpe_bank_1g bpe_packer_1g bpe_top_1g
@@ -30,12 +30,16 @@ signoff_levels := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_levels_$(sku)))
 signoff_checks := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_checks_$(sku)))
 all_signoff_levels := $(signoff_levels_base) $(signoff_levels_eco) $(signoff_levels_1g)
 
-# Targets of another speed grade, run by a make of its own
-SKU_PREFIXED := $(signoff_build_1g) $(filter 1g-%,$(signoff_checks_1g)) 1g-bumps-top
+# Targets of another speed grade, run by a make of its own. The top's
+# synthesis reads the partitions' views, so the levels are built in order.
+SKU_PREFIXED := $(filter 1g-%,$(signoff_checks_1g)) 1g-bumps-top
 $(SKU_PREFIXED):
 	$(MAKE) --no-print-directory SKU=1g $(patsubst 1g-%,%,$@)
 
-.PHONY: signoff signoff-build signoff-space signoff-space-fails $(addprefix signoff-,$(all_signoff_levels))
+1g-layouts:
+	$(MAKE) --no-print-directory SKU=1g $(signoff_build_base) eco-top
+
+.PHONY: signoff signoff-build signoff-space signoff-space-fails 1g-layouts $(addprefix signoff-,$(all_signoff_levels))
 
 signoff-build:
 	$(MAKE) --no-print-directory $(foreach sku,$(SIGNOFF_SKUS),$(signoff_build_$(sku)))
