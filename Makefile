@@ -233,6 +233,16 @@ help:
 
 -include mk/*.mk
 
+# Pictures of the 1 GHz grade's final layouts, beside the base's
+.PHONY: pictures-1g
+picture_1g = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/1g/$(1)/eco/6_final.def \
+  LAYOUT_IMAGE=runs/$(1)_1g_routed.png LAYOUT_LEFS="$(TECH_LEF_FILE) $(CELL_LEFS) $(2)" $(3) \
+  openroad -exit -no_init flow/picture.tcl
+pictures-1g:
+	$(call picture_1g,bank,$(call macro_lefs,$(bank_MACROS)))
+	$(call picture_1g,packer,$(call macro_lefs,$(packer_MACROS)))
+	$(call picture_1g,top,$(foreach level,bank packer,$(BUILD)/1g/$(level)/eco/views/bpe_$(level).lef),LAYOUT_RESOLUTION=0.4)
+
 # The floorplan check on a layout with known faults must fail
 .PHONY: check-floorplan-fails
 check-floorplan-fails:

@@ -17,16 +17,26 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "REPORT", "LIMITS"), required=True,
-                        help="a level's name, its sign-off report.json and its limits file")
+                        help="a sign-off run's name, its report.json and its level's limits file")
     parser.add_argument("--scale", type=float, required=True, help="memory power at the new clock over the given")
     args = parser.parse_args()
     faults = 0
     for name, report, limits in args.level:
         try:
-            figure = json.loads(Path(report).read_text())["figures"]["ir_drop_pct"]
-            limit = tomllib.loads(Path(limits).read_text())["limits"]["ir_drop_pct"]
-        except (OSError, KeyError, ValueError) as error:
-            print(f"FAIL {name}: cannot read the drop or its limit ({error})")
+            run = json.loads(Path(report).read_text())
+            figure = float(run["figures"]["ir_drop_pct"])
+            status = run["checks"]["ir"]["status"]
+            limit = float(tomllib.loads(Path(limits).read_text())["limits"]["ir_drop_pct"])
+        except (OSError, KeyError, ValueError, TypeError) as error:
+            print(f"FAIL {name}: cannot read the drop or its limit ({type(error).__name__}: {error})")
+            faults += 1
+            continue
+        if run.get("name") != name:
+            print(f"FAIL {name}: {report} is the report of {run.get('name')!r}")
+            faults += 1
+            continue
+        if status != "pass":
+            print(f"FAIL {name}: the run's ir check is {status!r}, so its drop is not a sign-off figure")
             faults += 1
             continue
         bound = figure * args.scale

@@ -588,7 +588,7 @@ Port budgets
 
 Every partition port is driven or captured by a flop beside its pin. The
 partition's constraints give its inside 40% of the period and leave the top
-60% (689.6 ps at 870 MHz, 666.7 ps at 900 MHz) for the wire between two
+60% (689.6 ps at 870 MHz, 666.7 ps at 900 MHz, 600.0 ps at 1 GHz) for the wire between two
 partitions or between a partition and a top register. The longest such wire
 runs from the west column along the channel to the packer's strip, about
 240 um.
@@ -597,30 +597,36 @@ The top's own ports are budgeted as shares of the period for the world outside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 16 16 22 22 24
 
    * - ports
      - outside share
      - inside at 870 MHz
      - inside at 900 MHz
+     - inside at 1 GHz
    * - ``host_*``
      - 40%
      - 689.6 ps
      - 666.7 ps
+     - 600.0 ps
    * - ``lkup_*``
      - 50%
      - 574.7 ps
      - 555.6 ps
+     - 500.0 ps
    * - ``flash_*``
      - 50%
      - 574.7 ps
      - 555.6 ps
+     - 500.0 ps
    * - ``rcv_*``
      - 45%
      - 632.2 ps
      - 611.1 ps
+     - 550.0 ps
    * - ``ring_*``
      - 40% of 10 ns
+     - 6 ns
      - 6 ns
      - 6 ns
 
@@ -639,6 +645,42 @@ as shares of the new period. To leave room for the ECO, the base keeps SLVT
 cells to 25% of each level (the limit is 35%), and its placed slow-corner
 timing before routing must be within 5% of the period. The ECO is proved
 equal to the frozen netlist.
+
+1 GHz derivative
+================
+
+At one 16-byte beat a cycle, 900 MHz carries 14.4 GB/s, and a Gen5 x4 link's
+raw 15.75 GB/s needs 984.6 MHz. A third speed grade at 1 GHz (16.0 GB/s)
+keeps up with the link. It is a new layout of the frozen RTL, since an ECO
+would have to take another 111 ps from the 900 MHz layout's paths, and it
+keeps the three outlines, so it fits the same slot in the chip. The
+memories, the pin sides and the partitions' own scan chains stay as they
+are. Synthesis, placement, the partitions' pin positions along their edges,
+scan order, clock trees, the flavour mix, routing and the closing rounds are
+all made again at 1000 ps.
+
+The budgets follow the period. Setup uncertainty stays at the locked 34.5 ps,
+which is 3.45% of 1000 ps, and hold uncertainty at 8 ps. The top has 600.0
+ps outside each partition pin flop, and the top's ports keep their shares
+(the table above). Flat insertion and skew keep their limits of 595 ps and
+100 ps at SS and FF, and the partitions' trees are held to the split above.
+SLVT may take 35% of each level, and the partitions' utilization stays
+between 54.0% and 56.5%.
+
+The memories draw power with their clock, so at 1 GHz a bank's come to
+8 x 1.724 + 1.149 = 14.9 mW and the packer's to 4 x 3.448 = 13.8 mW, 1000/870
+times the requirements' figures. The static drop is held to the same split
+(2.3% at the top, 0.7% in each partition) with these figures. Sign-off
+takes the memories' power from the locked limits, so its drop uses the
+870 MHz figures, and ``make check-ir-1g`` multiplies each level's drop by
+1000/870. The drop is linear in the currents and none is negative, so that
+product bounds the drop with every memory scaled.
+
+The top keeps the base's floorplan, pin plan, power grid and tree settings.
+Two alternatives that follow the base's buffer census, bank pin registers
+held beside the banks' pins and capture registers clocked 40 ps early, were
+laid out against it and came out with more hold buffers
+(``runs/top_1g_plan.rst``).
 
 Model checking
 ==============

@@ -43,6 +43,15 @@ what the build folder holds. ``make signoff`` builds the ECO after the base,
 runs the three ECO configurations after the base's, and runs the ECO's
 checks with the project's own.
 
+The same round closes the 1 GHz grade on its own routed databases:
+``make SKU=1g eco`` runs it at 1000 ps in ``build/1g/LEVEL/eco``, from the
+1 GHz layouts in ``build/1g/LEVEL/results``, with
+``flow/constraints/bpe_LEVEL_1g.sdc``, the same margins and the same 5% bound
+on touched instances. Its sign-off configurations are
+``signoff/bpe_LEVEL_1g.toml``, each with a ``[frozen]`` table that starts from
+the 1 GHz routed DEF and a goal of ``period_ns`` at most 1.0. A round writes
+into ``eco.stage`` and replaces ``eco/`` only once its files are complete.
+
 A round
 -------
 

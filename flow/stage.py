@@ -19,14 +19,48 @@ def last_line(path):
 
 
 def gds_complete(path):
-    # The stream ends with an ENDLIB record (00 04 04 00), then zero padding
-    # at most, so with the zeros stripped it ends in 00 04 04.
+    # Every record header is walked to ENDLIB (00 04 04 00), after which only
+    # zero padding may follow.
     with path.open("rb") as handle:
-        handle.seek(0, os.SEEK_END)
-        size = handle.tell()
-        handle.seek(max(0, size - 4096))
-        tail = handle.read().rstrip(b"\0")
-    return tail.endswith(b"\x00\x04\x04")
+        data = handle.read()
+    offset = 0
+    while offset + 4 <= len(data):
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        if data[offset + 2] == 0x04 and length == 4:
+            return not data[offset + 4:].strip(b"\0")
+        if length < 4:
+            return False
+        offset += length
+    return False
+
+
+def liberty_complete(path):
+    # braces balance over the whole file and close at its end
+    depth = 0
+    opened = False
+    with open_text(path) as handle:
+        for line in handle:
+            depth += line.count("{") - line.count("}")
+            opened = opened or depth > 0
+            if depth < 0:
+                return False
+    return opened and depth == 0 and last_line(path).endswith("}")
+
+
+def spef_complete(path):
+    # each net's section closes with *END, and the last one ends the file
+    nets = ends = 0
+    with open_text(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                nets += 1
+            elif line.startswith("*END"):
+                ends += 1
+    return nets > 0 and nets == ends and last_line(path) == "*END"
+
+
+def open_text(path):
+    return path.open("r", errors="replace")
 
 
 # What a complete file of each kind ends with
@@ -34,8 +68,8 @@ ENDINGS = {
     ".def": lambda path: last_line(path) == "END DESIGN",
     ".v": lambda path: last_line(path) == "endmodule",
     ".lef": lambda path: last_line(path) == "END LIBRARY",
-    ".lib": lambda path: last_line(path).endswith("}"),
-    ".spef": lambda path: last_line(path) == "*END",
+    ".lib": liberty_complete,
+    ".spef": spef_complete,
     ".gds": gds_complete,
 }
 
@@ -84,8 +118,14 @@ def publish(args):
     if faults:
         return 1
     if args.replace:
-        shutil.rmtree(target, ignore_errors=True)
+        # The old folder is moved aside before the stage takes its place, and
+        # removed only then, so a failure leaves one of the two whole.
+        old = target.with_name(target.name + ".old")
+        shutil.rmtree(old, ignore_errors=True)
+        if target.exists():
+            os.replace(target, old)
         os.replace(stage, target)
+        shutil.rmtree(old, ignore_errors=True)
         print(f"stage.py: {len(files)} files in {target}")
         return 0
     for path in new:

@@ -68,4 +68,9 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except OSError as error:
+        # an input that cannot be read decides nothing, so the build stops
+        print(f"stamp.py: {error}", file=sys.stderr)
+        sys.exit(UNREADABLE)

@@ -202,7 +202,7 @@ stage-guards-fail:
 IR_SCALE := 1.149425
 IR_1G_LEVELS := bank packer top
 ir_scaled = $(PYTHON) checks/ir_scaled.py --scale $(IR_SCALE) \
-  $(foreach level,$(1),--level $(level) $(SIGNOFF_OUT)/bpe_$(level)_1g/report.json signoff/bpe_$(level).limits.toml)
+  $(foreach level,$(1),--level bpe_$(level)_1g $(SIGNOFF_OUT)/bpe_$(level)_1g/report.json signoff/bpe_$(level).limits.toml)
 
 .PHONY: check-ir-1g check-ir-1g-fails
 check-ir-1g:
@@ -210,6 +210,7 @@ check-ir-1g:
 
 # A bank at 0.65% drop, which the scaled power takes over its 0.7%, must fail
 check-ir-1g-fails:
+	@mkdir -p $(BUILD)
 	@if $(PYTHON) checks/ir_scaled.py --scale $(IR_SCALE) \
 	  --level bad tests/cases/ir_bad/report.json signoff/bpe_bank.limits.toml > $(BUILD)/ir_bad.log; then \
 	  cat $(BUILD)/ir_bad.log; echo "check-ir-1g-fails: the check passed a drop over the limit"; exit 1; fi

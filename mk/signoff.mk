@@ -26,6 +26,14 @@ signoff_checks_1g := $(addprefix 1g-,$(foreach level,bank packer,eco-check-floor
   $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
   eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top) check-ir-1g
 
+signoff_unknown := $(filter-out base eco 1g,$(SIGNOFF_SKUS))
+ifneq ($(signoff_unknown),)
+$(error SIGNOFF_SKUS names $(signoff_unknown); the speed grades are base, eco and 1g)
+endif
+ifeq ($(strip $(SIGNOFF_SKUS)),)
+$(error SIGNOFF_SKUS names no speed grade)
+endif
+
 signoff_levels := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_levels_$(sku)))
 signoff_checks := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_checks_$(sku)))
 all_signoff_levels := $(signoff_levels_base) $(signoff_levels_eco) $(signoff_levels_1g)
@@ -83,14 +91,21 @@ $(foreach level,$(all_signoff_levels),$(eval signoff-$(level): ; signoff run sig
 # One step: its log, and a status file that holds pass or fail
 define signoff_step
 { if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1 \
-    && { case $$step in signoff-*) grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$step.log;; esac; }; \
+    && { case $$step in signoff-bpe_*) grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$step.log;; esac; }; \
   then echo pass > $(SIGNOFF_OUT)/$$step.status; else echo fail > $(SIGNOFF_OUT)/$$step.status; fi; }
 endef
 
+# A failed build is one failed step: the runs and checks after it still run
+# and report what they find. Its log is named after the speed grades, since
+# two calls may run side by side.
+signoff_build_step := layouts-$(subst $(eval) ,-,$(strip $(SIGNOFF_SKUS)))
+.PHONY: $(signoff_build_step)
+$(signoff_build_step): signoff-build
+
 signoff: signoff-space
-	$(MAKE) --no-print-directory signoff-build
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(foreach step,$(signoff_partition_steps) $(signoff_top_steps) $(signoff_checks),$(SIGNOFF_OUT)/$(step).status)
+	@rm -f $(foreach step,$(signoff_build_step) $(signoff_partition_steps) $(signoff_top_steps) $(signoff_checks),$(SIGNOFF_OUT)/$(step).status)
+	@step=$(signoff_build_step); $(signoff_step)
 	@set -- $(signoff_partition_steps); while [ $$# -gt 0 ]; do \
 	  for slot in $$(seq $(SIGNOFF_PARTITION_RUNS)); do \
 	    if [ $$# -gt 0 ]; then step=$$1; shift; $(signoff_step) & fi; \
@@ -98,7 +113,7 @@ signoff: signoff-space
 	done
 	@for step in $(signoff_top_steps) $(signoff_checks); do $(signoff_step); done
 	@passed=0; failed=0; failures=""; \
-	for step in $(signoff_partition_steps) $(signoff_top_steps) $(signoff_checks); do \
+	for step in $(signoff_build_step) $(signoff_partition_steps) $(signoff_top_steps) $(signoff_checks); do \
 	  echo "== $$step"; \
 	  if [ "$$(cat $(SIGNOFF_OUT)/$$step.status 2>/dev/null)" = pass ]; then \
 	    passed=$$((passed + 1)); tail -2 $(SIGNOFF_OUT)/$$step.log; \

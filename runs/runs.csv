@@ -73,3 +73,10 @@ full-3,bpe_top,26859,final,+28.6,0,+9.9,292,0,54460,full_signoff.rst
 full-3-eco,bpe_bank,10787,eco,+25.2,0,+8.2,not read,0,6151,eco_bank_round1.rst
 full-3-eco,bpe_packer,22717,eco,+24.3,0,+7.5,not read,0,13055,eco_packer_round1.rst
 full-3-eco,bpe_top,26859,eco,+26.8,0,+9.9,not read,0,54460,eco_top_round1.rst
+1g-top-1,bpe_top,29825,route,-135.0,-229.1,+10.0,1717,0,54460,top_1g_plan.rst
+1g-top-1-eco,bpe_top,29825,eco,+17.2,0,+10.0,not read,0,54460,top_1g_plan.rst
+1g-top-2,bpe_top,not read,cts,+25.9,0,+10.1,3725,not run,54460,top_1g_plan.rst
+1g-top-2b,bpe_top,not read,cts,+25.5,0,+10.0,3072,not run,54460,top_1g_plan.rst
+1g-top-3,bpe_top,not read,cts,+34.8,0,+10.1,731,1467,54460,top_1g_plan.rst
+1g-top-3b,bpe_top,31077,route,+16.4,0,+7.9,not read,0,54460,top_1g_plan.rst
+1g-top-4,bpe_top,not read,cts,-11.8,-11.8,+9.9,not read,not run,54460,top_1g_plan.rst

@@ -19,7 +19,7 @@ SKU_INPUTS := flow/1g/sku.mk $(foreach level,bank packer top,flow/constraints/bp
 
 # The top's own hooks count for its stages alone
 top_stages := synth floorplan place cts route final
-$(foreach stage,$(top_stages),$(stage)-top do-$(stage)-top): SKU_INPUTS += $(wildcard flow/1g/top/*.tcl)
+$(foreach stage,$(top_stages),$(stage)-top do-$(stage)-top): private SKU_INPUTS += $(wildcard flow/1g/top/*.tcl) tools/plans.mk
 
 # Closure rounds on the routed layouts, at the same period
 ECO_PERIOD_PS := 1000.0

@@ -5,7 +5,7 @@
 # at SS against the packer's from 419 ps, and a port's minimum delay of 0
 # counts from the mean arrival. Each such path took three to seven hold
 # buffers. Those capture registers are asked 40 ps ahead of the rest, which
-# the tree builds as skew (-latency_as_skew).
+# the tree builds as skew.
 source [file join [file dirname [info script]] pin_flops.tcl]
 
 set block [ord::get_db_block]
@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
 }
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if { [$bterm getIoType] ne "INPUT" || [regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_)} [$bterm getName]] } {
+  if { $net == "NULL" || [$bterm getIoType] ne "INPUT" \
+    || [regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_)} [$bterm getName]] } {
     continue
   }
   foreach flop [pin_flops $net 0 0] {

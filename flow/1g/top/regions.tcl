@@ -28,6 +28,7 @@ foreach entry $block_placement {
 
 # Registers by column of banks, with the span of the pins that they serve
 set columns [dict create]
+set spans [dict create]
 foreach entry $block_placement {
   lassign $entry name master x y orient
   if { $master ne "bpe_bank" } {
@@ -44,7 +45,7 @@ foreach entry $block_placement {
     }
     foreach flop [pin_flops $net [expr {![$iterm isOutputSignal]}] 0] {
       dict set columns $x flops [$flop getName] $flop
-      dict lappend columns $x pins [[$iterm getBBox] xMin]
+      dict lappend spans $x [[$iterm getBBox] xMin]
     }
   }
 }
@@ -52,7 +53,7 @@ foreach entry $block_placement {
 set held 0
 foreach column [dict keys $columns] {
   set flops [dict values [dict get $columns $column flops]]
-  set pins [lsort -integer [dict get $columns $column pins]]
+  set pins [lsort -integer [dict get $spans $column]]
   set area 0
   foreach flop $flops {
     set master [$flop getMaster]
