@@ -23,9 +23,9 @@ Clocks
      - hold uncertainty
    * - ``core_clk``
      - ``clk``
-     - 1149.4 (1111.1 after the ECO)
+     - 1149.4 (1111.1 after the ECO, 1000.0 at 1 GHz)
      - 10,000
-     - 34.5 (also after the ECO), 300 in ``shift``
+     - 34.5 (also after the ECO and at 1 GHz), 300 in ``shift``
      - 8
    * - ``ring_clk``
      - ``ring_clk``
@@ -48,6 +48,12 @@ The ECO therefore reads each level through its own file in
 uncertainty to the larger of 34.5 ps and 3% of the period (300 ps in
 ``shift`` as before). The frozen files stay as they are, so the base is
 rebuilt unchanged.
+
+The 1 GHz layout reads ``flow/constraints/bpe_LEVEL_1g.sdc`` in the same
+way, in synthesis, in every stage of its flow, in its closing round and in
+its sign-off modes, with ``CORE_PERIOD_PS=1000.0``. 3% of 1000 ps is 30 ps,
+so it too keeps 34.5 ps. These files stand beside the frozen ones because
+synthesis lets a constraint file read only files in its own folder.
 
 Cells and nets carry a 5% derate (0.95 early, 1.05 late). The SRAMs have a
 typical view only, so ``fakeregfile_128x64`` and ``fakeregfile_64x64`` in the
@@ -94,41 +100,47 @@ included, is driven by ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 16 16 16 16
+   :widths: 22 11 13 13 13 13 15
 
    * - ports
      - clock
      - share outside
      - outside at 870 MHz
      - outside at 900 MHz
+     - outside at 1 GHz
      - outside in ``shift``
    * - ``host_*``
      - ``core_clk``
      - 40%
      - 459.8
      - 444.4
+     - 400.0
      - 4,000
    * - ``lkup_*``
      - ``core_clk``
      - 50%
      - 574.7
      - 555.6
+     - 500.0
      - 5,000
    * - ``flash_*``
      - ``core_clk``
      - 50%
      - 574.7
      - 555.6
+     - 500.0
      - 5,000
    * - ``rcv_*``
      - ``core_clk``
      - 45%
      - 517.2
      - 500.0
+     - 450.0
      - 4,500
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 40%
+     - 4,000
      - 4,000
      - 4,000
      - 4,000
@@ -137,6 +149,7 @@ included, is driven by ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF.
      - 40%
      - 459.8
      - 444.4
+     - 400.0
      - 4,000
    * - ``scan_in[23]``, ``scan_out[23]``
      - ``ring_clk``
@@ -144,8 +157,10 @@ included, is driven by ``BUFx2_ASAP7_75t_R``, and every output drives 10 fF.
      - 4,000
      - 4,000
      - 4,000
+     - 4,000
    * - ``scan_en``
      - ``core_clk``
+     - 0
      - 0
      - 0
      - 0
@@ -173,19 +188,22 @@ rule because the top passes them through its own pin flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - side
      - at 870 MHz
      - at 900 MHz
+     - at 1 GHz
      - in ``shift``
    * - outside (the top's share)
      - 689.6
      - 666.7
+     - 600.0
      - 6,000
    * - inside (pin to flop)
      - 459.8
      - 444.4
+     - 400.0
      - 4,000
 
 These delays count from the mean clock arrival at the partition's own
@@ -235,15 +253,17 @@ domain's scan flops and clock gate fall under the core-to-ring bound too.
 
 .. list-table:: Bounds
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - paths
      - at 870 MHz
      - at 900 MHz
+     - at 1 GHz
      - in ``shift``
    * - ``ring_clk`` to ``core_clk`` and back, ``rst_n``, ``ring_rst_n``
      - 1149.4
      - 1111.1
+     - 1000.0
      - 10,000
 
 The synchronizers are listed in the sign-off configuration, and its crossing
@@ -298,6 +318,7 @@ What the flow must do
 - For the ECO, set ``CORE_PERIOD_PS=1111.1`` and read the level's file in
   ``eco/constraints`` in place of the frozen one, in the ECO's scripts and in
   its sign-off modes. That file stops with an error when the variable is
-  unset.
+  unset. For the 1 GHz layout, set ``CORE_PERIOD_PS=1000.0`` and read
+  ``flow/constraints/bpe_LEVEL_1g.sdc`` everywhere, synthesis included.
 - Pass ``/opt/signoff`` to synthesis as the folder that the file sources its
   helper from.

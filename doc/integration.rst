@@ -5,13 +5,16 @@ Integration notes
 The batch-put engine is delivered as one hard block, ``bpe_top``, with its
 four index banks (``u_bank0`` to ``u_bank3``) and its packer (``u_packer``)
 already placed inside it. Chip integration sees only the top's pins, its
-abstract and its timing views. There are two SKUs of the same layout: the base
-at 870 MHz (1149.4 ps) for the current stepping, and the ECO database at
-900 MHz (1111.1 ps) for the next. The ECO keeps the RTL, floorplan, pins,
-macros, power grid, scan order and clock-tree topology of the base, so
-everything on this page that is fixed by those holds for both SKUs. The
-ports, formats and registers are specified in *Batch-put engine: ports and
-registers*.
+abstract and its timing views. There are three SKUs. The base at 870 MHz
+(1149.4 ps) and the ECO database at 900 MHz (1111.1 ps) share one layout:
+the ECO keeps the RTL, floorplan, pins, macros, power grid, scan order and
+clock-tree topology of the base. The 1 GHz SKU (1000 ps) is a layout of its
+own, made anew from the same RTL in the same outline, with the same pin
+sides, partition places and power grid, so it fits the same slot. Its pins
+stand at other points along the same edges, and its tree, scan order and
+views are its own; where this page gives a figure for it, the figure is
+named. The ports, formats and registers are specified in *Batch-put engine:
+ports and registers*.
 
 Figures below name the run that made them. Unless a row says otherwise they
 come from the whole sign-off run full-2 at commit ``934085b``, which rebuilt
@@ -24,9 +27,10 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of every level into ``build/handoff/base``,
-and into ``build/handoff/eco`` when the ECO databases exist in
-``build/LEVEL/eco``. ``make handoff-eco`` writes the ECO half alone and fails
-when any ECO file is missing. Each folder holds one folder per level
+into ``build/handoff/eco`` when the ECO databases exist in
+``build/LEVEL/eco``, and into ``build/handoff/1g`` when the 1 GHz databases
+exist in ``build/1g/LEVEL/eco``. ``make handoff-eco`` and ``make handoff-1g``
+write one SKU alone, and fail when any of its files is missing. Each folder holds one folder per level
 (``bpe_top``, ``bpe_bank``, ``bpe_packer``) with these files.
 
 .. list-table::
@@ -60,8 +64,10 @@ when any ECO file is missing. Each folder holds one folder per level
        the folder's name) or at the checkout, so the manifest names nothing
        of the machine that wrote it
 
-In the 900 MHz SKU the partitions' timing views are the ones that the top's
-ECO round was built and signed off with.
+In the 900 MHz and 1 GHz SKUs the partitions' timing views are the ones that
+the top's ECO round was built and signed off with. The 1 GHz SKU's files
+come from its closing round's databases, and its SDC files from
+``flow/constraints/bpe_LEVEL_1g.sdc``, with 34.5 ps of setup uncertainty.
 
 Chip integration needs the ``bpe_top`` folder. The partitions' files are
 there for a flat timing run of the block, in which each partition's SPEF is
@@ -101,58 +107,68 @@ and above.
 
 Signal pins are 0.024 um wide and 0.084 um deep, on M4 on the west and east
 edges and on M5 on the north and south edges, with their centres at least
-0.096 um apart (two M4 or M5 tracks). Positions are taken from the routed DEF
-of full-2, in um from the south-west corner along the edge. The ECO's DEF
-places every pin at the same point.
+0.096 um apart (two M4 or M5 tracks). Positions are in um from the
+south-west corner along the edge, taken from the routed DEFs of full-4 (the
+870 MHz base, whose DEF equals full-2's, and the 1 GHz layout). The ECO's DEF
+places every pin at the base's point.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 36 8 12 34
+   :widths: 8 32 7 7 23 23
 
    * - edge
      - ports
      - layer
      - pins
-     - position along the edge (um)
+     - position, 870 and 900 MHz (um)
+     - position, 1 GHz (um)
    * - west
      - ``host_tdata``
      - M4
      - 128
      - 6.156 to 32.844
+     - 3.756 to 27.564
    * - west
      - ``host_tvalid``, ``host_tready``, ``host_tlast``, ``host_tuser``
      - M4
      - 4
      - 29.964 to 33.612
+     - 21.228 to 27.660
    * - west
      - ``lkup_*`` and ``lkup_req_hash[22:0]``
      - M4
      - 48
      - 73.644 to 93.036
+     - 73.260 to 93.612
    * - west
      - ``host_tkeep``, ``lkup_req_hash[31:23]`` (not read)
      - M4
      - 25
+     - 3.180 to 5.292, and 154.380, 154.476
      - 3.180 to 5.292, and 154.380, 154.476
    * - east
      - ``rcv_*``
      - M4
      - 131
      - 4.716 to 36.876
+     - 4.812 to 37.356
    * - east
      - ``flash_*``
      - M4
      - 131
      - 38.412 to 63.468
+     - 39.180 to 63.948
    * - south
      - ``clk``
      - M5
      - 1
      - 2.988
+     - 2.988
    * - south
      - ``scan_en``
      - M5
      - 1
+     - 11.436
      - 11.436
    * - south
      - ``scan_in[23]``, ``scan_out[23]``, ``rst_n``, ``ring_rst_n``,
@@ -160,28 +176,36 @@ places every pin at the same point.
      - M5
      - 23
      - 36.108 to 38.220
+     - 36.108 to 38.220
    * - south
      - ``scan_in``, ``scan_out`` bits 11:8 (``u_bank2``) and 15:12
        (``u_bank3``)
      - M5
      - 16
      - 41.196 to 225.900
+     - 41.196 to 226.188
    * - north
      - ``scan_in``, ``scan_out`` bits 22:20 (top, ``core_clk``)
      - M5
      - 6
      - 17.964 to 38.220
+     - 18.348 to 38.220
    * - north
      - ``scan_in``, ``scan_out`` bits 3:0 (``u_bank0``) and 7:4
        (``u_bank1``)
      - M5
      - 16
      - 41.196 to 225.900
+     - 41.196 to 226.188
    * - north
      - ``scan_in``, ``scan_out`` bits 19:16 (``u_packer``)
      - M5
      - 8
      - 242.028 to 326.412
+     - 242.028 to 326.412
+
+In the 1 GHz SKU ``ring_clk`` stands at 36.588 um, and in the base at
+38.220 um.
 
 ``VDD`` and ``VSS`` are pins of the abstract on every layer of the grid. The
 parent connects to the M9 straps, which run north-south, 0.98 um wide,
@@ -266,60 +290,74 @@ world outside a share of the period, counted from the clock at the block's
 registers (the reference pin of the SDC), with a ``BUFx2_ASAP7_75t_R`` driving
 each input and 10 fF on each output. The block keeps the rest. For example, a
 ``host_tdata`` bit driven by the NVMe command layer must reach its pin at most
-459.8 ps after the clock edge reaches the block's registers at 870 MHz, and
-444.4 ps after it at 900 MHz. These figures are derived in *Timing constraints*.
+459.8 ps after the clock edge reaches the block's registers at 870 MHz,
+444.4 ps after it at 900 MHz and 400.0 ps after it at 1 GHz. These figures are derived in *Timing constraints*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 12 12 12 13 13
+   :widths: 22 10 8 10 10 10 10 10 10
 
    * - ports
      - clock
      - share outside
      - outside at 870 MHz (ps)
      - outside at 900 MHz (ps)
+     - outside at 1 GHz (ps)
      - inside at 870 MHz (ps)
      - inside at 900 MHz (ps)
+     - inside at 1 GHz (ps)
    * - ``host_*``
      - ``core_clk``
      - 40%
      - 459.8
      - 444.4
+     - 400.0
      - 689.6
      - 666.7
+     - 600.0
    * - ``lkup_*``
      - ``core_clk``
      - 50%
      - 574.7
      - 555.6
+     - 500.0
      - 574.7
      - 555.6
+     - 500.0
    * - ``flash_*``
      - ``core_clk``
      - 50%
      - 574.7
      - 555.6
+     - 500.0
      - 574.7
      - 555.6
+     - 500.0
    * - ``rcv_*``
      - ``core_clk``
      - 45%
      - 517.2
      - 500.0
+     - 450.0
      - 632.2
      - 611.1
+     - 550.0
    * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``core_clk``
      - 40%
      - 459.8
      - 444.4
+     - 400.0
      - 689.6
      - 666.7
+     - 600.0
    * - ``ring_in_*``, ``ring_out_*``, ``scan_in[23]``, ``scan_out[23]``
      - ``ring_clk``
      - 40%
      - 4,000
      - 4,000
+     - 4,000
+     - 6,000
      - 6,000
      - 6,000
    * - ``scan_en``
@@ -327,8 +365,10 @@ each input and 10 fF on each output. The block keeps the rest. For example, a
      - 0
      - 0
      - 0
+     - 0
      - 1,149.4
      - 1,111.1
+     - 1,000.0
 
 In ``shift`` every ``core_clk`` budget is taken at 10 ns (4,000 ps outside for
 the scan pins). ``scan_en`` changes only while the clocks run at the shift
