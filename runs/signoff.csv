@@ -14,6 +14,21 @@ bpe_bank,setup_slack_ns,0.031268
 bpe_bank,synth_cells,7766
 bpe_bank,timed_endpoints,12914
 bpe_bank,wire_length_um,101687
+bpe_bank_1g,bench_beats_per_cycle,1
+bpe_bank_1g,bench_cycles,87545
+bpe_bank_1g,bench_idle_lookup_cycles,11
+bpe_bank_1g,cell_area_um2,1846.48
+bpe_bank_1g,core_area_um2,2634.94
+bpe_bank_1g,die_area_um2,6150.95
+bpe_bank_1g,excepted_endpoints,0
+bpe_bank_1g,exceptions,2
+bpe_bank_1g,hold_slack_ns,0.008866
+bpe_bank_1g,period_ns,1
+bpe_bank_1g,power_mw,16.3518
+bpe_bank_1g,setup_slack_ns,0.039103
+bpe_bank_1g,synth_cells,7815
+bpe_bank_1g,timed_endpoints,12914
+bpe_bank_1g,wire_length_um,104886
 bpe_bank_eco,bench_beats_per_cycle,1
 bpe_bank_eco,bench_cycles,87334
 bpe_bank_eco,bench_idle_lookup_cycles,11
@@ -44,6 +59,21 @@ bpe_packer,setup_slack_ns,0.062558
 bpe_packer,synth_cells,16968
 bpe_packer,timed_endpoints,23056
 bpe_packer,wire_length_um,189671
+bpe_packer_1g,bench_beats_per_cycle,1
+bpe_packer_1g,bench_cycles,87545
+bpe_packer_1g,bench_idle_lookup_cycles,11
+bpe_packer_1g,cell_area_um2,3883.76
+bpe_packer_1g,core_area_um2,5219.28
+bpe_packer_1g,die_area_um2,13055.2
+bpe_packer_1g,excepted_endpoints,0
+bpe_packer_1g,exceptions,2
+bpe_packer_1g,hold_slack_ns,0.007966
+bpe_packer_1g,period_ns,1
+bpe_packer_1g,power_mw,26.8643
+bpe_packer_1g,setup_slack_ns,0.037555
+bpe_packer_1g,synth_cells,17144
+bpe_packer_1g,timed_endpoints,23056
+bpe_packer_1g,wire_length_um,187360
 bpe_packer_eco,bench_beats_per_cycle,1
 bpe_packer_eco,bench_cycles,87334
 bpe_packer_eco,bench_idle_lookup_cycles,11
@@ -75,6 +105,22 @@ bpe_top,setup_slack_ns,0.028632
 bpe_top,synth_cells,15059
 bpe_top,timed_endpoints,23856
 bpe_top,wire_length_um,209371
+bpe_top_1g,bench_beats_per_cycle,1
+bpe_top_1g,bench_cycles,87545
+bpe_top_1g,bench_idle_lookup_cycles,11
+bpe_top_1g,cell_area_um2,4089.6
+bpe_top_1g,core_area_um2,53378.2
+bpe_top_1g,die_area_um2,54460.1
+bpe_top_1g,excepted_endpoints,324
+bpe_top_1g,exceptions,10
+bpe_top_1g,hold_slack_ns,0.009422
+bpe_top_1g,max_delays_ns,11
+bpe_top_1g,period_ns,1
+bpe_top_1g,power_mw,102.833
+bpe_top_1g,setup_slack_ns,0.030016
+bpe_top_1g,synth_cells,15164
+bpe_top_1g,timed_endpoints,23856
+bpe_top_1g,wire_length_um,218955
 bpe_top_eco,bench_beats_per_cycle,1
 bpe_top_eco,bench_cycles,87334
 bpe_top_eco,bench_idle_lookup_cycles,11
