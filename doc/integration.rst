@@ -259,6 +259,24 @@ the latest register. The top's timing views also describe the tree, as
      - as at 870 MHz
      - as at 870 MHz
      - ``make eco-clock-report-top``, full-2 (the ECO left the tree as it was)
+   * - 1 GHz
+     - SS
+     - 389.5
+     - 451.9
+     - 62.4
+     - ``make SKU=1g eco-clock-report-top``, full-4
+   * - 1 GHz
+     - TT
+     - 
+     - 344.7
+     - 49.9
+     - same
+   * - 1 GHz
+     - FF
+     - 
+     - 285.1
+     - 43.9
+     - same
    * - limit
      - every corner
      -
@@ -271,7 +289,9 @@ memories' clock pins, whose load comes from the typical-only view. The ECO
 keeps the tree's topology but may resize its cells, so the 900 MHz figures
 are measured again on the ECO database. The latest registers at SS are the
 top's own (420.8 ps) and the banks' (411.4 ps), and the packer's all arrive
-between 351.0 and 404.3 ps.
+between 351.0 and 404.3 ps. In the 1 GHz SKU the top's tree is its own: the
+top's registers arrive from 403.2 to 451.9 ps at SS, the banks' from 391.4 to
+449.8 ps and the packer's from 389.5 to 439.5 ps (full-4).
 
 ``ring_clk`` is the 100 MHz register ring clock, asynchronous to
 ``core_clk``, and enters on the south edge at 38.220 um. It drives the top's
@@ -451,7 +471,9 @@ lengths were traced and shifted on the routed netlists of full-2
 The longest chain takes 1,835 shift cycles, 18.35 us at 100 MHz. Clock gates
 open while ``scan_en`` is high. The same chains serve the ECO database,
 because the ECO adds no flop and keeps the scan order, and ``make
-eco-check-scan`` in full-2 found the same lengths there.
+eco-check-scan`` in full-2 found the same lengths there. The 1 GHz SKU's
+chains are stitched anew by location but have the same lengths, each chain
+through the same partition (``make SKU=1g eco-check-scan``, full-4).
 
 Power
 =====
@@ -509,6 +531,12 @@ the middle of each of the partition's M6 supply pins.
      - 76.7
      - 141
      - full-2, ``bpe_top_eco``
+   * - engine at 1 GHz
+     -
+     - 102.8
+     - 92.3
+     - 147
+     - full-4, ``bpe_top_1g``
 
 All of these are estimates, because the memories' share is what sign-off
 takes from their typical Liberty views and the specification's figures (1.5
@@ -557,6 +585,28 @@ than at 870 MHz. The power of its standard cells grows with the clock, by
      - 0.13%
      - 0.15%
      - full-2, ``bpe_packer_eco``
+   * - ``bpe_top`` (1 GHz)
+     - 2.3%
+     - 0.77% (5.37 mV)
+     - 0.53% (3.71 mV)
+     - full-4, ``bpe_top_1g``
+   * - ``bpe_bank`` (1 GHz)
+     - 0.7%
+     - 0.10%
+     - 0.11%
+     - full-4, ``bpe_bank_1g``
+   * - ``bpe_packer`` (1 GHz)
+     - 0.7%
+     - 0.18%
+     - 0.14%
+     - full-4, ``bpe_packer_1g``
+
+At 1 GHz a bank draws 16.4 mW and the packer 26.9 mW in their own runs.
+Sign-off takes the memories' power from the specification's 870 MHz figures
+there too. With the memories' power scaled to 1 GHz (1000/870), each 1 GHz
+drop is at most 1.149 times the figure above (``make check-ir-1g``): 0.13%
+in a bank, 0.21% in the packer and 0.88% at the top, all within their
+shares.
 
 The drops are estimates, as the currents are. The top's worst point on VDD
 lies at the middle of ``u_bank1``'s M6 supply pins, and on VSS at

@@ -210,3 +210,112 @@ control logic), packer 29 of 30 (19 of 20), top 30 of 30 (20 of 20). The survivo
 are bank mutants 5, 19 and 105 and packer mutants 20 and 102, each argued
 from the RTL in the testbench notes under "Not checked". No run failed on
 the frozen RTL, so no functional ECO was made.
+
+Whole sign-off run full-4
+=========================
+
+Two ``make signoff`` calls with ``--record`` that ran side by side in one
+clean checkout beside the locked limits, with an empty build folder, for the
+nine configurations of release 1.2. Every figure rests on the memories'
+typical-only views and is an estimate.
+
+* The base and the 900 MHz ECO, ``make signoff SIGNOFF_SKUS="base eco"``,
+  started at commit ``d4800cd`` (06:18 to 08:29 UTC). It rebuilt every
+  level and its ECO round through the new stage folders, and every DEF came
+  out byte for byte equal to full-3's.
+* The 1 GHz SKU, ``make signoff SIGNOFF_SKUS=1g``, from the same checkout
+  pulled forward to commit ``e3468c9`` (07:29 to 08:55 UTC). Its first start,
+  at ``a1c013a``, stopped at once, because the top was synthesized before the
+  partitions had views; ``addc23b`` builds the levels in order. Its second
+  start was stopped by hand after the layouts were built, because a review
+  of the new code found that the 1 GHz top's hook files were counted once
+  for each stage down the chain of prerequisites, so that no 1 GHz top stamp
+  would ever have matched and every 1 GHz check would have failed as not up
+  to date. ``e3468c9`` counts them once. The commits between ``d4800cd`` and
+  ``e3468c9`` add the 1 GHz files and change none of the base's or the
+  ECO's stage inputs, so the first call's build stayed valid.
+
+::
+
+  == first call: base and ECO
+  SIGNOFF PASS bpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS bpe_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 23 passed, 0 failed
+  == second call: 1 GHz
+  SIGNOFF PASS bpe_bank_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+  scaled drop: 3 passed, 0 failed
+  signoff: 17 passed, 0 failed
+
+The first call's figures equal full-3's, so its rows of ``runs/signoff.csv``
+did not change, and its project checks gave the same lines as full-3's
+(SS insertion 420.8 ps and skew 69.8 ps, flat setup +21.6 ps and +13.8 ps,
+flat hold +8.6 ps). The second call added the rows of the three 1 GHz
+configurations, and ran the 1 GHz layouts' own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure at 1000 ps
+     - bank
+     - packer
+     - top
+   * - setup at SS (sign-off)
+     - +39.1 ps
+     - +37.6 ps
+     - +30.0 ps
+   * - hold, worst corner (sign-off)
+     - +8.9 ps
+     - +8.0 ps
+     - +9.4 ps
+   * - static drop, VDD and VSS (sign-off)
+     - 0.10% and 0.11%
+     - 0.18% and 0.14%
+     - 0.77% and 0.53%
+   * - drop bound with the memories at 1000/870
+     - 0.125%
+     - 0.210%
+     - 0.882%
+   * - power, workload at TT
+     - 16.4 mW
+     - 26.9 mW
+     - 102.8 mW for the engine
+   * - utilization
+     - 55.8%
+     - 56.4%
+     -
+   * - instances the closing round touched
+     - 0 of 11,411
+     - 0 of 24,731
+     - 40 of 29,825
+   * - SLVT (LVT)
+     - 0% (31.6%)
+     - 0% (32.4%)
+     - 0% (32.4%), 0% overall
+   * - synthesized cells
+     - 7,815
+     - 17,144
+     - 15,164
+
+Flat across the 1 GHz levels (``make SKU=1g eco-flat-timing-top`` and
+``eco-clock-report-top``): setup +17.7 ps at SS and hold +9.5 ps at FF in
+``func``; insertion 451.9 ps and skew 62.4 ps at SS, 344.7 ps and 49.9 ps at
+TT, 285.1 ps and 43.9 ps at FF. The banks' own trees spread 52.0 to 52.7 ps
+at SS and the packer's 50.0 ps, against the plan's 50 ps for a partition's
+tree, which the pending clock row now holds. Scan shift passed through all
+24 chains of the 1 GHz netlists (641, 641, 641 and 639 flops in each bank,
+1,325 in each of the packer's, 1,835 in each of the top's core chains and 79
+in the ring chain). The bench ran 87,545 cycles at 1 beat a cycle, the idle
+lookup took 11 cycles, and the coverage and mutant figures equal the base's
+(bank 28 of 30, packer 29 of 30, top 30 of 30). Equivalence of each closing
+round with its routed netlist passed at every level.
+
+Not checked in full-4: the DRC windows beyond sign-off's own draw on the
+1 GHz layouts (36 of 70, 36 of 135 and 112 of 560); the extra ``--seed``
+draws of ``runs/drc_windows.rst`` were not made on them.
