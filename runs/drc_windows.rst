@@ -41,6 +41,18 @@ and extents. Every draw passed.
      - sign-off's own and seed 1
      - 162 of 560
      - 28.9%
+   * - ``bpe_bank_1g``
+     - sign-off's own and seeds 1 to 3
+     - 53 of 70
+     - 75.7%
+   * - ``bpe_packer_1g``
+     - sign-off's own and seeds 1 to 3
+     - 67 of 135
+     - 49.6%
+   * - ``bpe_top_1g``
+     - sign-off's own
+     - 112 of 560
+     - 20.0%
 
 The bank's draws ran on the build of commit ``4058ecd``, whose bank DEF is
 byte for byte the one that full-1 built. The packer's ran on full-1's own
@@ -50,6 +62,11 @@ each, about an hour apiece at the top. Full-2's DEFs are byte for byte
 full-1's, and its top GDS holds the same layout (the files differ only in
 their time stamps). The counts of the ECO levels are of the ECO layouts'
 own windows, a window that the ECO left unchanged counting once.
+
+The 1 GHz layouts are layouts of their own. Their seeds ran on full-4's
+build with ``signoff run signoff/bpe_LEVEL_1g.toml --only drc --seed N``,
+two threads each, one after another beside the release runs, and the counts
+include full-4's own draw. No seed was run on the 1 GHz top.
 
 The draws do not look uniform. On the bank nine windows were still unseen
 after ten draws, where uniform draws of 36 in 70 would leave fewer than one
@@ -65,3 +82,5 @@ any level has been checked.
   bank ECO: 36 a draw; 47, 54, 54, 56 after seeds 1 to 4
   packer ECO: 36 a draw; 55, 64, 69, 76 after seeds 1 to 4
   top ECO: 112 a draw; 162 after seed 1
+  bank 1 GHz: 36 a draw; 53 after sign-off's own and seeds 1 to 3
+  packer 1 GHz: 36 a draw; 67 after sign-off's own and seeds 1 to 3

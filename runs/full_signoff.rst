@@ -316,6 +316,7 @@ lookup took 11 cycles, and the coverage and mutant figures equal the base's
 (bank 28 of 30, packer 29 of 30, top 30 of 30). Equivalence of each closing
 round with its routed netlist passed at every level.
 
-Not checked in full-4: the DRC windows beyond sign-off's own draw on the
-1 GHz layouts (36 of 70, 36 of 135 and 112 of 560); the extra ``--seed``
-draws of ``runs/drc_windows.rst`` were not made on them.
+DRC in full-4 ran on sign-off's own draw of the 1 GHz layouts' windows (36
+of 70, 36 of 135 and 112 of 560). Three more seeds on each 1 GHz partition
+took the count to 53 of 70 and 67 of 135 (``runs/drc_windows.rst``); none
+was run on the 1 GHz top.
