@@ -216,8 +216,12 @@ Whole sign-off run full-4
 
 Two ``make signoff`` calls with ``--record`` that ran side by side in one
 clean checkout beside the locked limits, with an empty build folder, for the
-nine configurations of release 1.2. Every figure rests on the memories'
-typical-only views and is an estimate.
+nine configurations of release 1.2. Before it, the project's own old run
+folders and builds of releases 1.0 and 1.1 were removed (107 GB free), and
+``make signoff`` checked the free space against what the chosen SKUs need
+before it started. The first call started 18 minutes into the working
+session. Every figure rests on the memories' typical-only views and is an
+estimate.
 
 * The base and the 900 MHz ECO, ``make signoff SIGNOFF_SKUS="base eco"``,
   started at commit ``d4800cd`` (06:18 to 08:29 UTC). It rebuilt every
