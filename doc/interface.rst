@@ -689,10 +689,21 @@ ring node's own state is reset by ``rst_n``, and none by ``ring_rst_n``.
      - RO
      - 0
      - [15:0] bank 2's and [31:16] bank 3's replacement count
+   * - 0x0E
+     - FORMAT_ERRORS
+     - RO
+     - 0
+     - host batches aborted by a format error; 900 MHz and 1 GHz SKUs of
+       the next stepping only, unmapped in the 870 MHz base
 
 Counters are 32 bits and wrap. BATCHES_COMMITTED and BATCHES_ABORTED count a
 host batch once its COMMIT or ROLLBACK has been sent to every bank, and never
-count a replayed batch. STATUS bit 2 is set when the last recovery ended in
+count a replayed batch. FORMAT_ERRORS rises in the same cycle as
+BATCHES_ABORTED for every host batch that one of the format errors in the
+host stream's table aborted, whatever ``host_tuser`` is on its last beat. It
+never counts a batch that ``host_tuser`` alone aborted, nor a replayed batch,
+so BATCHES_ABORTED minus FORMAT_ERRORS (modulo 2^32) is the number of host
+batches that the host aborted on purpose. STATUS bit 2 is set when the last recovery ended in
 the discard state or inside a batch, and cleared when a recovery starts.
 
 A bank's replacement count is the number of updates that replaced an entry
