@@ -90,7 +90,8 @@ do-synth-$(1):
 	mkdir -p $$($(1)_DIR)/synth $$($(1)_OUT)
 	$$(call synthesize,$(1),$$($(1)_OUT)/1_2_yosys.v,$$($(1)_DIR)/synth)
 	cp $$($(1)_SDC) $$($(1)_OUT)/1_2_yosys.sdc
-	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS)
+	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS) \
+	  --expect 1_2_yosys.v 1_2_yosys.sdc
 	$$(STAMP) save $$($(1)_DIR)/synth.stamp $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/kit.mk $$(SKU_INPUTS)
 
 $(1)_FLOORPLAN_INPUTS = $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc flow/floorplan.py \
@@ -107,7 +108,8 @@ do-floorplan-$(1):
 	  --output $$($(1)_DIR)/outline.tcl
 	$$(call layout_step,$(1),do-1_synth do-floorplan)
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_OUT)/2_floorplan.odb LAYOUT_OUT=$$($(1)_OUT)/2_floorplan)
-	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS)
+	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS) \
+	  --expect $$(addprefix 2_floorplan,.odb .sdc .def .v)
 	$$(STAMP) save $$($(1)_DIR)/floorplan.stamp $$($(1)_FLOORPLAN_INPUTS)
 
 $(1)_PLACE_INPUTS = $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl \
@@ -122,7 +124,8 @@ do-place-$(1):
 	$$(call layout_step,$(1),do-place)
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_OUT)/3_place.odb LAYOUT_OUT=$$($(1)_OUT)/3_place)
 	$$(call timing_report,$(1),3_place,0,slow)
-	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS)
+	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS) \
+	  --expect $$(addprefix 3_place,.odb .sdc .def .v)
 	$$(STAMP) save $$($(1)_DIR)/place.stamp $$($(1)_PLACE_INPUTS)
 
 $(1)_CTS_INPUTS = $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_SDC) \
@@ -138,7 +141,8 @@ do-cts-$(1):
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_OUT)/4_cts.odb LAYOUT_OUT=$$($(1)_OUT)/4_cts)
 	$$(call timing_report,$(1),4_cts,1,slow)
 	$$(call timing_report,$(1),4_cts,1,fast)
-	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS)
+	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS) \
+	  --expect $$(addprefix 4_cts,.odb .sdc .def .v)
 	$$(STAMP) save $$($(1)_DIR)/cts.stamp $$($(1)_CTS_INPUTS)
 
 $(1)_ROUTE_INPUTS = $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$($(1)_CONFIG) $$(call LAYOUT_COMMON,$(1))
@@ -151,7 +155,8 @@ do-route-$(1):
 	$$(PYTHON) flow/stage.py open $$($(1)_STAGE) --copy $$($(1)_RESULTS)
 	$$(call layout_step,$(1),do-5_1_grt)
 	$$(call layout_script,flow/export.tcl,LAYOUT_IN=$$($(1)_OUT)/5_1_grt.odb LAYOUT_OUT=$$($(1)_OUT)/5_1_grt)
-	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS)
+	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS) \
+	  --expect $$(addprefix 5_1_grt,.odb .sdc .def .v) route.guide
 	$$(STAMP) save $$($(1)_DIR)/route.stamp $$($(1)_ROUTE_INPUTS)
 
 $(1)_DROUTE_INPUTS = $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_CONFIG) $$(call LAYOUT_COMMON,$(1))
@@ -163,7 +168,8 @@ droute-$(1): route-$(1)
 do-droute-$(1):
 	$$(PYTHON) flow/stage.py open $$($(1)_STAGE) --copy $$($(1)_RESULTS)
 	$$(call layout_step,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS)
+	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS) \
+	  --expect 5_route.odb 5_route.sdc
 	$$(STAMP) save $$($(1)_DIR)/droute.stamp $$($(1)_DROUTE_INPUTS)
 
 $(1)_FINAL_INPUTS = $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_route.sdc flow/report_timing.tcl \
@@ -178,7 +184,8 @@ do-final-$(1):
 	$$(call layout_step,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$$(call timing_report,$(1),6_final,1,slow,$$($(1)_OUT)/6_final.spef)
 	$$(call timing_report,$(1),6_final,1,fast,$$($(1)_OUT)/6_final.spef)
-	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS)
+	$$(PYTHON) flow/stage.py publish $$($(1)_STAGE) $$($(1)_RESULTS) \
+	  --expect $$(addprefix 6_final,.odb .sdc .def .v .spef .gds)
 	$$(STAMP) save $$($(1)_DIR)/final.stamp $$($(1)_FINAL_INPUTS)
 
 $(1)_VIEW_INPUTS = $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.spef $$($(1)_RESULTS)/6_final.gds \
@@ -194,7 +201,8 @@ do-views-$(1):
 	$$(call timing_view,$(1),TT,typical)
 	$$(call timing_view,$(1),FF,fast)
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_DIR)/views.stage/$$($(1)_TOP).gds
-	$$(PYTHON) flow/stage.py publish $$($(1)_DIR)/views.stage $$($(1)_DIR)/views
+	$$(PYTHON) flow/stage.py publish $$($(1)_DIR)/views.stage $$($(1)_DIR)/views \
+	  --expect $$(addprefix $$($(1)_TOP),.lef _SS.lib _TT.lib _FF.lib .gds)
 	$$(STAMP) save $$($(1)_DIR)/views.stamp $$($(1)_VIEW_INPUTS)
 
 check-floorplan-$(1): final-$(1)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stage folders: a stage writes into a copy, and its files move into place
-only once the tools have exited 0 and every new file is complete."""
+only once the tools have exited 0, every expected output has been written
+and every new file is complete."""
 
 import argparse
 import os
@@ -113,6 +114,18 @@ def publish(args):
     new = [path for path in files if changed(path, target / path.relative_to(stage))]
     faults = [(path, incomplete(path)) for path in new]
     faults = [(path, fault) for path, fault in faults if fault]
+
+    # Expected outputs
+    # A stage folder starts as a copy of results/, so an output that the
+    # stage did not write again is still there, unchanged, and counts as
+    # missing too.
+    for name in args.expect:
+        path = stage / name
+        if not path.is_file():
+            faults.append((path, "is missing"))
+        elif path not in new:
+            faults.append((path, f"was not written by the stage (the copy from {target} is unchanged)"))
+
     for path, fault in faults:
         print(f"stage.py: {path} {fault}; {target} is left as it was", file=sys.stderr)
     if faults:
@@ -148,6 +161,8 @@ def main():
     closing.add_argument("stage")
     closing.add_argument("target")
     closing.add_argument("--replace", action="store_true", help="the stage folder takes the target's place")
+    closing.add_argument("--expect", nargs="+", required=True, metavar="NAME",
+                         help="files, relative to the stage folder, that the stage must write")
     closing.set_defaults(run=publish)
     args = parser.parse_args()
     return args.run(args)

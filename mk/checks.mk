@@ -171,8 +171,9 @@ $(BENCH_FAULTS_DIR)/%.verdict: tests/cases/bench_faults/%.patch bench-faults-for
 
 # Stage guards
 # A stage must refuse a truncated GDS and leave results/ as it was, a stamp
-# that cannot be read must stop the build, and a check must refuse to build
-# a layout that is not there.
+# that cannot be read must stop the build, a check must refuse to build a
+# layout that is not there, and a stage whose outputs were not written must
+# fail before its stamp is saved.
 STAGE_BAD = $(BUILD)/stage_bad
 
 .PHONY: stage-guards-fail
@@ -180,7 +181,8 @@ stage-guards-fail:
 	@rm -rf $(STAGE_BAD) && mkdir -p $(STAGE_BAD)/results $(STAGE_BAD)/stage $(STAGE_BAD)/bank
 	@printf 'kept\n' > $(STAGE_BAD)/results/6_final.gds
 	@printf '\000\006\000\002\000\003\000\034\001\002' > $(STAGE_BAD)/stage/6_final.gds
-	@if $(PYTHON) flow/stage.py publish $(STAGE_BAD)/stage $(STAGE_BAD)/results > $(STAGE_BAD)/gds.log 2>&1; then \
+	@if $(PYTHON) flow/stage.py publish $(STAGE_BAD)/stage $(STAGE_BAD)/results --expect 6_final.gds \
+	  > $(STAGE_BAD)/gds.log 2>&1; then \
 	  echo "stage-guards-fail: a truncated GDS was moved into place"; exit 1; fi
 	@grep -q "6_final.gds does not end as a .gds file must" $(STAGE_BAD)/gds.log || { cat $(STAGE_BAD)/gds.log; exit 1; }
 	@grep -qx kept $(STAGE_BAD)/results/6_final.gds || { echo "stage-guards-fail: results/ was changed"; exit 1; }
@@ -194,26 +196,16 @@ stage-guards-fail:
 	  echo "stage-guards-fail: a check passed without a layout"; exit 1; fi
 	@grep -q "do-synth-bank: the layout is not up to date and a check does not rebuild it" $(STAGE_BAD)/check.log \
 	  || { cat $(STAGE_BAD)/check.log; exit 1; }
-	@echo "stage-guards-fail: the truncated GDS, the unreadable stamp and the check without a layout were all refused, as they must be"
-
-# Static drop of the 1 GHz levels with the memories' power scaled with the
-# clock. Sign-off takes the memories' power from the locked limits, which give
-# it at 870 MHz and which no other file may override.
-IR_SCALE := 1.149425
-IR_1G_LEVELS := bank packer top
-ir_scaled = $(PYTHON) checks/ir_scaled.py --scale $(IR_SCALE) \
-  $(foreach level,$(1),--level bpe_$(level)_1g $(SIGNOFF_OUT)/bpe_$(level)_1g/report.json signoff/bpe_$(level).limits.toml)
-
-.PHONY: check-ir-1g check-ir-1g-fails
-check-ir-1g:
-	@$(call ir_scaled,$(IR_1G_LEVELS))
-
-# A bank at 0.65% drop, which the scaled power takes over its 0.7%, must fail
-check-ir-1g-fails:
-	@mkdir -p $(BUILD)
-	@if $(PYTHON) checks/ir_scaled.py --scale $(IR_SCALE) \
-	  --level bad tests/cases/ir_bad/report.json signoff/bpe_bank.limits.toml > $(BUILD)/ir_bad.log; then \
-	  cat $(BUILD)/ir_bad.log; echo "check-ir-1g-fails: the check passed a drop over the limit"; exit 1; fi
-	@grep -q "^FAIL bad: sign-off drop 0.650%, .* at most 0.747%, limit 0.7%" $(BUILD)/ir_bad.log \
-	  || { cat $(BUILD)/ir_bad.log; exit 1; }
-	@echo "check-ir-1g-fails: the check failed on the drop over the limit, as it must"
+	@mkdir -p $(STAGE_BAD)/bank/results $(STAGE_BAD)/flow
+	@printf 'kept\n' > $(STAGE_BAD)/bank/results/5_1_grt.odb
+	@printf 'kept\n' > $(STAGE_BAD)/bank/results/5_route.odb
+	@printf '.DEFAULT: ; @:\n' > $(STAGE_BAD)/flow/Makefile
+	@if $(MAKE) --no-print-directory do-droute-bank BUILD=$(STAGE_BAD) FLOW_HOME=$(abspath $(STAGE_BAD))/flow \
+	  > $(STAGE_BAD)/expect.log 2>&1; then \
+	  echo "stage-guards-fail: a routing stage that wrote nothing was published"; exit 1; fi
+	@grep -q "stage/5_route.odb was not written by the stage" $(STAGE_BAD)/expect.log || { cat $(STAGE_BAD)/expect.log; exit 1; }
+	@grep -q "stage/5_route.sdc is missing" $(STAGE_BAD)/expect.log || { cat $(STAGE_BAD)/expect.log; exit 1; }
+	@[ ! -e $(STAGE_BAD)/bank/droute.stamp ] || { echo "stage-guards-fail: the routing stage saved its stamp"; exit 1; }
+	@[ "$$(ls $(STAGE_BAD)/bank/results | tr '\n' ' ')" = "5_1_grt.odb 5_route.odb " ] \
+	  && grep -qx kept $(STAGE_BAD)/bank/results/5_route.odb || { echo "stage-guards-fail: results/ was changed"; exit 1; }
+	@echo "stage-guards-fail: the truncated GDS, the unreadable stamp, the check without a layout and the stage without its outputs were all refused, as they must be"

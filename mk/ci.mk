@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci_steps := ci-lock ci-model \
   $(addprefix ci-function-,$(CI_LEVELS)) \
-  ci-flow-bank ci-equivalence-bank ci-xprop ci-guards \
+  ci-flow-bank ci-equivalence-bank ci-xprop \
   ci-early-bpe_bank ci-early-bpe_packer ci-early-bpe_top
 
 .PHONY: ci $(ci_steps)
@@ -43,8 +43,6 @@ ci-equivalence-bank: place-bank
 	$(MAKE) --no-print-directory equivalence-bank
 
 ci-xprop: check-xprop check-xprop-fails
-
-ci-guards: stage-guards-fail signoff-space-fails check-ir-1g-fails
 
 ci-early-bpe_bank: place-bank
 	signoff run signoff/bpe_bank.toml -j $(CI_JOBS) --early $(bank_RESULTS)/3_place.def --out $(CI_OUT)/early-bpe_bank

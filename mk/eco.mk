@@ -106,7 +106,8 @@ do-eco-$(1):
 	  REPORTS_DIR=$$(abspath $$(call eco_stage,$(1)))/reports $$(eco_gds_args_$(1))) \
 	  > $$(call eco_stage,$(1))/gds.log 2>&1 || { tail -20 $$(call eco_stage,$(1))/gds.log; exit 1; }
 	$$(call eco_changes,$(1),$$(call eco_stage,$(1))/6_final.def,$$(call eco_stage,$(1))/changes.json)
-	$$(PYTHON) flow/stage.py publish $$(call eco_stage,$(1)) $$(call eco_dir,$(1)) --replace
+	$$(PYTHON) flow/stage.py publish $$(call eco_stage,$(1)) $$(call eco_dir,$(1)) --replace \
+	  --expect $$(addprefix 6_final,.odb .def .v .spef .gds) changes.json
 	$$(STAMP) save $$(call eco_dir,$(1))/eco.stamp $$($(1)_ECO_INPUTS)
 
 # Touched instances and added registers against the limit
@@ -147,7 +148,8 @@ do-eco-views-$(1):
 	cp $$(call eco_dir,$(1))/6_final.gds $$(call eco_dir,$(1))/views.stage/$$($(1)_TOP).gds
 	cmp -s $$(call eco_dir,$(1))/views.stage/$$($(1)_TOP).lef $$(TOP_VIEWS_$(1))/$$($(1)_TOP).lef \
 	  || { echo "eco-views-$(1): the abstract differs from the base's, which the top's database holds"; exit 1; }
-	$$(PYTHON) flow/stage.py publish $$(call eco_dir,$(1))/views.stage $$(call eco_dir,$(1))/views
+	$$(PYTHON) flow/stage.py publish $$(call eco_dir,$(1))/views.stage $$(call eco_dir,$(1))/views \
+	  --expect $$(addprefix $$($(1)_TOP),.lef _SS.lib _TT.lib _FF.lib .gds)
 	$$(STAMP) save $$(call eco_dir,$(1))/views.stamp $$($(1)_ECO_VIEW_INPUTS)
 endef
 

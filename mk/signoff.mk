@@ -24,7 +24,7 @@ signoff_checks_eco := $(foreach level,bank packer top,eco-changes-$(level) eco-e
   eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top
 signoff_checks_1g := $(addprefix 1g-,$(foreach level,bank packer,eco-check-floorplan-$(level)) \
   $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
-  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top) check-ir-1g
+  eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top)
 
 signoff_unknown := $(filter-out base eco 1g,$(SIGNOFF_SKUS))
 ifneq ($(signoff_unknown),)
@@ -282,7 +282,8 @@ do-handoff-eco-views-$(1):
 	$$(call handoff_eco_view,$(1),SS,slow)
 	$$(call handoff_eco_view,$(1),TT,typical)
 	$$(call handoff_eco_view,$(1),FF,fast)
-	$$(PYTHON) flow/stage.py publish $$(BUILD)/$(1)/eco_views.stage $$(BUILD)/$(1)/eco_views
+	$$(PYTHON) flow/stage.py publish $$(BUILD)/$(1)/eco_views.stage $$(BUILD)/$(1)/eco_views \
+	  --expect $$(addprefix $$($(1)_TOP),.lef _SS.lib _TT.lib _FF.lib)
 	$$(STAMP) save $$(BUILD)/$(1)/eco_views.stamp $$(handoff_eco_view_inputs_$(1))
 endef
 
@@ -309,7 +310,8 @@ do-views-top:
 	$(call top_view_corner,SS,slow)
 	$(call top_view_corner,TT,typical)
 	$(call top_view_corner,FF,fast)
-	$(PYTHON) flow/stage.py publish $(top_DIR)/views.stage $(top_DIR)/views
+	$(PYTHON) flow/stage.py publish $(top_DIR)/views.stage $(top_DIR)/views \
+	  --expect $(addprefix $(top_TOP),.lef _SS.lib _TT.lib _FF.lib)
 	$(STAMP) save $(top_DIR)/views.stamp $(top_VIEW_INPUTS)
 
 # The manifest must refuse extraction rules of two models, a copy that

@@ -46,7 +46,8 @@ do-synth-top:
 	mkdir -p $(top_DIR)/synth $(top_OUT)
 	$(call synthesize,top,$(top_OUT)/1_2_yosys.v,$(top_DIR)/synth)
 	cp $(top_SDC) $(top_OUT)/1_2_yosys.sdc
-	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS) \
+	  --expect 1_2_yosys.v 1_2_yosys.sdc
 	$(STAMP) save $(top_DIR)/synth.stamp $(top_SYNTH_INPUTS)
 
 # Floorplan
@@ -62,7 +63,8 @@ do-floorplan-top:
 	  $(foreach lef,$(CELL_LEFS) $(top_lefs),--lef $(lef)) --output $(top_DIR)/outline.tcl
 	$(call layout_step,top,do-1_synth do-floorplan)
 	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/2_floorplan.odb LAYOUT_OUT=$(top_OUT)/2_floorplan)
-	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS) \
+	  --expect $(addprefix 2_floorplan,.odb .sdc .def .v)
 	$(STAMP) save $(top_DIR)/floorplan.stamp $(top_FLOORPLAN_INPUTS)
 
 # Placement
@@ -76,7 +78,8 @@ do-place-top:
 	$(call layout_step,top,do-place)
 	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/3_place.odb LAYOUT_OUT=$(top_OUT)/3_place)
 	$(call top_timing,3_place,0,slow,SS)
-	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS) \
+	  --expect $(addprefix 3_place,.odb .sdc .def .v)
 	$(STAMP) save $(top_DIR)/place.stamp $(top_PLACE_INPUTS)
 
 # Clock tree
@@ -91,7 +94,8 @@ do-cts-top:
 	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/4_cts.odb LAYOUT_OUT=$(top_OUT)/4_cts)
 	$(call top_timing,4_cts,1,slow,SS)
 	$(call top_timing,4_cts,1,fast,FF)
-	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS) \
+	  --expect $(addprefix 4_cts,.odb .sdc .def .v)
 	$(STAMP) save $(top_DIR)/cts.stamp $(top_CTS_INPUTS)
 
 # Global and detailed routing
@@ -107,7 +111,8 @@ do-route-top:
 	$(PYTHON) flow/top/channel_usage.py --guide $(top_OUT)/route.guide --def $(top_OUT)/5_1_grt.def \
 	  --outline $(top_DIR)/outline.tcl --report $(top_DIR)/reports/channel_usage.rpt
 	$(call layout_step,top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS) \
+	  --expect $(addprefix 5_1_grt,.odb .sdc .def .v) route.guide 5_route.odb 5_route.sdc
 	$(STAMP) save $(top_DIR)/route.stamp $(top_ROUTE_INPUTS)
 
 # Final database, DEF, GDS and reports
@@ -120,7 +125,8 @@ do-final-top:
 	$(PYTHON) flow/stage.py open $(top_STAGE) --copy $(top_RESULTS)
 	$(call layout_step,top,do-finish do-gds)
 	$(call layout_script,flow/export.tcl,LAYOUT_IN=$(top_OUT)/6_final.odb LAYOUT_OUT=$(top_OUT)/6_final)
-	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS)
+	$(PYTHON) flow/stage.py publish $(top_STAGE) $(top_RESULTS) \
+	  --expect $(addprefix 6_final,.odb .sdc .def .v .spef .gds)
 	$(STAMP) save $(top_DIR)/final.stamp $(top_FINAL_INPUTS)
 
 picture-top: place-top

@@ -1,4 +1,4 @@
-include = "signoff/bpe_packer.limits.toml"
+include = ["signoff/bpe_packer.limits.toml", "signoff/bpe_packer.common.toml"]
 design = "designs/bpe_packer_eco.json"
 
 # the ECO layout, proved against the frozen synthesis netlist
@@ -11,10 +11,6 @@ gds = "build/packer/eco/6_final.gds"
 [frozen]
 start = "build/packer/results/6_final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-
-# activity of the top's workload run, in functional mode
-[power]
-mode = "func"
 
 # the core clock at 1111.1 ps, with the locked 34.5 ps of setup uncertainty
 [[mode]]
@@ -31,32 +27,3 @@ vars = { CORE_PERIOD_PS = "1111.1" }
 [[goal]]
 figure = "period_ns"
 max = 1.1111
-
-# partition ports: the top takes 60% of the period outside every pin flop
-[[timing.port]]
-name = ["*"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10.0
-
-# memories
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
-
-# the banks' memories, which the bench around the packer simulates
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by location after the first global placement"
