@@ -52,8 +52,11 @@ rebuilt unchanged.
 The 1 GHz layout reads ``flow/constraints/bpe_LEVEL_1g.sdc`` in the same
 way, in synthesis, in every stage of its flow, in its closing round and in
 its sign-off modes, with ``CORE_PERIOD_PS=1000.0``. 3% of 1000 ps is 30 ps,
-so it too keeps 34.5 ps. These files stand beside the frozen ones because
-synthesis lets a constraint file read only files in its own folder.
+which is also the floor that the 1 GHz limits set, but the layout was closed
+with 34.5 ps and keeps it. These files stand beside the frozen ones because
+synthesis lets a constraint file read only files in its own folder, and
+``bpe_top_eco.sdc`` there does the same for the 900 MHz synthesis of the next
+stepping's top.
 
 Cells and nets carry a 5% derate (0.95 early, 1.05 late). The SRAMs have a
 typical view only, so ``fakeregfile_128x64`` and ``fakeregfile_64x64`` in the

@@ -602,11 +602,10 @@ than at 870 MHz. The power of its standard cells grows with the clock, by
      - full-4, ``bpe_packer_1g``
 
 At 1 GHz a bank draws 16.4 mW and the packer 26.9 mW in their own runs.
-Sign-off takes the memories' power from the specification's 870 MHz figures
-there too. With the memories' power scaled to 1 GHz (1000/870), each 1 GHz
-drop is at most 1.149 times the figure above (``make check-ir-1g``): 0.13%
-in a bank, 0.21% in the packer and 0.88% at the top, all within their
-shares.
+In full-4 sign-off took the memories' power from the 870 MHz figures there
+too. The 1 GHz limits now scale it by 1000/870, which raises a bank's drop
+to 0.118% and leaves the packer's at 0.18% (runs with the ``ir`` check alone
+on full-4's layouts). The next whole run gives the figures of every level.
 
 The drops are estimates, as the currents are. The top's worst point on VDD
 lies at the middle of ``u_bank1``'s M6 supply pins, and on VSS at

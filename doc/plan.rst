@@ -670,11 +670,9 @@ between 54.0% and 56.5%.
 The memories draw power with their clock, so at 1 GHz a bank's come to
 8 x 1.724 + 1.149 = 14.9 mW and the packer's to 4 x 3.448 = 13.8 mW, 1000/870
 times the requirements' figures. The static drop is held to the same split
-(2.3% at the top, 0.7% in each partition) with these figures. Sign-off
-takes the memories' power from the locked limits, so its drop uses the
-870 MHz figures, and ``make check-ir-1g`` multiplies each level's drop by
-1000/870. The drop is linear in the currents and none is negative, so that
-product bounds the drop with every memory scaled.
+(2.3% at the top, 0.7% in each partition) with these figures, which the
+1 GHz limits give the partitions' sign-off runs. The top has no memories of
+its own and takes each partition's power from that partition's run.
 
 The top keeps the base's floorplan, pin plan, power grid and tree settings.
 Two alternatives that follow the base's buffer census, bank pin registers

@@ -78,5 +78,6 @@ full-3-eco,bpe_top,26859,eco,+26.8,0,+9.9,not read,0,54460,eco_top_round1.rst
 1g-top-2,bpe_top,not read,cts,+25.9,0,+10.1,3725,not run,54460,top_1g_plan.rst
 1g-top-2b,bpe_top,not read,cts,+25.5,0,+10.0,3072,not run,54460,top_1g_plan.rst
 1g-top-3,bpe_top,not read,cts,+34.8,0,+10.1,731,1467,54460,top_1g_plan.rst
-1g-top-3b,bpe_top,31077,route,+16.4,0,+7.9,not read,0,54460,top_1g_plan.rst
+1g-top-3b-first,bpe_top,31077,route,+16.4,0,+7.9,not read,0,54460,top_1g_plan.rst
+1g-top-3b,bpe_top,29266,route,+41.3,0,+8.4,21,0,54460,top_1g_plan.rst
 1g-top-4,bpe_top,not read,cts,-11.8,-11.8,+9.9,not read,not run,54460,top_1g_plan.rst
