@@ -116,7 +116,7 @@ check-vt-fails: $(filter final-top final-packer,$(CHECKS_NEED))
 
 # Faults that single bench cases aim at, each a patch applied to a copy of
 # the RTL, with the run that must fail on it. The unpatched RTL must pass
-# those runs. Each of the seven bench builds takes several minutes, so this
+# those runs. Each of the ten bench builds takes several minutes, so this
 # stays out of CI and of make signoff.
 BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
@@ -127,13 +127,21 @@ BENCH_FAULTS_DIR = $(CHECKS_DIR)/bench_faults
 BENCH_FAULT_THREADS ?= 2
 BENCH_PERIOD_NS = 1.1494
 
-bench_fault_run = $(lastword $(subst :, ,$(filter $(1):%,$(BENCH_FAULTS))))
+# The next stepping's FORMAT_ERRORS: faults in the patched RTL of
+# format-errors-src, built with the patched bench from there. The patched
+# RTL must pass the runs aimed at them.
+BENCH_FAULTS_NEXT = format_errors_host_abort:workload format_errors_early_tlast:format_errors
+BENCH_NEXT_SRC = $(FORMAT_ERRORS_SRC)
+BENCH_NEXT_VERDICTS = $(foreach fault,$(BENCH_FAULTS_NEXT),$(BENCH_FAULTS_DIR)/$(firstword $(subst :, ,$(fault))).verdict)
 
-# The bench built from the RTL tree under $(1), in folder $(2)
+bench_fault_run = $(lastword $(subst :, ,$(filter $(1):%,$(BENCH_FAULTS) $(BENCH_FAULTS_NEXT))))
+
+# The bench built from the RTL tree under $(1), in folder $(2), with the
+# bench under $(3) if given
 define bench_build
 mkdir -p $(2) && $(VERILATOR) --binary --timing -Wno-fatal -j $(BENCH_FAULT_THREADS) --top-module bpe_tb \
-  -Mdir $(2)/obj $(patsubst rtl/%,$(1)/rtl/%,$(BENCH_FILES)) > $(2)/build.log 2>&1 \
-  || { tail -20 $(2)/build.log; exit 1; }
+  -Mdir $(2)/obj $(patsubst tb/%,$(if $(3),$(3)/)tb/%,$(patsubst rtl/%,$(1)/rtl/%,$(BENCH_FILES))) \
+  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
 endef
 
 # The last BENCH line of run $(1) of the bench in folder $(2)
@@ -144,7 +152,8 @@ endef
 
 .PHONY: bench-faults bench-faults-force
 bench-faults: $(BENCH_FAULTS_DIR)/unpatched.verdict \
-  $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULTS_DIR)/$(firstword $(subst :, ,$(fault))).verdict)
+  $(foreach fault,$(BENCH_FAULTS),$(BENCH_FAULTS_DIR)/$(firstword $(subst :, ,$(fault))).verdict) \
+  $(BENCH_FAULTS_DIR)/format_errors_rtl.verdict $(BENCH_NEXT_VERDICTS)
 	@cat $^
 	@echo "bench-faults: every patched build failed the run aimed at its fault, and the unpatched build passed them"
 
@@ -164,6 +173,27 @@ $(BENCH_FAULTS_DIR)/%.verdict: tests/cases/bench_faults/%.patch bench-faults-for
 	@cp -r rtl $(BENCH_FAULTS_DIR)/$*/rtl
 	@patch -s -p1 -d $(BENCH_FAULTS_DIR)/$* < $<
 	@$(call bench_build,$(BENCH_FAULTS_DIR)/$*,$(BENCH_FAULTS_DIR)/$*)
+	@verdict=$$($(call bench_verdict,$(call bench_fault_run,$*),$(BENCH_FAULTS_DIR)/$*)); \
+	echo "$*, run $(call bench_fault_run,$*): $$verdict" > $@.part; \
+	case "$$verdict" in "BENCH FAIL"*) mv $@.part $@ ;; \
+	  *) cat $@.part; rm -f $@.part; echo "bench-faults: the bench passed $* in run $(call bench_fault_run,$*)"; exit 1 ;; esac
+
+$(BENCH_FAULTS_DIR)/format_errors_rtl.verdict: format-errors-src bench-faults-force
+	@rm -rf $(BENCH_FAULTS_DIR)/format_errors_rtl $@ $@.part
+	@$(call bench_build,$(BENCH_NEXT_SRC),$(BENCH_FAULTS_DIR)/format_errors_rtl,$(BENCH_NEXT_SRC))
+	@for run in $(sort $(foreach fault,$(BENCH_FAULTS_NEXT),$(lastword $(subst :, ,$(fault))))); do \
+	  verdict=$$($(call bench_verdict,$$run,$(BENCH_FAULTS_DIR)/format_errors_rtl)); \
+	  echo "RTL and bench patched for FORMAT_ERRORS, run $$run: $$verdict" >> $@.part; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BENCH_FAULTS_DIR)/format_errors_rtl/$$run.log; then \
+	    cat $@.part; rm -f $@.part; echo "bench-faults: the RTL patched for FORMAT_ERRORS fails run $$run"; exit 1; fi; \
+	done
+	@mv $@.part $@
+
+$(BENCH_NEXT_VERDICTS): $(BENCH_FAULTS_DIR)/%.verdict: tests/cases/bench_faults/%.patch format-errors-src bench-faults-force
+	@rm -rf $(BENCH_FAULTS_DIR)/$* $@ && mkdir -p $(BENCH_FAULTS_DIR)/$*
+	@cp -r $(BENCH_NEXT_SRC)/rtl $(BENCH_FAULTS_DIR)/$*/rtl
+	@patch -s -p1 -d $(BENCH_FAULTS_DIR)/$* < $<
+	@$(call bench_build,$(BENCH_FAULTS_DIR)/$*,$(BENCH_FAULTS_DIR)/$*,$(BENCH_NEXT_SRC))
 	@verdict=$$($(call bench_verdict,$(call bench_fault_run,$*),$(BENCH_FAULTS_DIR)/$*)); \
 	echo "$*, run $(call bench_fault_run,$*): $$verdict" > $@.part; \
 	case "$$verdict" in "BENCH FAIL"*) mv $@.part $@ ;; \

@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci_steps := ci-lock ci-model \
   $(addprefix ci-function-,$(CI_LEVELS)) \
-  ci-flow-bank ci-equivalence-bank ci-xprop \
+  ci-function-format-errors ci-flow-bank ci-equivalence-bank ci-xprop \
   ci-early-bpe_bank ci-early-bpe_packer ci-early-bpe_top
 
 .PHONY: ci $(ci_steps)
@@ -43,6 +43,11 @@ ci-equivalence-bank: place-bank
 	$(MAKE) --no-print-directory equivalence-bank
 
 ci-xprop: check-xprop check-xprop-fails
+
+# The next stepping's patched bench on its patched RTL
+ci-function-format-errors:
+	$(MAKE) --no-print-directory format-errors-bench format-errors-model FORMAT_ERRORS_JOBS=$(CI_JOBS) \
+	  FORMAT_ERRORS_FUNCTION=$(CI_FUNCTION)
 
 ci-early-bpe_bank: place-bank
 	signoff run signoff/bpe_bank.toml -j $(CI_JOBS) --early $(bank_RESULTS)/3_place.def --out $(CI_OUT)/early-bpe_bank
