@@ -5,19 +5,26 @@
 # item exits 0 but is not signed off.
 #
 # Speed grades: base is the 870 MHz layout, eco the 900 MHz timing ECO on it,
-# and 1g the 1 GHz layout of the same RTL, built under BUILD/1g. SIGNOFF_SKUS
-# picks some of them, so that two calls can run side by side.
+# and 1g the 1 GHz layout of the same RTL, built under BUILD/1g. The next
+# stepping adds the FORMAT_ERRORS register to the routed tops of the last two
+# (eco_format_errors, 1g_format_errors). SIGNOFF_SKUS picks some of them, so
+# that two calls can run side by side.
 
-SIGNOFF_SKUS ?= base eco 1g
+signoff_skus := base eco 1g eco_format_errors 1g_format_errors
+SIGNOFF_SKUS ?= $(signoff_skus)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 
 signoff_build_base := final-bank views-bank final-packer views-packer final-top
 signoff_build_eco := eco-top
 signoff_build_1g := 1g-layouts
+signoff_build_eco_format_errors := format-errors
+signoff_build_1g_format_errors := 1g-format-errors
 signoff_levels_base := bpe_bank bpe_packer bpe_top
 signoff_levels_eco := bpe_bank_eco bpe_packer_eco bpe_top_eco
 signoff_levels_1g := bpe_bank_1g bpe_packer_1g bpe_top_1g
+signoff_levels_eco_format_errors := bpe_top_eco_format_errors
+signoff_levels_1g_format_errors := bpe_top_1g_format_errors
 signoff_checks_base := check-floorplan-bank check-floorplan-packer check-scan check-vt check-xprop \
   flat-timing-top clock-report-top
 signoff_checks_eco := $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
@@ -25,10 +32,14 @@ signoff_checks_eco := $(foreach level,bank packer top,eco-changes-$(level) eco-e
 signoff_checks_1g := $(addprefix 1g-,$(foreach level,bank packer,eco-check-floorplan-$(level)) \
   $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
   eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top)
+signoff_checks_format_errors := format-errors-equivalence format-errors-changes format-errors-check-scan \
+  format-errors-check-vt format-errors-flat-timing-top format-errors-clock-report-top
+signoff_checks_eco_format_errors := $(signoff_checks_format_errors) format-errors-changes-base
+signoff_checks_1g_format_errors := $(addprefix 1g-,$(signoff_checks_format_errors))
 
-signoff_unknown := $(filter-out base eco 1g,$(SIGNOFF_SKUS))
+signoff_unknown := $(filter-out $(signoff_skus),$(SIGNOFF_SKUS))
 ifneq ($(signoff_unknown),)
-$(error SIGNOFF_SKUS names $(signoff_unknown); the speed grades are base, eco and 1g)
+$(error SIGNOFF_SKUS names $(signoff_unknown); the speed grades are $(signoff_skus))
 endif
 ifeq ($(strip $(SIGNOFF_SKUS)),)
 $(error SIGNOFF_SKUS names no speed grade)
@@ -36,11 +47,11 @@ endif
 
 signoff_levels := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_levels_$(sku)))
 signoff_checks := $(foreach sku,$(SIGNOFF_SKUS),$(signoff_checks_$(sku)))
-all_signoff_levels := $(signoff_levels_base) $(signoff_levels_eco) $(signoff_levels_1g)
+all_signoff_levels := $(foreach sku,$(signoff_skus),$(signoff_levels_$(sku)))
 
 # Targets of another speed grade, run by a make of its own. The top's
 # synthesis reads the partitions' views, so the levels are built in order.
-SKU_PREFIXED := $(filter 1g-%,$(signoff_checks_1g)) 1g-bumps-top
+SKU_PREFIXED := $(filter 1g-%,$(signoff_checks_1g) $(signoff_checks_1g_format_errors)) 1g-bumps-top 1g-format-errors
 $(SKU_PREFIXED):
 	$(MAKE) --no-print-directory SKU=1g $(patsubst 1g-%,%,$@)
 
@@ -54,10 +65,13 @@ signoff-build:
 
 # Free space that a whole run needs, in GB. full-3 left 13 GB in its build
 # folder for the base and the ECO, sign-off runs included; the 1 GHz grade is
-# one layout, one ECO round and three runs, taken as 10 GB.
+# one layout, one ECO round and three runs, taken as 10 GB, and each
+# FORMAT_ERRORS top one database and one run, taken as 4 GB.
 SIGNOFF_SPACE_base := 7
 SIGNOFF_SPACE_eco := 6
 SIGNOFF_SPACE_1g := 10
+SIGNOFF_SPACE_eco_format_errors := 4
+SIGNOFF_SPACE_1g_format_errors := 4
 SIGNOFF_SPACE_GB ?= $(shell expr 0 $(foreach sku,$(SIGNOFF_SKUS),+ $(SIGNOFF_SPACE_$(sku))))
 
 signoff-space:
@@ -234,6 +248,16 @@ handoff: handoff-base
 	  $(MAKE) --no-print-directory handoff-1g; \
 	else \
 	  echo "handoff: no 1 GHz database in $(BUILD)/1g/LEVEL/eco, so $(HANDOFF)/1g is not written"; \
+	fi
+	@if [ -n "$(wildcard $(BUILD)/top/format_errors/6_final.*)" ]; then \
+	  $(MAKE) --no-print-directory handoff-format-errors; \
+	else \
+	  echo "handoff: no FORMAT_ERRORS database in $(BUILD)/top/format_errors, so $(HANDOFF)/eco_format_errors is not written"; \
+	fi
+	@if [ -n "$(wildcard $(BUILD)/1g/top/format_errors/6_final.*)" ]; then \
+	  $(MAKE) --no-print-directory handoff-1g-format-errors; \
+	else \
+	  echo "handoff: no FORMAT_ERRORS database in $(BUILD)/1g/top/format_errors, so $(HANDOFF)/1g_format_errors is not written"; \
 	fi
 
 .PHONY: handoff-1g
