@@ -143,3 +143,85 @@ slack of the base and of the round at both corners. It adds the figures of
 the ECO's sign-off run when ``build/signoff/bpe_LEVEL_eco/report.json``
 exists. The cause and the fix follow as paragraphs of the record. Rounds
 are recorded when they run on the signed-off base.
+
+Next stepping: FORMAT_ERRORS
+============================
+
+The 900 MHz and 1 GHz SKUs of the next stepping gain the FORMAT_ERRORS
+register (ring address 0x0E, see the interface document). Both layouts are
+signed off, so the register is added as a functional ECO on each routed top
+after its own round, and the banks and the packer keep their databases and
+views. The 870 MHz base keeps its RTL and layout.
+
+The frozen RTL and the locked bench stay as they are. ``eco/format_errors``
+holds the RTL, bench and model changes as patches, which ``make
+format-errors-src`` applies to copies in ``build/format_errors/src``. The
+patched RTL is synthesized at the SKU's period into
+``build/top/format_errors/synth`` (``build/1g/...`` with ``SKU=1g``), with
+the partitions' ECO views, and that netlist is the ECO's reference.
+
+=================================  ==========================================================
+Target                             Work
+=================================  ==========================================================
+``format-errors-synth``            the patched RTL synthesized at 1111.1 or 1000 ps
+``format-errors-equivalence``      that netlist proved against the patched RTL
+``format-errors-patch``            the netlist patch, ``patch/patch.json``
+``format-errors-apply``            the patch in the routed top, placed and routed, ``apply/``
+``format-errors``                  then the repair round, GDS and count, ``6_final.*``
+``format-errors-changes``          instances touched against the SKU's routed top, at most 2%
+``format-errors-changes-base``     the 900 MHz top against the base's, timing ECO included, 5%
+``format-errors-check-scan``       every chain of the changed top traced and shifted
+``format-errors-check-vt``         SLVT share, at most 35%
+``format-errors-flat-timing-top``  flat setup and hold at SS and FF in both modes
+``format-errors-clock-report-top`` flat insertion and skew at SS, TT and FF
+``handoff-format-errors``          the changed top's views, with the SKU's partition views
+=================================  ==========================================================
+
+The patch
+---------
+
+``patch.py`` reads the routed netlist and the reference, with the cells'
+functions from Liberty. Registers, partition pins, clock gate outputs and
+ports are paired by name and serve as cut points. Both netlists are
+simulated on 12,288 random patterns with ``scan_en`` at 0, and every net gets
+a signature. An endpoint (a register's D, a partition input, a clock gate's
+enable or an output) whose signature differs, or that the routed top lacks,
+is rebuilt from the reference's fan-in cone. The walk stops at any reference
+net that a routed net equals, and that net is reused. Nets that are nearly
+constant under the patterns, such as the high carries of an incrementer, are
+never matched, and their gates are copied. Where the routed value of an
+endpoint and one new gate rebuild it with fewer cells than the cone, that
+gate is used (the read multiplexer takes one AO21 a bit). Cells left
+without loads are removed. Before it writes the patch, the script applies it
+to the routed netlist and simulates the result against the reference on new
+patterns, and it fails on any difference.
+
+The layout
+----------
+
+``apply.tcl`` removes the fill, creates the new nets and cells with the
+prefix ``fe_`` (the registers under the reference's names, on their scan
+twins), moves the listed pins and removes the dead cells. New cells take the
+LVT flavour. A new cell's
+input that the routed top carries on a tree of buffers is taken from the
+net of that tree whose driver lies nearest the cell. The new cells start
+at the centroid of their connections, the placer spreads them among the
+held cells at a density of 0.6, and they are legalized with every other
+cell locked. Each new register joins the nearest clock leaf of its clock
+(the core clock's ungated tree, or the leaf below its clock gate) that does
+not already hold more flops than the largest leaf of its kind, and goes
+into the top's core chain just ahead of the nearest flop on the same
+clock. The nets whose pins changed are routed again incrementally, and the
+script stops on any routing or antenna violation. The repair round is then
+``repair.tcl`` at the SKU's period, as for the timing ECO.
+
+The counter's carry chain set the design of all three steps. Copied as
+synthesis gave it (a 32-bit ripple of 17 gates) and legalized from the
+centroids into the channel, which is about 70% full, it missed 1111.1 ps by
+495 ps, and the repair round's buffers could not be routed. Spreading the
+new cells with the placer and taking inputs from the nearest net of their
+buffer trees brought the 1 GHz miss to 71 ps, of which 14 ps is the skew
+between the counter's leaves. The patched RTL now keeps a flag one count
+ahead for the low half's carry, so each half has a 16-bit chain, and both
+SKUs then came out of the patch within 8 ps and out of the round with
+margin.

@@ -60,7 +60,8 @@ do-format-errors-apply:
 	$(PYTHON) flow/stage.py open $(FE_APPLY).stage
 	$(PYTHON) eco/format_errors/patch_tcl.py $(FE_PATCH) $(FE_APPLY).stage/patch.tcl
 	$(call layout_script,eco/format_errors/apply.tcl,$(fe_env) ECO_IN=$(FE_START).odb ECO_OUT=$(FE_APPLY).stage \
-	  FE_PATCH_TCL=$(FE_APPLY).stage/patch.tcl FE_DENSITY=$(FE_DENSITY) SCAN_FLOP_SUFFIX=ASAP7_75t_$(PRIMARY_TAG)) \
+	  FE_PATCH_TCL=$(FE_APPLY).stage/patch.tcl FE_DENSITY=$(FE_DENSITY) FE_FLAVOUR=$(PRIMARY_TAG) \
+	  SCAN_FLOP_SUFFIX=ASAP7_75t_$(PRIMARY_TAG)) \
 	  > $(FE_APPLY).stage/apply.log 2>&1 || { tail -20 $(FE_APPLY).stage/apply.log; exit 1; }
 	grep -v "^ " $(FE_APPLY).stage/summary.txt
 	$(PYTHON) flow/stage.py publish $(FE_APPLY).stage $(FE_APPLY) --replace \

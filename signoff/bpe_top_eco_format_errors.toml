@@ -17,13 +17,20 @@ gds = "build/top/format_errors/6_final.gds"
 start = "build/top/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  # the patch's cells and registers
   "fe_*",
   "u_register_file.format_errors*",
   "u_batch_control.control_format_error*",
   "u_batch_control.batch_format_error*",
   "u_host_parser.format_error*",
+  # cells that the patch left without loads
+  "_17416_", "_17420_", "_17422_", "_17423_", "_17432_", "_17435_", "_17436_", "_17507_",
+  "_17514_", "_17521_", "_17528_", "_17535_", "_17542_", "_17549_", "_20257_", "_21072_",
+  "load_slew10428", "load_slew10625", "load_slew10815", "load_slew10816", "load_slew10898",
+  "load_slew11053", "load_slew11491", "load_slew8016", "load_slew8030", "rebuffer3073",
+  "rebuffer3399",
 ]
-reason = "the functional ECO adds the FORMAT_ERRORS register and its logic as fe_ cells, and the new registers join the clock tree as sinks"
+reason = "the functional ECO adds the FORMAT_ERRORS register and its logic as fe_ cells, removes the cells that it leaves without loads, and joins the new registers to the clock tree as sinks; the repair round may move a resized cell to a legal site"
 
 # the core clock at 1111.1 ps, with the locked 34.5 ps of setup uncertainty
 [[mode]]

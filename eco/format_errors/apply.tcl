@@ -204,10 +204,19 @@ foreach name $patch_nets {
 }
 
 # New cells
+# They take the fast flavour where synthesis chose the other. At 1 GHz the
+# new counter's carry chain missed by 90 ps in RVT after placement, and the
+# repair round then buffered some 400 nets around it. Every new cell counts
+# as added whatever its flavour, so the swap costs nothing in the count.
 set added {}
 foreach item $patch_instances {
   set name [dict get $item name]
-  set master [$db findMaster [dict get $item master]]
+  set cell [dict get $item master]
+  regsub {_ASAP7_75t_[A-Z]+$} $cell "_ASAP7_75t_$::env(FE_FLAVOUR)" fast_cell
+  set master [$db findMaster $fast_cell]
+  if { $master == "NULL" } {
+    set master [$db findMaster $cell]
+  }
   if { $master == "NULL" } {
     utl::error ECO 16 "No cell [dict get $item master] for $name."
   }
@@ -411,6 +420,118 @@ for { set round 0 } { $round < 20 } { incr round } {
   }
   array set place [array get next]
 }
+# Taps on buffer trees
+# The patch takes a signal from the net nearest its driver, but a signal that
+# the routed top carries far away has a tree of buffers, and the new cell
+# then hangs a long wire on the driver (one input 388 um away at 1 GHz). Each
+# input of a new cell moves to the net of that tree whose driver lies
+# nearest the cell. Buffers keep the logic, so the function is unchanged.
+proc is_buffer { inst } {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc buffer_tree { net } {
+  set root $net
+  while { 1 } {
+    set driver [driver_of $root]
+    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set root [$input getNet]
+  }
+  set tree [list $root]
+  for { set index 0 } { $index < [llength $tree] } { incr index } {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [is_buffer $inst] } {
+        set output [$inst findITerm Y]
+        if { $output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] eq "SIGNAL" } {
+          lappend tree [$output getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+proc retap { point_of } {
+  upvar $point_of places
+  set moved 0
+  foreach inst $::added {
+    set point $places([$inst getName])
+    if { $point eq "" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] ne "SIGNAL"
+           || [string match "$::patch_prefix*" [$net getName]] } {
+        continue
+      }
+      set best $net
+      set best_distance ""
+      foreach candidate [buffer_tree $net] {
+        set driver [driver_of $candidate]
+        if { $driver == "NULL" || [string match "$::patch_prefix*" [[$driver getInst] getName]] } {
+          continue
+        }
+        set gap [distance [center [$driver getInst]] $point]
+        if { $best_distance eq "" || $gap < $best_distance } {
+          set best $candidate
+          set best_distance $gap
+        }
+      }
+      if { $best ne $net } {
+        connect_pin $inst [[$iterm getMTerm] getName] $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+set retapped [retap place]
+utl::info ECO 50 "Moved $retapped inputs of new cells to nearer nets of their buffer trees."
+foreach inst $added {
+  set neighbours([$inst getName]) [net_pins $inst]
+}
+for { set round 0 } { $round < 20 } { incr round } {
+  foreach inst $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach pin $neighbours([$inst getName]) {
+      if { [llength $pin] == 2 } {
+        set point $pin
+      } elseif { [info exists place([$pin getName])] } {
+        set point $place([$pin getName])
+      } else {
+        set point [center $pin]
+      }
+      if { $point ne "" } {
+        set sum_x [expr { $sum_x + [lindex $point 0] }]
+        set sum_y [expr { $sum_y + [lindex $point 1] }]
+        incr count
+      }
+    }
+    set next([$inst getName]) [expr { $count ? [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]] : "" }]
+  }
+  array set place [array get next]
+}
+
 set core [$block getCoreArea]
 foreach inst $added {
   set point $place([$inst getName])
@@ -451,6 +572,13 @@ foreach inst $held {
     utl::error ECO 34 "Legalization moved $name, which was held."
   }
 }
+
+# Taps again, from the legal places
+foreach inst $added {
+  set legal([$inst getName]) [center $inst]
+}
+set retapped [retap legal]
+utl::info ECO 51 "Moved $retapped more inputs of new cells after legalization."
 
 # Clock leaf, enable and chain of each new register
 # The clock joins the nearest leaf of its root's ungated tree, or the

@@ -1,6 +1,6 @@
-diff -ru a/rtl/common/bpe_pkg.sv b/rtl/common/bpe_pkg.sv
---- a/rtl/common/bpe_pkg.sv	2026-12-25 11:19:05.451258581 +0000
-+++ b/rtl/common/bpe_pkg.sv	2026-12-25 11:19:05.651631386 +0000
+diff -ru a2/rtl/common/bpe_pkg.sv b2/rtl/common/bpe_pkg.sv
+--- a2/rtl/common/bpe_pkg.sv	2026-12-25 13:24:50.151417096 +0000
++++ b2/rtl/common/bpe_pkg.sv	2026-12-25 13:24:50.162438653 +0000
 @@ -98,6 +98,7 @@
    localparam logic [6:0] REG_LAST_COMMIT       = 7'h0B;
    localparam logic [6:0] REG_REPLACEMENTS_LOW  = 7'h0C;
@@ -9,9 +9,9 @@ diff -ru a/rtl/common/bpe_pkg.sv b/rtl/common/bpe_pkg.sv
    localparam logic [31:0] ENGINE_ID            = 32'h42504531;
    localparam logic [31:0] IDLE_TIMEOUT_RESET   = 32'd1024;
  
-diff -ru a/rtl/top/bpe_batch_control.sv b/rtl/top/bpe_batch_control.sv
---- a/rtl/top/bpe_batch_control.sv	2026-12-25 11:19:05.452956154 +0000
-+++ b/rtl/top/bpe_batch_control.sv	2026-12-25 11:19:10.413212310 +0000
+diff -ru a2/rtl/top/bpe_batch_control.sv b2/rtl/top/bpe_batch_control.sv
+--- a2/rtl/top/bpe_batch_control.sv	2026-12-25 13:24:50.152783548 +0000
++++ b2/rtl/top/bpe_batch_control.sv	2026-12-25 13:24:50.162794520 +0000
 @@ -23,6 +23,7 @@
    output logic [15:0]  replay_batch_id,
    output logic         batch_committed,
@@ -77,9 +77,9 @@ diff -ru a/rtl/top/bpe_batch_control.sv b/rtl/top/bpe_batch_control.sv
      end
    end
  
-diff -ru a/rtl/top/bpe_host_parser.sv b/rtl/top/bpe_host_parser.sv
---- a/rtl/top/bpe_host_parser.sv	2026-12-25 11:19:05.453009724 +0000
-+++ b/rtl/top/bpe_host_parser.sv	2026-12-25 11:19:05.656024293 +0000
+diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
+--- a2/rtl/top/bpe_host_parser.sv	2026-12-25 13:24:50.152844122 +0000
++++ b2/rtl/top/bpe_host_parser.sv	2026-12-25 13:24:50.163081118 +0000
 @@ -101,6 +101,7 @@
    parse_e      state;
    logic        end_pending;
@@ -188,9 +188,9 @@ diff -ru a/rtl/top/bpe_host_parser.sv b/rtl/top/bpe_host_parser.sv
        records        <= records_next;
        puts_left      <= puts_left_next;
        key_left       <= key_left_next;
-diff -ru a/rtl/top/bpe_record_line.sv b/rtl/top/bpe_record_line.sv
---- a/rtl/top/bpe_record_line.sv	2026-12-25 11:19:05.453151931 +0000
-+++ b/rtl/top/bpe_record_line.sv	2026-12-25 11:19:05.656575637 +0000
+diff -ru a2/rtl/top/bpe_record_line.sv b2/rtl/top/bpe_record_line.sv
+--- a2/rtl/top/bpe_record_line.sv	2026-12-25 13:24:50.153045039 +0000
++++ b2/rtl/top/bpe_record_line.sv	2026-12-25 13:24:50.163390157 +0000
 @@ -31,6 +31,7 @@
    output logic         item_valid,
    output logic         item_end,
@@ -207,9 +207,9 @@ diff -ru a/rtl/top/bpe_record_line.sv b/rtl/top/bpe_record_line.sv
    assign item_hash  = hash_head[22:0];
  
    always_ff @(posedge clk) begin
-diff -ru a/rtl/top/bpe_register_file.sv b/rtl/top/bpe_register_file.sv
---- a/rtl/top/bpe_register_file.sv	2026-12-25 11:19:05.453204599 +0000
-+++ b/rtl/top/bpe_register_file.sv	2026-12-25 11:19:10.414924280 +0000
+diff -ru a2/rtl/top/bpe_register_file.sv b2/rtl/top/bpe_register_file.sv
+--- a2/rtl/top/bpe_register_file.sv	2026-12-25 13:24:50.153099581 +0000
++++ b2/rtl/top/bpe_register_file.sv	2026-12-25 13:24:50.331077072 +0000
 @@ -38,6 +38,7 @@
    // events
    input  logic         batch_committed,
@@ -218,33 +218,40 @@ diff -ru a/rtl/top/bpe_register_file.sv b/rtl/top/bpe_register_file.sv
    input  logic         commit_written,
    input  logic         commit_aborted,
    input  logic [15:0]  commit_batch_id,
-@@ -98,6 +99,7 @@
+@@ -98,6 +99,8 @@
    // registers
    logic [31:0] batches_committed;
    logic [31:0] batches_aborted;
 +  logic [31:0] format_errors;
++  logic        format_errors_low_full;
    logic [31:0] recovered_batches;
    logic        last_commit_valid;
    logic [15:0] last_commit_id;
-@@ -111,6 +113,7 @@
+@@ -111,6 +114,8 @@
        idle_timeout      <= IDLE_TIMEOUT_RESET;
        batches_committed <= '0;
        batches_aborted   <= '0;
 +      format_errors     <= '0;
++      format_errors_low_full <= 1'b0;
        recovered_batches <= '0;
        last_commit_valid <= 1'b0;
        last_commit_id    <= '0;
-@@ -127,6 +130,9 @@
+@@ -127,6 +132,14 @@
        if (batch_aborted) begin
          batches_aborted <= batches_aborted + 32'd1;
        end
++      // The high half takes the low half's carry from a flag kept one count
++      // ahead, which halves the carry chain. The whole 32-bit chain missed
++      // 1 GHz where the ECO had to place it.
 +      if (batch_format_error) begin
-+        format_errors <= format_errors + 32'd1;
++        format_errors[15:0]    <= format_errors[15:0] + 16'd1;
++        format_errors[31:16]   <= format_errors[31:16] + {15'd0, format_errors_low_full};
++        format_errors_low_full <= format_errors[15:0] == 16'hFFFE;
 +      end
        if (recovery_started) begin
          recovered_batches <= '0;
        end else if (replay_commit) begin
-@@ -185,6 +191,7 @@
+@@ -185,6 +198,7 @@
        REG_LAST_COMMIT:       read_value = {last_commit_valid, 15'd0, last_commit_id};
        REG_REPLACEMENTS_LOW:  read_value = {bank_replacements[1], bank_replacements[0]};
        REG_REPLACEMENTS_HIGH: read_value = {bank_replacements[3], bank_replacements[2]};
@@ -252,9 +259,9 @@ diff -ru a/rtl/top/bpe_register_file.sv b/rtl/top/bpe_register_file.sv
        default:               mapped     = 1'b0;
      endcase
    end
-diff -ru a/rtl/top/bpe_top.sv b/rtl/top/bpe_top.sv
---- a/rtl/top/bpe_top.sv	2026-12-25 11:19:05.453385278 +0000
-+++ b/rtl/top/bpe_top.sv	2026-12-25 11:19:13.611161718 +0000
+diff -ru a2/rtl/top/bpe_top.sv b2/rtl/top/bpe_top.sv
+--- a2/rtl/top/bpe_top.sv	2026-12-25 13:24:50.153302602 +0000
++++ b2/rtl/top/bpe_top.sv	2026-12-25 13:24:50.163876660 +0000
 @@ -412,6 +412,7 @@
    logic         item_valid;
    logic         item_end;
