@@ -10,21 +10,22 @@ FORMAT_ERRORS_JOBS ?= 4
 
 .PHONY: format-errors-src format-errors-model format-errors-bench
 
-# The copy is patched in a stage folder, and src/ is brought level with it
+# The copy is patched in a stage folder of this call's own, since two calls
+# of make signoff may run side by side, and src/ is brought level with it
 # only once every patch has applied without fuzz. Files whose content has
 # not changed are left alone, because synthesis and sign-off may be reading
 # src/ meanwhile. The model's test reads its batches from tests/cases.
 format-errors-src:
-	@rm -rf $(FORMAT_ERRORS_DIR)/src.stage && mkdir -p $(FORMAT_ERRORS_DIR)/src.stage/tests/cases
-	@cp -r rtl tb model $(FORMAT_ERRORS_DIR)/src.stage/
-	@cp tests/cases/model_batches.json $(FORMAT_ERRORS_DIR)/src.stage/tests/cases/
-	@for patch in $(FORMAT_ERRORS_PATCHES); do \
-	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(FORMAT_ERRORS_DIR)/src.stage < $$patch \
-	    || { echo "format-errors-src: $$patch does not apply"; exit 1; }; \
-	done
-	@mkdir -p $(FORMAT_ERRORS_SRC)
-	@rsync -r --checksum --delete --exclude __pycache__ $(FORMAT_ERRORS_DIR)/src.stage/ $(FORMAT_ERRORS_SRC)/
-	@rm -rf $(FORMAT_ERRORS_DIR)/src.stage
+	@stage=$(FORMAT_ERRORS_DIR)/src.stage.$$$$; \
+	rm -rf $$stage && mkdir -p $$stage/tests/cases && \
+	cp -r rtl tb model $$stage/ && cp tests/cases/model_batches.json $$stage/tests/cases/ && \
+	for patch in $(FORMAT_ERRORS_PATCHES); do \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$stage < $$patch \
+	    || { echo "format-errors-src: $$patch does not apply"; rm -rf $$stage; exit 1; }; \
+	done && \
+	mkdir -p $(FORMAT_ERRORS_SRC) && \
+	rsync -r --checksum --delete --exclude __pycache__ $$stage/ $(FORMAT_ERRORS_SRC)/ && \
+	rm -rf $$stage
 	@echo "format-errors-src: rtl, tb and model patched in $(FORMAT_ERRORS_SRC)"
 
 format-errors-model: format-errors-src
