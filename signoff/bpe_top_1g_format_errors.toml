@@ -17,8 +17,7 @@ gds = "build/1g/top/format_errors/6_final.gds"
 start = "build/1g/top/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # the patch's cells and registers
-  "fe_*",
+  # the patch's registers, new sinks of the clock tree
   "u_register_file.format_errors*",
   "u_batch_control.control_format_error*",
   "u_batch_control.batch_format_error*",
@@ -31,7 +30,7 @@ except = [
   # resized by the repair round and legalized a few sites aside
   "load_slew9974",
 ]
-reason = "the functional ECO adds the FORMAT_ERRORS register and its logic as fe_ cells, removes the cells that it leaves without loads, and joins the new registers to the clock tree as sinks; the repair round may move a resized cell to a legal site"
+reason = "the functional ECO joins the FORMAT_ERRORS registers to the clock tree as sinks and removes the cells that it leaves without loads; the repair round may move a resized cell to a legal site"
 
 # the core clock at 1000 ps, with 34.5 ps of setup uncertainty, above the locked 30 ps
 [[mode]]
