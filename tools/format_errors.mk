@@ -1,6 +1,7 @@
 # Equivalence of the next stepping's patched synthesis with its patched RTL,
 # in folder $(1). The checker refuses inputs behind a symbolic link or in its
-# own folder, so they go one folder below the real path.
+# own folder, so they go one folder below the real path, and it runs there,
+# so the libraries are named by their real paths.
 define fe_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
 $(call reference,fe,$(1)/in/reference.v)
@@ -12,7 +13,7 @@ printf '%s\n' \
   "  - ['in/netlist.v', 'in/reference.v.boxes']" \
   "verilog_design1_top: '$(fe_TOP)'" \
   "verilog_design2_top: '$(fe_TOP)'" \
-  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_CELL_LIBS),'$(lib)'))]" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_CELL_LIBS),'$(realpath $(lib))'))]" \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
