@@ -69,6 +69,17 @@ the top's ECO round was built and signed off with. The 1 GHz SKU's files
 come from its closing round's databases, and its SDC files from
 ``flow/constraints/bpe_LEVEL_1g.sdc``, with 34.5 ps of setup uncertainty.
 
+The next stepping's 900 MHz and 1 GHz SKUs add the FORMAT_ERRORS register
+(ring address 0x0E) to their tops by a functional ECO, so they have their
+own hand-off: ``build/handoff/eco_format_errors`` and
+``build/handoff/1g_format_errors`` (``make handoff-format-errors`` and
+``make handoff-1g-format-errors`` alone). Only ``bpe_top`` differs from the
+SKU's own hand-off. Its outline, pins, pin order, placement of every cell
+that the ECO kept and clock tree are those of the SKU's routed top, so it
+fits the same slot and keeps the same pins. The partitions' folders hold the
+SKU's own partition files. The ring's register map gains 0x0E, and nothing
+else at the boundary changes.
+
 Chip integration needs the ``bpe_top`` folder. The partitions' files are
 there for a flat timing run of the block, in which each partition's SPEF is
 read with ``read_spef -path`` for each of its instances.

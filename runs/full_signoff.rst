@@ -324,3 +324,108 @@ DRC in full-4 ran on sign-off's own draw of the 1 GHz layouts' windows (36
 of 70, 36 of 135 and 112 of 560). Three more seeds on each 1 GHz partition
 took the count to 53 of 70 and 67 of 135 (``runs/drc_windows.rst``); none
 was run on the 1 GHz top.
+
+Whole sign-off run full-5
+=========================
+
+``make signoff`` with ``--record`` for the eleven configurations of release
+1.3, in one clean checkout beside the locked limits with an empty build
+folder, as calls side by side. Every figure rests on the memories'
+typical-only views and is an estimate.
+
+* The base and the 900 MHz ECO, ``SIGNOFF_SKUS="base eco"``, from commit
+  ``f1ecd25`` (11:40 to 14:42 UTC). Every level and its ECO round was rebuilt,
+  and every DEF came out byte for byte equal to full-4's.
+* The 1 GHz SKU, ``SIGNOFF_SKUS=1g``, from the same checkout pulled forward to
+  ``0aba34d`` (11:41 to 13:18 UTC). Every DEF came out equal to full-4's.
+* The two FORMAT_ERRORS tops, ``SIGNOFF_SKUS=eco_format_errors`` and
+  ``1g_format_errors``, each a call of its own, from the same checkout
+  pulled forward to ``c226592``. The commits between ``f1ecd25`` and it add
+  the FORMAT_ERRORS files, the run records and documents, and change none of
+  the other SKUs' stage inputs. Both built their tops (synthesis of the
+  patched RTL, the patch, its layout and the repair round), and each DEF
+  equals the last scratch trial's byte for byte. Sign-off's ``frozen`` failed
+  on both, because their exceptions named the added ``fe_`` cells, which are
+  no change to the kept items, and an exception that matches nothing fails.
+  The project's equivalence check of the patched synthesis could not start,
+  as its job named the libraries by paths relative to the checkout while the
+  checker runs in its own folder. Every other check of both configurations
+  and every other project check passed. Those runs were stopped after the
+  gate-level simulations, and ``a3fcb38`` and ``e32da65`` mend the two faults.
+* Both FORMAT_ERRORS calls were then made again from the checkout pulled
+  forward to ``e32da65`` (14:14 to 15:45 UTC), on the same build, whose
+  stages were all up to date.
+
+::
+
+  == first call: base and ECO
+  SIGNOFF PASS bpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS bpe_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 24 passed, 0 failed
+  == second call: 1 GHz
+  SIGNOFF PASS bpe_bank_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 16 passed, 0 failed
+  == third and fourth calls: FORMAT_ERRORS, made again
+  SIGNOFF PASS bpe_top_1g_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 8 passed, 0 failed
+  SIGNOFF PASS bpe_top_eco_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 9 passed, 0 failed
+
+The base's and the ECO's figures equal full-4's, and so do the 1 GHz SKU's
+but for the power and drop, which now take the memories' power at 1 GHz from
+the 1 GHz limits: a bank draws 18.3 mW and the packer 28.7 mW, the engine
+112.4 mW, and the drop is 0.12% in a bank (VSS, 0.118% on VDD), 0.18% in the
+packer and 0.86% (VDD) and 0.59% (VSS) at the top, within 0.7% and 2.3%.
+Flat timing and clock figures of the three SKUs equal full-4's (base setup
++21.6 ps and hold +8.6 ps, ECO +13.8 ps and +8.6 ps, 1 GHz +17.7 ps and
++9.5 ps; insertion and skew at SS 420.8 ps and 69.8 ps, and 451.9 ps and
+62.4 ps at 1 GHz).
+
+The FORMAT_ERRORS tops, with each SKU's partitions (``runs/format_errors_eco.rst``
+and ``runs/format_errors_1g.rst`` hold the cells, the chains and the slack
+through the ECO):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 900 MHz
+     - 1 GHz
+   * - setup at SS, top (sign-off); flat
+     - +26.6 ps; +14.9 ps
+     - +30.0 ps; +17.7 ps
+   * - hold, worst corner (sign-off); flat
+     - +5.1 ps; +5.6 ps
+     - +3.5 ps; +5.8 ps
+   * - insertion and skew at SS, flat
+     - 420.9 ps and 69.8 ps
+     - 455.9 ps and 66.1 ps
+   * - instances touched, against the routed top
+     - 287 of 29,821 (0.96%)
+     - 288 of 29,825 (0.97%)
+   * - registers added
+     - 36, those of the patch
+     - 36, those of the patch
+   * - drop, VDD and VSS
+     - 0.76% and 0.52%
+     - 0.86% and 0.59%
+   * - engine power, workload at TT
+     - 99.1 mW
+     - 112.4 mW
+   * - synthesized cells of the patched top
+     - 15,227
+     - 15,304
+
+Both passed the patched synthesis's equivalence with the patched RTL, the
+2% count, the scan shift through all 24 chains (5,620 top flops on a
+chain), 0% SLVT and flat timing and clock in both modes; the 900 MHz top
+with its timing ECO touched 332 of the base's 29,821 instances (1.11%,
+within 5%). DRC ran on sign-off's draw of 112 of the 560 windows of each
+FORMAT_ERRORS top.

@@ -81,3 +81,17 @@ full-3-eco,bpe_top,26859,eco,+26.8,0,+9.9,not read,0,54460,eco_top_round1.rst
 1g-top-3b-first,bpe_top,31077,route,+16.4,0,+7.9,not read,0,54460,top_1g_plan.rst
 1g-top-3b,bpe_top,29266,route,+41.3,0,+8.4,21,0,54460,top_1g_plan.rst
 1g-top-4,bpe_top,not read,cts,-11.8,-11.8,+9.9,not read,not run,54460,top_1g_plan.rst
+fe-eco-try1-apply,bpe_top,not read,eco,-494.6,-7970.6,-18.4,213,0,54460,format_errors_eco.rst
+fe-eco-try1-round,bpe_top,not read,eco,not read,not read,not read,not read,2554,54460,format_errors_eco.rst
+fe-1g-try1-apply,bpe_top,not read,eco,-350.7,-6203.3,-11.3,425,0,54460,format_errors_1g.rst
+fe-1g-try1-round,bpe_top,not read,eco,not read,not read,not read,not read,7381,54460,format_errors_1g.rst
+fe-eco-try2-apply,bpe_top,not read,eco,-130.3,-4413.8,-16.7,not read,0,54460,format_errors_eco.rst
+fe-eco-try2-round,bpe_top,30059,eco,+14.5,0,+5.4,not read,0,54460,format_errors_eco.rst
+fe-1g-try2-apply,bpe_top,not read,eco,-202.9,-6086.0,-4.9,not read,0,54460,format_errors_1g.rst
+fe-1g-try2-round,bpe_top,not read,eco,+16.9,0,not read,not read,4564,54460,format_errors_1g.rst
+fe-1g-try3-apply,bpe_top,not read,eco,-89.8,-353.9,-2.7,not read,0,54460,format_errors_1g.rst
+fe-1g-try4-apply,bpe_top,not read,eco,-71.4,-230.1,-2.3,not read,0,54460,format_errors_1g.rst
+fe-eco-apply,bpe_top,not read,eco,-7.0,-21.8,-6.2,not read,0,54460,format_errors_eco.rst
+fe-eco-round,bpe_top,30049,eco,+15.6,0,+5.6,not read,0,54460,format_errors_eco.rst
+fe-1g-apply,bpe_top,not read,eco,-7.2,-7.2,-12.6,not read,0,54460,format_errors_1g.rst
+fe-1g-round,bpe_top,30063,eco,+17.0,0,+5.8,not read,0,54460,format_errors_1g.rst

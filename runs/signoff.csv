@@ -24,7 +24,7 @@ bpe_bank_1g,excepted_endpoints,0
 bpe_bank_1g,exceptions,2
 bpe_bank_1g,hold_slack_ns,0.008866
 bpe_bank_1g,period_ns,1
-bpe_bank_1g,power_mw,16.3518
+bpe_bank_1g,power_mw,18.2949
 bpe_bank_1g,setup_slack_ns,0.039103
 bpe_bank_1g,synth_cells,7815
 bpe_bank_1g,timed_endpoints,12914
@@ -69,7 +69,7 @@ bpe_packer_1g,excepted_endpoints,0
 bpe_packer_1g,exceptions,2
 bpe_packer_1g,hold_slack_ns,0.007966
 bpe_packer_1g,period_ns,1
-bpe_packer_1g,power_mw,26.8643
+bpe_packer_1g,power_mw,28.6575
 bpe_packer_1g,setup_slack_ns,0.037555
 bpe_packer_1g,synth_cells,17144
 bpe_packer_1g,timed_endpoints,23056
@@ -116,11 +116,27 @@ bpe_top_1g,exceptions,10
 bpe_top_1g,hold_slack_ns,0.009422
 bpe_top_1g,max_delays_ns,11
 bpe_top_1g,period_ns,1
-bpe_top_1g,power_mw,102.833
+bpe_top_1g,power_mw,112.399
 bpe_top_1g,setup_slack_ns,0.030016
 bpe_top_1g,synth_cells,15164
 bpe_top_1g,timed_endpoints,23856
 bpe_top_1g,wire_length_um,218955
+bpe_top_1g_format_errors,bench_beats_per_cycle,1
+bpe_top_1g_format_errors,bench_cycles,88685
+bpe_top_1g_format_errors,bench_idle_lookup_cycles,11
+bpe_top_1g_format_errors,cell_area_um2,4120.37
+bpe_top_1g_format_errors,core_area_um2,53378.2
+bpe_top_1g_format_errors,die_area_um2,54460.1
+bpe_top_1g_format_errors,excepted_endpoints,324
+bpe_top_1g_format_errors,exceptions,10
+bpe_top_1g_format_errors,hold_slack_ns,0.003464
+bpe_top_1g_format_errors,max_delays_ns,11
+bpe_top_1g_format_errors,period_ns,1
+bpe_top_1g_format_errors,power_mw,112.431
+bpe_top_1g_format_errors,setup_slack_ns,0.030025
+bpe_top_1g_format_errors,synth_cells,15304
+bpe_top_1g_format_errors,timed_endpoints,24000
+bpe_top_1g_format_errors,wire_length_um,221038
 bpe_top_eco,bench_beats_per_cycle,1
 bpe_top_eco,bench_cycles,87334
 bpe_top_eco,bench_idle_lookup_cycles,11
@@ -137,3 +153,19 @@ bpe_top_eco,setup_slack_ns,0.026829
 bpe_top_eco,synth_cells,15059
 bpe_top_eco,timed_endpoints,23856
 bpe_top_eco,wire_length_um,209379
+bpe_top_eco_format_errors,bench_beats_per_cycle,1
+bpe_top_eco_format_errors,bench_cycles,88458
+bpe_top_eco_format_errors,bench_idle_lookup_cycles,11
+bpe_top_eco_format_errors,cell_area_um2,4078.32
+bpe_top_eco_format_errors,core_area_um2,53378.2
+bpe_top_eco_format_errors,die_area_um2,54460.1
+bpe_top_eco_format_errors,excepted_endpoints,324
+bpe_top_eco_format_errors,exceptions,10
+bpe_top_eco_format_errors,hold_slack_ns,0.005063
+bpe_top_eco_format_errors,max_delays_ns,11.1111
+bpe_top_eco_format_errors,period_ns,1.1111
+bpe_top_eco_format_errors,power_mw,99.0628
+bpe_top_eco_format_errors,setup_slack_ns,0.026638
+bpe_top_eco_format_errors,synth_cells,15227
+bpe_top_eco_format_errors,timed_endpoints,24000
+bpe_top_eco_format_errors,wire_length_um,211443

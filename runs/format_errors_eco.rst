@@ -1,0 +1,128 @@
+===========================================
+FORMAT_ERRORS on the routed 900 MHz top
+===========================================
+
+The next stepping's 900 MHz SKU adds the FORMAT_ERRORS register to the
+routed top after its timing ECO (``build/top/eco``), as a functional ECO
+with ``make format-errors``. The run below is the one of the whole
+sign-off run full-5 at commit ``c226592``, in ``build/top/format_errors``.
+Its DEF is byte for byte the one of the last trial in a scratch build.
+Every figure rests on the memories' typical-only views and is an estimate.
+
+The patch
+=========
+
+The patched RTL, synthesized at 1111.1 ps, differs from the routed top at 86
+endpoints: the 32 bits of the register file's read data and its error bit,
+bit 0 of the 16 item queue entries, bit 25 of the parser's first delay line
+stage, and 36 new registers (the 32-bit counter, the flag for its low half's
+carry, the parser's format error flag, and the batch controller's flag and
+pulse). The patch adds 244 cells, 36 of them registers, and removes 27 that
+it leaves without loads. The read multiplexer takes one AO21 a bit on the
+routed value and a shared decode of 0x0E. The patch's own check compared
+6,340 endpoints on 12,288 new random patterns without a difference.
+
+::
+
+  summary: 86 changed endpoints, 244 cells added (36 registers), 27 removed, 271 of the netlist's 26864 instances (1.01%)
+  check: 6340 endpoints compared on 12288 fresh patterns, 0 failures
+
+Placement, clock and scan
+=========================
+
+The new cells were spread by the placer among the held cells and legalized
+with every other cell locked. The counter and the read multiplexer sit in
+the channel beside the register file, the parser's flag and its logic beside
+the host parser in the south-west, and the rest along the channel and the
+strip under the southern banks (``runs/format_errors_eco.png``: green added,
+red removed, blue resized, orange moved; the partitions are outlined). 51 inputs of new cells
+were moved to a nearer net of their buffer trees before placement and 46
+after it.
+
+.. image:: format_errors_eco.png
+   :width: 700
+   :alt: the 900 MHz top with the cells that the ECO added, removed and resized
+
+The 36 registers joined 13 existing leaves of the core clock's tree (at most
+21 flops a leaf, the largest leaf that the tree builder made), and
+``control_format_error`` the leaf below the batch controller's control gate.
+Each went into the core chain just ahead of its nearest flop on the same
+clock:
+
+=======  ======  =====
+Chain    before  after
+=======  ======  =====
+20       1,835   1,836
+21       1,835   1,851
+22       1,835   1,854
+=======  ======  =====
+
+Slack and count
+===============
+
+The flow's own timing at SS and FF, with its extraction:
+
+========================  ===========  ============  =============
+Database                  setup at SS  hold at FF    touched
+========================  ===========  ============  =============
+timing ECO, the start     +13.8 ps     +10.3 ps
+patch placed and routed   -7.0 ps      -6.2 ps
+after the repair round    +15.6 ps     +5.6 ps       287 of 29,821
+========================  ===========  ============  =============
+
+The round resized 6 cells and added 11 hold buffers. The count
+(``make format-errors-changes``) is 287 of 29,821 start instances, 0.96%:
+255 added, 27 removed, 3 resized and 2 swapped, none moved. 36 registers
+were added, those of the patch. Against the base's routed top, the timing
+ECO and this change together touch 332 of its 29,821 instances, 1.11%
+(``make format-errors-changes-base``).
+
+Trials
+======
+
+Three trials on copies of full-4's build came first (rows ``fe-eco-try*``
+in ``runs.csv``). With the new cells legalized from their centroids, the
+counter's cells scattered by up to 33 um in the channel, the patch missed
+by 494.6 ps, and the repair round's 244 buffers left 2,554 routing faults.
+Spreading the new cells with the placer first brought the miss to 130.3 ps,
+and the round then closed at +14.5 ps with 301 instances touched (1.0%).
+The counter's 32-bit carry chain stayed the worst path, and at 1 GHz it did
+not close (``runs/format_errors_1g.rst``), so the patched RTL was changed to
+carry the low half through a flag. The run above is the first with that RTL.
+
+Sign-off
+========
+
+``signoff/bpe_top_eco_format_errors.toml`` in full-5 (the second call, at
+``e32da65``; see the sign-off record)::
+
+  SIGNOFF PASS bpe_top_eco_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup at SS +26.6 ps and hold +5.1 ps (FF) at the top, against +26.8 ps and
++9.9 ps before the change. The worst hold end is a scan link that the
+change made, from ``response_data[5]`` into the scan input of
+``format_errors[20]``; the repair round mends only ends under 5 ps in its
+own reading. The frozen check found ports, pins, pin order and
+outline unchanged, 27 removed cells in placement and 36 added sinks in the
+clock tree, each of them listed. Equivalence proved all 5,620 registers and
+164 outputs equal to the patched synthesis, and the RTL check proved 5,582
+registers and left 38 to its random runs. The patched bench ran its twelve
+runs on the RTL and both netlists (1.0000 beats a cycle, 11-cycle idle
+lookup), with line and branch coverage of 99.2% and 97.5% and 30 of 30
+mutants caught (20 of 20 on control). Drop 0.76% (VDD) and 0.52% (VSS),
+engine power 99.1 mW, 0% SLVT. DRC ran on sign-off's draw of 112 of the
+560 windows.
+
+The project's checks on the changed top, with the ECO's partitions:
+
+::
+
+  FLAT PASS func SS: setup 14.9 ps, hold 17.0 ps
+  FLAT PASS func FF: setup 256.1 ps, hold 5.6 ps
+  CLOCK PASS SS: insertion 420.9 ps, skew 69.8 ps
+  CLOCK PASS FF: insertion 260.7 ps, skew 41.2 ps
+  PASS fe_top flops of bpe_top on a chain: 5620 of 5620
+
+The patched synthesis was proved equal to the patched RTL
+(``make format-errors-equivalence``). Not checked here: DRC outside the
+sampled windows, and the counter's wrap at 2^32, which no bench run reaches.
