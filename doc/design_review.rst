@@ -208,3 +208,21 @@ bench must run.
        on at word 2. The one-word filler at word 1023 follows the same rule.
      - model self-test; ``recovery`` with the torn batch's last unit ending
        inside a record, then a second recovery
+
+Review of the FORMAT_ERRORS change
+==================================
+
+The next stepping's FORMAT_ERRORS register (the interface document's
+register table, and the RTL patch in ``eco/format_errors``) was reviewed the
+same way, by a reviewer who had no part in it. No fault could be shown. The
+cases worked through the RTL were each row of the host stream's format
+error table, with ``host_tuser`` at 0 and at 1 on the last beat, a host
+abort alone, the flag of one batch against the header of the next, the
+packer's use of an END beat (its log words and CRC take bits 24 to 0 only),
+the END item's bank field (read for PUT items only) through replay and the
+CLEAR and FENCE loads, two rollbacks granted in consecutive cycles and a
+rollback granted over several cycles, a core reset in the middle of a batch,
+reads and writes of 0x0E, and the counter across 0xFFFF, across 2^32 and
+after reset. The counter's carry between its halves and its wrap were shown
+right in a simulation of the register file alone, which is not part of the
+project; no bench run reaches them (``tb/README.rst``, "Not checked").
