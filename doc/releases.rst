@@ -11,6 +11,78 @@ manifests, with every file's SHA-256 and the runs that read it, are kept in
 ``runs/release_N/``. Every figure rests on the memories' typical-only views
 and is an estimate.
 
+Release 1.3
+===========
+
+Release 1.3 is tagged ``v1.3``. It is the next stepping's pair of SKUs:
+the 900 MHz and 1 GHz tops gain the FORMAT_ERRORS register at ring address
+0x0E, which counts the host batches that a format error aborted, so that
+firmware can tell a driver that sends malformed batches from one that aborts
+on purpose (BATCHES_ABORTED minus FORMAT_ERRORS counts the host's own
+aborts). The 870 MHz base ships in the current SKU and keeps its RTL, layout
+and register map, in which 0x0E stays unmapped.
+
+Both layouts were signed off, so the register was added as a functional ECO
+on each routed top, after its timing ECO or closing round. The RTL, bench
+and model changes are patches in ``eco/format_errors`` that make applies to
+copies, and the frozen RTL and the locked bench stay as they are. The
+patched RTL is synthesized at each SKU's period as the ECO's reference. The
+changed registers' cones come from that netlist into the routed database,
+reusing the nets that the routed top already has, with 36 new registers and
+244 or 247 new cells. The new cells were spread among the held ones and
+legalized with every other cell locked, the registers joined existing clock
+leaves and the nearest core scan chains, and incremental routing and the
+timing ECO's repair round followed. The change and its repair touched 0.96%
+of the 900 MHz top's instances and 0.97% of the 1 GHz top's, and the 900 MHz
+top with its timing ECO 1.11% of the base's (``runs/format_errors_eco.rst``,
+``runs/format_errors_1g.rst``). The counter's carry chain missed the period
+in the first trials, so the patched RTL keeps a flag one count ahead for the
+low half's carry.
+
+The findings of release 1.2 were taken up. The lock gained 1 GHz limits with
+the memories' power scaled by 1000/870, which the 1 GHz configurations now
+include, so the stand-in drop check and its pending row are gone. Each
+level's configurations keep their shared tables in one included file. The
+regions plan of the 1 GHz top was laid out again with its boxes centred, and
+the base plan stays (``runs/top_1g_plan.rst``). The build guards left CI,
+with a record of each seen failing (``runs/build_guards.rst``), and a stage
+whose expected outputs are missing now fails without saving its stamp.
+
+Sign-off ran as the whole run full-5, ``make signoff`` calls side by side
+in one clean checkout beside the locked limits, with an empty build folder:
+the base and the ECO from ``f1ecd25``, the 1 GHz SKU from ``0aba34d`` and the
+two FORMAT_ERRORS tops from ``e32da65``. Every DEF of the base, the ECO and
+the 1 GHz SKU came out byte for byte equal to full-4's. All eleven
+configurations gave SIGNOFF PASS and every project check passed
+(``runs/full_signoff.rst``). The FORMAT_ERRORS tops' first call failed on
+their configurations' frozen exceptions and on the equivalence job's library
+paths, and was made again once both were mended.
+
+The release runs rel-1.3 (``runs/release_1.3.rst``) were made on full-5's
+build in the same checkout, the top runs at ``e32da65``, whose design,
+bench, constraint, flow, ECO and sign-off files are those of the release
+commit, and five partition runs at ``a3fcb38``, which differs only in the
+FORMAT_ERRORS equivalence job::
+
+  SIGNOFF PASS bpe_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_packer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_bank_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_packer_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_1g: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_eco_format_errors: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_1g_format_errors: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` wrote all five SKUs on the same build from a clean checkout
+of ``e32da65``, and their manifests are kept in ``runs/release_1.3/``. The
+base, 900 MHz and 1 GHz files equal release 1.2's apart from the dates in the
+GDS headers, and ``build/handoff/eco_format_errors`` and
+``1g_format_errors`` hold the next stepping's tops, described in
+``doc/integration.rst``.
+
 Release 1.2
 ===========
 
