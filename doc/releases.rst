@@ -14,7 +14,7 @@ and is an estimate.
 Release 1.3
 ===========
 
-Release 1.3 is tagged ``v1.3``. It is the next stepping's pair of SKUs:
+Release 1.3 is commit ``dda0991`` (tagged ``v1.3``). It is the next stepping's pair of SKUs:
 the 900 MHz and 1 GHz tops gain the FORMAT_ERRORS register at ring address
 0x0E, which counts the host batches that a format error aborted, so that
 firmware can tell a driver that sends malformed batches from one that aborts
