@@ -37,7 +37,7 @@ $(foreach level,$(CI_LEVELS),$(eval ci-function-$(level): ; signoff run signoff/
 
 # Checks never build a layout, so the stages are brought up to date first.
 ci-flow-bank: ci-flow final-bank
-	$(MAKE) --no-print-directory check-floorplan-bank check-floorplan-fails
+	$(MAKE) --no-print-directory check-floorplan-bank check-floorplan-fails check-channels-fails
 
 ci-equivalence-bank: place-bank
 	$(MAKE) --no-print-directory equivalence-bank

@@ -26,10 +26,10 @@ signoff_levels_1g := bpe_bank_1g bpe_packer_1g bpe_top_1g
 signoff_levels_eco_format_errors := bpe_top_eco_format_errors
 signoff_levels_1g_format_errors := bpe_top_1g_format_errors
 signoff_checks_base := check-floorplan-bank check-floorplan-packer check-scan check-vt check-xprop \
-  flat-timing-top clock-report-top
+  flat-timing-top clock-report-top check-channels-top
 signoff_checks_eco := $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
   eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top
-signoff_checks_1g := $(addprefix 1g-,$(foreach level,bank packer,eco-check-floorplan-$(level)) \
+signoff_checks_1g := $(addprefix 1g-,$(foreach level,bank packer,eco-check-floorplan-$(level)) check-channels-top \
   $(foreach level,bank packer top,eco-changes-$(level) eco-equivalence-$(level)) \
   eco-check-scan eco-check-vt eco-flat-timing-top eco-clock-report-top)
 signoff_checks_format_errors := format-errors-equivalence format-errors-changes format-errors-check-scan \

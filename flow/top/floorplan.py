@@ -33,7 +33,8 @@ WEST_DENSITY = 0.6
 BANK_GAP = 2.0
 # The gap beside the packer is a channel of its own: the record stream climbs
 # it from the corridor to the packer's west pins, and the channel's nets reach
-# the pins above and below it.
+# the pins above and below it. Its origin snaps down, so the gap stays under
+# the 12 um that a channel may take.
 PACKER_GAP = 12.0
 EAST_COLUMN = 16.0
 CHANNEL = 12.0
@@ -80,6 +81,33 @@ def read_lef(paths):
                     "pins": pins,
                 }
     return macros
+
+
+def partition_gaps(placements, macros):
+    """Gap between every two partitions that face each other with nothing between them."""
+    boxes = []
+    for instance, master, x, y, _ in placements:
+        boxes.append((instance, x, y, x + macros[master]["width"], y + macros[master]["height"]))
+
+    def blocked(space, ends):
+        return any(min(space[2], box[3]) > max(space[0], box[1]) and min(space[3], box[4]) > max(space[1], box[2])
+                   for box in boxes if box[0] not in ends)
+
+    gaps = []
+    for index, first in enumerate(boxes):
+        for second in boxes[index + 1:]:
+            west, east = sorted((first, second), key=lambda box: box[1])
+            south, north = sorted((first, second), key=lambda box: box[2])
+            low_y, high_y = max(first[2], second[2]), min(first[4], second[4])
+            low_x, high_x = max(first[1], second[1]), min(first[3], second[3])
+            ends = (first[0], second[0])
+            if high_y > low_y and east[1] >= west[3]:
+                if not blocked((west[3], low_y, east[1], high_y), ends):
+                    gaps.append((west[0], east[0], round(east[1] - west[3], 6)))
+            elif high_x > low_x and north[2] >= south[4]:
+                if not blocked((low_x, south[4], high_x, north[2]), ends):
+                    gaps.append((south[0], north[0], round(north[2] - south[4], 6)))
+    return gaps
 
 
 def read_netlist_cells(path, top):
@@ -150,7 +178,7 @@ def plan(netlist, lefs):
     west_bank_x = snap_up(core_x + west_column, X_GRID)
     for _ in range(1000):
         east_bank_x = snap_up(west_bank_x + bank["width"] + BANK_GAP, X_GRID)
-        packer_x = snap_up(east_bank_x + bank["width"] + PACKER_GAP, X_GRID)
+        packer_x = snap_down(east_bank_x + bank["width"] + PACKER_GAP, X_GRID)
         core_right = snap_up(packer_x + packer["width"] + EAST_COLUMN, SITE_WIDTH)
         excess = core_right + CORE_MARGIN - FROZEN_DIE[0]
         if abs(excess) < 1e-6:
@@ -177,6 +205,10 @@ def plan(netlist, lefs):
         ("u_bank3", BANK, east_bank_x, south_y, "MX"),
         ("u_packer", PACKER, packer_x, packer_y, "R0"),
     ]
+
+    for first, second, gap in partition_gaps(placements, macros):
+        if gap > CHANNEL + 1e-6:
+            sys.exit(f"floorplan.py: the channel between {first} and {second} is {gap:.3f} um, over {CHANNEL} um")
 
     width = die[2]
     height = die[3]
