@@ -73,6 +73,7 @@ do-format-errors-apply:
 # round's files are moved into it rather than replacing it.
 FE_ROUND_STAGE = $(BUILD)/top/format_errors.stage
 FE_ROUND_INPUTS = $(FE_APPLY)/6_final.odb $(FE_START).def $(FE_PATCH) eco/repair.tcl eco/format_errors/changes.py \
+  eco/format_errors/frozen.py \
   checks/eco_changes.py $(call eco_sdc,top) $(top_SDC) mk/format_errors.mk mk/eco.mk flow/kit.mk tools/tools.mk \
   $(SKU_INPUTS) $(eco_partition_views)
 
@@ -89,8 +90,10 @@ do-format-errors-round:
 	  > $(FE_ROUND_STAGE)/gds.log 2>&1 || { tail -20 $(FE_ROUND_STAGE)/gds.log; exit 1; }
 	cat $(FE_ROUND_STAGE)/slack.rpt
 	$(call fe_changes,$(FE_ROUND_STAGE)/6_final.def,$(FE_ROUND_STAGE)/changes.json)
+	$(PYTHON) eco/format_errors/frozen.py --changes $(FE_ROUND_STAGE)/changes.json --start $(FE_START).def \
+	  --output $(FE_ROUND_STAGE)/frozen.toml
 	$(PYTHON) flow/stage.py publish $(FE_ROUND_STAGE) $(FE_DIR) \
-	  --expect $(addprefix 6_final,.odb .def .v .spef .gds) slack.rpt changes.json
+	  --expect $(addprefix 6_final,.odb .def .v .spef .gds) slack.rpt changes.json frozen.toml
 	$(STAMP) save $(FE_DIR)/round.stamp $(FE_ROUND_INPUTS)
 
 # Checks on the final layout, which never rebuild it

@@ -31,7 +31,10 @@ format-errors-src:
 format-errors-model: format-errors-src
 	cd $(FORMAT_ERRORS_SRC)/model && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider test_model.py
 
-# The patched bench on the patched RTL, through sign-off's function checks
+# The patched bench on the patched RTL, through sign-off's function checks.
+# The ECO writes the configuration's [frozen] table with the layout, so a run
+# of the bench alone reads an empty one in its place.
 format-errors-bench: format-errors-src
 	signoff run $(FORMAT_ERRORS_CONFIG) -j $(FORMAT_ERRORS_JOBS) --only $(FORMAT_ERRORS_FUNCTION) \
+	  -D frozen_table=signoff/bench_only.frozen.toml \
 	  --out $(FORMAT_ERRORS_DIR)/signoff
