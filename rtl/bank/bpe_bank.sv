@@ -243,7 +243,6 @@ module bpe_bank
   logic [4:0]   s3_undo_index;
   logic [31:0]  s3_undo_value;
   logic         s3_replace;
-  logic [18:0]  s3_replaced_offset;
   logic         s3_found;
   logic [18:0]  s3_found_offset;
 
@@ -272,7 +271,6 @@ module bpe_bank
     .undo_index       (s3_undo_index),
     .undo_value       (s3_undo_value),
     .replace          (s3_replace),
-    .replaced_offset  (s3_replaced_offset),
     .found            (s3_found),
     .found_offset     (s3_found_offset)
   );
@@ -313,31 +311,16 @@ module bpe_bank
     .used           (stat_stash_used)
   );
 
-  // bank registers: newest replaced offset and replacement count
+  // newest replaced offset and replacement count
   logic        replaced_valid;
   logic [18:0] replaced_offset;
+  logic [18:0] replaced_next;
+  logic        replaced_take;
+  logic        replaced_newer;
   logic        replaced_clk;
-
-  bpe_clock_gate u_replaced_gate (
-    .clk         (clk),
-    .enable      (s3_replace || clear_start || !rst_q_n),
-    .test_enable (scan_en),
-    .gated_clk   (replaced_clk)
-  );
-
-  always_ff @(posedge replaced_clk) begin
-    if (!rst_q_n || clear_start) begin
-      replaced_valid    <= 1'b0;
-      replaced_offset   <= '0;
-      stat_replacements <= '0;
-    end else begin
-      replaced_valid  <= 1'b1;
-      replaced_offset <= s3_replaced_offset;
-      if (stat_replacements != 16'hFFFF) begin
-        stat_replacements <= stat_replacements + 16'd1;
-      end
-    end
-  end
+  logic        s4_replacing;
+  logic [18:0] s4_update_offset;
+  logic [18:0] s4_replaced_offset;
 
   // S4 registers
   logic        s4_update;
@@ -348,6 +331,7 @@ module bpe_bank
   logic        s4_hit;
   logic [18:0] s4_offset;
   logic        s4_replaced;
+  logic        s4_replace;
   logic [4:0]  s4_id;
   logic [2:0]  s4_code;
 
@@ -365,8 +349,9 @@ module bpe_bank
     s4_changed   <= s3_changed;
     s4_undo      <= {s3_undo_stash, s3_op.bucket, s3_undo_index, s3_undo_value};
     s4_hit       <= s3_found;
-    s4_offset    <= s3_found ? s3_found_offset : replaced_offset;
-    s4_replaced  <= !s3_found && replaced_valid;
+    s4_offset    <= s3_found ? s3_found_offset : replaced_next;
+    s4_replaced  <= !s3_found && (replaced_valid || s4_replacing);
+    s4_replace   <= s3_replace;
     s4_id        <= s3_op.id;
   end
 
@@ -374,6 +359,39 @@ module bpe_bank
   assign s4_lookup    = s4_valid && s4_code == OP_LOOKUP;
   assign s4_commit    = s4_valid && s4_code == OP_COMMIT;
   assign s4_bucket_op = s4_valid && touches_bucket(s4_code);
+
+  // The newest replaced offset is kept in log order, by age against the
+  // replacing update, so that an older entry replaced later never hides a
+  // newer one. We compare in S4 on registered offsets to keep the S3 loop
+  // short, and forward the S4 result to a lookup in S3. The undo entry holds
+  // the replaced slot, and the S4 bucket holds the update in its place.
+  assign s4_update_offset   = s4_bucket[32 * s4_undo[33:32] +: 19];
+  assign s4_replaced_offset = s4_undo[18:0];
+  assign s4_replacing       = s4_valid && s4_replace;
+  assign replaced_newer     = 19'(s4_update_offset - s4_replaced_offset) < 19'(s4_update_offset - replaced_offset);
+  assign replaced_take      = s4_replacing && (!replaced_valid || replaced_newer);
+  assign replaced_next      = replaced_take ? s4_replaced_offset : replaced_offset;
+
+  bpe_clock_gate u_replaced_gate (
+    .clk         (clk),
+    .enable      (s4_replacing || clear_start || !rst_q_n),
+    .test_enable (scan_en),
+    .gated_clk   (replaced_clk)
+  );
+
+  always_ff @(posedge replaced_clk) begin
+    if (!rst_q_n || clear_start) begin
+      replaced_valid    <= 1'b0;
+      replaced_offset   <= '0;
+      stat_replacements <= '0;
+    end else begin
+      replaced_valid  <= 1'b1;
+      replaced_offset <= replaced_next;
+      if (stat_replacements != 16'hFFFF) begin
+        stat_replacements <= stat_replacements + 16'd1;
+      end
+    end
+  end
 
   // The bucket written in S4 is held one more cycle, because a read of the
   // same row on the write edge returns the old data.

@@ -29,7 +29,6 @@ module bpe_bank_merge (
 
   // replacement
   output logic         replace,
-  output logic [18:0]  replaced_offset,
 
   // lookup result
   output logic         found,
@@ -157,7 +156,6 @@ module bpe_bank_merge (
   assign undo_value      = stash_write_hit  ? stash_hit_value
                          : stash_write_free ? 32'd0
                          : old_slot;
-  assign replaced_offset = old_slot[18:0];
 
   // lookup result
   always_comb begin
