@@ -3,7 +3,9 @@
 // commits and rollbacks to the top as rrec items, and checks each batch's
 // CRC. It handles one record header a cycle, so a beat with more than one
 // header start and a header split across beats each hold the stream for a
-// cycle, and the CRC check of a COMMIT record for three.
+// cycle, and the CRC check of a COMMIT record for three. A unit cut short by
+// rcv_tlast is parsed up to its last beat, and a cycle later replay drops
+// the open record and batch and discards up to the next unit's first record.
 module bpe_packer_parser (
   input  logic              clk,
   input  logic              rst_q_n,
@@ -52,7 +54,7 @@ module bpe_packer_parser (
   logic [7:0]        beat_index;
   logic              beat_first;
   logic              beat_header_ok;
-  logic              beat_bad_end;
+  logic              beat_cut;
   logic [9:0]        beat_first_position;
   logic              beat_first_none;
   logic [3:0][3:0]   lane_type;
@@ -81,7 +83,7 @@ module bpe_packer_parser (
     .beat_index             (beat_index),
     .beat_first             (beat_first),
     .beat_header_ok         (beat_header_ok),
-    .beat_bad_end           (beat_bad_end),
+    .beat_cut               (beat_cut),
     .beat_first_position    (beat_first_position),
     .beat_first_none        (beat_first_none),
     .lane_type              (lane_type),
@@ -110,6 +112,11 @@ module bpe_packer_parser (
   logic        ended_bad;
   logic [3:0]  credits;
   logic        crc_wait;
+  logic        crc_wait_next;
+  logic        cut_pending;
+  logic        cut_pending_next;
+  logic        cut_act;
+  logic        hold;
   logic [18:0] commit_end_pending;
   logic [15:0] commit_id_pending;
   logic [7:0]  commit_count_pending;
@@ -178,7 +185,7 @@ module bpe_packer_parser (
   // written after a restart of the log, so the open record was cut there.
   // The one-word filler at word 1023 is caught here as a split header.
   assign cut_here      = !beat_first_none && (beat_first_position == 10'd2) && (split_hold || (header_word != 10'd2));
-  assign working       = beat_valid && !crc_wait && ((mode == PARSE_DISCARD) || ((mode == PARSE_RUN) && credit_available));
+  assign working       = beat_valid && !hold && ((mode == PARSE_DISCARD) || ((mode == PARSE_RUN) && credit_available));
 
   always_comb begin
     stream_end     = 1'b0;
@@ -197,7 +204,7 @@ module bpe_packer_parser (
     body_last      = 2'd3;
 
     if (working) begin
-      if (beat_bad_end || (entering && !beat_header_ok)) begin
+      if (entering && !beat_header_ok) begin
         stream_end = 1'b1;
       end else if (entering && resync) begin
         unit_entry = 1'b1;
@@ -313,6 +320,9 @@ module bpe_packer_parser (
       end
     end else if (record_cut) begin
       emit = batch_open;
+    end else if (cut_act) begin
+      emit          = batch_open && (mode == PARSE_RUN);
+      enter_discard = 1'b1;
     end
 
     if (mode == PARSE_DISCARD) begin
@@ -336,13 +346,16 @@ module bpe_packer_parser (
         crc_first      = body_words ? start_lane : header_lane;
         crc_last       = pop ? 2'd3 : word1_lane;
         crc_words      = !split_hold;
+      end else if (is_pad) begin
+        // A PAD leaves the batch open, so only the body words ahead of it go in.
+        crc_request = crc_words;
       end else begin
         crc_request = 1'b1;
         crc_close   = 1'b1;
         crc_check   = is_commit;
         crc_words   = body_words && is_commit;
       end
-    end else if (leave_discard || record_cut) begin
+    end else if (leave_discard || record_cut || cut_act) begin
       crc_request = 1'b1;
       crc_close   = 1'b1;
       crc_words   = 1'b0;
@@ -535,6 +548,24 @@ module bpe_packer_parser (
   // beat consumption
   assign beat_pop = pop || stream_end || (beat_valid && (mode == PARSE_DRAIN));
 
+  // unit cut short
+  // The cut is taken from the beat's pop and acts a cycle later, after any
+  // COMMIT check of that beat. The stall is kept in a register of its own,
+  // so the cut adds nothing to the parse decisions.
+  assign cut_act          = cut_pending && !crc_wait && credit_available;
+  assign cut_pending_next = (pop && beat_cut) || (cut_pending && !cut_act);
+  assign crc_wait_next    = (process_header && (mode == PARSE_RUN) && is_commit) || (crc_wait && !result_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      cut_pending <= 1'b0;
+      hold        <= 1'b0;
+    end else begin
+      cut_pending <= cut_pending_next;
+      hold        <= crc_wait_next || cut_pending_next;
+    end
+  end
+
   // parse state
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
@@ -657,6 +688,12 @@ module bpe_packer_parser (
             restart_body <= 1'b0;
             batch_open   <= 1'b0;
             put_count    <= '0;
+          end
+          if (cut_act) begin
+            resync           <= 1'b1;
+            header_next_unit <= 1'b1;
+            split_hold       <= 1'b0;
+            restart_body     <= 1'b0;
           end
 
           // split header

@@ -23,7 +23,7 @@ module bpe_packer_rcv_frame (
   output logic [7:0]            beat_index,
   output logic                  beat_first,
   output logic                  beat_header_ok,
-  output logic                  beat_bad_end,
+  output logic                  beat_cut,
   output logic [9:0]            beat_first_position,
   output logic                  beat_first_none,
   output logic [3:0][3:0]       lane_type,
@@ -93,6 +93,9 @@ module bpe_packer_rcv_frame (
   end
 
   // unit framing
+  // A unit ends at an early rcv_tlast or after beat 255, where the index wraps
+  // whether or not rcv_tlast is high. A beat that cuts its unit short is still
+  // data, and the parser acts on the cut after its words.
   logic [127:0] head_data;
   logic         head_last;
   logic [7:0]   next_index;
@@ -102,7 +105,6 @@ module bpe_packer_rcv_frame (
   logic [15:0]  head_position;
   logic         position_ok;
   logic         header_ok;
-  logic         bad_end;
 
   assign head_data     = fifo_head[127:0];
   assign head_last     = fifo_head[128];
@@ -110,7 +112,6 @@ module bpe_packer_rcv_frame (
   assign head_position = head_data[47:32];
   assign position_ok   = (head_position == NO_RECORD) || ((head_position[15:10] == 6'd0) && (head_position[9:1] != 9'd0));
   assign header_ok     = (head_data[63:48] == UNIT_MAGIC) && position_ok && (!unit_seen || (head_data[31:0] == expected_sequence));
-  assign bad_end       = head_last ? (next_index != 8'd255) : (next_index == 8'd255);
 
   always_ff @(posedge clk) begin
     if (!rst_q_n || flush) begin
@@ -210,8 +211,8 @@ module bpe_packer_rcv_frame (
     beat_last           <= head_last;
     beat_index          <= next_index;
     beat_first          <= head_first;
-    beat_header_ok      <= header_ok && !head_last;
-    beat_bad_end        <= bad_end;
+    beat_header_ok      <= header_ok;
+    beat_cut            <= head_last && (next_index != 8'd255);
     beat_first_position <= head_position[9:0];
     beat_first_none     <= (head_position == NO_RECORD);
     lane_type           <= type_next;
