@@ -1,6 +1,6 @@
 diff -ru a2/rtl/common/bpe_pkg.sv b2/rtl/common/bpe_pkg.sv
---- a2/rtl/common/bpe_pkg.sv	2026-12-25 13:24:50.151417096 +0000
-+++ b2/rtl/common/bpe_pkg.sv	2026-12-25 13:24:50.162438653 +0000
+--- a2/rtl/common/bpe_pkg.sv	2026-12-26 02:05:31.492712797 +0000
++++ b2/rtl/common/bpe_pkg.sv	2026-12-26 02:05:31.500035473 +0000
 @@ -98,6 +98,7 @@
    localparam logic [6:0] REG_LAST_COMMIT       = 7'h0B;
    localparam logic [6:0] REG_REPLACEMENTS_LOW  = 7'h0C;
@@ -10,8 +10,8 @@ diff -ru a2/rtl/common/bpe_pkg.sv b2/rtl/common/bpe_pkg.sv
    localparam logic [31:0] IDLE_TIMEOUT_RESET   = 32'd1024;
  
 diff -ru a2/rtl/top/bpe_batch_control.sv b2/rtl/top/bpe_batch_control.sv
---- a2/rtl/top/bpe_batch_control.sv	2026-12-25 13:24:50.152783548 +0000
-+++ b2/rtl/top/bpe_batch_control.sv	2026-12-25 13:24:50.162794520 +0000
+--- a2/rtl/top/bpe_batch_control.sv	2026-12-26 02:05:31.493410071 +0000
++++ b2/rtl/top/bpe_batch_control.sv	2026-12-26 02:05:31.500331040 +0000
 @@ -23,6 +23,7 @@
    output logic [15:0]  replay_batch_id,
    output logic         batch_committed,
@@ -20,7 +20,7 @@ diff -ru a2/rtl/top/bpe_batch_control.sv b2/rtl/top/bpe_batch_control.sv
  
    // ports
    output logic         accept_batches,
-@@ -36,6 +37,7 @@
+@@ -37,6 +38,7 @@
    input  logic         item_valid,
    input  logic         item_end,
    input  logic         item_abort,
@@ -28,7 +28,7 @@ diff -ru a2/rtl/top/bpe_batch_control.sv b2/rtl/top/bpe_batch_control.sv
    input  logic [22:0]  item_hash,
    output logic         item_room,
  
-@@ -105,8 +107,10 @@
+@@ -112,8 +114,10 @@
        item_push = rrec_valid;
        item_in   = {rrec_kind, rrec_hash};
      end else begin
@@ -40,7 +40,7 @@ diff -ru a2/rtl/top/bpe_batch_control.sv b2/rtl/top/bpe_batch_control.sv
      end
    end
  
-@@ -236,11 +240,14 @@
+@@ -243,11 +247,14 @@
      .gated_clk   (control_gated_clk)
    );
  
@@ -59,7 +59,7 @@ diff -ru a2/rtl/top/bpe_batch_control.sv b2/rtl/top/bpe_batch_control.sv
    end
  
    // A host batch counts once its COMMIT or ROLLBACK has been granted to the
-@@ -251,11 +258,13 @@
+@@ -287,11 +294,13 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -78,9 +78,9 @@ diff -ru a2/rtl/top/bpe_batch_control.sv b2/rtl/top/bpe_batch_control.sv
    end
  
 diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
---- a2/rtl/top/bpe_host_parser.sv	2026-12-25 13:24:50.152844122 +0000
-+++ b2/rtl/top/bpe_host_parser.sv	2026-12-25 13:24:50.163081118 +0000
-@@ -101,6 +101,7 @@
+--- a2/rtl/top/bpe_host_parser.sv	2026-12-26 02:05:31.493442909 +0000
++++ b2/rtl/top/bpe_host_parser.sv	2026-12-26 02:05:33.914203604 +0000
+@@ -122,6 +122,7 @@
    parse_e      state;
    logic        end_pending;
    logic        batch_abort;
@@ -88,7 +88,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
    logic [15:0] batch_id;
    logic [6:0]  records;
    logic [6:0]  puts_left;
-@@ -112,6 +113,7 @@
+@@ -133,6 +134,7 @@
    parse_e      state_next;
    logic        end_pending_next;
    logic        batch_abort_next;
@@ -96,7 +96,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
    logic [15:0] batch_id_next;
    logic [6:0]  records_next;
    logic [6:0]  puts_left_next;
-@@ -172,6 +174,7 @@
+@@ -193,6 +195,7 @@
      state_next          = state;
      end_pending_next    = end_pending;
      batch_abort_next    = batch_abort;
@@ -104,7 +104,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
      batch_id_next       = batch_id;
      records_next        = records;
      puts_left_next      = puts_left;
-@@ -193,7 +196,7 @@
+@@ -214,7 +217,7 @@
            if (end_pending) begin
              emit             = 1'b1;
              emit_kind        = REC_END;
@@ -112,8 +112,8 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
 +            emit_data[25:0]  = {format_error, batch_abort, 1'b0, records, batch_id};
              end_pending_next = 1'b0;
            end
-           if (have_beat && accept_batches) begin
-@@ -202,6 +205,7 @@
+           if (have_beat) begin
+@@ -223,6 +226,7 @@
              records_next     = 7'd0;
              puts_left_next   = put_count;
              batch_abort_next = head_last || put_count_bad;
@@ -121,7 +121,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
              if (head_last) begin
                end_pending_next = 1'b1;
              end else if (put_count_bad) begin
-@@ -216,7 +220,8 @@
+@@ -237,7 +241,8 @@
            if (have_beat) begin
              consume = 1'b1;
              if (put_header_bad) begin
@@ -131,7 +131,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
                if (head_last) begin
                  end_pending_next = 1'b1;
                  state_next       = S_BATCH;
-@@ -233,8 +238,9 @@
+@@ -254,8 +259,9 @@
                first_key_beat_next = 1'b1;
                front_pad_next      = 4'd0 - key_length[3:0];
                if (head_last) begin
@@ -143,7 +143,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
                end else begin
                  state_next = S_KEY;
                end
-@@ -266,19 +272,22 @@
+@@ -287,19 +293,22 @@
                  state_next       = S_BATCH;
                end else if (head_last) begin
                  end_pending_next = 1'b1;
@@ -172,7 +172,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
              end else if (in_key && part_last) begin
                state_next = S_VALUE;
              end
-@@ -307,6 +316,7 @@
+@@ -328,6 +337,7 @@
        state          <= S_BATCH;
        end_pending    <= 1'b0;
        batch_abort    <= 1'b0;
@@ -180,7 +180,7 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
        records        <= '0;
        puts_left      <= '0;
        key_left       <= '0;
-@@ -317,6 +327,7 @@
+@@ -338,6 +348,7 @@
        state          <= state_next;
        end_pending    <= end_pending_next;
        batch_abort    <= batch_abort_next;
@@ -189,8 +189,8 @@ diff -ru a2/rtl/top/bpe_host_parser.sv b2/rtl/top/bpe_host_parser.sv
        puts_left      <= puts_left_next;
        key_left       <= key_left_next;
 diff -ru a2/rtl/top/bpe_record_line.sv b2/rtl/top/bpe_record_line.sv
---- a2/rtl/top/bpe_record_line.sv	2026-12-25 13:24:50.153045039 +0000
-+++ b2/rtl/top/bpe_record_line.sv	2026-12-25 13:24:50.163390157 +0000
+--- a2/rtl/top/bpe_record_line.sv	2026-12-26 02:05:31.493523686 +0000
++++ b2/rtl/top/bpe_record_line.sv	2026-12-26 02:05:31.500771579 +0000
 @@ -31,6 +31,7 @@
    output logic         item_valid,
    output logic         item_end,
@@ -208,8 +208,8 @@ diff -ru a2/rtl/top/bpe_record_line.sv b2/rtl/top/bpe_record_line.sv
  
    always_ff @(posedge clk) begin
 diff -ru a2/rtl/top/bpe_register_file.sv b2/rtl/top/bpe_register_file.sv
---- a2/rtl/top/bpe_register_file.sv	2026-12-25 13:24:50.153099581 +0000
-+++ b2/rtl/top/bpe_register_file.sv	2026-12-25 13:24:50.331077072 +0000
+--- a2/rtl/top/bpe_register_file.sv	2026-12-26 02:05:31.493549643 +0000
++++ b2/rtl/top/bpe_register_file.sv	2026-12-26 02:05:31.500906231 +0000
 @@ -38,6 +38,7 @@
    // events
    input  logic         batch_committed,
@@ -260,9 +260,9 @@ diff -ru a2/rtl/top/bpe_register_file.sv b2/rtl/top/bpe_register_file.sv
      endcase
    end
 diff -ru a2/rtl/top/bpe_top.sv b2/rtl/top/bpe_top.sv
---- a2/rtl/top/bpe_top.sv	2026-12-25 13:24:50.153302602 +0000
-+++ b2/rtl/top/bpe_top.sv	2026-12-25 13:24:50.163876660 +0000
-@@ -412,6 +412,7 @@
+--- a2/rtl/top/bpe_top.sv	2026-12-26 02:05:31.493647276 +0000
++++ b2/rtl/top/bpe_top.sv	2026-12-26 02:05:31.501075522 +0000
+@@ -416,6 +416,7 @@
    logic         item_valid;
    logic         item_end;
    logic         item_abort;
@@ -270,7 +270,7 @@ diff -ru a2/rtl/top/bpe_top.sv b2/rtl/top/bpe_top.sv
    logic [22:0]  item_hash;
    logic         line_empty;
  
-@@ -434,6 +435,7 @@
+@@ -438,6 +439,7 @@
      .item_valid       (item_valid),
      .item_end         (item_end),
      .item_abort       (item_abort),
@@ -278,7 +278,7 @@ diff -ru a2/rtl/top/bpe_top.sv b2/rtl/top/bpe_top.sv
      .item_hash        (item_hash),
      .rec_valid        (rec_valid),
      .rec_kind         (rec_kind),
-@@ -456,6 +458,7 @@
+@@ -460,6 +462,7 @@
    logic [15:0]  replay_batch_id;
    logic         batch_committed;
    logic         batch_aborted;
@@ -286,7 +286,7 @@ diff -ru a2/rtl/top/bpe_top.sv b2/rtl/top/bpe_top.sv
    logic         lookup_open;
    logic         recovery_stream_open;
    logic         control_valid;
-@@ -489,6 +492,7 @@
+@@ -496,6 +499,7 @@
      .replay_batch_id        (replay_batch_id),
      .batch_committed        (batch_committed),
      .batch_aborted          (batch_aborted),
@@ -294,7 +294,7 @@ diff -ru a2/rtl/top/bpe_top.sv b2/rtl/top/bpe_top.sv
      .accept_batches         (accept_batches),
      .lookup_open            (lookup_open),
      .recovery_stream_open   (recovery_stream_open),
-@@ -498,6 +502,7 @@
+@@ -506,6 +510,7 @@
      .item_valid             (item_valid),
      .item_end               (item_end),
      .item_abort             (item_abort),
@@ -302,7 +302,7 @@ diff -ru a2/rtl/top/bpe_top.sv b2/rtl/top/bpe_top.sv
      .item_hash              (item_hash),
      .item_room              (item_room),
      .command_valid          (command_valid),
-@@ -717,6 +722,7 @@
+@@ -730,6 +735,7 @@
      .bank_replacements      (stat_replacements),
      .batch_committed        (batch_committed),
      .batch_aborted          (batch_aborted),

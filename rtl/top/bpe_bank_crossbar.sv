@@ -1,5 +1,7 @@
-// Bank crossbar: per bank, a round-robin choice among the lookup port, the
-// batch controller and the scrub walker, gated by that bank's credit count.
+// Bank crossbar: per bank, a fixed-priority choice among the batch
+// controller, the lookup port and the scrub walker, gated by that bank's
+// credit count. The controller stands back while control_hold says that an
+// older lookup waits, and the walker goes last until it has waited its limit.
 // The chosen operation is registered twice on its way out (the second
 // register stands beside the bank's pins), and every bank output is
 // registered once on its way back.
@@ -23,6 +25,7 @@ module bpe_bank_crossbar (
   input  logic [8:0]        control_bucket,
   input  logic [11:0]       control_tag,
   input  logic [18:0]       control_offset,
+  input  logic              control_hold,
   output logic [3:0]        control_grant,
 
   // scrub walker, one bucket for the banks in scrub_mask
@@ -82,7 +85,8 @@ module bpe_bank_crossbar (
     logic       request_lookup;
     logic       request_control;
     logic       request_scrub;
-    logic [1:0] last_granted;
+    logic [2:0] scrub_waited;
+    logic       scrub_due;
     logic [2:0] grant;
     logic       granted;
     logic       select_valid;
@@ -113,31 +117,26 @@ module bpe_bank_crossbar (
       end
     end
 
-    // round-robin choice
+    // choice of operation
     assign request_lookup  = lookup_valid && lookup_bank == 2'(bank);
-    assign request_control = control_valid && control_mask[bank];
+    assign request_control = control_valid && control_mask[bank] && !control_hold;
     assign request_scrub   = scrub_valid && scrub_mask[bank];
+    assign scrub_due       = scrub_waited == 3'd7;
 
+    // A scrub that has waited seven cycles goes first, so a bank with credits
+    // takes the walker's bucket within eight cycles and a walk of 512 buckets
+    // ends within 4,096 cycles, whatever the lookups and the controller ask.
+    // The write offset needs at least 8,192 cycles to cross a zone of 32,768
+    // words at four words a cycle, so the walk ends before the offset reaches
+    // the zone being scrubbed. The walker takes at most one slot in eight from
+    // the controller, whose busiest mix (one-put batches) needs two in three.
     always_comb begin
       grant = 3'b000;
       if (credits != '0) begin
-        unique case (last_granted)
-          2'd0: begin
-            if (request_control) grant = 3'b010;
-            else if (request_scrub) grant = 3'b100;
-            else if (request_lookup) grant = 3'b001;
-          end
-          2'd1: begin
-            if (request_scrub) grant = 3'b100;
-            else if (request_lookup) grant = 3'b001;
-            else if (request_control) grant = 3'b010;
-          end
-          default: begin
-            if (request_lookup) grant = 3'b001;
-            else if (request_control) grant = 3'b010;
-            else if (request_scrub) grant = 3'b100;
-          end
-        endcase
+        if (request_scrub && scrub_due) grant = 3'b100;
+        else if (request_control) grant = 3'b010;
+        else if (request_lookup) grant = 3'b001;
+        else if (request_scrub) grant = 3'b100;
       end
     end
 
@@ -156,13 +155,15 @@ module bpe_bank_crossbar (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        last_granted <= 2'd2;
+        scrub_waited <= '0;
         credits      <= '0;
         select_valid <= 1'b0;
         stage_valid  <= 1'b0;
       end else begin
-        if (granted) begin
-          last_granted <= grant[0] ? 2'd0 : (grant[1] ? 2'd1 : 2'd2);
+        if (!request_scrub || grant[2]) begin
+          scrub_waited <= '0;
+        end else if (!scrub_due) begin
+          scrub_waited <= scrub_waited + 3'd1;
         end
         credits      <= credits - CREDIT_W'(granted) + CREDIT_W'(credit_q);
         select_valid <= granted;

@@ -28,6 +28,7 @@ module bpe_batch_control (
   output logic         accept_batches,
   output logic         lookup_open,
   output logic         recovery_stream_open,
+  input  logic         pins_closed,
   input  logic         parser_idle,
   input  logic         line_empty,
   input  logic         lookups_idle,
@@ -61,13 +62,18 @@ module bpe_batch_control (
   output logic [8:0]   control_bucket,
   output logic [11:0]  control_tag,
   output logic [18:0]  control_offset,
+  output logic         control_hold,
   input  logic [3:0]   control_grant,
   output logic         scrub_valid,
   output logic [3:0]   scrub_mask,
   output logic [8:0]   scrub_bucket,
   output logic [3:0]   scrub_zone,
   input  logic [3:0]   scrub_grant,
-  input  logic         banks_idle
+  input  logic         banks_idle,
+
+  // oldest lookup not yet granted
+  input  logic         lookup_valid,
+  input  logic [5:0]   lookup_headers
 );
 
   import bpe_pkg::*;
@@ -76,6 +82,7 @@ module bpe_batch_control (
     P_CLOSED,
     P_OPENING,
     P_OPEN,
+    P_CLOSING,
     P_DRAIN,
     P_CLEAR,
     P_FENCE,
@@ -249,6 +256,35 @@ module bpe_batch_control (
 
   assign batch_end_sent = control_valid && control_free && !replaying;
 
+  // Lookup order against batches. Host batch n + 1 is held while the oldest
+  // lookup still waiting was taken before the host port had taken n batch
+  // headers. Both counts start at reset and count every host batch once, at
+  // most 30 batches lie between the pins and this register, and the lookup
+  // port is in order, so every lookup taken before a batch header is granted
+  // ahead of the batch's operations in its bank and sees none of them.
+  logic       host_end_sent;
+  logic [5:0] batches_ended;
+  logic       oldest_before_this;
+  logic       oldest_before_next;
+
+  assign host_end_sent      = batch_end_sent && (control_code == OP_COMMIT || control_code == OP_ROLLBACK);
+  assign oldest_before_this = lookup_headers == batches_ended;
+  assign oldest_before_next = lookup_headers == batches_ended + 6'd1;
+
+  // The hold is formed from the lookups of the cycle before, so it may last
+  // a cycle longer than needed. A lookup that has only just arrived can match
+  // only a batch whose header the pins took in the same cycle or later, and
+  // that batch's operations are still many cycles away.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batches_ended <= '0;
+      control_hold  <= 1'b0;
+    end else begin
+      batches_ended <= batches_ended + 6'(host_end_sent);
+      control_hold  <= lookup_valid && (host_end_sent ? oldest_before_next : oldest_before_this);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_committed <= 1'b0;
@@ -329,6 +365,12 @@ module bpe_batch_control (
         end
         P_OPEN: begin
           if (start_recovery_request) begin
+            phase <= P_CLOSING;
+          end
+        end
+        // the batch open on the host stream ends first
+        P_CLOSING: begin
+          if (pins_closed) begin
             phase <= P_DRAIN;
           end
         end
@@ -373,14 +415,14 @@ module bpe_batch_control (
     unique case (phase)
       P_OPEN:                               engine_state = 2'd2;
       P_CLOSED:                             engine_state = banks_idle ? 2'd0 : 2'd1;
-      P_DRAIN, P_CLEAR, P_FENCE:            engine_state = 2'd1;
+      P_CLOSING, P_DRAIN, P_CLEAR, P_FENCE: engine_state = 2'd1;
       P_START, P_REPLAY:                    engine_state = 2'd3;
       default:                              engine_state = 2'd0;
     endcase
   end
 
   assign accept_batches       = phase == P_OPEN;
-  assign lookup_open          = phase == P_OPEN;
+  assign lookup_open          = phase == P_OPEN || phase == P_CLOSING;
   assign recovery_stream_open = phase == P_START || phase == P_REPLAY;
   assign recovery_started     = start_recovery_request && ((phase == P_CLOSED && banks_idle) || phase == P_OPEN);
   assign replay_commit        = replaying && rrec_valid && rrec_kind == RREC_COMMIT;

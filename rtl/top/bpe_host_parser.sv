@@ -5,7 +5,8 @@
 // batch) and, for key beats, one beat for the hasher. A batch header gives no
 // record beat, so the previous batch's END goes out in its cycle. A put that
 // tlast cuts short is padded with zero beats to its declared length while the
-// queue waits.
+// queue waits. The batch boundary is also followed at the pins, ahead of the
+// queue, to close the port between batches and to count batch headers.
 module bpe_host_parser (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,9 +19,11 @@ module bpe_host_parser (
   input  logic         host_tlast,
   input  logic         host_tuser,
 
-  // batch controller
+  // batch controller and lookup port
   input  logic         accept_batches,
-  output logic         at_boundary,
+  output logic         pins_closed,
+  output logic         parser_idle,
+  output logic [5:0]   headers_taken,
 
   // first stage of the delay line
   input  logic         line_ready,
@@ -68,6 +71,24 @@ module bpe_host_parser (
   end
 
   assign port_beat = pin_valid && ready_during_capture;
+
+  // batch boundary at the pins
+  logic batch_open;
+  logic open_after_beat;
+
+  assign open_after_beat = port_beat ? !pin_beat[128] : batch_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_open    <= 1'b0;
+      headers_taken <= '0;
+    end else begin
+      batch_open <= open_after_beat;
+      if (port_beat && !batch_open) begin
+        headers_taken <= headers_taken + 6'd1;
+      end
+    end
+  end
 
   // input queue
   logic         consume;
@@ -196,7 +217,7 @@ module bpe_host_parser (
             emit_data[24:0]  = {batch_abort, 1'b0, records, batch_id};
             end_pending_next = 1'b0;
           end
-          if (have_beat && accept_batches) begin
+          if (have_beat) begin
             consume          = 1'b1;
             batch_id_next    = head_data[15:0];
             records_next     = 7'd0;
@@ -330,7 +351,7 @@ module bpe_host_parser (
     batch_id <= batch_id_next;
   end
 
-  assign at_boundary = state == S_BATCH && !end_pending;
+  assign parser_idle = state == S_BATCH && !end_pending && !have_beat && !port_beat;
 
   // first delay line stage
   logic data_gated_clk;
@@ -369,16 +390,21 @@ module bpe_host_parser (
   end
 
   // Ready counts the beat that may be on the wire now as already queued,
-  // because the port registers give a two-cycle ready loop. The port stays
-  // open until a batch that has begun is complete, even when new batches are
-  // not taken.
+  // because the port registers give a two-cycle ready loop. Once batches are
+  // no longer accepted, ready is raised only every other cycle and only while
+  // a batch is open at the pins, so the beat after its tlast is never taken.
+  logic room;
+
+  assign room = ({1'b0, queue_count} + {3'b0, port_beat} + {3'b0, host_tready}) <= 4'd3;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_tready <= 1'b0;
     end else begin
-      host_tready <= (accept_batches || !at_boundary)
-                     && ({1'b0, queue_count} + {3'b0, port_beat} + {3'b0, host_tready}) <= 4'd3;
+      host_tready <= room && (accept_batches || (open_after_beat && !host_tready));
     end
   end
+
+  assign pins_closed = !host_tready && !open_after_beat;
 
 endmodule

@@ -1,14 +1,16 @@
 // Lookup port of the read path with its reorder buffer.
-// Each accepted request gets the next of 16 buffer entries as its id and is
-// routed to its bank. Results come back per bank, are judged pending against
-// the durable position, and leave in request order. A result that is next in
-// order goes straight to the port register, which gives the 10-cycle idle
-// latency; later ones wait in their entry.
+// Each accepted request gets the next of 16 buffer entries as its id and the
+// count of batch headers that the host port had taken before it, and goes to
+// its bank in request order. Results come back per bank, are judged pending
+// against the durable position, and leave in request order. A result that is
+// next in order goes straight to the port register, which gives the 10-cycle
+// idle latency; later ones wait in their entry.
 module bpe_lookup_port (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              port_open,
+  input  logic [5:0]        headers_taken,
 
   // read path
   input  logic              lkup_req_valid,
@@ -26,6 +28,7 @@ module bpe_lookup_port (
   output logic [8:0]        lookup_bucket,
   output logic [11:0]       lookup_tag,
   output logic [4:0]        lookup_id,
+  output logic [5:0]        lookup_headers,
   input  logic              lookup_grant,
 
   // results, one register per bank
@@ -70,28 +73,29 @@ module bpe_lookup_port (
   assign request_beat = request_valid_q && ready_during_capture;
 
   // request queue, bypassed when empty
-  logic [26:0] queue_in;
-  logic [26:0] queue_head;
+  logic [32:0] queue_in;
+  logic [32:0] queue_head;
   logic        queue_not_empty;
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
-  logic [26:0] pending_request;
+  logic [32:0] pending_request;
 
-  assign queue_in = {allocate_pointer, request_hash_q};
+  assign queue_in = {headers_taken, allocate_pointer, request_hash_q};
   assign pending_request = queue_not_empty ? queue_head : queue_in;
 
-  assign lookup_valid  = queue_not_empty || request_beat;
-  assign lookup_bank   = pending_request[1:0];
-  assign lookup_bucket = pending_request[10:2];
-  assign lookup_tag    = pending_request[22:11];
-  assign lookup_id     = {1'b0, pending_request[26:23]};
+  assign lookup_valid   = queue_not_empty || request_beat;
+  assign lookup_bank    = pending_request[1:0];
+  assign lookup_bucket  = pending_request[10:2];
+  assign lookup_tag     = pending_request[22:11];
+  assign lookup_id      = {1'b0, pending_request[26:23]};
+  assign lookup_headers = pending_request[32:27];
 
   assign queue_pop  = lookup_grant && queue_not_empty;
   assign queue_push = request_beat && !(lookup_grant && !queue_not_empty);
 
   bpe_stream_fifo #(
-    .WIDTH (27),
+    .WIDTH (33),
     .DEPTH (4)
   ) u_request_queue (
     .clk       (clk),

@@ -356,7 +356,9 @@ module bpe_top (
 
   // host stream, hasher and delay line
   logic         accept_batches;
+  logic         pins_closed;
   logic         parser_idle;
+  logic [5:0]   headers_taken;
   logic         first_ready;
   logic         beat_valid;
   logic [1:0]   beat_kind;
@@ -379,7 +381,9 @@ module bpe_top (
     .host_tlast     (host_tlast),
     .host_tuser     (host_tuser),
     .accept_batches (accept_batches),
-    .at_boundary    (parser_idle),
+    .pins_closed    (pins_closed),
+    .parser_idle    (parser_idle),
+    .headers_taken  (headers_taken),
     .line_ready     (first_ready),
     .beat_valid     (beat_valid),
     .beat_kind      (beat_kind),
@@ -464,6 +468,7 @@ module bpe_top (
   logic [8:0]   control_bucket;
   logic [11:0]  control_tag;
   logic [18:0]  control_offset;
+  logic         control_hold;
   logic [3:0]   control_grant;
   logic         scrub_valid;
   logic [3:0]   scrub_mask;
@@ -472,6 +477,8 @@ module bpe_top (
   logic [3:0]   scrub_grant;
   logic         banks_idle;
   logic         lookups_idle;
+  logic         lookup_valid;
+  logic [5:0]   lookup_headers;
 
   bpe_batch_control u_batch_control (
     .clk                    (clk),
@@ -492,6 +499,7 @@ module bpe_top (
     .accept_batches         (accept_batches),
     .lookup_open            (lookup_open),
     .recovery_stream_open   (recovery_stream_open),
+    .pins_closed            (pins_closed),
     .parser_idle            (parser_idle),
     .line_empty             (line_empty),
     .lookups_idle           (lookups_idle),
@@ -517,17 +525,19 @@ module bpe_top (
     .control_bucket         (control_bucket),
     .control_tag            (control_tag),
     .control_offset         (control_offset),
+    .control_hold           (control_hold),
     .control_grant          (control_grant),
     .scrub_valid            (scrub_valid),
     .scrub_mask             (scrub_mask),
     .scrub_bucket           (scrub_bucket),
     .scrub_zone             (scrub_zone),
     .scrub_grant            (scrub_grant),
-    .banks_idle             (banks_idle)
+    .banks_idle             (banks_idle),
+    .lookup_valid           (lookup_valid),
+    .lookup_headers         (lookup_headers)
   );
 
   // lookups and crossbar
-  logic              lookup_valid;
   logic [1:0]        lookup_bank;
   logic [8:0]        lookup_bucket;
   logic [11:0]       lookup_tag;
@@ -545,6 +555,7 @@ module bpe_top (
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .port_open        (lookup_open),
+    .headers_taken    (headers_taken),
     .lkup_req_valid   (lkup_req_valid),
     .lkup_req_ready   (lkup_req_ready),
     .lkup_req_hash    (lkup_req_hash[22:0]),
@@ -558,6 +569,7 @@ module bpe_top (
     .lookup_bucket    (lookup_bucket),
     .lookup_tag       (lookup_tag),
     .lookup_id        (lookup_id),
+    .lookup_headers   (lookup_headers),
     .lookup_grant     (lookup_grant),
     .return_valid     (return_valid),
     .return_id        (return_id),
@@ -588,6 +600,7 @@ module bpe_top (
     .control_bucket  (control_bucket),
     .control_tag     (control_tag),
     .control_offset  (control_offset),
+    .control_hold    (control_hold),
     .control_grant   (control_grant),
     .scrub_valid     (scrub_valid),
     .scrub_mask      (scrub_mask),
