@@ -142,7 +142,11 @@ class Bank:
         # oldest by age modulo 2^19, lowest slot on a tie
         ages = [(offset - slot.offset) & OFFSET_MASK for slot in slots]
         victim = ages.index(max(ages))
-        self.replaced = slots[victim].offset
+
+        # newest replaced offset in log order, kept through a ROLLBACK
+        replaced = slots[victim].offset
+        if self.replaced is None or (offset - replaced) & OFFSET_MASK < (offset - self.replaced) & OFFSET_MASK:
+            self.replaced = replaced
         self.replacements = min(self.replacements + 1, 0xFFFF)
         self._write_slot(bucket, victim, Entry(tag, offset))
 
@@ -373,7 +377,11 @@ class Engine:
     # recovery
 
     def recover(self, units):
-        """Replay a list of 4096-byte units; anything else ends the log."""
+        """Replay a list of units as read on the recovery stream.
+
+        A unit is 256 beats, or fewer when rcv_tlast cut it short. The first
+        unit whose header fails its checks ends the log.
+        """
         for bank in self.banks:
             bank.clear()
         self.state = "RECOVERING"
@@ -384,14 +392,16 @@ class Engine:
 
         good = []
         for data in units:
-            if len(data) != UNIT_WORDS * 4:
-                break
+            assert data and len(data) % 16 == 0 and len(data) <= UNIT_WORDS * 4, "whole beats only"
             sequence, header = struct.unpack_from("<II", data)
+            first_record = header & 0xFFFF
             if header >> 16 != UNIT_MAGIC:
+                break
+            if not (2 <= first_record < UNIT_WORDS or first_record == NO_RECORD):
                 break
             if good and sequence != (good[-1].sequence + 1) & 0xFFFFFFFF:
                 break
-            good.append(LogUnit(sequence, header & 0xFFFF, struct.unpack("<1024I", data)))
+            good.append(LogUnit(sequence, first_record, struct.unpack("<%dI" % (len(data) // 4), data)))
         report.units_read = len(good)
 
         def hand(kind, *args):
@@ -451,7 +461,7 @@ class Engine:
                 if records and not discard:
                     hand("ROLLBACK")
                 records, crc = 0, 0
-            except Damaged:
+            except (Damaged, Cut):
                 if not discard:
                     hand("ROLLBACK")
                 discard = True
@@ -497,6 +507,10 @@ class Damaged(Exception):
     pass
 
 
+class Cut(Exception):
+    pass
+
+
 class LogReader:
     """Walks the records of the good units in log order."""
 
@@ -507,6 +521,9 @@ class LogReader:
         self.in_record = False
         self.resync()
 
+    def _exhausted(self):
+        return self.index < 0 or self.position >= len(self.units[self.index].words)
+
     def offset(self):
         sequence = self.units[self.index].sequence
         if self.position == UNIT_WORDS:
@@ -514,6 +531,11 @@ class LogReader:
         return (sequence & 0x1FF) << 10 | self.position
 
     def _cross(self):
+        # a cut unit is left as a bad record is, whatever the parser was doing
+        if self.index >= 0 and self.position == len(self.units[self.index].words) < UNIT_WORDS:
+            self.in_record = False
+            raise Cut
+
         self.index += 1
         self.position = 2
         if self.index >= len(self.units):
@@ -525,14 +547,14 @@ class LogReader:
 
     def start_record(self):
         self.in_record = False
-        if self.position == UNIT_WORDS:
+        if self._exhausted():
             self._cross()
         offset = self.offset()
         self.in_record = True
         return offset, self.word()
 
     def word(self):
-        if self.position == UNIT_WORDS:
+        if self._exhausted():
             self._cross()
         value = self.units[self.index].words[self.position]
         self.position += 1
@@ -540,7 +562,7 @@ class LogReader:
 
     def next_unit(self):
         self.in_record = False
-        self.position = UNIT_WORDS
+        self.position = len(self.units[self.index].words)
 
     def resync(self):
         self.in_record = False

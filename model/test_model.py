@@ -6,8 +6,8 @@ import struct
 
 import pytest
 
-from bpe_model import (ABORT, COMMIT, Bank, Beat, Engine, RESTART, at_or_after, crc32c,
-                       encode_batch, offset_after, split_hash, zone)
+from bpe_model import (ABORT, COMMIT, PUT, UNIT_MAGIC, Bank, Beat, Engine, RESTART, at_or_after,
+                       bytes_of, crc32c, encode_batch, offset_after, split_hash, words_of, zone)
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "model_batches.json"
 
@@ -204,6 +204,7 @@ def test_replacement_takes_oldest_and_is_remembered():
     assert bank.lookup(7, 9) == 500
     bank.rollback()
     assert bank.lookup(7, 1) == 50 and bank.lookup(7, 9) is None
+    assert bank.replaced == 50
 
 
 def test_replacement_age_wraps():
@@ -214,6 +215,26 @@ def test_replacement_age_wraps():
     bank.commit()
     bank.update(3, 8, 0x00050)
     assert bank.replaced == 0x7FFF0
+
+
+def test_newest_replaced_offset_is_newest_in_log_order():
+    bank = Bank(stash_entries=1)
+    for tag, offset in enumerate([0x7FF00, 0x7FF10, 0x7FF20, 0x7FF30, 0x7FF40]):
+        bank.update(9, tag, offset)
+    for tag, offset in enumerate([0x00100, 0x00110, 0x00120, 0x00130]):
+        bank.update(4, tag, offset)
+    bank.commit()
+
+    # bucket 4 gives up 0x00100, then bucket 9 gives up the older 0x7FF00
+    bank.update(4, 7, 0x00200)
+    bank.update(9, 7, 0x00210)
+    assert bank.replaced == 0x00100
+
+    # an older victim across the wrap leaves it, a newer one takes it
+    bank.update(9, 8, 0x00220)
+    assert bank.replaced == 0x00100
+    bank.update(4, 8, 0x00230)
+    assert bank.replaced == 0x00110
 
 
 def test_scrub_drops_zone_and_rollback_honours_every_zone_of_the_batch():
@@ -237,6 +258,40 @@ def test_scrub_drops_zone_and_rollback_honours_every_zone_of_the_batch():
 def test_split_and_zone():
     assert split_hash(0x8E120919) == (1, 70, 0x241)
     assert zone(0x7FFFF) == 15
+
+
+def keys_in(bank, bucket, count, prefix):
+    keys, tags, number = [], set(), 0
+    while len(keys) < count:
+        key = prefix + b"-%d" % number
+        number += 1
+        key_bank, key_bucket, tag = split_hash(crc32c(key))
+        if (key_bank, key_bucket) == (bank, bucket) and tag not in tags:
+            keys.append(key)
+            tags.add(tag)
+    return keys
+
+
+def test_miss_pending_while_newest_replaced_record_is_not_sent():
+    engine = fresh(stash_entries=1)
+    bank, bucket_b, _ = split_hash(crc32c(b"b-0"))
+    bucket_c = (bucket_b + 1) % 512
+    b_keys = keys_in(bank, bucket_b, 6, b"b")
+    c_keys = keys_in(bank, bucket_c, 5, b"c")
+
+    # bucket B and the stash fill, and all of it reaches flash
+    engine.host_batch(encode_batch(1, [(key, b"old") for key in b_keys[:5]]))
+    flushed_units(engine)
+
+    # C5 replaces C1 of this batch, then B's sixth key replaces a durable entry
+    assert engine.host_batch(encode_batch(2, [(key, b"new") for key in c_keys + b_keys[5:]])) == "COMMIT"
+    assert engine.banks[bank].replacements == 2
+    result = engine.lookup(crc32c(c_keys[0]))
+    assert (result.hit, result.pending) == (False, True)
+
+    # once the unit is sent the miss is durable
+    flushed_units(engine)
+    assert engine.lookup(crc32c(c_keys[0])).pending is False
 
 
 # recovery
@@ -350,3 +405,115 @@ def test_recovery_stops_at_bad_sequence():
     assert len(units) >= 3
     report = Engine().recover(units[:1] + units[2:])
     assert report.units_read == 1
+
+
+def test_recovery_stops_at_bad_first_record_position():
+    engine = fresh(0)
+    run_batches(engine, 1, 30)
+    units = flushed_units(engine)
+    bad = bytearray(units[1])
+    bad[4:6] = (1).to_bytes(2, "little")
+    report = Engine().recover(units[:1] + [bytes(bad)] + units[2:])
+    assert report.units_read == 1
+
+
+def cut(unit, beat):
+    return unit[:16 * (beat + 1)]
+
+
+ERASED = bytes(4096)
+
+
+@pytest.mark.parametrize("beat", [0, 1, "after last commit", 254])
+def test_second_recovery_passes_a_cut_unit(beat):
+    engine = fresh(0)
+    run_batches(engine, 1, 30)
+    last_word = engine.word
+    units = flushed_units(engine)
+    if beat == "after last commit":
+        beat = last_word // 4
+    log = units[:-1] + [cut(units[-1], beat)]
+    last_sequence = unit_words(units[-1])[0]
+
+    first = Engine()
+    report = first.recover(log + [ERASED])
+    assert report.units_read == len(units) and report.ended_bad
+    assert first.unit[0] == last_sequence + 1
+    old_keys = all_keys(1, 30)
+    after_first = index_snapshot(first, old_keys)
+
+    # more batches, then the same cut on the second read
+    run_batches(first, 31, 20, key_prefix=b"later")
+    second = Engine()
+    second.recover(log + flushed_units(first) + [ERASED])
+    assert second.last_commit == 50
+    assert all(second.lookup(crc32c(key)).hit for key in all_keys(31, 20, b"later"))
+    assert index_snapshot(second, old_keys) == after_first
+
+
+def test_commit_ending_in_cut_beat_stands():
+    engine = fresh(5)
+    engine.host_batch(encode_batch(1, [(b"k" * 64, bytes(2048))]))
+    engine.host_batch(encode_batch(2, [(b"four", bytes(1944))]))
+    assert engine.sequence == 6 and engine.word == 3
+    engine.host_batch(encode_batch(3, [(b"after", b"x" * 40)]))
+    units = flushed_units(engine)
+    assert (unit_words(units[1])[2] >> 24) & 0xF == COMMIT
+
+    # word 0 of batch 2's COMMIT is word 1023 of unit 5, word 1 is in beat 0 of unit 6
+    rebuilt = Engine()
+    report = rebuilt.recover([units[0], cut(units[1], 0), ERASED])
+    assert rebuilt.last_commit == 2 and report.batches_committed == 2
+    assert rebuilt.lookup(crc32c(b"four")).hit
+    assert not rebuilt.lookup(crc32c(b"after")).hit
+    assert rebuilt.durable == (6 << 10) | 3
+    assert rebuilt.unit[0] == 7
+
+
+def test_commit_ending_in_cut_beat_mid_unit_stands():
+    engine = fresh(0)
+    for batch_id in range(1, 15):
+        run_batches(engine, batch_id, 1)
+    assert engine.sequence == 1
+    commit_end = engine.word
+    run_batches(engine, 15, 2)
+    units = flushed_units(engine)
+    assert len(units) == 2
+
+    rebuilt = Engine()
+    rebuilt.recover([units[0], cut(units[1], (commit_end - 1) // 4), ERASED])
+    assert rebuilt.last_commit == 14
+    assert all(rebuilt.lookup(crc32c(b"key-%d-0" % batch_id)).hit for batch_id in range(1, 15))
+    assert not rebuilt.lookup(crc32c(b"key-15-0")).hit
+
+
+def put_record(key, value):
+    return [crc32c(key), len(key) | len(value) << 8 | PUT << 24] + words_of(key) + words_of(value)
+
+
+def log_unit(sequence, first_record, records):
+    words = [sequence, first_record | UNIT_MAGIC << 16] + records
+    return bytes_of(words + [0] * (1024 - len(words)))
+
+
+@pytest.mark.parametrize("covers_first", [True, False])
+def test_pad_inside_open_batch_keeps_batch_crc(covers_first):
+    first_put = put_record(b"zero", b"v0")
+    put_one, put_two = put_record(b"K1", b"one"), put_record(b"K2", b"two")
+    commit_one = [crc32c(bytes_of(first_put)), 1 | 1 << 16 | COMMIT << 24]
+
+    # PUT K1 then a PAD in unit 3, PUT K2 and its COMMIT in unit 4
+    crc = crc32c(bytes_of(put_one)) if covers_first else 0
+    crc = crc32c(bytes_of(put_two), crc)
+    commit_two = [crc, 2 | (2 if covers_first else 1) << 16 | COMMIT << 24]
+    units = [log_unit(3, 2, first_put + commit_one + put_one), log_unit(4, 2, put_two + commit_two), ERASED]
+
+    rebuilt = Engine()
+    report = rebuilt.recover(units)
+    assert rebuilt.lookup(crc32c(b"zero")).hit
+    if covers_first:
+        assert report.batches_committed == 2 and not report.ended_bad
+        assert rebuilt.lookup(crc32c(b"K1")).hit and rebuilt.lookup(crc32c(b"K2")).hit
+    else:
+        assert report.batches_committed == 1 and report.ended_bad
+        assert not rebuilt.lookup(crc32c(b"K1")).hit and not rebuilt.lookup(crc32c(b"K2")).hit

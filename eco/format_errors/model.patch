@@ -1,6 +1,6 @@
 diff -ru a/model/bpe_model.py b/model/bpe_model.py
---- a/model/bpe_model.py	2026-12-25 11:54:55.579888083 +0000
-+++ b/model/bpe_model.py	2026-12-25 11:54:55.583788447 +0000
+--- a/model/bpe_model.py	2026-12-26 01:56:04.742096373 +0000
++++ b/model/bpe_model.py	2026-12-26 01:56:04.752747489 +0000
 @@ -13,6 +13,9 @@
  
  PAD, PUT, COMMIT, ABORT, RESTART = 0, 1, 2, 3, 4
@@ -11,7 +11,7 @@ diff -ru a/model/bpe_model.py b/model/bpe_model.py
  
  def _crc_table():
      table = []
-@@ -211,8 +214,15 @@
+@@ -215,8 +218,15 @@
          self.last_zone = None
          self.batches_committed = 0
          self.batches_aborted = 0
@@ -27,7 +27,7 @@ diff -ru a/model/bpe_model.py b/model/bpe_model.py
      # log position and unit buffers
  
      @property
-@@ -324,14 +334,14 @@
+@@ -328,14 +338,14 @@
          header = struct.unpack_from("<I", last.data)[0]
          batch_id, count = header & 0xFFFF, (header >> 16) & 0x7F
          records, crc = 0, 0
@@ -45,7 +45,7 @@ diff -ru a/model/bpe_model.py b/model/bpe_model.py
                  break
  
              # a cut-short put is completed with zero bytes
-@@ -349,22 +359,25 @@
+@@ -353,22 +363,25 @@
              crc = crc32c(self._put_record(crc32c(key), klen, vlen, key, value), crc)
              records += 1
              if last.last:
@@ -76,20 +76,21 @@ diff -ru a/model/bpe_model.py b/model/bpe_model.py
              self.batches_committed += 1
              self.last_commit = batch_id
 diff -ru a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 11:54:55.580649150 +0000
-+++ b/model/test_model.py	2026-12-25 11:54:55.584379235 +0000
-@@ -6,8 +6,8 @@
+--- a/model/test_model.py	2026-12-26 01:56:10.325350530 +0000
++++ b/model/test_model.py	2026-12-26 01:56:10.467469761 +0000
+@@ -6,8 +6,9 @@
  
  import pytest
  
--from bpe_model import (ABORT, COMMIT, Bank, Beat, Engine, RESTART, at_or_after, crc32c,
--                       encode_batch, offset_after, split_hash, zone)
-+from bpe_model import (ABORT, BATCHES_ABORTED, BATCHES_COMMITTED, COMMIT, FORMAT_ERRORS, Bank, Beat, Engine,
-+                       RESTART, at_or_after, crc32c, encode_batch, offset_after, split_hash, zone)
+-from bpe_model import (ABORT, COMMIT, PUT, UNIT_MAGIC, Bank, Beat, Engine, RESTART, at_or_after,
+-                       bytes_of, crc32c, encode_batch, offset_after, split_hash, words_of, zone)
++from bpe_model import (ABORT, BATCHES_ABORTED, BATCHES_COMMITTED, COMMIT, FORMAT_ERRORS, PUT, UNIT_MAGIC, Bank,
++                       Beat, Engine, RESTART, at_or_after, bytes_of, crc32c, encode_batch, offset_after,
++                       split_hash, words_of, zone)
  
  CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "model_batches.json"
  
-@@ -156,6 +156,8 @@
+@@ -156,6 +157,8 @@
      elif patch == "early":
          beats[3].last = True
      assert engine.host_batch(beats) == "ABORT", name
@@ -98,7 +99,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
      word0, word1 = last_record(engine)
      assert (word1 >> 24) & 0xF == ABORT
      assert (word1 >> 16) & 0xFF == records
-@@ -171,6 +173,7 @@
+@@ -171,6 +174,7 @@
      beats = beats[:4]
      beats[-1].last = True
      assert engine.host_batch(beats) == "ABORT"
@@ -106,7 +107,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
      assert engine.write_offset & 0x3FF == 2 + 2 + 1 + 25 + 2
  
      # one value beat arrived, the other 84 bytes are zero in the log
-@@ -179,6 +182,26 @@
+@@ -179,6 +183,26 @@
      assert last_record(engine)[0] == crc32c(record)
  
  

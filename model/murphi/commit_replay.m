@@ -1,7 +1,8 @@
 -- Commit, abort and replay between the batch controller, one bank's input
 -- queue and undo log, the packer's log and the recovery parser. Records stand
 -- for log units: a crash keeps the records already sent and may damage one
--- COMMIT record. Two crashes give a recovery and a second recovery.
+-- COMMIT record or cut one unit short with rcv_tlast, and either damage is met
+-- again on every later read. Two crashes give a recovery and a second recovery.
 
 const
   KEYS: 2;
@@ -25,6 +26,7 @@ type
     key: key_t;
     crc_good: boolean;
     restart_end: length_t;
+    cut: boolean;
     -- the batch's puts on a COMMIT, read only by the checks
     writes: array [1..KEYS] of slot_t;
   end;
@@ -93,6 +95,7 @@ begin
   undefine log[log_length].crc_good;
   undefine log[log_length].restart_end;
   undefine log[log_length].writes;
+  log[log_length].cut := false;
   if kind = RECORD_PUT then log[log_length].key := key; endif;
   if kind = RECORD_COMMIT then log[log_length].crc_good := crc_good; endif;
   if kind = RECORD_RESTART then log[log_length].restart_end := restart_end; endif;
@@ -121,7 +124,11 @@ begin
   open := false;
   valid_end := 0;
   for position: position_t do
-    if position < log_length then
+    if position < log_length & log[position].cut then
+      if !in_discard & open then result := before; endif;
+      in_discard := true;
+      open := false;
+    elsif position < log_length then
       switch log[position].kind
       case RECORD_PUT:
         if !in_discard then
@@ -280,16 +287,22 @@ begin
 end;
 
 -- power loss: the sent records survive, one RECORD_COMMIT may come back damaged
+-- or one record's unit may come back cut short
 
-ruleset damage_at: length_t do
+ruleset damage_at: length_t; cut: boolean do
   rule "power loss"
     crashes < MAX_CRASHES & mode = LIVE & sent < LOG_LENGTH
-    & (damage_at = 0 | (damage_at <= sent & log[damage_at - 1].kind = RECORD_COMMIT))
+    & (damage_at = 0 -> !cut)
+    & (damage_at = 0 | (damage_at <= sent & (cut | log[damage_at - 1].kind = RECORD_COMMIT)))
   ==>
   begin
     crashes := crashes + 1;
     new_damage := damage_at > 0;
-    if damage_at > 0 then log[damage_at - 1].crc_good := false; endif;
+    if damage_at > 0 & cut then
+      log[damage_at - 1].cut := true;
+    elsif damage_at > 0 then
+      log[damage_at - 1].crc_good := false;
+    endif;
     for position: position_t do
       if position >= sent then undefine log[position]; endif;
     endfor;
@@ -320,37 +333,44 @@ rule "replay a record"
   mode = RECOVERING & read_position < log_length & queue_count < QUEUE_DEPTH
 ==>
 begin
-  switch log[read_position].kind
-  case RECORD_PUT:
-    if !discard then
-      assert open_records < MAX_PUTS "batch longer than the host can write";
-      send(UPDATE, log[read_position].key, read_position);
-      open_records := open_records + 1;
-    endif;
-  case RECORD_COMMIT:
-    if !discard then
-      if log[read_position].crc_good then
-        send(BANK_COMMIT, 1, 0);
-        last_valid_end := read_position + 1;
-      else
+  -- a cut acts as a bad record, and reading goes on at the next unit
+  if log[read_position].cut then
+    if !discard & open_records > 0 then send(BANK_ROLLBACK, 1, 0); endif;
+    discard := true;
+    open_records := 0;
+  else
+    switch log[read_position].kind
+    case RECORD_PUT:
+      if !discard then
+        assert open_records < MAX_PUTS "batch longer than the host can write";
+        send(UPDATE, log[read_position].key, read_position);
+        open_records := open_records + 1;
+      endif;
+    case RECORD_COMMIT:
+      if !discard then
+        if log[read_position].crc_good then
+          send(BANK_COMMIT, 1, 0);
+          last_valid_end := read_position + 1;
+        else
+          send(BANK_ROLLBACK, 1, 0);
+          discard := true;
+        endif;
+        open_records := 0;
+      endif;
+    case RECORD_ABORT:
+      if !discard then
         send(BANK_ROLLBACK, 1, 0);
-        discard := true;
+        open_records := 0;
+      endif;
+    case RECORD_RESTART:
+      if discard then
+        discard := log[read_position].restart_end != last_valid_end;
+      elsif open_records > 0 then
+        send(BANK_ROLLBACK, 1, 0);
       endif;
       open_records := 0;
-    endif;
-  case RECORD_ABORT:
-    if !discard then
-      send(BANK_ROLLBACK, 1, 0);
-      open_records := 0;
-    endif;
-  case RECORD_RESTART:
-    if discard then
-      discard := log[read_position].restart_end != last_valid_end;
-    elsif open_records > 0 then
-      send(BANK_ROLLBACK, 1, 0);
-    endif;
-    open_records := 0;
-  endswitch;
+    endswitch;
+  endif;
   read_position := read_position + 1;
 end;
 
