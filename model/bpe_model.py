@@ -436,7 +436,11 @@ class Engine:
                         continue
                     records += 1
                     if records > MAX_PUTS:
-                        raise Damaged
+                        # its lengths are known, so parsing goes on after it
+                        hand("ROLLBACK")
+                        discard = True
+                        records, crc = 0, 0
+                        continue
                     crc = crc32c(bytes_of([word0, word1] + body), crc)
                     hand("RECORD", word0, offset)
                 elif kind == RESTART:

@@ -517,3 +517,21 @@ def test_pad_inside_open_batch_keeps_batch_crc(covers_first):
     else:
         assert report.batches_committed == 1 and report.ended_bad
         assert not rebuilt.lookup(crc32c(b"K1")).hit and not rebuilt.lookup(crc32c(b"K2")).hit
+
+
+def test_parsing_goes_on_after_a_65th_put():
+    first_put = put_record(b"zero", b"v0")
+    commit_one = [crc32c(bytes_of(first_put)), 1 | 1 << 16 | COMMIT << 24]
+    too_many = [word for index in range(65) for word in put_record(b"x%02d" % index, b"")]
+
+    # the RESTART names the first batch's COMMIT, and lies right after the 65th PUT
+    after_commit = 3 << 10 | (2 + len(first_put) + len(commit_one))
+    restart = [0, RESTART << 24, 1 << 31 | after_commit]
+    last_put = put_record(b"K9", b"nine")
+    commit_three = [crc32c(bytes_of(last_put)), 3 | 1 << 16 | COMMIT << 24]
+    units = [log_unit(3, 2, first_put + commit_one + too_many + restart + last_put + commit_three), ERASED]
+
+    rebuilt = Engine()
+    report = rebuilt.recover(units)
+    assert report.batches_committed == 2
+    assert rebuilt.lookup(crc32c(b"K9")).hit and not rebuilt.lookup(crc32c(b"x00")).hit
