@@ -78,8 +78,9 @@ and data until that happens.
    * - ``host_tready``
      - out
      - 1
-     - low while the log is closed, during recovery, while a cut-short put
-       is padded, and for back-pressure
+     - low while the log is closed, from the end of the batch in progress
+       after START_RECOVERY until the recovery has ended (see `Recovery`_),
+       while a cut-short put is padded, and for back-pressure
    * - ``host_tdata``
      - in
      - 128
@@ -112,8 +113,9 @@ and data until that happens.
    * - ``lkup_req_ready``
      - out
      - 1
-     - low while the log is closed, during recovery, or when 16 lookups are
-       outstanding
+     - low while the log is closed, during recovery, when 16 lookups are
+       outstanding, and while an earlier lookup waits for a busy bank (see
+       `Flow control`_)
    * - ``lkup_req_hash``
      - in
      - 32
@@ -251,14 +253,21 @@ applies:
    (X - slot offset) mod 2^19, the largest age is the oldest, and the lowest
    slot wins a tie. Stash entries are never replaced.
 
-A replacement records the replaced offset as the bank's newest replaced
-offset, which lookups use (see `Lookup responses`_). A lookup looks in the
-bucket's slots first and then in the stash.
+Each bank keeps a newest replaced offset R, which lookups use (see `Lookup
+responses`_). R is the newest, in log order, of the offsets that the bank has
+replaced since its last clear. When an update with offset U replaces an entry
+with offset X, R becomes X if the bank has replaced nothing since the clear or
+if X is newer than R by age against U, that is when
+(U - X) mod 2^19 < (U - R) mod 2^19. Otherwise R stays. For example, with
+R = 0x01200, an update at U = 0x01400 that replaces X = 0x01000 leaves R as it
+is. A ROLLBACK leaves R as it is too, although it undoes the replacement.
+
+A lookup looks in the bucket's slots first and then in the stash.
 
 The index only covers the newest part of the log. While the write offset is in
 zone z, every entry whose offset lies in zone (z + 1) mod 16 is dropped (a
 scrub), so that a wrapped offset never points at a newer record. Scrubs are
-issued between other operations, and the cycle at which a given bucket is
+interleaved with other operations, and the cycle at which a given bucket is
 scrubbed is free. A lookup made while the write offset is in zone z may
 therefore find or miss an entry in zone z + 1, but once the write offset has
 reached zone z + 1 no such entry is left. Recovery runs the same scrubs.
@@ -314,7 +323,9 @@ record to the log.
        is discarded, and the ABORT record counts the records written before it
    * - ``host_tlast`` inside a put (cut short)
      - the record is completed in the log with zero words up to its declared
-       length while ``host_tready`` is low, then the batch is aborted
+       length, then the batch is aborted. Up to four beats of the next batch
+       can be taken before ``host_tready`` falls, and they are parsed after
+       the padding
    * - ``host_tlast`` at the end of a put before the last declared put
      - the batch is aborted, and its ABORT record counts the records written
    * - the declared puts end before ``host_tlast``
@@ -399,16 +410,23 @@ the batch's last PUT record directly.
 
 A PUT record's offset, which the index stores, is the offset of its word 0.
 
-A unit is sent when it is full, or when no record has been written for
-IDLE_TIMEOUT cycles and the last batch's COMMIT or ABORT record has been
-written. In the second case a PAD record fills the rest of the unit, and the
-next record starts at word 2 of the next unit. Measured at the host port, the
-flush begins between IDLE_TIMEOUT and IDLE_TIMEOUT + 64 cycles after the last
-host beat. A unit in which no record word has been written after the header is
-never sent by the flush. When the flush finds only word 1023 free, that word is
-written as zero. A reader tells it from the start of a record because the next
-unit's first record position is then 2, which a record that continued there
-could not give. Units are sent in sequence order, and ``flash_tlast`` is high on
+A unit is sent when it is full, or by the idle flush when IDLE_TIMEOUT cycles
+have passed after a batch's last beat, that batch's COMMIT or ABORT record has
+been written and no later record has been written. The flush writes a PAD
+record over the rest of the unit, and the next record starts at word 2 of the
+next unit. The header and key beats of a following batch write no record, so
+that batch holds the flush back only once its first put's key is complete.
+Measured at the host port, the flush begins between IDLE_TIMEOUT and
+IDLE_TIMEOUT + 64 cycles after the batch's last beat while the unit buffers
+are free. While they are busy (IDLE_TIMEOUT 64 and a small batch every 130
+cycles, for example) a flush can come later, or not at all, and the unit then
+goes on filling. A unit that holds only the RESTART record written at the end
+of a recovery is flushed in the same way when no batch follows. A unit in
+which no record word has been written after the header is never sent by the
+flush. When the flush finds only word 1023 free, that word is written as zero.
+A reader tells it from the start of a record because the next unit's first
+record position is then 2, which a record that continued there could not
+give. Units are sent in sequence order, and ``flash_tlast`` is high on
 beat 255 of each.
 
 The durable position D is the offset just after the last COMMIT or ABORT
@@ -416,7 +434,9 @@ record contained in a unit whose 256 beats have all been taken on the flash
 stream. It is not valid after a core reset or OPEN_LOG until such a unit has
 been sent. After a recovery D is the offset just after the last COMMIT or ABORT
 record that replay accepted, and is valid when there was one.
-D can be read in DURABLE_OFFSET, with its valid bit in STATUS.
+D can be read in DURABLE_OFFSET, with its valid bit in STATUS. When a COMMIT
+or ABORT record ends on word 1023, the offset just after it is word 2 of the
+next unit, both for D and for the offset in a RESTART record's body.
 
 Example
 -------
@@ -552,21 +572,26 @@ Flow control
 
 ``host_tready`` can go low at any cycle and the engine holds no beat
 combinationally. ``lkup_req_ready`` goes low when 16 lookups are outstanding,
-which happens when ``lkup_rsp_ready`` is held low. It can also go low for a
-few cycles while host traffic holds the crossbar's path to a bank. ``flash_tvalid`` may have
-gaps between the beats of a unit, and once high it stays high until its beat is
-taken. ``rcv_tready`` may go low at any cycle during recovery, because the
-index operations of the replay are held back by the banks. The back-pressure
-inside the engine uses credits, so no port's ready depends on a valid in the
-same cycle.
+which happens when ``lkup_rsp_ready`` is held low. Lookups are granted to the
+banks in order, so ``lkup_req_ready`` also goes low while an earlier lookup
+waits for its bank, whatever bank the next lookup is for. A lookup waits while
+the batch controller uses its bank, while a scrub that has waited seven cycles
+takes it, and while the bank rolls back. Behind the rollback of a 64-put batch
+this lasts up to about 80 cycles. ``flash_tvalid`` may have gaps between the
+beats of a unit, and once high it stays high until its beat is taken.
+``rcv_tready`` may go low at any cycle during recovery, because the index
+operations of the replay are held back by the banks. The back-pressure inside
+the engine uses credits, so no port's ready depends on a valid in the same
+cycle.
 
 Visibility of a batch
 =====================
 
-A lookup accepted before the batch header beat of a batch was accepted never
-sees that batch. After a register read on the ring returns a BATCHES_COMMITTED
-count that includes the batch, every lookup accepted later sees all of the
-batch's updates, and after BATCHES_ABORTED counts an aborted batch every lookup
+A lookup accepted before the batch header beat of a batch was accepted, or at
+the same edge, never sees that batch, however long it waits for its bank.
+After a register read on the ring returns a BATCHES_COMMITTED count that
+includes the batch, every lookup accepted later sees all of the batch's
+updates, and after BATCHES_ABORTED counts an aborted batch every lookup
 accepted later sees its rollback ended. In between, a lookup sees, for its own
 bank, the batch's updates in order up to some point, and which point is free.
 Lookups to one bank see the index in request order, so a later lookup never
@@ -598,15 +623,16 @@ address, a write to a read-only register, and an access that a reset
 interrupts. On an error the data bytes leave as they came. A frame with hop 1
 to 127 leaves with hop - 1, and a frame whose byte 0 is 0x80 or more leaves
 unchanged. A frame leaves on ``ring_out_*`` as six bytes on consecutive
-cycles, within 64 ``ring_clk`` cycles of its last byte in. The ring master
-sends a frame only after the previous one has come back. A write has taken
-effect in the core before its frame leaves.
+cycles, and its first byte leaves within 64 ``ring_clk`` cycles of its last
+byte in. The ring master sends a frame only after the previous one has come
+back. A write has taken effect in the core before its frame leaves.
 
 Registers
 ---------
 
-All registers are 32 bits and are in the core domain. Every one except the
-ring node's own state is reset by ``rst_n``, and none by ``ring_rst_n``.
+All registers are 32 bits and are in the core domain. Every one except
+DURABLE_OFFSET and the ring node's own state is reset by ``rst_n``, and none
+by ``ring_rst_n``. Bits that the table does not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +653,8 @@ ring node's own state is reset by ``rst_n``, and none by ``ring_rst_n``.
      - WO
      - 0
      - bit 0 OPEN_LOG, bit 1 START_RECOVERY; writing 1 starts the action,
-       and a read returns 0
+       and a read returns 0. With both bits written as 1, START_RECOVERY is
+       acted on
    * - 0x02
      - FIRST_SEQUENCE
      - RW
@@ -637,7 +664,9 @@ ring node's own state is reset by ``rst_n``, and none by ``ring_rst_n``.
      - IDLE_TIMEOUT
      - RW
      - 1024
-     - cycles without a record before a partly filled unit is sent
+     - cycles after a batch's last beat before a partly filled unit is
+       sent (see `Log format`_). A new value also applies to the unit already
+       waiting, whose idle count is compared with it
    * - 0x04
      - STATUS
      - RO
@@ -652,13 +681,17 @@ ring node's own state is reset by ``rst_n``, and none by ``ring_rst_n``.
    * - 0x06
      - WRITE_OFFSET
      - RO
-     - 0
-     - [18:0] W, the offset of the next record word
+     - 0x00000002
+     - [18:0] W, the offset of the next record word. The reset value, unit 0
+       word 2, is where an empty log with FIRST_SEQUENCE 0 writes its first
+       record, and where a recovery that finds no good unit after a core
+       reset writes its RESTART
    * - 0x07
      - DURABLE_OFFSET
      - RO
-     - 0
-     - [18:0] D
+     - none
+     - [18:0] D, meaningful only while STATUS bit 4 is 1. A core reset
+       leaves the old value
    * - 0x08
      - BATCHES_COMMITTED
      - RO
@@ -713,27 +746,57 @@ ROLLBACK later undoes still counts.
 
 OPEN_LOG is acted on only in state CLOSED and is ignored otherwise, clearing
 included. It starts an empty log at unit FIRST_SEQUENCE, word 2, opens the host
-and lookup ports and enters OPEN. START_RECOVERY is acted on in CLOSED and
-OPEN. From OPEN it first lets the batch in progress on the host stream end,
-then closes the ports. The packer then flushes the partly filled unit as the
-idle flush would (a PAD record and zeros), sends every unit it holds, and only
-then raises ``rcv_tready``, so every batch that ended before the recovery
-started reaches the flash. A write of IDLE_TIMEOUT applies from the next unit
-flush decision.
+and lookup ports and enters OPEN. START_RECOVERY starts a recovery (see
+`Recovery`_).
 
 Recovery
 ========
 
-Recovery runs in state RECOVERING. The index is cleared, ``rcv_tready`` goes
-high, and the flash back end sends the log's units in sequence order, 256 beats
-each, with ``rcv_tlast`` on beat 255. Records are applied as their beats
-arrive. Reading ends at the first unit whose magic is wrong or whose sequence
-number is not the previous unit's plus one (both are in its first beat), and
-that unit is read up to its ``rcv_tlast`` and dropped. The back end ends the
-log by sending such a unit (an erased page, for example). A unit whose
-``rcv_tlast`` comes before beat 255 also ends reading there. Its records up to
-that beat have been applied, so the batches committed in it stand, and the
-batch still open is rolled back.
+START_RECOVERY is acted on in CLOSED and OPEN. From OPEN the engine first lets
+the batch that is open on the host stream end, then closes the ports. Let S be
+the rising edge of ``clk`` at which the write of START_RECOVERY takes the
+engine out of OPEN, and T the edge at which the open batch's ``host_tlast``
+beat is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - ports
+   * - no batch open on the host stream at S
+     - ``host_tready`` can still be high at edges S and S + 1, and a batch
+       header taken there opens a batch. Otherwise ``host_tready`` is low
+       from edge S + 2
+   * - a batch open, its header taken at S or S + 1 included
+     - ``host_tready`` is high at most every other cycle, and only until the
+       ``host_tlast`` beat is taken at T
+   * - after T
+     - ``host_tready`` is low from edge T + 1 until the recovery has ended,
+       so no beat of a later batch is taken
+   * - lookups
+     - accepted until the batch has ended. ``lkup_req_ready`` is low from
+       edge T + 3, or S + 4 when no batch was open
+
+Flash back-pressure holds the open batch's beats back as usual, and the close
+waits for them however long it takes. The batch is then committed or aborted,
+the lookups already accepted are answered, and the index is cleared. The
+packer then flushes the partly filled unit as the idle flush would (a PAD
+record after that batch's COMMIT or ABORT record, and zeros), sends every unit
+it holds, and only then raises ``rcv_tready``, so every batch that ended
+before the recovery started reaches the flash.
+
+STATUS reads CLEARING from the write of START_RECOVERY until the index has
+been cleared, and RECOVERING from then until the recovery ends. Once
+``rcv_tready`` is high, the flash back end sends the log's units in sequence
+order, 256 beats each, with ``rcv_tlast`` on beat 255. Records are applied as
+their beats arrive. Reading ends at the first unit whose magic is wrong, whose
+sequence number is not the previous unit's plus one, or whose first record
+position is neither 2 to 1023 nor 0xFFFF (all three are in its first beat).
+That unit is read up to its ``rcv_tlast`` and dropped, and up to eight beats
+that follow it may also be taken and dropped. The back end ends the log by
+sending such a unit (an erased page, for example).
+
 Parsing begins at the first unit's first record position, which must begin a
 batch. The back end therefore starts the stream at the log's first unit or at
 a unit that begins with a new batch. Otherwise the first batch fails its CRC
@@ -753,20 +816,44 @@ Each record is applied as follows.
      - the batch is committed and becomes the last valid COMMIT
    * - ABORT
      - the batch is rolled back and replay goes on
-   * - COMMIT whose CRC fails, a 65th PUT in one batch, a PUT whose lengths
-       are out of range, or a type other than 0 to 4
-     - the batch is rolled back and replay enters the discard state
+   * - COMMIT whose CRC fails, or a 65th PUT in one batch
+     - the batch is rolled back, replay enters the discard state, and parsing
+       goes on after the record, whose length is known
+   * - PUT whose lengths are out of range, or a type above 4
+     - the batch is rolled back, replay enters the discard state, and parsing
+       resumes at the next unit's first record position, because the
+       record's length cannot be trusted
    * - RESTART outside the discard state
      - an open batch is rolled back, and replay goes on after the record
    * - PAD
-     - parsing resumes at word 2 of the next unit
+     - parsing resumes at word 2 of the next unit. An open batch stays open
+       with its put count, and its CRC goes on over the PUT records that
+       follow
 
-In the discard state records are skipped until a RESTART record whose body
-offset and bit 31 equal those of the last valid COMMIT. Replay continues after
-it. Because the length of a damaged record cannot be trusted, parsing resumes
-at the next unit's first record position when the discard state is entered on
-a bad record, and whenever a record in the discard state is not legal. When the
-log ends inside a batch, the batch is rolled back.
+Only a COMMIT, an ABORT, a RESTART, a bad record and a cut unit (below) end
+the batch CRC.
+
+In the discard state records are skipped one by one, by their lengths, until a
+RESTART record whose body offset and bit 31 equal those of the last valid
+COMMIT, and replay continues after it. A record in the discard state that is
+not legal (a PUT whose lengths are out of range, or a type above 4) makes
+parsing resume at the next unit's first record position. When the log ends
+inside a batch, the batch is rolled back.
+
+A unit whose ``rcv_tlast`` comes on beat k before beat 255 (a damaged page,
+say) is cut. Beat k is a data transfer like any other, so its words are parsed
+and applied, and a COMMIT that ends in it is checked and applied as usual.
+The words after beat k are missing, and at the end of beat k the parser acts
+as on a bad record. A record still open is dropped, the open batch is rolled
+back unless replay is already discarding, and replay enters the discard
+state. Reading does not end at a cut. The next unit's magic and sequence
+number are judged against the cut unit, which counts as good when its first
+beat was, and parsing resumes at that unit's first record position. A unit
+whose first record position is 0xFFFF holds no record start and is passed
+over. For example, a COMMIT with word 0 on word 1023 of unit N and word 1 on
+word 2 of unit N+1 ends in beat 0 of N+1, so it commits its batch even when
+N+1 is cut on beat 0. If reading ends at the unit after N+1, the RESTART goes
+into unit N+2.
 
 A record that is still open at the end of a unit whose successor has first
 record position 2 was cut by a restart of the log. It is dropped, its batch is
@@ -774,11 +861,12 @@ rolled back unless replay is discarding, and parsing goes on at word 2 of that
 unit. The one-word filler at word 1023 is read by the same rule.
 
 When reading ends, the next unit's sequence number is the last good unit's
-plus one, the write position is its word 2, and the first record written is a
-RESTART naming the last valid COMMIT. The ports then open and the state is
-OPEN. A later recovery that meets the same damaged batch skips to this RESTART
-and replays what was written after it. When no unit was good, the sequence
-number and write position are left as they were.
+plus one (a cut unit with a good first beat counts), the write position is its
+word 2, and the first record written there is a RESTART naming the last valid
+COMMIT. The ports then open and the state is OPEN. A later recovery that meets
+the same damaged batch or the same cut unit skips to this RESTART and replays
+everything written after it. When no unit was good, the sequence number and
+write position are left as they were (unit 0, word 2 after a core reset).
 
 Lookups are refused during recovery (``lkup_req_ready`` low). Lookups accepted
 before the ports closed are answered from the index as it stood before the
@@ -856,14 +944,20 @@ resource.
      - each sees all earlier ones, exactly as if they were far apart
    * - lookup and an update in flight to the same bucket
      - the lookup sees every operation that reached the bank before it
-   * - lookup and update arriving at the crossbar in the same cycle
+   * - lookup and an update of a batch whose header beat was accepted
+       before the lookup, at the crossbar in the same cycle
      - their order is free
+   * - lookup waiting for its bank, and a batch whose header beat is
+       accepted at the same edge or later
+     - the batch's operations wait at every bank until the lookup has been
+       granted, so the lookup sees none of them
    * - two puts of one key in one batch
      - the later offset wins; an abort restores the entry from before the
        batch
    * - update to a full bucket with a full stash
-     - the oldest slot is replaced and remembered as the newest replaced
-       offset
+     - the oldest slot is replaced, and its offset becomes the bank's newest
+       replaced offset if it is newer in log order than the one held (see
+       `Key hash and index`_)
    * - scrub and ROLLBACK on one bucket
      - an entry restored by the rollback whose offset lies in a zone scrubbed
        since the batch began is restored empty
@@ -880,7 +974,8 @@ resource.
    * - lookup during recovery
      - refused, ``lkup_req_ready`` low
    * - START_RECOVERY during a batch
-     - the batch ends on the host stream first
+     - the batch ends on the host stream first, and no beat of a later batch
+       is taken until the recovery has ended (see `Recovery`_)
    * - ring access and core reset
      - see `Core reset`_
    * - ring access and ring reset

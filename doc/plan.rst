@@ -223,29 +223,71 @@ request.
 The bank ports have no register slice in the channel, because the budget has no
 cycle for one. The reorder buffer has 32 entries, one per lookup id.
 
+Crossbar
+--------
+
+Each bank's path in the crossbar serves three requesters in a fixed order:
+the batch controller, then the lookup port, then the scrub walker. A scrub
+that has waited seven cycles at a bank goes ahead of both, so the walker takes
+one slot in eight of a busy bank and any idle slot otherwise. The busiest host
+mix (one-put batches of three beats) needs two controller operations in three
+cycles, and 2/3 + 1/8 is below one, so the host stream keeps one beat a cycle
+during a walk.
+
+Lookups must not see a batch whose header beat came after them, however long
+they wait. The host parser counts the batch headers taken at the pins (6 bits),
+and each lookup carries that count from its acceptance edge. The batch
+controller counts the host batches whose COMMIT or ROLLBACK it has sent to all
+four banks. While the oldest lookup not yet granted carries the controller's
+count, it was accepted before the header of the controller's current batch,
+and the controller's operations are held at every bank. The hold ends at most
+one cycle after that lookup has been granted. Because the port grants in
+order, this covers every later lookup too. Six bits are enough, because at
+most 30 host batches lie between the pins and the controller (pin register,
+4-beat queue, parser, seven line stages, 16-entry item queue, control
+register).
+
+The lookup port keeps a four-entry request queue, and ``lkup_req_ready``
+falls when it fills behind a lookup that cannot be granted. Behind a bank that
+rolls back 64 updates, the head waits for the pipeline to drain, one cycle per
+undo entry, the credit's return and up to seven operations queued in the bank
+ahead of it, about 80 cycles in all.
+
 Recovery
 --------
 
-The recovery sequencer is started from CONTROL. It lets the current batch end,
-closes the host and lookup ports, sends CLEAR to every bank and waits until
-all credits are back, and sends the RECOVER command to the packer. The packer
-checks each unit's header in its first beat and parses the records as the
-beats arrive, at most one record header a cycle. It checks each batch's CRC
-with a third CRC-32C tree and hands each record's hash and offset, and each
-commit or rollback, to the sequencer. The sequencer issues the same UPDATE,
-COMMIT and ROLLBACK operations as live traffic, and runs the scrub from the
-replayed offsets. At the end the packer writes a RESTART record and the ports
-open.
+The recovery sequencer is started from CONTROL. It lets the current batch end
+and then closes the host and lookup ports. The batch's end is followed at the
+pins, behind the pin register and ahead of the four-beat input queue. Because
+the port's ready loop takes two cycles, ``host_tready`` is raised only every
+other cycle while the batch is still open, so the beat after its
+``host_tlast`` is never taken. Beats already queued are parsed whatever the
+phase, a batch header included. Once the batch's operations have reached the
+banks and the accepted lookups have been answered, the sequencer sends CLEAR
+to every bank, waits until all credits are back, and sends the RECOVER
+command to the packer. The packer flushes and sends the units it holds before
+it raises ``rcv_tready``. It then checks each unit's header in its first beat
+and parses the records as the beats arrive, at most one record header a
+cycle. It checks each batch's CRC with a third CRC-32C tree and hands each
+record's hash and offset, and each commit or rollback, to the sequencer. The
+sequencer issues the same UPDATE, COMMIT and ROLLBACK operations as live
+traffic, and runs the scrub from the replayed offsets. At the end the packer
+writes a RESTART record and the ports open.
 
 Scrub
 -----
 
 When the write offset (``ptr_offset`` live, ``rrec_offset`` in replay) enters
 zone z, the batch controller walks the 512 buckets of every bank with
-SCRUB(bucket, (z + 1) mod 16), between other operations. A zone is 32,768
-words, which takes at least 8,192 cycles to write at one beat a cycle, and the
-walk needs 512 operations per bank, so zone z + 1 is clean long before the
-write offset reaches it even when scrubs take only one slot in sixteen.
+SCRUB(bucket, (z + 1) mod 16), in the crossbar's last place (see `Crossbar`_).
+With a scrub granted at least every eighth cycle at a bank that has credits,
+a walk takes at most 8 x 512 = 4,096 cycles. A zone is 32,768 words, which
+takes at least 8,192 cycles to write at four words a cycle. The walk starts
+when the first offset in zone z is seen, at most one record (530 words) into
+the zone, so more than 8,000 cycles remain, about twice the longest walk. A
+bank that rolls back takes no scrub, and the waiting scrub goes first when its
+credits return. Note that a share of one slot in sixteen would not be enough,
+since it takes exactly the 8,192 cycles of a zone.
 
 Formats
 =======
@@ -788,17 +830,30 @@ These points were settled while writing the specification and the models.
 * A record open at a unit whose first record position is 2 is dropped and its
   batch rolled back. The idle flush's one-word filler at word 1023 is read by
   the same rule.
-* In the discard state, and on a PUT whose lengths are out of range, parsing
-  resumes at the next unit's first record position, because the record's
-  length can no longer be trusted.
+* After a COMMIT whose CRC fails or a 65th PUT, parsing goes on after that
+  record, whose length is known. After a PUT whose lengths are out of range,
+  or a type above 4, it resumes at the next unit's first record position,
+  because the record's length can no longer be trusted. In the discard state
+  records are skipped one by one until the matching RESTART, and one that is
+  not legal makes parsing resume at the next unit's first record position.
+* A PAD inside a batch neither ends the batch nor restarts its CRC. Only a
+  COMMIT, an ABORT, a RESTART, a bad record and a cut unit end the batch
+  CRC.
 * After a recovery the durable position is the end of the last COMMIT or
   ABORT record that replay accepted. The replayed entries are therefore not
   pending.
 * The scrub walk is modelled as one legal order of scrubs. The exact cycle at
   which a bucket is scrubbed is free.
-* Records are applied as their beats arrive. A unit cut short by an early
-  ``rcv_tlast`` ends reading, and the batch open in it is rolled back, while
-  the batches committed before that beat stand.
+* Records are applied as their beats arrive. The beat that carries an early
+  ``rcv_tlast`` is a data transfer, so its words are applied, and a COMMIT
+  that ends in it is checked and applied. The parser then treats the cut as a
+  bad record, so the open batch is rolled back and replay enters the discard
+  state. Reading does not end at a cut. It goes on at the next unit, judged
+  against the cut unit, which counts as good when its header was. When
+  reading ends, the RESTART goes to the unit after the last good one, and a
+  later recovery that meets the same cut skips to that RESTART and keeps
+  every batch committed after it. A damaged batch is handled by the same rule
+  (*Design review*, Second review).
 * The flash back end ends the recovered log with a unit that fails the checks,
   because ``rcv_*`` has no other end marker.
 * BATCHES_COMMITTED and BATCHES_ABORTED count a batch once its COMMIT or
