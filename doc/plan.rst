@@ -741,7 +741,7 @@ and both Murphi models, each under a limit of five minutes.
      - Batches of up to two puts over two keys, one bank's input queue (two
        credits) and undo log, a log of nine records that the flash takes in
        order, two power losses, each of which keeps the sent records and may
-       damage one COMMIT, and the replay with the discard state and RESTART.
+       damage one COMMIT or cut one record's unit short, and the replay with the discard state and RESTART.
        It checks that the index equals the committed puts whenever nothing is
        in flight, that every entry points at a PUT of its key, that a replay
        rebuilds what a one-pass reading of the log gives, that no durable
@@ -778,20 +778,21 @@ replacement is two updates away.
      - rules fired
      - time
    * - ``commit_replay``
-     - 3,406,399
-     - 6,577,937
-     - 12 s
+     - 24,054,633
+     - 46,077,647
+     - 107 s
    * - ``bank_pipeline``
      - 11,161,120
      - 27,241,691
-     - 129 s
+     - 147 s
 
 Both ended with no error. To see that the checks bite, copies with one rule
 broken were run. ``commit_replay`` with the bank taking operations during a
 rollback overflowed the undo log (R6). Without the rollback of an open batch at
 a RESTART, or without the rollback at the end of the log, a batch was left open
 in the bank. Without the RESTART record, a second replay merged a torn batch
-with the next one (R9). ``bank_pipeline`` with S1 comparing only S2 and S3
+with the next one (R9). With a cut unit ending the reading, as it did before
+the cut rule of the recovery, a durable committed put was lost. ``bank_pipeline`` with S1 comparing only S2 and S3
 returned a wrong lookup (R1), and without the S3 loop the drained bank
 differed from the reference.
 
