@@ -310,9 +310,21 @@ package bpe_model_pkg;
         if (stash[i][40] && stash[i][39:31] == bucket && stash[i][30:19] == tag) stashes.push_back(i);
     endfunction
 
-    function void add_replaced_choice(bit [18:0] offset);
-      foreach (replaced_choices[i]) if (replaced_choices[i] == {1'b1, offset}) return;
-      replaced_choices.push_back({1'b1, offset});
+    function void add_replaced_choice(bit [19:0] choice);
+      foreach (replaced_choices[i]) if (replaced_choices[i] == choice) return;
+      replaced_choices.push_back(choice);
+    endfunction
+
+    // The newest replaced offset is kept in log order, judged by age against
+    // the offset of the update that replaces, so replacing an older entry
+    // leaves a newer one in place.
+    function bit [19:0] newer_replaced(bit [19:0] choice, bit [18:0] replaced, bit [18:0] updating);
+      bit [18:0] replaced_age;
+      bit [18:0] choice_age;
+      if (!choice[19]) return {1'b1, replaced};
+      replaced_age = updating - replaced;
+      choice_age = updating - choice[18:0];
+      return (replaced_age < choice_age) ? {1'b1, replaced} : choice;
     endfunction
 
     //------------------------------------------------------------------------
@@ -433,9 +445,13 @@ package bpe_model_pkg;
           set_stash(free_stash_place(), {1'b1, bucket, tag, offset}, 0);
         end else begin
           if (victims.size() != 1) model_fail($sformatf("%0d slots of bucket %0d may be the oldest", victims.size(), bucket));
-          replaced_choices.delete();
-          replaced_choices.push_back({1'b1, slot[victims[0]][18:0]});
-          replaced_known = {1'b1, slot[victims[0]][18:0]};
+          begin
+            bit [19:0] earlier_choices [$];
+            earlier_choices = replaced_choices;
+            replaced_choices.delete();
+            foreach (earlier_choices[i]) add_replaced_choice(newer_replaced(earlier_choices[i], slot[victims[0]][18:0], offset));
+          end
+          replaced_known = newer_replaced(replaced_known, slot[victims[0]][18:0], offset);
           replacements++;
           replacements_least++;
           replacements_least_known = replacements_least;
@@ -447,8 +463,13 @@ package bpe_model_pkg;
 
       // several outcomes: the entry may be in the bucket or the stash, and
       // each possible victim may be gone
+      begin
+        bit [19:0] earlier_choices [$];
+        earlier_choices = replaced_choices;
+        foreach (victims[v])
+          foreach (earlier_choices[i]) add_replaced_choice(newer_replaced(earlier_choices[i], slot[victims[v]][18:0], offset));
+      end
       foreach (victims[v]) begin
-        add_replaced_choice(slot[victims[v]][18:0]);
         set_sure({bucket, slot[victims[v]][30:19]}, 0);
         set_slot(victims[v], slot[victims[v]], 1);
       end
@@ -904,9 +925,10 @@ package bpe_model_pkg;
   endclass
 
   // Replays a stream of units as the specification's recovery rules say.
-  // Each unit is sent up to its last_beat. Replay ends at the first unit with
-  // a bad header, which is taken whole and dropped, or after the records of
-  // a good unit cut short by an early rcv_tlast.
+  // Each unit is sent up to its last_beat. Reading ends at the first unit
+  // with a bad header, which is taken whole and dropped. A good unit cut
+  // short by an early rcv_tlast is applied up to and including that beat,
+  // and replay then goes on in the discard state at the next unit.
   class replay_model;
     static function replay_result run(log_unit units [$], int last_beat [$]);
       replay_result result;
@@ -953,11 +975,11 @@ package bpe_model_pkg;
         result.stream_ended = 1;
         if (units[u].word[1][31:16] != MAGIC) break;
         if (have_previous && sequence_value != previous_sequence + 1) break;
+        if (units[u].word[1][15:0] != 16'hFFFF && (units[u].word[1][15:0] < 2 || units[u].word[1][15:0] > 1023)) break;
         have_previous = 1;
         previous_sequence = sequence_value;
         good_units.push_back(u);
         good_words.push_back(last_beat[u] < 255 ? 4 * (last_beat[u] + 1) : UNIT_WORDS);
-        if (last_beat[u] < 255) break;
         result.stream_ended = 0;
       end
       result.units_read = good_units.size();
@@ -1136,6 +1158,19 @@ package bpe_model_pkg;
               endcase
             end
           end
+        end
+
+        // A cut acts as a bad record at the end of its beat. Parsing
+        // resumes at the next unit's first record position.
+        if (good_words[g] < UNIT_WORDS) begin
+          in_record = 0;
+          if (!discard) begin
+            replay_op_t op;
+            op.kind = OP_ROLLBACK;
+            result.ops.push_back(op);
+            discard = 1;
+          end
+          need_start = 1;
         end
       end
 

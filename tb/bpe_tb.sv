@@ -98,6 +98,10 @@ module bpe_tb;
   localparam int AIM_FIRST = -29;
   localparam int AIM_LAST  = -19;
 
+  // rounds of the lookup-order case and batches of the scrub-rate case
+  localparam int LOOKUP_ORDER_ROUNDS = 40;
+  localparam int SCRUB_RATE_BATCHES = 8000;
+
   string     test_name;
   int        seed;
   scoreboard sb;
@@ -192,6 +196,12 @@ module bpe_tb;
   bit ports_closed = 1;
   bit recovery_window = 0;
 
+  // After START_RECOVERY the host port closes at the last beat of the batch
+  // in progress (serial recovery_close_serial), and the host goes on
+  // offering beats until the recovery has ended.
+  int recovery_close_serial = -1;
+  bit host_closed = 0;
+
   //--------------------------------------------------------------------------
   // host stream driver
   //--------------------------------------------------------------------------
@@ -211,6 +221,11 @@ module bpe_tb;
         sb.last_host_beat = cycle;
         if (beat.header) sb.batch_header_cycle[beat.serial] = cycle;
         if (beat.last) sb.batch_end_cycle[beat.serial] = cycle;
+        if (beat.last && beat.serial == recovery_close_serial) begin
+          recovery_close_serial = -1;
+          host_probe = 1;
+          host_closed <= 1;
+        end
       end
     end
     if (measure_throughput && host_tvalid) valid_cycles++;
@@ -452,6 +467,9 @@ module bpe_tb;
                        sb.rcv_queue.size()));
     end
     if (rst_n && !recovery_window && rcv_tready) fail("rcv_tready high outside recovery");
+    if (rst_n && host_closed && host_tready)
+      fail($sformatf("host_tready high after the batch that START_RECOVERY let end, %0d recovery beats not taken",
+                     sb.rcv_queue.size()));
   end
 
   //--------------------------------------------------------------------------
@@ -676,6 +694,8 @@ module bpe_tb;
     #(sb.rng.range(1, 997) * 0.001);
     rst_n = 0;
     sb.forget_core_state();
+    recovery_close_serial = -1;
+    host_closed = 0;
     lookup_queue.delete();
     ports_closed = 1;
     recovery_window = 0;
@@ -777,7 +797,7 @@ module bpe_tb;
   task automatic wait_host_idle(int limit);
     int start;
     start = cycle;
-    while (sb.host_queue.size() > 0 || host_tvalid) begin
+    while (sb.host_queue.size() > 0 || (host_tvalid && !host_probe)) begin
       tick();
       if (cycle - start > limit) fail($sformatf("host stream still has %0d beats after %0d cycles", sb.host_queue.size(), limit));
     end
@@ -893,6 +913,11 @@ module bpe_tb;
   bit lookups_into_recovery = 0;
   int host_beats_at_recovery;
 
+  // Set by a test whose batch is surely still on the host stream when
+  // START_RECOVERY takes effect. The host then offers beats from the
+  // batch's last beat on, and none may be taken.
+  bit hold_host_after = 0;
+
   // Writes START_RECOVERY and waits until the ports have closed, the lookups
   // taken before have been answered and every unit has been sent, the
   // flushed partial one included. A batch in progress on the host stream is
@@ -901,10 +926,14 @@ module bpe_tb;
     int start;
     recovery_window = 1;
     sb.recovery_flush = sb.log.open;
+    if (hold_host_after && sb.host_queue.size() > 0) begin
+      if (sb.host_queue[0].serial != sb.host_queue[$].serial) fail("more than one batch queued at START_RECOVERY");
+      recovery_close_serial = sb.host_queue[$].serial;
+    end
     reg_write(7'h01, 32'h2);
     host_beats_at_recovery = sb.host_queue.size();
     wait_host_idle(20000);
-    repeat (16) tick();
+    repeat (host_beats_at_recovery > 0 ? 3 : 4) tick();
     ports_closed = 1;
     lookup_random_percent = 0;
     start = cycle;
@@ -955,6 +984,12 @@ module bpe_tb;
     end
 
     // the ports open once the replay is done
+    if (host_closed) begin
+      host_probe = 0;
+      tick();
+      host_tvalid <= #(INPUT_DELAY_NS) 0;
+      host_closed = 0;
+    end
     ports_closed = 0;
     start = cycle;
     while (!host_tready) begin
@@ -1202,6 +1237,7 @@ module bpe_tb;
     if (sb.final_bank(0).replacements <= 16'hFFFF)
       fail($sformatf("the bench's batches replace only %0d entries in bank 0", sb.final_bank(0).replacements));
     check_log_registers();
+    case_pending_replaced();
   endtask
 
   // a put with a 4-byte key and no value whose key selects the given bank
@@ -1280,6 +1316,7 @@ module bpe_tb;
     check_known();
     check_counters();
     check_log_registers();
+    case_scrub_rate(SCRUB_RATE_BATCHES);
   endtask
 
   task automatic test_abort();
@@ -1359,6 +1396,7 @@ module bpe_tb;
     check_hashes(hashes);
     check_counters();
     check_log_registers();
+    case_lookup_order(LOOKUP_ORDER_ROUNDS);
   endtask
 
   task automatic test_format_errors();
@@ -1458,6 +1496,7 @@ module bpe_tb;
     settle(100000);
     check_known();
     check_log_registers();
+    case_replay_pad();
   endtask
 
   task automatic test_durable();
@@ -1545,6 +1584,7 @@ module bpe_tb;
 
     abort_at_flush();
     flush_at_last_word();
+    case_recovery_open();
   endtask
 
   // An ABORT-only batch (put count 0) whose beat comes at each cycle in a
@@ -2283,9 +2323,9 @@ module bpe_tb;
     check_known();
     check_log_registers();
 
-    // A unit cut short by an early rcv_tlast ends reading. The batches
-    // committed before the cut stand and the one open at the cut is rolled
-    // back.
+    // A unit cut short by an early rcv_tlast puts replay in the discard
+    // state. The batches committed before the cut stand, the one open at the
+    // cut is rolled back, and the erased unit after it ends reading.
     if (sb.log.position > 600) sb.queue_to_unit_end(2);
     for (int i = 0; i < 3; i++) sb.queue_puts('{sb.sized_put(1, 16, 0, 16)}, 0, 0);
     puts.delete();
@@ -2303,7 +2343,7 @@ module bpe_tb;
     recovery_add(sb.captured[cut_index], cut_word / 4);
     recovery_length = recovery_units.size();
     restart_index = sb.captured.size();
-    recover(0);
+    recover(1);
     if (!last_replay.ended_bad || last_replay.tail_partial || last_replay.units_read != recovery_length)
       fail("the cut unit did not end the replay inside a batch");
     check_known();
@@ -2323,7 +2363,9 @@ module bpe_tb;
     sb.queue_puts(puts, 0, 0);
     in_flight = sb.batch_serial - 1;
     wait_batch_header(in_flight, 20000);
+    hold_host_after = 1;
     start_recovery();
+    hold_host_after = 0;
     lookups_into_recovery = 0;
     if (host_beats_at_recovery == 0) fail("the batch had ended before START_RECOVERY took effect");
     $display("%0d: START_RECOVERY took effect with %0d beats of the batch to come", cycle, host_beats_at_recovery);
@@ -2339,6 +2381,7 @@ module bpe_tb;
     settle(100000);
     check_known();
     check_log_registers();
+    case_recovery_cut();
   endtask
 
   task automatic test_reset_core();
@@ -2531,6 +2574,323 @@ module bpe_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // repaired rules: each case also runs alone as +test=NAME
+  //--------------------------------------------------------------------------
+
+  // A core reset ends whatever ran before, so that a case starts from an
+  // empty index and a new log whether it runs alone or at the end of a run.
+  task automatic fresh_log(bit [31:0] first_sequence, int timeout);
+    if (sb.log.open) begin
+      stop_polling();
+      stop_traffic();
+      lookup_random_percent = 0;
+      flash_stall_percent = 0;
+      settle(200000);
+      core_reset_pulse();
+      repeat (4) @(posedge ring_clk);
+      sb.known_hashes.delete();
+    end
+    sb.beat_gap_percent = 0;
+    rsp_ready_percent = 100;
+    open_log(first_sequence, timeout);
+  endtask
+
+  // power loss: a core reset, then the sent units come back on rcv_*
+  task automatic power_loss();
+    core_reset_pulse();
+    wait_state(2'd0, 4000);
+    set_idle_timeout(300);
+    probe_ports(0);
+  endtask
+
+  // a committed batch of one to four short puts
+  task automatic queue_short_batch();
+    put_t puts [$];
+    int count;
+    count = sb.rng.range(1, 4);
+    for (int i = 0; i < count; i++) puts.push_back(sb.sized_put(1, 16, 0, 64));
+    sb.queue_puts(puts, 0, 0);
+  endtask
+
+  // a 4-byte key of the given bank, bucket and tag
+  function automatic put_t tagged_put(int bank, int bucket, int tag);
+    return sb.put_with_hash({9'(sb.rng.next()), 12'(tag), 9'(bucket), 2'(bank)});
+  endfunction
+
+  // A replacement of an older entry must not hide a newer replaced offset.
+  // The sixth put of the last batch replaces a durable entry of bucket B
+  // after the fifth has replaced C1, whose record is not sent yet, so a
+  // miss of C1 must read as pending.
+  task automatic case_pending_replaced();
+    localparam int BANK = 3;
+    localparam int BUCKET_A = 100;
+    localparam int BUCKET_B = 200;
+    localparam int BUCKET_C = 300;
+    put_t puts [$];
+    bit [31:0] replaced_hash;
+    int units_before;
+
+    fresh_log(32'h0000_0C00, 1024);
+
+    // bucket A over its slots and the whole stash, bucket B full
+    for (int i = 0; i < SLOTS + STASH_ENTRIES; i++) puts.push_back(tagged_put(BANK, BUCKET_A, i + 1));
+    for (int i = 0; i < SLOTS; i++) puts.push_back(tagged_put(BANK, BUCKET_B, i + 1));
+    sb.queue_puts(puts, 0, 0);
+    wait_log_out(20000);
+
+    // C1 to C5 into bucket C, then a new key into bucket B
+    puts.delete();
+    for (int i = 0; i < 5; i++) puts.push_back(tagged_put(BANK, BUCKET_C, i + 1));
+    puts.push_back(tagged_put(BANK, BUCKET_B, SLOTS + 1));
+    replaced_hash = sb.key_hash(puts[0].key, 4);
+    units_before = sb.units_seen;
+    sb.queue_puts(puts, 0, 0);
+    wait_host_idle(2000);
+    do sync_counters(); while (!sb.synced());
+    lookup_queue.push_back(replaced_hash);
+    wait_lookups_done(2000);
+    if (sb.units_seen != units_before)
+      fail("the unit of the replacing batch was sent before the lookup of the replaced key");
+    $display("%0d: miss of replaced key %08h checked with its record not sent", cycle, replaced_hash);
+
+    settle(20000);
+    check_known();
+    check_log_registers();
+  endtask
+
+  // A lookup waiting while its bank rolls back must not see the batch that
+  // begins after it was accepted. Each round aborts a batch aimed at one
+  // bank, offers lookups of one bucket in every cycle for 0 to 35 cycles
+  // after the batch's last beat, then three more, and starts a batch that
+  // puts those keys 1 to 9 cycles later. The lookups before the three use
+  // up the bank's credits during the rollback, so that the three wait.
+  task automatic case_lookup_order(int rounds);
+    localparam int BANK = 2;
+    put_t keys [$];
+    bit [31:0] hashes [$];
+
+    fresh_log(32'h0000_0D00, 1024);
+    for (int i = 0; i < 3; i++) begin
+      keys.push_back(tagged_put(BANK, 77, i + 1));
+      hashes.push_back(sb.key_hash(keys[i].key, 4));
+    end
+    sb.queue_puts(keys, 0, 0);
+    settle(20000);
+
+    for (int round = 0; round < rounds; round++) begin
+      put_t puts [$];
+      int serial;
+      int count;
+      count = sb.rng.range(24, 64);
+      for (int i = 0; i < count; i++) puts.push_back(bank_put(BANK));
+      sb.queue_puts(puts, 1, 0);
+      serial = sb.batch_serial - 1;
+      while (sb.batch_end_cycle[serial] < 0) tick();
+      if (sb.debug) $display("%0d: lookup order round %0d, abort of %0d puts ended", cycle, round, count);
+      repeat (sb.rng.range(0, 35)) begin
+        lookup_queue.push_back(hashes[sb.rng.range(0, 2)]);
+        tick();
+      end
+      foreach (hashes[i]) lookup_queue.push_back(hashes[i]);
+      repeat (sb.rng.range(1, 9)) tick();
+      sb.queue_puts(keys, 0, 0);
+      wait_host_idle(20000);
+    end
+
+    settle(50000);
+    check_hashes(hashes);
+    check_counters();
+    check_log_registers();
+  endtask
+
+  // A PAD inside an open batch neither ends it nor restarts its CRC. The
+  // COMMIT in the next unit covers the PUT before the PAD and the one after
+  // it, and fails when it covers only the second.
+  task automatic case_replay_pad();
+    fresh_log(32'h0000_0E00, 300);
+    for (int variant = 0; variant < 2; variant++) begin
+      log_model forged;
+      forged = new();
+      forged.start(32'h0000_0E40 + 32'(16 * variant));
+      forge_put(forged, sb.rng.range(0, 6));
+      void'(forged.end_record(0, 16'(sb.rng.next()), 1, -1));
+      forge_put(forged, sb.rng.range(0, 6));
+      forged.flush();
+      if (variant == 1) forged.batch_crc = 32'hFFFFFFFF;
+      forge_put(forged, sb.rng.range(0, 6));
+      void'(forged.end_record(0, 16'(sb.rng.next()), 2, -1));
+      forged.flush();
+      foreach (forged.finished[i]) recovery_add(forged.finished[i], 255);
+      recover(1);
+      if (last_replay.commits != 2 - variant || last_replay.ended_bad != variant)
+        fail($sformatf("the PAD log of variant %0d replays to %0d batches, bad end %0d", variant,
+                       last_replay.commits, last_replay.ended_bad));
+      check_known();
+    end
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+  endtask
+
+  // A unit cut short by rcv_tlast does not end reading. After a recovery
+  // that met the cut, a later recovery of the same log must get past it to
+  // the RESTART and replay the batches written since. Then a COMMIT whose
+  // last word is in the beat that carries rcv_tlast must be applied.
+  task automatic case_recovery_cut();
+    int first;
+    int cut_index;
+    int cut_beat;
+    int restart_index;
+    int split_index;
+    bit [31:0] split_sequence;
+    bit [15:0] last_id;
+
+    fresh_log(32'h0000_0F00, 300);
+    sb.capture_units = 1;
+    first = sb.captured.size();
+    for (int i = 0; i < 30; i++) queue_short_batch();
+    settle(200000);
+    cut_index = sb.captured.size() - 1;
+    cut_beat = sb.rng.range(1, 254);
+
+    power_loss();
+    recovery_add_captured(first, cut_index - 1);
+    recovery_add(sb.captured[cut_index], cut_beat);
+    restart_index = sb.captured.size();
+    recover(1);
+    check_known();
+
+    for (int i = 0; i < 20; i++) queue_short_batch();
+    last_id = sb.last_commit_id;
+    settle(200000);
+    power_loss();
+    recovery_add_captured(first, cut_index - 1);
+    recovery_add(sb.captured[cut_index], cut_beat);
+    recovery_add_captured(restart_index, sb.captured.size() - 1);
+    restart_index = sb.captured.size();
+    recover(1);
+    if (!last_replay.commit_valid || last_replay.commit_id != last_id)
+      fail($sformatf("the replay past unit %08h cut at beat %0d did not end at batch %04h",
+                     sb.captured[cut_index].word[0], cut_beat, last_id));
+    check_known();
+
+    // a COMMIT split by a unit boundary, its second word in the cut beat
+    queue_short_batch();
+    sb.queue_to_unit_end(1);
+    last_id = sb.last_commit_id;
+    split_sequence = sb.log.next_sequence();
+    queue_short_batch();
+    settle(200000);
+    split_index = captured_index(restart_index, split_sequence);
+    if (split_index < 0 || sb.captured[split_index].word[1][15:0] != 16'd3)
+      fail("the unit that carries the COMMIT's second word was not captured");
+    power_loss();
+    recovery_add_captured(restart_index, split_index);
+    recovery_beats[$] = 0;
+    recover(1);
+    if (!last_replay.commit_valid || last_replay.commit_id != last_id)
+      fail($sformatf("the replay of a unit cut at beat 0 did not apply the COMMIT of batch %04h", last_id));
+    check_known();
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+  endtask
+
+  // START_RECOVERY from OPEN lets the batch in progress end and then keeps
+  // host_tready low until the recovery has ended, while the host offers
+  // the next batch without a pause. The batch is the second one with the
+  // unit buffers full, the first one with them filling, then one without
+  // back-pressure.
+  task automatic case_recovery_open();
+    int restart_index;
+    put_t puts [$];
+    bit [15:0] in_flight_id;
+
+    fresh_log(32'h0000_1000, 1024);
+    sb.capture_units = 1;
+    for (int part = 0; part < 3; part++) begin
+      int in_flight;
+      int release_cycles;
+      restart_index = sb.captured.size();
+      if (part < 2) flash_units_allowed = sb.units_seen;
+
+      // Part 0: seven of the largest puts fill most of the four unit
+      // buffers, and the next batch stalls soon after its header.
+      if (part == 0) begin
+        puts.delete();
+        for (int i = 0; i < 7; i++) puts.push_back(sb.random_put(64, 2048));
+        sb.queue_puts(puts, 0, 0);
+      end
+      puts.delete();
+      if (part < 2) for (int i = 0; i < 10; i++) puts.push_back(sb.random_put(64, 2048));
+      else for (int i = 0; i < 64; i++) puts.push_back(sb.sized_put(8, 64, 200, 400));
+      sb.queue_puts(puts, 0, 0);
+      in_flight = sb.batch_serial - 1;
+      wait_batch_header(in_flight, 20000);
+      if (part == 0) begin
+        int stalled;
+        stalled = 0;
+        while (stalled < 200) begin
+          tick();
+          stalled = (host_tvalid && !host_tready) ? stalled + 1 : 0;
+        end
+      end
+
+      release_cycles = (part == 0) ? sb.rng.range(0, 2000) : sb.rng.range(300, 1500);
+      if (part < 2) begin
+        fork
+          begin
+            repeat (release_cycles) tick();
+            flash_units_allowed = -1;
+          end
+        join_none
+      end
+      hold_host_after = 1;
+      start_recovery();
+      hold_host_after = 0;
+      if (host_beats_at_recovery == 0) fail("the batch had ended before START_RECOVERY took effect");
+      $display("%0d: START_RECOVERY in part %0d took effect with %0d beats of the batch to come, flash held %0d cycles",
+               cycle, part, host_beats_at_recovery, part < 2 ? release_cycles : 0);
+      in_flight_id = sb.last_commit_id;
+      recovery_add_captured(restart_index, sb.captured.size() - 1);
+      replay_recovery(1);
+      if (!last_replay.commit_valid || last_replay.commit_id != in_flight_id || last_replay.ended_bad)
+        fail($sformatf("the replay did not end at batch %04h, which ended before the recovery", in_flight_id));
+      check_known();
+    end
+    check_counters();
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+  endtask
+
+  // One-put batches of three beats, back to back, take one beat every cycle
+  // through the scrub walks that they start.
+  task automatic case_scrub_rate(int batches);
+    int start_cycle;
+    fresh_log(32'h0000_1100, 1024);
+    sb.queue_puts('{sb.random_put(16, 0)}, 0, 0);
+    wait_host_idle(2000);
+    measure_throughput = 1;
+    beats_accepted = 0;
+    valid_cycles = 0;
+    start_cycle = cycle;
+    for (int i = 0; i < batches; i++) sb.queue_puts('{sb.random_put(16, 0)}, 0, 0);
+    wait_host_idle(20 * batches);
+    measure_throughput = 0;
+    $display("scrub_rate: %0d beats in %0d cycles with host_tvalid high, %0d cycles in all",
+             beats_accepted, valid_cycles, cycle - start_cycle);
+    if (beats_accepted != valid_cycles)
+      fail($sformatf("one-put batches took %0d beats in %0d cycles with host_tvalid high", beats_accepted, valid_cycles));
+    settle(200000);
+    check_counters();
+    check_log_registers();
+  endtask
+
+  //--------------------------------------------------------------------------
   // run
   //--------------------------------------------------------------------------
 
@@ -2552,7 +2912,9 @@ module bpe_tb;
     #0;
     if (crc_of_bytes('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}) != 32'hE3069283)
       fail("the bench's CRC-32C misses its check value");
-    watchdog_us = (test_name == "capacity") ? 600.0 : (test_name == "workload" || test_name == "lookup_idle") ? 400.0 : 200.0;
+    watchdog_us = (test_name == "capacity") ? 600.0 :
+                  (test_name == "workload" || test_name == "lookup_idle" || test_name == "recovery" ||
+                   test_name == "durable" || test_name == "abort") ? 400.0 : 200.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2576,6 +2938,12 @@ module bpe_tb;
       "reset_core":     test_reset_core();
       "reset_ring":     test_reset_ring();
       "reset_both":     test_reset_both();
+      "pending_replaced": case_pending_replaced();
+      "lookup_order":   case_lookup_order(LOOKUP_ORDER_ROUNDS);
+      "replay_pad":     case_replay_pad();
+      "recovery_cut":   case_recovery_cut();
+      "recovery_open":  case_recovery_open();
+      "scrub_rate":     case_scrub_rate(SCRUB_RATE_BATCHES);
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

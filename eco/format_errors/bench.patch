@@ -1,7 +1,7 @@
 diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
---- a/tb/bpe_model_pkg.sv	2026-12-25 12:22:29.368150656 +0000
-+++ b/tb/bpe_model_pkg.sv	2026-12-25 12:22:29.371551313 +0000
-@@ -1239,6 +1239,13 @@
+--- a/tb/bpe_model_pkg.sv
++++ b/tb/bpe_model_pkg.sv
+@@ -1274,6 +1274,13 @@
      int        batch_op_end [$];
      int        committed_serials [$];
      int        aborted_serials [$];
@@ -15,7 +15,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
      int        batch_serial;
      int        records_queued;
      sync_point_t sync_points [$];
-@@ -1319,6 +1326,8 @@
+@@ -1354,6 +1361,8 @@
        capture_units = 0;
        lookups_checked = 0;
        lookups_exact = 0;
@@ -24,7 +24,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
        max_idle_latency = 0;
        measure_latency = 0;
        beat_gap_percent = 0;
-@@ -1380,6 +1389,8 @@
+@@ -1415,6 +1424,8 @@
        durable_change_cycle = -1000;
        committed_serials.delete();
        aborted_serials.delete();
@@ -33,7 +33,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
        reg_first_sequence = 0;
        reg_idle_timeout = 1024;
        idle_timeout = 1024;
-@@ -1567,7 +1578,7 @@
+@@ -1602,7 +1613,7 @@
  
        if (plan_error == ERR_COUNT) begin
          push_beat(header, plan_junk == 0, plan_abort, serial, 1, gap);
@@ -42,7 +42,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
          abort = 1;
          ended = 1;
        end else if (plan_error == ERR_TLAST_HEAD) begin
-@@ -1679,6 +1690,7 @@
+@@ -1714,6 +1725,7 @@
        end
        if (abort) begin
          aborted_serials.push_back(serial);
@@ -50,7 +50,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
        end else begin
          committed_serials.push_back(serial);
          last_commit_valid = 1;
-@@ -1697,7 +1709,7 @@
+@@ -1732,7 +1744,7 @@
  
      // a format error, followed by a committed batch
      function void queue_error_batch(int error, int count_field, int error_put, int error_beat, int junk,
@@ -59,7 +59,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
        plan_reset();
        for (int i = 0; i < 3; i++) plan_puts.push_back(sized_put(1, 64, 0, 100));
        if (error == ERR_BAD_PUT) begin
-@@ -1710,10 +1722,60 @@
+@@ -1745,10 +1757,60 @@
        plan_error_put = error_put;
        plan_error_beat = error_beat;
        plan_junk = junk;
@@ -120,7 +120,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
      // A batch of put count 0, whose only record is its ABORT, for the bench
      // to aim at an idle flush. Its beat goes out as soon as it is queued.
      function void queue_abort_at_flush();
-@@ -2087,6 +2149,38 @@
+@@ -2122,6 +2184,38 @@
        sync_points.push_back(point);
      endfunction
  
@@ -160,9 +160,9 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
      function bit synced();
        if (sync_points.size() == 0) return 0;
 diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
---- a/tb/bpe_tb.sv	2026-12-25 12:22:29.368302171 +0000
-+++ b/tb/bpe_tb.sv	2026-12-25 12:22:29.371680004 +0000
-@@ -627,13 +627,18 @@
+--- a/tb/bpe_tb.sv
++++ b/tb/bpe_tb.sv
+@@ -645,13 +645,18 @@
    endtask
  
    // Reads both batch counters. Lookups accepted after the reads see every
@@ -182,7 +182,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    endtask
  
    bit poll_enable = 0;
-@@ -712,6 +717,10 @@
+@@ -732,6 +737,10 @@
      if (access_lost) fail("no ring answer to a counter read during a core reset");
      if (access_status == 8'h80 && access_value != 0)
        fail($sformatf("BATCHES_COMMITTED read %08h during a core reset", access_value));
@@ -193,7 +193,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      forward_frames();
      #(reset_min_ns());
      core_reset_release();
-@@ -829,9 +838,14 @@
+@@ -849,9 +858,14 @@
      end while (!sb.synced() && sb.batch_serial > 0);
    endtask
  
@@ -208,7 +208,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    endtask
  
    // REPLACEMENTS_LOW and REPLACEMENTS_HIGH, where the model knows them
-@@ -1011,6 +1025,7 @@
+@@ -1046,6 +1060,7 @@
    bit traffic_running = 0;
    int traffic_batches = 0;
    int traffic_abort_percent = 0;
@@ -216,7 +216,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    int traffic_max_queue = 2000;
  
    // a background process keeps the host queue topped up while asked
-@@ -1025,7 +1040,7 @@
+@@ -1060,7 +1075,7 @@
            random_source test_rng;
            test_rng = sb.rng;
            sb.rng = traffic_rng;
@@ -225,7 +225,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
            sb.rng = test_rng;
            traffic_batches--;
          end
-@@ -1095,9 +1110,13 @@
+@@ -1130,9 +1145,13 @@
      if (rate < MIN_BEATS_PER_CYCLE)
        fail($sformatf("the host stream took %0.4f beats per cycle with flash_tready high", rate));
  
@@ -239,7 +239,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      poll_enable = 0;
      flash_stall_percent = 0;
      settle(200000);
-@@ -1115,7 +1134,9 @@
+@@ -1150,7 +1169,9 @@
      check_forwarding();
      reg_expect(7'h00, 32'h42504531, '1);
      reg_expect_error(1, 7'h00);
@@ -250,8 +250,8 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      reg_expect_error(1, 7'h7F);
      reg_expect_error(1, 7'h04);
      reg_expect_error(1, 7'h0C);
-@@ -1361,10 +1382,21 @@
-     check_log_registers();
+@@ -1399,10 +1420,21 @@
+     case_lookup_order(LOOKUP_ORDER_ROUNDS);
    endtask
  
 +  // One format error alone, with host_tuser set on its last beat, and its
@@ -272,7 +272,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      open_log(32'h0000_0300, 400);
      sb.capture_units = 1;
      lookup_random_percent = 20;
-@@ -1394,6 +1426,10 @@
+@@ -1432,6 +1464,10 @@
      sb.queue_error_batch(ERR_CUT, -1, 2, 14, 0, 33, 2048);
      sb.queue_error_batch(ERR_CUT, -1, 0, 127, 0, 5, 2048);
  
@@ -283,7 +283,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      // the declared puts end before tlast
      sb.queue_error_batch(ERR_EXTRA_BEATS, -1, 0, 0, 1, 0, 0);
      sb.queue_error_batch(ERR_EXTRA_BEATS, -1, 0, 0, 6, 0, 0);
-@@ -1412,9 +1448,28 @@
+@@ -1450,9 +1486,28 @@
      check_counters();
      check_log_registers();
  
@@ -313,7 +313,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      check_known();
      sb.queue_puts('{sb.random_put(9, 9)}, 0, 0);
      settle(50000);
-@@ -2346,6 +2401,11 @@
+@@ -2389,6 +2444,11 @@
      sb.capture_units = 1;
  
      for (int round = 0; round < 2; round++) begin
@@ -325,7 +325,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
        // traffic, then a reset in the middle of it
        lookup_random_percent = 30;
        flash_stall_percent = 3;
-@@ -2581,6 +2641,9 @@
+@@ -2949,6 +3009,9 @@
  
      $display("%0d lookups checked, %0d of them against one state; %0d units checked; %0d core cycles",
               sb.lookups_checked, sb.lookups_exact, sb.units_seen, cycle);
