@@ -122,7 +122,9 @@ BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(
   $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/packer/*.sv)) $(sort $(wildcard rtl/top/*.sv)) tb/bpe_model_pkg.sv tb/bpe_tb.sv
 BENCH_FAULTS = flush_close_drops_end:durable flush_last_word_pad:durable parser_discard_resync:recovery \
-  replace_current_in_walk:capacity bank_bucket_scrub:capacity packer_split_header:recovery
+  replace_current_in_walk:capacity bank_bucket_scrub:capacity packer_split_header:recovery \
+  lookup_close_late:recovery_open replaced_time_order:lookup_idle parser_cut_ends_reading:recovery \
+  replay_pad_closes_crc:cut_short control_before_lookup:abort scrub_every_other:bucket_spacing
 BENCH_FAULTS_DIR = $(CHECKS_DIR)/bench_faults
 BENCH_FAULT_THREADS ?= 2
 BENCH_PERIOD_NS = 1.1494
