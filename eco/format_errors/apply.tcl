@@ -679,6 +679,64 @@ foreach chain [lsort -integer [array names chain_before]] {
   utl::info ECO 32 "Chain $chain: $chain_before($chain) flops before, $length after."
 }
 
+# Slew and load on the patched nets
+# A new input on a net that a register drives alone, with no buffer tree to
+# tap, can hang a long wire on that register (0.71 ns of slew and 48 fF on a
+# flop's output in one 900 MHz run). The nets that the patch touched are
+# repaired for slew and load, with every other net held, and the buffers
+# that this adds are legalized with every other cell locked.
+estimate_parasitics -placement
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]
+       && ([$net getSigType] eq "CLOCK" || ![info exists touched([$net getName])]) } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+foreach inst [$block getInsts] {
+  set repair_master([$inst getName]) [[$inst getMaster] getName]
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+set buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![info exists repair_master($name)] } {
+    lappend buffers $inst
+    set free($name) 1
+  } elseif { $repair_master($name) ne [[$inst getMaster] getName] } {
+    set free($name) 1
+  }
+}
+if { [array size free] > 0 } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { ![info exists free([$inst getName])] && [$inst getPlacementStatus] eq "PLACED" } {
+      set fixed_place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+    if { $fixed_place([$inst getName]) ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+      utl::error ECO 41 "Legalizing the repair's buffers moved [$inst getName]."
+    }
+  }
+  check_placement -verbose
+  lappend added {*}$buffers
+  foreach name [array names free] {
+    foreach iterm [[find_inst $name] getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+utl::info ECO 42 "[llength $buffers] buffers added and [expr { [array size free] - [llength $buffers] }] cells resized for slew and load on the patched nets."
+
 # One driver for every new net
 foreach name $patch_nets {
   set net [$block findNet $name]
