@@ -102,6 +102,12 @@ module bpe_tb;
   localparam int LOOKUP_ORDER_ROUNDS = 40;
   localparam int SCRUB_RATE_BATCHES = 8000;
 
+  // lookup share of a bank during a walk
+  localparam int SCRUB_SHARE_LEAD = 128;
+  localparam int SCRUB_SHARE_SETTLE = 32;
+  localparam int SCRUB_SHARE_WINDOW = 768;
+  localparam int SCRUB_SHARE_ALLOWANCE = 6;
+
   string     test_name;
   int        seed;
   scoreboard sb;
@@ -327,6 +333,7 @@ module bpe_tb;
 
   bit [31:0] lookup_queue [$];
   bit        lookup_probe = 0;
+  int        lookups_accepted = 0;
   int        lookup_random_percent = 0;
   int        rsp_ready_percent = 100;
   bit        rsp_was_stalled = 0;
@@ -363,6 +370,7 @@ module bpe_tb;
         entry.accept_cycle = cycle;
         entry.first_valid = -1;
         sb.lookup_outstanding.push_back(entry);
+        lookups_accepted++;
       end
     end
 
@@ -2527,6 +2535,7 @@ module bpe_tb;
     check_known();
     check_counters();
     check_log_registers();
+    case_scrub_share();
   endtask
 
   task automatic test_reset_both();
@@ -2890,6 +2899,76 @@ module bpe_tb;
     check_log_registers();
   endtask
 
+  // keeps a lookup of the given bank on the port in every cycle
+  task automatic offer_lookups(int bank, int cycles);
+    repeat (cycles) begin
+      while (lookup_queue.size() < 2) begin
+        bit [31:0] hash;
+        hash = sb.rng.next();
+        hash[1:0] = 2'(bank);
+        lookup_queue.push_back(hash);
+      end
+      tick();
+    end
+  endtask
+
+  // Lookups offered in every cycle to one bank, with the host idle, take
+  // at least 7 slots in 8 while a walk runs, because only a scrub that has
+  // waited seven cycles goes ahead of them. The second put of the last batch
+  // is the first record of zone 1, which starts the walk of zone 2, and
+  // banks 3, 0, 1 and 2 then get the lookups in turn, well inside the 4,096
+  // cycles that the walk needs at that share.
+  task automatic case_scrub_share();
+    int serial;
+    int value_words;
+    int walk_from;
+
+    fresh_log(32'h0000_121F, 1024);
+
+    // last unit of zone 0, filled to about 50 words short of zone 1
+    while (zone_words_left() > 560) sb.queue_puts('{sb.random_put(4, 2048)}, 0, 0);
+    value_words = zone_words_left() - 50;
+    if (value_words > 0) sb.queue_puts('{sb.random_put(4, 4 * value_words)}, 0, 0);
+    sb.queue_puts('{sb.random_put(4, 256), sb.random_put(4, 256)}, 0, 0);
+    serial = sb.batch_serial - 1;
+    if (sb.log.zone_seen != 1)
+      fail($sformatf("the last batch leaves the write offset at %05h, not in zone 1", sb.log.offset()));
+
+    while (sb.batch_end_cycle[serial] < 0) tick();
+    walk_from = cycle;
+    offer_lookups(3, SCRUB_SHARE_LEAD);
+
+    // The port register and the four-entry request queue hold up to five
+    // lookups taken but not yet offered to the bank, and a window that does
+    // not start on the walker's period can lose one slot more, so we allow
+    // six lookups below 7/8 of the window, and six above it for the check
+    // that the walk is running.
+    for (int turn = 0; turn < 4; turn++) begin
+      int bank;
+      int taken;
+      int first;
+      bank = (3 + turn) % 4;
+      if (turn > 0) offer_lookups(bank, SCRUB_SHARE_SETTLE);
+      taken = lookups_accepted;
+      first = cycle;
+      offer_lookups(bank, SCRUB_SHARE_WINDOW);
+      taken = lookups_accepted - taken;
+      $display("scrub_share: bank %0d took %0d lookups in %0d cycles, from cycle %0d after the last host beat",
+               bank, taken, SCRUB_SHARE_WINDOW, first - walk_from);
+      if (taken < SCRUB_SHARE_WINDOW * 7 / 8 - SCRUB_SHARE_ALLOWANCE)
+        fail($sformatf("bank %0d took %0d lookups in %0d cycles of a walk, at least %0d expected", bank, taken,
+                       SCRUB_SHARE_WINDOW, SCRUB_SHARE_WINDOW * 7 / 8 - SCRUB_SHARE_ALLOWANCE));
+      if (taken > SCRUB_SHARE_WINDOW * 7 / 8 + SCRUB_SHARE_ALLOWANCE)
+        fail($sformatf("bank %0d took %0d lookups in %0d cycles, so no walk ran there", bank, taken, SCRUB_SHARE_WINDOW));
+    end
+
+    wait_lookups_done(2000);
+    settle(20000);
+    check_known();
+    check_counters();
+    check_log_registers();
+  endtask
+
   //--------------------------------------------------------------------------
   // run
   //--------------------------------------------------------------------------
@@ -2944,6 +3023,7 @@ module bpe_tb;
       "recovery_cut":   case_recovery_cut();
       "recovery_open":  case_recovery_open();
       "scrub_rate":     case_scrub_rate(SCRUB_RATE_BATCHES);
+      "scrub_share":    case_scrub_share();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
