@@ -130,3 +130,18 @@ The patched synthesis was proved equal to the patched RTL
 (``make SKU=1g format-errors-equivalence``). Not checked here: DRC outside
 the sampled windows, and the counter's wrap at 2^32, which no bench run
 reaches.
+
+On the repaired layout (full-6)
+===============================
+
+The same patch on the 1 GHz top laid out again from the repaired RTL
+(full-6, commit ``892dcfc``) touched 290 of its 29,030 instances (1.00%;
+252 added, 36 removed, 2 resized), 36 registers, those of the patch. The
+slew and load repair of the patched nets added nothing here. The round
+closed at +15.3 ps setup and +5.7 ps hold in the flow, and sign-off read
++28.5 ps and +5.9 ps::
+
+  SIGNOFF PASS bpe_top_1g_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Flat setup at SS is +23.3 ps and hold +5.7 ps at FF. The flat clock at SS
+is 442.5 ps of insertion and 68.7 ps of skew.

@@ -126,3 +126,54 @@ The project's checks on the changed top, with the ECO's partitions:
 The patched synthesis was proved equal to the patched RTL
 (``make format-errors-equivalence``). Not checked here: DRC outside the
 sampled windows, and the counter's wrap at 2^32, which no bench run reaches.
+
+On the repaired layout (full-6)
+===============================
+
+The same patch was applied to the 900 MHz top laid out again from the
+repaired RTL (``make format-errors`` in full-6, commit ``892dcfc``). The
+first call, from ``5c859bf``, failed sign-off's electrical check: one new
+input hung on the output of ``rrec_hash_q[0]``, a register with no buffer
+tree to tap, left 0.71 ns of slew at ``fe_g334/C2`` and 48.5 fF on the
+register (limits 0.32 ns and 46.08 fF). The ECO now repairs the nets that
+the patch touched for slew and load before routing, with every other net
+held, and that added one buffer.
+
+::
+
+  patch_tcl.py: 240 nets, 204 cells, 36 registers, 35 pins moved, 30 cells removed
+  PASS top: 285 of 30300 start instances touched (0.94%; 248 added, 30 removed, 5 resized, 2 swapped, 1 moved); at most 2%
+  PASS top: 449 of 30137 start instances touched (1.49%; 411 added, 30 removed, 6 resized, 2 swapped, 1 moved); at most 5%
+  SIGNOFF PASS bpe_top_eco_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The round closed at +19.0 ps setup and +5.1 ps hold in the flow, and
+sign-off read +9.4 ps and +4.2 ps. Chains 20 to 22 grew from 1,849 flops
+each to 1,850, 1,879 and 1,854. Flat setup at SS is +7.1 ps, hold +5.1 ps
+at FF, and the frozen check listed the 30 removed cells and one moved cell
+from the ECO's own change list (``eco/format_errors/frozen.py``).
+
+The project's flat clock check fails on this top::
+
+  FLAT FAIL SS: insertion 485.6 ps, skew 109.6 ps
+  CLOCK PASS TT: insertion 373.2 ps, skew 92.5 ps
+  CLOCK PASS FF: insertion 307.8 ps, skew 80.9 ps
+
+The repaired base's tree already spreads 98.8 ps at SS (``u_bank0`` and
+``u_bank2`` arrive about 43 ps after ``u_bank1`` and ``u_bank3``), and its
+latest leaves are the ones beside the register file, where the patch's
+registers sit. Three ways of joining the registers to the tree were tried
+on copies of the build (rows ``fe6-eco-*`` in ``runs.csv``):
+
+=====================================================  =========  ==========
+registers join                                         skew, SS   setup, SS
+=====================================================  =========  ==========
+the nearest leaf, up to the largest leaf's flop count  109.6 ps   +19.0 ps
+only leaves 10 ps or more before the latest, 4 each    110.0 ps   +19.7 ps
+the nearest leaf, one register each                    142.1 ps   -9.0 ps
+=====================================================  =========  ==========
+
+Leaves early enough lie far from the registers, whose own wires then make
+them the latest sinks (487.5 ps), and spreading them one to a leaf
+stretched both the clock and the data wires. The first way stays. A leaf
+buffer of the patch's own, or a base tree with the west banks balanced,
+was not tried.

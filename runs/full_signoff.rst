@@ -429,3 +429,70 @@ chain), 0% SLVT and flat timing and clock in both modes; the 900 MHz top
 with its timing ECO touched 332 of the base's 29,821 instances (1.11%,
 within 5%). DRC ran on sign-off's draw of 112 of the 560 windows of each
 FORMAT_ERRORS top.
+
+Whole sign-off run full-6
+=========================
+
+``make signoff`` with ``--record`` for the eleven configurations, on the RTL
+with the six repairs of ``runs/fault_repairs.rst`` and the channel beside
+the packer at 11.610 um, in one clean checkout beside the locked limits with
+an empty build folder, as calls side by side. Every figure rests on the
+memories' typical-only views and is an estimate.
+
+* The base and the 900 MHz ECO, ``SIGNOFF_SKUS="base eco"``, and the 1 GHz
+  SKU, ``SIGNOFF_SKUS=1g``, from commit ``5c859bf`` (02:46 to 05:49 and 02:46
+  to 05:02 UTC). Every level and its ECO round was built from the RTL, and
+  every DEF equals that of a scratch build of the same commit.
+* The two FORMAT_ERRORS tops, each a call of its own, from the same
+  checkout. The 900 MHz top failed sign-off's electrical check (0.71 ns of
+  slew at ``fe_g334/C2`` and 48.5 fF on ``rrec_hash_q[0]``, limits 0.32 ns
+  and 46.08 fF), so both calls were stopped. ``892dcfc`` adds a slew and
+  load repair of the patched nets to the ECO. It changes no stage input of
+  the other SKUs, and the commits between carry documents, bench faults and
+  the reference model.
+* Both FORMAT_ERRORS calls were made again from the checkout pulled forward
+  to ``892dcfc`` (04:14 to 05:30 UTC), on the same build.
+
+::
+
+  == first call: base and ECO
+  SIGNOFF PASS bpe_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS bpe_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 25 passed, 0 failed
+  == second call: 1 GHz
+  SIGNOFF PASS bpe_bank_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 17 passed, 0 failed
+  == third and fourth calls: FORMAT_ERRORS, made again
+  SIGNOFF PASS bpe_top_eco_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+  FLAT FAIL SS: insertion 485.6 ps, skew 109.6 ps
+  failed: format-errors-clock-report-top
+  signoff: 8 passed, 1 failed
+  SIGNOFF PASS bpe_top_1g_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 8 passed, 0 failed
+
+The project's checks gave these figures (``make flat-timing-top``, ``make
+clock-report-top``, ``make check-channels-top`` and their twins):
+
+===========================  ==============  ==============  ==============
+figure                       870 MHz base    900 MHz ECO     1 GHz
+===========================  ==============  ==============  ==============
+flat setup at SS             +38.7 ps        +7.2 ps         +23.3 ps
+flat hold, worst corner      +7.3 ps         +8.3 ps         +9.6 ps
+insertion and skew at SS     474.2, 98.8 ps  474.2, 98.8 ps  432.9, 60.2 ps
+channels within 12 um        6 of 6          same DEF        6 of 6
+instances touched by ECO                     bank 4, packer  top 2
+                                             3, top 164
+===========================  ==============  ==============  ==============
+
+The base's flat skew rose from 69.8 ps to 98.8 ps. The tree now brings
+``u_bank0`` and ``u_bank2`` about 43 ps after ``u_bank1`` and ``u_bank3``
+(``build/top/flat/clock_SS.rpt``), and the FORMAT_ERRORS registers on the
+900 MHz top take it over the plan's 100 ps (``runs/format_errors_eco.rst``).
+The bench ran without the ``scrub_share`` case, which came after, so the
+tops' mutant draws left survivor 94 (see ``tb/README.rst``).

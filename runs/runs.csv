@@ -95,3 +95,7 @@ fe-eco-apply,bpe_top,not read,eco,-7.0,-21.8,-6.2,not read,0,54460,format_errors
 fe-eco-round,bpe_top,30049,eco,+15.6,0,+5.6,not read,0,54460,format_errors_eco.rst
 fe-1g-apply,bpe_top,not read,eco,-7.2,-7.2,-12.6,not read,0,54460,format_errors_1g.rst
 fe-1g-round,bpe_top,30063,eco,+17.0,0,+5.8,not read,0,54460,format_errors_1g.rst
+fe6-eco-round,bpe_top,30518,eco,+19.0,0,+5.1,not read,0,54460,format_errors_eco.rst
+fe6-eco-early-leaves,bpe_top,not read,eco,+19.7,0,+5.0,not read,0,54460,format_errors_eco.rst
+fe6-eco-one-per-leaf,bpe_top,not read,eco,-9.0,-9.0,+7.6,not read,0,54460,format_errors_eco.rst
+fe6-1g-round,bpe_top,29246,eco,+15.3,0,+5.7,not read,0,54460,format_errors_1g.rst
