@@ -84,3 +84,18 @@ any level has been checked.
   top ECO: 112 a draw; 162 after seed 1
   bank 1 GHz: 36 a draw; 53 after sign-off's own and seeds 1 to 3
   packer 1 GHz: 36 a draw; 67 after sign-off's own and seeds 1 to 3
+
+The repaired layouts
+--------------------
+
+On the layouts of full-6, seeds 1 to 4 were drawn beside sign-off's own
+draw on the 870 MHz bank and packer (``signoff run ... --only drc --seed N``,
+one thread each, from the full-6 checkout on its build). Every draw passed.
+
+::
+
+  bank: 36 windows a draw; 56 of 70 after sign-off's own and seeds 1 to 4
+  packer: 36 windows a draw; 73 of 135 after sign-off's own and seeds 1 to 4
+
+The ECO and 1 GHz partitions and every top of full-6 have sign-off's own
+draw only.
