@@ -173,5 +173,6 @@ passed on the final netlists too. ``make bench-faults`` plants a fault for
 each repaired rule in a copy of the RTL, and each fails its run
 (``tb/README.rst``).
 
-Not checked: the project's extra DRC draws were not made on these layouts,
-and the hand-off views were not written.
+Not checked: DRC beyond sign-off's own draw on every layout but the 870 MHz
+bank and packer (``runs/drc_windows.rst``), and the hand-off views, which
+were not written.
