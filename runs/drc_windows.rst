@@ -89,13 +89,15 @@ The repaired layouts
 --------------------
 
 On the layouts of full-6, seeds 1 to 4 were drawn beside sign-off's own
-draw on the 870 MHz bank and packer (``signoff run ... --only drc --seed N``,
+draw on the 870 MHz bank and packer, and seeds 1 and 2 on the 870 MHz top (``signoff run ... --only drc --seed N``,
 one thread each, from the full-6 checkout on its build). Every draw passed.
 
 ::
 
   bank: 36 windows a draw; 56 of 70 after sign-off's own and seeds 1 to 4
   packer: 36 windows a draw; 73 of 135 after sign-off's own and seeds 1 to 4
+  top: 112 windows a draw; 192 of 560 after sign-off's own and seeds 1 and 2
 
-The ECO and 1 GHz partitions and every top of full-6 have sign-off's own
+The top's seeds ran with two threads each, about 65 minutes a draw. The ECO
+and 1 GHz layouts and the FORMAT_ERRORS tops of full-6 have sign-off's own
 draw only.

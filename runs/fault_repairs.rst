@@ -174,5 +174,5 @@ each repaired rule in a copy of the RTL, and each fails its run
 (``tb/README.rst``).
 
 Not checked: DRC beyond sign-off's own draw on every layout but the 870 MHz
-bank and packer (``runs/drc_windows.rst``), and the hand-off views, which
+bank, packer and top (``runs/drc_windows.rst``), and the hand-off views, which
 were not written.
