@@ -576,8 +576,9 @@ which happens when ``lkup_rsp_ready`` is held low. Lookups are granted to the
 banks in order, so ``lkup_req_ready`` also goes low while an earlier lookup
 waits for its bank, whatever bank the next lookup is for. A lookup waits while
 the batch controller uses its bank, while a scrub that has waited seven cycles
-takes it, and while the bank rolls back. Behind the rollback of a 64-put batch
-this lasts up to about 80 cycles. ``flash_tvalid`` may have gaps between the
+takes it, and while the bank rolls back. Behind the rollback of a 64-put batch,
+and the operations that the batch controller queued for that bank meanwhile,
+this lasts up to about 125 cycles. ``flash_tvalid`` may have gaps between the
 beats of a unit, and once high it stays high until its beat is taken.
 ``rcv_tready`` may go low at any cycle during recovery, because the index
 operations of the replay are held back by the banks. The back-pressure inside

@@ -248,10 +248,29 @@ most 30 host batches lie between the pins and the controller (pin register,
 register).
 
 The lookup port keeps a four-entry request queue, and ``lkup_req_ready``
-falls when it fills behind a lookup that cannot be granted. Behind a bank that
-rolls back 64 updates, the head waits for the pipeline to drain, one cycle per
-undo entry, the credit's return and up to seven operations queued in the bank
-ahead of it, about 80 cycles in all.
+falls when it fills behind a lookup that cannot be granted. The case to size
+is the rollback of a 64-put batch when the host goes on with a batch for the
+same bank. Counted from the edge at which the ROLLBACK is granted, it
+reaches the bank's queue three edges later, the bank drains its pipeline,
+reads back its 64 undo entries at one a cycle and returns the credit, so the
+crossbar has credit for that bank again 76 cycles after the grant. The few
+operations granted just after the ROLLBACK wait behind it in the bank. Before
+the grant the aborted batch's UPDATEs leave the lookups every other slot, so
+the head lookup has waited at most 75 cycles at this point.
+
+Meanwhile the batch controller's 16-entry item queue fills, and its operation
+register holds the next UPDATE. When the credits return, up to 17 operations
+for the bank are queued, and when their batch's header came before the
+lookup, all of them go ahead of it. They are granted one a cycle, except that
+a scrub that has waited seven cycles takes one slot in eight. The same batch
+adds at most one put every two cycles, since a put is at least two beats, and
+then its COMMIT. The backlog therefore shrinks by at least 3/8 of an
+operation a cycle and is gone within 48 cycles (18 operations). The lookup is
+granted in the next slot and the port raises ``lkup_req_ready`` two edges
+later, so the port stays closed for at most 75 + 48 + 2 = 125 cycles
+in all. Operations of a batch whose header came after the lookup are held
+back (see above), so committed batches further behind add nothing. A batch
+aborted ahead of the lookup in the same bank adds its own rollback.
 
 Recovery
 --------
