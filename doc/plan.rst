@@ -251,7 +251,7 @@ The lookup port keeps a four-entry request queue, and ``lkup_req_ready``
 falls when it fills behind a lookup that cannot be granted. The case to size
 is the rollback of a 64-put batch when the host goes on with a batch for the
 same bank. Counted from the edge at which the ROLLBACK is granted, it
-reaches the bank's queue three edges later, the bank drains its pipeline,
+enters the bank three edges later, the bank drains its pipeline,
 reads back its 64 undo entries at one a cycle and returns the credit, so the
 crossbar has credit for that bank again 76 cycles after the grant. The few
 operations granted just after the ROLLBACK wait behind it in the bank. Before
