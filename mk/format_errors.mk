@@ -12,6 +12,11 @@ FE_LIMIT_PCT ?= 2
 FE_THREADS := 8
 # Density that the placer keeps when it spreads the new cells among the held ones
 FE_DENSITY ?= 0.6
+# New registers whose nearest leaves share a clock net get a branch of
+# their own beside it, once at least FE_LEAF_GROUP of them do, with at most
+# FE_LEAF_SINKS registers on each of its leaves
+FE_LEAF_GROUP ?= 4
+FE_LEAF_SINKS ?= 18
 
 # The stages that the ECO starts from. Set FE_NEED empty to start from the
 # routed database and the patch as they stand, or FE_PATCH to a given patch
@@ -61,6 +66,7 @@ do-format-errors-apply:
 	$(PYTHON) eco/format_errors/patch_tcl.py $(FE_PATCH) $(FE_APPLY).stage/patch.tcl
 	$(call layout_script,eco/format_errors/apply.tcl,$(fe_env) ECO_IN=$(FE_START).odb ECO_OUT=$(FE_APPLY).stage \
 	  FE_PATCH_TCL=$(FE_APPLY).stage/patch.tcl FE_DENSITY=$(FE_DENSITY) FE_FLAVOUR=$(PRIMARY_TAG) \
+	  FE_LEAF_GROUP=$(FE_LEAF_GROUP) FE_LEAF_SINKS=$(FE_LEAF_SINKS) \
 	  SCAN_FLOP_SUFFIX=ASAP7_75t_$(PRIMARY_TAG)) \
 	  > $(FE_APPLY).stage/apply.log 2>&1 || { tail -20 $(FE_APPLY).stage/apply.log; exit 1; }
 	grep -v "^ " $(FE_APPLY).stage/summary.txt

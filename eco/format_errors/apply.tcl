@@ -580,60 +580,209 @@ foreach inst $added {
 set retapped [retap legal]
 utl::info ECO 51 "Moved $retapped more inputs of new cells after legalization."
 
+# Clock domain and nearest leaf of each new register
+# The clock belongs to its root's ungated tree, or to the tree below its
+# gate. The nearest leaf is the one with a flop nearest the register.
+proc wanted_leaf { inst clock } {
+  if { [dict exists $clock root] } {
+    return [list [dict get $clock root] ""]
+  }
+  set gate [find_inst [dict get $clock gate]]
+  if { $gate == "NULL" || ![string match ICG* [[$gate getMaster] getName]] } {
+    utl::error ECO 27 "Clock gate [dict get $clock gate] of [$inst getName] is not in the database."
+  }
+  return [list [lindex [clock_origin [[$gate findITerm CLK] getNet]] 0] [$gate getName]]
+}
+
+proc nearest_leaf { point wanted } {
+  set nearest "NULL"
+  set best ""
+  foreach net $::leaves {
+    set name [$net getName]
+    if { $::leaf_origin($name) ne $wanted } {
+      continue
+    }
+    foreach sink $::leaf_sinks($name) {
+      set length [distance $point $sink]
+      if { $best eq "" || $length < $best } {
+        set best $length
+        set nearest $net
+      }
+    }
+  }
+  return $nearest
+}
+
+# The clock net above a leaf, where its driver is a buffer
+proc leaf_parent { leaf } {
+  set driver [$leaf getFirstOutput]
+  if { $driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    return "NULL"
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Splits points, given as {item x y}, across the longer side of their box
+# until each part holds at most limit of them
+proc split_points { points limit } {
+  if { [llength $points] <= $limit } {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $wide ? 1 : 2 }] $points]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_points [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+                 [split_points [lrange $sorted $half end] $limit]]
+}
+
+set register_clock {}
+foreach entry $registers {
+  lassign $entry inst clock
+  set point [center $inst]
+  set wanted [wanted_leaf $inst $clock]
+  set nearest [nearest_leaf $point $wanted]
+  if { $nearest == "NULL" } {
+    utl::error ECO 28 "No clock leaf of [dict values $clock] drives flops for [$inst getName]."
+  }
+  set parent [leaf_parent $nearest]
+  if { $parent != "NULL" } {
+    lappend parent_registers([$parent getName]) [list $inst {*}$point]
+    set parent_leaf([$parent getName]) $nearest
+  }
+  dict set register_clock [$inst getName] [list $wanted $nearest]
+}
+
+# Leaves of the patch's own
+# Registers whose nearest leaves hang from the same clock net get a branch
+# of their own: a copy of that net's buffer, on the net above it and beside
+# that net's driver, drives new leaf buffers placed among the registers,
+# each with at most FE_LEAF_SINKS of them, so that they see as many stages
+# as the leaves beside them. The branch buffer sits by the driver because
+# the net above also clocks the batch controller's gates, and a long new
+# wire there made the item queue's leaves 11 ps later. Joined to the nearest
+# leaves instead, 34 of the 900 MHz top's new registers landed on three
+# leaves beside the register file, which were among the latest of the tree
+# already, and came 11 ps later than the base's latest sink, past the flat
+# skew limit. New leaf buffers hung on those leaves' own net slowed it by
+# 10 ps. A group smaller than FE_LEAF_GROUP joins the existing leaves as
+# below.
+set own_leaf_count 0
+set own_leaves {}
+proc new_clock_buffer { model input points } {
+  set name "${::patch_prefix}clkbuf_$::own_leaf_count"
+  set net_name "${::patch_prefix}clknet_$::own_leaf_count"
+  incr ::own_leaf_count
+  if { [find_inst $name] != "NULL" || [$::block findNet $net_name] != "NULL" } {
+    utl::error ECO 43 "Clock buffer $name or its net is already in the database."
+  }
+  set buffer [odb::dbInst_create $::block $model $name]
+  set net [odb::dbNet_create $::block $net_name]
+  $net setSigType CLOCK
+  connect_pin $buffer A $input
+  connect_pin $buffer Y $net
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr { $sum_x + [lindex $point 1] }]
+    set sum_y [expr { $sum_y + [lindex $point 2] }]
+  }
+  set x [expr { $sum_x / [llength $points] - [$model getWidth] / 2 }]
+  set y [expr { $sum_y / [llength $points] - [$model getHeight] / 2 }]
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  lappend ::added $buffer
+  lappend ::own_leaves $buffer
+  return $net
+}
+
+foreach parent_name [lsort [array names parent_registers]] {
+  set members $parent_registers($parent_name)
+  if { [llength $members] < $::env(FE_LEAF_GROUP) } {
+    continue
+  }
+  set near $parent_leaf($parent_name)
+  set leaf_model [[[$near getFirstOutput] getInst] getMaster]
+  set parent [$block findNet $parent_name]
+  set source $parent
+  set above [leaf_parent $parent]
+  if { $above != "NULL" } {
+    set beside [center [[$above getFirstOutput] getInst]]
+    set source [new_clock_buffer [[[$parent getFirstOutput] getInst] getMaster] $above [list [list "" {*}$beside]]]
+    utl::info ECO 46 "[[[$source getFirstOutput] getInst] getName] on [$above getName] copies the buffer of $parent_name."
+  }
+  foreach part [split_points $members $::env(FE_LEAF_SINKS)] {
+    set net [new_clock_buffer $leaf_model $source $part]
+    foreach member $part {
+      set own_clock([[lindex $member 0] getName]) $net
+    }
+    set leaf_origin([$net getName]) $leaf_origin([$near getName])
+    set leaf_sinks([$net getName]) {}
+    utl::info ECO 44 "[[[$net getFirstOutput] getInst] getName] on [$source getName] drives [llength $part] new registers."
+  }
+}
+
+# The new leaf buffers are legalized with every other cell locked
+if { [llength $own_leaves] > 0 } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $own_leaves $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+      set leaf_fixed([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+    if { $leaf_fixed([$inst getName]) ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+      utl::error ECO 45 "Legalizing the new leaf buffers moved [$inst getName]."
+    }
+  }
+  check_placement -verbose
+}
+
 # Clock leaf, enable and chain of each new register
-# The clock joins the nearest leaf of its root's ungated tree, or the
-# nearest below its gate. A leaf takes new registers only until it holds as
-# many flops as the largest leaf of its kind (gated or not) that the tree
-# builder made, so that no leaf buffer drives far more than it was sized
-# for. Where every leaf in reach is that full, the nearest one takes the
-# register all the same. The register goes into the scan chain just ahead
-# of the nearest flop on the same clock, and shares that flop's scan enable
-# net.
+# A register without a leaf of the patch's own joins the nearest leaf of its
+# domain. A leaf takes new registers only until it holds as many flops as
+# the largest leaf of its kind (gated or not) that the tree builder made, so
+# that no leaf buffer drives far more than it was sized for. Where every
+# leaf in reach is that full, the nearest one takes the register all the
+# same. The register goes into the scan chain just ahead of the nearest flop
+# on the same clock, and shares that flop's scan enable net.
 set register_report {}
 set chain_report {}
 foreach entry $registers {
   lassign $entry inst clock
   set point [center $inst]
-  if { [dict exists $clock root] } {
-    set wanted [list [dict get $clock root] ""]
-    set domain [dict get $clock root]
-  } else {
-    set gate [find_inst [dict get $clock gate]]
-    if { $gate == "NULL" || ![string match ICG* [[$gate getMaster] getName]] } {
-      utl::error ECO 27 "Clock gate [dict get $clock gate] of [$inst getName] is not in the database."
-    }
-    set domain [lindex [clock_origin [[$gate findITerm CLK] getNet]] 0]
-    set wanted [list $domain [$gate getName]]
-  }
+  lassign [dict get $register_clock [$inst getName]] wanted nearest
+  set domain [lindex $wanted 0]
 
-  set leaf "NULL"
-  set nearest "NULL"
-  set best ""
-  set best_any ""
-  foreach net $leaves {
-    set name [$net getName]
-    if { $leaf_origin($name) ne $wanted } {
-      continue
-    }
-    foreach sink $leaf_sinks($name) {
-      set length [distance $point $sink]
-      if { $best_any eq "" || $length < $best_any } {
-        set best_any $length
-        set nearest $net
+  if { [info exists own_clock([$inst getName])] } {
+    set leaf $own_clock([$inst getName])
+  } else {
+    set leaf "NULL"
+    set best ""
+    foreach net $leaves {
+      set name [$net getName]
+      if { $leaf_origin($name) ne $wanted } {
+        continue
       }
-      if { [llength $leaf_sinks($name)] < $leaf_limit([leaf_kind $wanted])
-           && ($best eq "" || $length < $best) } {
-        set best $length
-        set leaf $net
+      foreach sink $leaf_sinks($name) {
+        set length [distance $point $sink]
+        if { [llength $leaf_sinks($name)] < $leaf_limit([leaf_kind $wanted])
+             && ($best eq "" || $length < $best) } {
+          set best $length
+          set leaf $net
+        }
       }
     }
-  }
-  if { $nearest == "NULL" } {
-    utl::error ECO 28 "No clock leaf of [dict values $clock] drives flops for [$inst getName]."
-  }
-  if { $leaf == "NULL" } {
-    utl::warn ECO 39 "Every leaf of [dict values $clock] is full, so [$inst getName] joins the nearest, [$nearest getName]."
-    set leaf $nearest
+    if { $leaf == "NULL" } {
+      utl::warn ECO 39 "Every leaf of [dict values $clock] is full, so [$inst getName] joins the nearest, [$nearest getName]."
+      set leaf $nearest
+    }
   }
   lappend leaf_sinks([$leaf getName]) $point
   connect_pin $inst CLK $leaf

@@ -13,8 +13,11 @@ REGISTERS = [
     "u_batch_control.batch_format_error*",
     "u_host_parser.format_error*",
 ]
+# and the clock buffers of the branches that the ECO adds for them
+CLOCK_BUFFERS = ["fe_clkbuf_*"]
 KEEP = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-REASON = ("the functional ECO joins the FORMAT_ERRORS registers to the clock tree as sinks and removes the cells "
+REASON = ("the functional ECO joins the FORMAT_ERRORS registers to the clock tree as sinks, most of them on a "
+          "branch of clock buffers of its own, and removes the cells "
           "that it leaves without loads; the repair round may move a resized cell to a legal site")
 
 
@@ -47,7 +50,7 @@ def main():
         "[frozen]",
         f'start = "{args.start}"',
         "keep = " + json.dumps(KEEP),
-        "except = " + quoted(REGISTERS + removed + moved),
+        "except = " + quoted(REGISTERS + CLOCK_BUFFERS + removed + moved),
         f'reason = "{REASON}"',
         "",
     ])
