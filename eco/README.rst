@@ -207,13 +207,21 @@ input that the routed top carries on a tree of buffers is taken from the
 net of that tree whose driver lies nearest the cell. The new cells start
 at the centroid of their connections, the placer spreads them among the
 held cells at a density of 0.6, and they are legalized with every other
-cell locked. Each new register joins the nearest clock leaf of its clock
-(the core clock's ungated tree, or the leaf below its clock gate) that does
-not already hold more flops than the largest leaf of its kind, and goes
-into the top's core chain just ahead of the nearest flop on the same
-clock. The nets whose pins changed are routed again incrementally, and the
-script stops on any routing or antenna violation. The repair round is then
-``repair.tcl`` at the SKU's period, as for the timing ECO.
+cell locked. Where four or more new registers have their nearest leaves
+on the same clock net, they get a branch of their own: a copy of that
+net's buffer, beside the driver of the net above it, feeds new leaf
+buffers placed among the registers, with at most 18 registers on each, so
+that they pass as many stages as the leaves beside them. Any other new
+register joins the nearest clock leaf of its clock (the core clock's
+ungated tree, or the leaf below its clock gate) that does not already hold
+more flops than the largest leaf of its kind. Each goes into the top's
+core chain just ahead of the nearest flop on the same clock. The nets whose
+pins changed are routed again incrementally, and the script stops on any
+routing or antenna violation. The repair round is then ``repair.tcl`` at
+the SKU's period, as for the timing ECO, with two differences: it reads the
+constraints again once the wires are extracted, so that the port budgets
+count from the reference register on the final wires, and it keeps 5 ps of
+setup slack in hand instead of 15 (``runs/format_errors_eco.rst``).
 
 The counter's carry chain set the design of all three steps. Copied as
 synthesis gave it (a 32-bit ripple of 17 gates) and legalized from the

@@ -54,6 +54,17 @@ proc extract { spef } {
 
 file delete $out/slack.rpt
 extract $out/base.spef
+# Port budgets count from the register nearest the mean clock arrival when
+# the constraints are read, and they were read above on unwired clock nets.
+# In the FORMAT_ERRORS round at 900 MHz that register's arrival sat 38 ps
+# before the one on the final wires, so the round read the lookup port's
+# inputs that much better than the flat timing and slowed one of them by
+# 20 ps. With ECO_REREAD_SDC=1 the constraints are read again on the
+# extracted wires. The timing ECO rounds, signed off as they stand, leave it
+# unset.
+if { [info exists ::env(ECO_REREAD_SDC)] && $::env(ECO_REREAD_SDC) } {
+  read_sdc $::env(ECO_CONSTRAINTS)
+}
 report_slack "base at $::env(CORE_PERIOD_PS) ps" $out/slack.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 \
   -fields {fanout cap slew} > $out/base_setup.rpt

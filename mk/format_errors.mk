@@ -17,6 +17,11 @@ FE_DENSITY ?= 0.6
 # FE_LEAF_SINKS registers on each of its leaves
 FE_LEAF_GROUP ?= 4
 FE_LEAF_SINKS ?= 18
+# Setup slack that the repair round keeps in hand. Its constraints are read
+# on the extracted wires (ECO_REREAD_SDC), so it sees the ports as the flat
+# timing does, and the timing ECO's 15 ps then made it buffer the lookup
+# port's paths until their wires missed by 29.5 ps after routing.
+FE_SETUP_MARGIN ?= 5
 
 # The stages that the ECO starts from. Set FE_NEED empty to start from the
 # routed database and the patch as they stand, or FE_PATCH to a given patch
@@ -89,7 +94,8 @@ format-errors-round: format-errors-apply
 do-format-errors-round: THREADS = $(FE_THREADS)
 do-format-errors-round:
 	rm -rf $(FE_ROUND_STAGE) && mkdir -p $(addprefix $(FE_ROUND_STAGE)/,logs reports objects)
-	$(call layout_script,eco/repair.tcl,$(fe_env) ECO_IN=$(FE_APPLY)/6_final.odb ECO_OUT=$(FE_ROUND_STAGE)) \
+	$(call layout_script,eco/repair.tcl,$(fe_env) ECO_REREAD_SDC=1 ECO_SETUP_MARGIN=$(FE_SETUP_MARGIN) \
+	  ECO_IN=$(FE_APPLY)/6_final.odb ECO_OUT=$(FE_ROUND_STAGE)) \
 	  > $(FE_ROUND_STAGE)/repair.log 2>&1 || { tail -20 $(FE_ROUND_STAGE)/repair.log; exit 1; }
 	$(call layout_step,top,do-gds,RESULTS_DIR=$(abspath $(FE_ROUND_STAGE)) OBJECTS_DIR=$(abspath $(FE_ROUND_STAGE))/objects \
 	  LOG_DIR=$(abspath $(FE_ROUND_STAGE))/logs REPORTS_DIR=$(abspath $(FE_ROUND_STAGE))/reports $(eco_gds_args_top)) \
