@@ -107,6 +107,42 @@ global_route -start_incremental
 # no cell moves and no change to the tree, which the frozen netlist and
 # clock need.
 set_opt_config -keep_logic 1
+
+# With ECO_REPAIR_DESIGN=1 the nets whose slew on the extracted wires
+# reaches 90% of the cells' 320 ps limit are repaired first, with every
+# other net held. The FORMAT_ERRORS ECO's incremental route can send a net
+# that it never touched far round: at 900 MHz net4317 grew from 9.3 to
+# 35.4 fF on a detour of some 140 um, and sign-off read 0.351 ns of slew at
+# load_slew9273/A. Left free, the repair buffered 144 nets for their length
+# alone and the flat setup fell to -89.4 ps.
+if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
+  set slow_nets {}
+  foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max_rise]
+      set fall [get_property $pin slew_max_fall]
+      if { [string is double -strict $fall] && $fall > $slew } {
+        set slew $fall
+      }
+      if { [string is double -strict $slew] && $slew >= 0.9 * 320.0 } {
+        lappend slow_nets [sta::sta_to_db_net $net]
+        break
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] && [lsearch -exact $slow_nets $net] < 0 } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  utl::info ECO 6 "[llength $slow_nets] nets with slew at 90% of the limit or more: [lmap net $slow_nets {$net getName}]."
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again \
   -skip_last_gasp -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again

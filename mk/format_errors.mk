@@ -94,7 +94,7 @@ format-errors-round: format-errors-apply
 do-format-errors-round: THREADS = $(FE_THREADS)
 do-format-errors-round:
 	rm -rf $(FE_ROUND_STAGE) && mkdir -p $(addprefix $(FE_ROUND_STAGE)/,logs reports objects)
-	$(call layout_script,eco/repair.tcl,$(fe_env) ECO_REREAD_SDC=1 ECO_SETUP_MARGIN=$(FE_SETUP_MARGIN) \
+	$(call layout_script,eco/repair.tcl,$(fe_env) ECO_REREAD_SDC=1 ECO_REPAIR_DESIGN=1 ECO_SETUP_MARGIN=$(FE_SETUP_MARGIN) \
 	  ECO_IN=$(FE_APPLY)/6_final.odb ECO_OUT=$(FE_ROUND_STAGE)) \
 	  > $(FE_ROUND_STAGE)/repair.log 2>&1 || { tail -20 $(FE_ROUND_STAGE)/repair.log; exit 1; }
 	$(call layout_step,top,do-gds,RESULTS_DIR=$(abspath $(FE_ROUND_STAGE)) OBJECTS_DIR=$(abspath $(FE_ROUND_STAGE))/objects \
