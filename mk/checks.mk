@@ -116,7 +116,7 @@ check-vt-fails: $(filter final-top final-packer,$(CHECKS_NEED))
 
 # Faults that single bench cases aim at, each a patch applied to a copy of
 # the RTL, with the run that must fail on it. The unpatched RTL must pass
-# those runs. Each of the sixteen bench builds takes several minutes, so this
+# those runs. Each of the seventeen bench builds takes several minutes, so this
 # stays out of CI and of make signoff.
 BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
@@ -124,7 +124,8 @@ BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(
 BENCH_FAULTS = flush_close_drops_end:durable flush_last_word_pad:durable parser_discard_resync:recovery \
   replace_current_in_walk:capacity bank_bucket_scrub:capacity packer_split_header:recovery \
   lookup_close_late:recovery_open replaced_time_order:lookup_idle parser_cut_ends_reading:recovery \
-  replay_pad_closes_crc:cut_short control_before_lookup:abort scrub_every_other:bucket_spacing
+  replay_pad_closes_crc:cut_short control_before_lookup:abort scrub_every_other:bucket_spacing \
+  clear_before_lookups:lookup_clear
 BENCH_FAULTS_DIR = $(CHECKS_DIR)/bench_faults
 BENCH_FAULT_THREADS ?= 2
 BENCH_PERIOD_NS = 1.1494
