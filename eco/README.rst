@@ -218,10 +218,13 @@ more flops than the largest leaf of its kind. Each goes into the top's
 core chain just ahead of the nearest flop on the same clock. The nets whose
 pins changed are routed again incrementally, and the script stops on any
 routing or antenna violation. The repair round is then ``repair.tcl`` at
-the SKU's period, as for the timing ECO, with two differences: it reads the
-constraints again once the wires are extracted, so that the port budgets
-count from the reference register on the final wires, and it keeps 5 ps of
-setup slack in hand instead of 15 (``runs/format_errors_eco.rst``).
+the SKU's period, as for the timing ECO, with three differences: it reads
+the constraints again once the wires are extracted, so that the port
+budgets count from the reference register on the final wires; it first
+repairs the nets whose slew on those wires reaches 90% of the cells' limit,
+with every other net held, since the incremental route can send a net that
+the patch never touched far round; and it keeps 5 ps of setup slack in hand
+instead of 15 (``runs/format_errors_eco.rst``).
 
 The counter's carry chain set the design of all three steps. Copied as
 synthesis gave it (a 32-bit ripple of 17 gates) and legalized from the

@@ -161,7 +161,8 @@ against 5,584: the header count, the lookup tags and the closing phase. The
 new top's flat clock spreads 98.8 ps at SS against 69.8 ps before, because
 the tree builder now brings the west banks' clock about 43 ps after the
 east banks'. That is within the plan's 100 ps, but the FORMAT_ERRORS change
-on the 900 MHz top takes it to 109.6 ps (``runs/format_errors_eco.rst``).
+on the 900 MHz top took it to 109.6 ps in full-6. A clock branch of the
+change's own, added later, keeps it at 99.3 ps (``runs/format_errors_eco.rst``).
 At 1 GHz the spread is 60.2 ps. The FORMAT_ERRORS ECO needed one change on
 the new tops: the nets that the patch touches are now repaired for slew and
 load before routing, after a new input on a register's output broke both

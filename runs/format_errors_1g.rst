@@ -145,3 +145,30 @@ closed at +15.3 ps setup and +5.7 ps hold in the flow, and sign-off read
 
 Flat setup at SS is +23.3 ps and hold +5.7 ps at FF. The flat clock at SS
 is 442.5 ps of insertion and 68.7 ps of skew.
+
+With the clock branch (full-7, commit ``94bef43``)
+==================================================
+
+The 1 GHz top takes the same ECO as the 900 MHz one
+(``runs/format_errors_eco.rst``): 34 of the registers share one branch,
+``fe_clkbuf_0`` on ``clknet_leaf_25_clk`` beside its driver, a copy of the
+buffer of ``clknet_9_7__f_clk``, with two leaf buffers of 17 registers each,
+and the round reads its constraints again once the wires are extracted,
+mends slew on them (no net was near the limit here) and keeps 5 ps of
+setup in hand. The round resized and swapped no cell, and
+the flat clock spreads 61.5 ps at SS, against 68.7 ps with the registers on
+the nearest leaves::
+
+  PASS top: 277 of 29030 start instances touched (0.95%; 241 added, 36 removed, 0 resized, 0 swapped, 0 moved); at most 2%
+  FLAT PASS func SS: setup 23.2 ps, hold 22.9 ps; without port paths setup 23.2 ps, hold 22.9 ps
+  FLAT PASS func FF: setup 227.3 ps, hold 5.3 ps; without port paths setup over 100 ps, hold 5.3 ps
+  CLOCK PASS SS: insertion 435.1 ps, skew 61.5 ps
+  CLOCK PASS TT: insertion 327.8 ps, skew 45.8 ps
+  CLOCK PASS FF: insertion 266.6 ps, skew 36.0 ps
+
+The round's own timing reads +23.2 ps at SS and +5.3 ps hold at FF, and
+sign-off read +30.1 ps and +4.7 ps in full-7::
+
+  SIGNOFF PASS bpe_top_1g_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Figures rest on the memories' typical-only views.

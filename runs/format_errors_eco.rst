@@ -174,6 +174,105 @@ the nearest leaf, one register each                    142.1 ps   -9.0 ps
 
 Leaves early enough lie far from the registers, whose own wires then make
 them the latest sinks (487.5 ps), and spreading them one to a leaf
-stretched both the clock and the data wires. The first way stays. A leaf
-buffer of the patch's own, or a base tree with the west banks balanced,
-was not tried.
+stretched both the clock and the data wires.
+
+A clock branch of the patch's own
+=================================
+
+Commits ``7511377``, ``a030bf5`` and ``94bef43`` change how the registers
+join the tree, how the repair round reads its port budgets and how it
+mends slew. The figures below come from scratch builds of those changes on
+this machine (rows ``fe7-*`` in ``runs.csv``), and rest on the memories'
+typical-only views.
+
+The three leaves that took 34 of the 36 registers, ``clknet_leaf_62_clk``
+to ``64``, hang from ``clknet_11_0__f_clk`` beside the register file. In
+the base they drive 14 to 22 flops each, and their buffers' outputs switch
+at 462 to 463 ps at SS. With 27 to 32 flops each they switched at 473 to
+476 ps, and their farthest sinks at up to 485.6 ps, 11.4 ps after the
+base's latest sink (474.2 ps, on the host parser's leaf 35). The earliest
+sinks of the engine lie in the east banks at 375.8 ps whatever the top
+does, so the top's latest sink must stay near the base's.
+
+=====================================================  =========  ===========
+registers join                                         skew, SS   flat setup
+=====================================================  =========  ===========
+the nearest leaf (full-6)                              109.6 ps   +7.1 ps
+two new leaf buffers on ``clknet_11_0__f_clk``         107.7 ps   not read
+a branch buffer among the registers, two leaves        104.6 ps   not read
+a branch buffer beside the driver above, two leaves    99.4 ps    -14.7 ps
+the same, round reading its budgets on final wires     99.3 ps    -29.5 ps
+the same, with 5 ps of setup in hand                   99.4 ps    +7.2 ps
+the same, with slew mended on the final wires (now)    99.3 ps    +7.2 ps
+=====================================================  =========  ===========
+
+- New leaf buffers on the leaves' own net loaded its ``BUFx8`` driver with
+  two more inputs and their wire. Its far end came 10 ps later (slew 22 to
+  38 ps), and so did the old leaves and the new ones.
+- A copy of that driver on the net above (``clknet_leaf_33_clk``), placed
+  among the registers, gave the registers the base's number of stages, but
+  its long new wire slowed that net, which also clocks the batch
+  controller's queue gates. The item queue's leaves came 11 ps later
+  (480.3 ps).
+- Placed beside that net's driver, the branch buffer leaves the net's wires
+  almost as they were, and its own wire runs to the two leaf buffers among
+  the registers (17 each). The registers' sinks lie at 463.7 to 470.1 ps,
+  and the latest sink is the host parser's leaf again, at 475.2 ps.
+
+The branch left a port path short. The repair round reads its constraints
+before it extracts the wires, so the port budgets counted from a reference
+register picked on unwired clock nets, whose arrival sat 38 ps before the
+one on the final wires (436.9 against 475.0 ps, derated). The round thus
+read the lookup port's inputs 38 ps better than the flat timing, and it
+slowed ``hold5614`` on the ``lkup_rsp_ready`` path from ``BUFx6f`` (LVT) to
+``BUFx4`` (RVT), 20 ps more, for a flat setup of -14.7 ps at SS into
+``u_lookup_port.outstanding[4]``. The FORMAT_ERRORS round now reads the
+constraints again after the extraction (``ECO_REREAD_SDC=1``). At the
+timing ECO's 15 ps margin it then saw those paths short of the margin and
+buffered them, and after routing a path from ``durable_offset_q[7]`` into
+``u_lookup_port.lkup_rsp_pending`` missed by 29.5 ps behind a 43.8 fF wire
+on a new buffer, with 575 instances touched (1.90%). With 5 ps in hand the
+round sizes 17 cells and adds no setup buffer, for a flat setup of
++7.2 ps.
+
+Sign-off's run of that layout (full-7's first call, from a build of the
+same content) failed its electrical check on one pin: ``net4317``, from
+``rebuffer4325`` to ``load_slew9273``, which the patch does not touch, had
+been routed again by the ECO's incremental route on a detour of some
+140 um (down to y = 12.6 um and back), 35.4 fF against 9.3 fF in the base,
+and sign-off read 0.351 ns of slew at ``load_slew9273/A`` against the cells'
+0.32 ns. The FORMAT_ERRORS round now repairs, on the extracted wires, the
+nets whose slew reaches 90% of that limit, with every other net held
+(``ECO_REPAIR_DESIGN=1``). Left free, the same repair buffered 144 nets
+for their length alone and the flat setup fell to -89.4 ps. Held, it
+finds ``net4317`` alone and adds one ``BUFx4``, and the slew there is
+21.5 ps:
+
+::
+
+  fe_clkbuf_0 on clknet_leaf_33_clk copies the buffer of clknet_11_0__f_clk.
+  fe_clkbuf_1 on fe_clknet_0 drives 17 new registers.
+  fe_clkbuf_2 on fe_clknet_0 drives 17 new registers.
+  1 nets with slew at 90% of the limit or more: net4317.
+  PASS top: 299 of 30300 start instances touched (0.99%; 251 added, 30 removed, 12 resized, 6 swapped, 6 moved); at most 2%
+  FLAT PASS func SS: setup 7.2 ps, hold 24.1 ps; without port paths setup 16.5 ps, hold 24.1 ps
+  FLAT PASS func FF: setup 249.7 ps, hold 5.1 ps; without port paths setup over 100 ps, hold 5.1 ps
+  CLOCK PASS SS: insertion 475.2 ps, skew 99.3 ps
+  CLOCK PASS TT: insertion 369.1 ps, skew 88.6 ps
+  CLOCK PASS FF: insertion 307.9 ps, skew 81.1 ps
+
+The round's own timing reads +6.5 ps at SS and +5.1 ps hold at FF, close to
+the flat figures now. The frozen table excepts the three clock buffers
+(``fe_clkbuf_*``) beside the patch's registers; in full-7's first call
+sign-off's frozen check counted 39 clock tree changes (36 sinks and three
+cells) and passed. The timing ECO rounds leave both switches unset: their
+DEFs were rebuilt with the new ``repair.tcl`` and are byte for byte the
+same. The skew at SS keeps only
+0.6 ps from the plan's 100 ps, since the base's own tree spreads 98.8 ps.
+The same change on the 1 GHz top is in ``runs/format_errors_1g.rst``.
+``runs/format_errors_eco.png`` now shows this layout, drawn by
+``eco/format_errors/picture.py`` from full-7's DEFs (251 added, 30 removed,
+18 resized, 6 moved). Sign-off passed it in full-7, with the top at
++9.7 ps setup and +5.0 ps hold (``runs/full_signoff.rst``)::
+
+  SIGNOFF PASS bpe_top_eco_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -496,3 +496,61 @@ The base's flat skew rose from 69.8 ps to 98.8 ps. The tree now brings
 900 MHz top take it over the plan's 100 ps (``runs/format_errors_eco.rst``).
 The bench ran without the ``scrub_share`` case, which came after, so the
 tops' mutant draws left survivor 94 (see ``tb/README.rst``).
+
+Whole sign-off run full-7
+=========================
+
+The two FORMAT_ERRORS tops, laid out again with a clock branch of the ECO's
+own and a repair round that reads its port budgets and mends slew on the
+final wires (``runs/format_errors_eco.rst``), in one checkout of commit
+``94bef43`` beside the locked limits. Every level and every ECO round was
+built from the RTL there, and the base, ECO and 1 GHz DEFs equal those of a
+scratch build of the commit before the change (``7f1f0d9``) byte for byte.
+The bench of ``94bef43`` equals the locked one. Figures rest on the
+memories' typical-only views and are estimates.
+
+* A first call came from the same checkout at an earlier order of these
+  commits, in which the bench case came before the round's constraint
+  change and the slew repair did not exist yet. ``make signoff
+  SIGNOFF_SKUS="eco_format_errors 1g_format_errors"`` alone does not build
+  the partitions, so its first start found no views; after they were built
+  its 900 MHz run failed the lock check (the bench differed from the locked
+  one), the electrical check (0.351 ns of slew at ``load_slew9273/A``,
+  limit 0.32 ns) and the levels check (no partition runs). The slew repair
+  was added, and the commits were put in the order they have now, so that
+  the layouts' commit keeps the locked bench. The call's 1 GHz run saw its
+  build change under it and was set aside.
+* At ``94bef43`` (09:45 to 12:37 UTC): the four partition configurations of
+  the ECO and 1 GHz SKUs, four side by side, then a ``make signoff`` call
+  for each FORMAT_ERRORS top. The 900 MHz top's first run started before
+  the partition runs had ended and failed only the levels check ("no run
+  of its own has judged this GDS"), so it was run again once they had.
+
+::
+
+  SIGNOFF PASS bpe_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_bank_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_packer_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bpe_top_eco_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 9 passed, 0 failed
+  SIGNOFF PASS bpe_top_1g_format_errors: 30 passed; not applicable: antenna, rebuilt, faults, record
+  signoff: 8 passed, 0 failed
+
+The partitions' recorded figures equal full-6's. The project's checks of
+the two tops:
+
+===========================  ==================  ==================
+figure                       900 MHz, FE         1 GHz, FE
+===========================  ==================  ==================
+flat setup at SS             +7.2 ps             +23.2 ps
+flat hold at FF              +5.1 ps             +5.3 ps
+insertion and skew at SS     475.2, 99.3 ps      435.1, 61.5 ps
+insertion and skew at FF     307.9, 81.1 ps      266.6, 36.0 ps
+instances touched            299 of 30,300       277 of 29,030
+with the timing ECO          461 of 30,137
+sign-off setup, hold (top)   +9.7, +5.0 ps       +30.1, +4.7 ps
+IR drop VDD, VSS             0.78%, 0.52%        0.88%, 0.59%
+engine power at TT           99.3 mW             112.2 mW
+SLVT, LVT overall            0%, 30.7%           0%, 33.1%
+===========================  ==================  ==================

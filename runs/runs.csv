@@ -99,3 +99,11 @@ fe6-eco-round,bpe_top,30518,eco,+19.0,0,+5.1,not read,0,54460,format_errors_eco.
 fe6-eco-early-leaves,bpe_top,not read,eco,+19.7,0,+5.0,not read,0,54460,format_errors_eco.rst
 fe6-eco-one-per-leaf,bpe_top,not read,eco,-9.0,-9.0,+7.6,not read,0,54460,format_errors_eco.rst
 fe6-1g-round,bpe_top,29246,eco,+15.3,0,+5.7,not read,0,54460,format_errors_1g.rst
+fe7-eco-own-leaves,bpe_top,30523,eco,+17.3,0,+5.1,not read,0,54460,format_errors_eco.rst
+fe7-eco-branch-among,bpe_top,30525,eco,+19.6,0,+5.4,not read,0,54460,format_errors_eco.rst
+fe7-eco-branch-beside,bpe_top,30525,eco,+17.4,0,+5.1,not read,0,54460,format_errors_eco.rst
+fe7-eco-reread-15,bpe_top,30586,eco,-29.5,-29.5,+5.5,not read,0,54460,format_errors_eco.rst
+fe7-eco-margin-5,bpe_top,30520,eco,+6.5,0,+5.0,not read,0,54460,format_errors_eco.rst
+fe7-eco-design-free,bpe_top,30722,eco,not read,not read,not read,not read,0,54460,format_errors_eco.rst
+fe7-eco-round,bpe_top,30521,eco,+6.5,0,+5.1,not read,0,54460,format_errors_eco.rst
+fe7-1g-round,bpe_top,29235,eco,+23.2,0,+5.3,not read,0,54460,format_errors_1g.rst

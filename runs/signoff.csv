@@ -124,19 +124,19 @@ bpe_top_1g,wire_length_um,207001
 bpe_top_1g_format_errors,bench_beats_per_cycle,1
 bpe_top_1g_format_errors,bench_cycles,88685
 bpe_top_1g_format_errors,bench_idle_lookup_cycles,11
-bpe_top_1g_format_errors,cell_area_um2,4068.94
+bpe_top_1g_format_errors,cell_area_um2,4068.37
 bpe_top_1g_format_errors,core_area_um2,53378.2
 bpe_top_1g_format_errors,die_area_um2,54460.1
 bpe_top_1g_format_errors,excepted_endpoints,324
 bpe_top_1g_format_errors,exceptions,10
-bpe_top_1g_format_errors,hold_slack_ns,0.005945
+bpe_top_1g_format_errors,hold_slack_ns,0.004657
 bpe_top_1g_format_errors,max_delays_ns,11
 bpe_top_1g_format_errors,period_ns,1
-bpe_top_1g_format_errors,power_mw,112.162
-bpe_top_1g_format_errors,setup_slack_ns,0.02853
+bpe_top_1g_format_errors,power_mw,112.171
+bpe_top_1g_format_errors,setup_slack_ns,0.030054
 bpe_top_1g_format_errors,synth_cells,15320
 bpe_top_1g_format_errors,timed_endpoints,24168
-bpe_top_1g_format_errors,wire_length_um,209482
+bpe_top_1g_format_errors,wire_length_um,209470
 bpe_top_eco,bench_beats_per_cycle,1
 bpe_top_eco,bench_cycles,87334
 bpe_top_eco,bench_idle_lookup_cycles,11
@@ -156,16 +156,16 @@ bpe_top_eco,wire_length_um,209457
 bpe_top_eco_format_errors,bench_beats_per_cycle,1
 bpe_top_eco_format_errors,bench_cycles,88467
 bpe_top_eco_format_errors,bench_idle_lookup_cycles,11
-bpe_top_eco_format_errors,cell_area_um2,4145.34
+bpe_top_eco_format_errors,cell_area_um2,4146.07
 bpe_top_eco_format_errors,core_area_um2,53378.2
 bpe_top_eco_format_errors,die_area_um2,54460.1
 bpe_top_eco_format_errors,excepted_endpoints,324
 bpe_top_eco_format_errors,exceptions,10
-bpe_top_eco_format_errors,hold_slack_ns,0.004181
+bpe_top_eco_format_errors,hold_slack_ns,0.005025
 bpe_top_eco_format_errors,max_delays_ns,11.1111
 bpe_top_eco_format_errors,period_ns,1.1111
-bpe_top_eco_format_errors,power_mw,99.308
-bpe_top_eco_format_errors,setup_slack_ns,0.009402
+bpe_top_eco_format_errors,power_mw,99.3169
+bpe_top_eco_format_errors,setup_slack_ns,0.009654
 bpe_top_eco_format_errors,synth_cells,15263
 bpe_top_eco_format_errors,timed_endpoints,24168
-bpe_top_eco_format_errors,wire_length_um,212792
+bpe_top_eco_format_errors,wire_length_um,213806
