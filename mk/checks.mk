@@ -116,16 +116,16 @@ check-vt-fails: $(filter final-top final-packer,$(CHECKS_NEED))
 
 # Faults that single bench cases aim at, each a patch applied to a copy of
 # the RTL, with the run that must fail on it. The unpatched RTL must pass
-# those runs. Each of the sixteen bench builds takes several minutes, so this
-# stays out of CI and of make signoff. The fault that the case lookup_clear
-# aims at is run by bench-lookup-clear, below.
+# those runs. Each of the seventeen bench builds takes several minutes, so this
+# stays out of CI and of make signoff.
 BENCH_FILES = rtl/common/bpe_pkg.sv $(filter-out rtl/common/bpe_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard sim/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/packer/*.sv)) $(sort $(wildcard rtl/top/*.sv)) tb/bpe_model_pkg.sv tb/bpe_tb.sv
 BENCH_FAULTS = flush_close_drops_end:durable flush_last_word_pad:durable parser_discard_resync:recovery \
   replace_current_in_walk:capacity bank_bucket_scrub:capacity packer_split_header:recovery \
   lookup_close_late:recovery_open replaced_time_order:lookup_idle parser_cut_ends_reading:recovery \
-  replay_pad_closes_crc:cut_short control_before_lookup:abort scrub_every_other:bucket_spacing
+  replay_pad_closes_crc:cut_short control_before_lookup:abort scrub_every_other:bucket_spacing \
+  clear_before_lookups:lookup_clear
 BENCH_FAULTS_DIR = $(CHECKS_DIR)/bench_faults
 BENCH_FAULT_THREADS ?= 2
 BENCH_PERIOD_NS = 1.1494
@@ -201,53 +201,6 @@ $(BENCH_NEXT_VERDICTS): $(BENCH_FAULTS_DIR)/%.verdict: tests/cases/bench_faults/
 	echo "$*, run $(call bench_fault_run,$*): $$verdict" > $@.part; \
 	case "$$verdict" in "BENCH FAIL"*) mv $@.part $@ ;; \
 	  *) cat $@.part; rm -f $@.part; echo "bench-faults: the bench passed $* in run $(call bench_fault_run,$*)"; exit 1 ;; esac
-
-# The bench case lookup_clear stands as a patch on a copy of the bench,
-# because the bench is one of the files that sign-off's lock holds to the
-# locked copies, which predate the case. Sign-off's own bench runs therefore
-# leave it out, and this target runs it: the RTL must pass +test=lookup_clear
-# with every seed of LOOKUP_CLEAR_SEEDS, and the RTL with the drain fault of
-# clear_before_lookups.patch must fail it. The two builds run side by side,
-# each with BENCH_FAULT_THREADS threads, and at -O0 take a few minutes each
-# where the default optimization takes over half an hour. CI runs this.
-LOOKUP_CLEAR_DIR = $(CHECKS_DIR)/lookup_clear
-LOOKUP_CLEAR_PATCH = tests/bench/lookup_clear.patch
-LOOKUP_CLEAR_FAULT = tests/cases/bench_faults/clear_before_lookups.patch
-LOOKUP_CLEAR_SEEDS ?= 1 2 3
-LOOKUP_CLEAR_VERILATOR := $(VERILATOR) -CFLAGS -O0
-
-# The case's verdict with seed $(2) of the bench built in folder $(1)
-define lookup_clear_verdict
-$(1)/obj/Vbpe_tb +test=lookup_clear +seed=$(2) +period_ns=$(BENCH_PERIOD_NS) > $(1)/seed$(2).log 2>&1; \
-grep -E "^BENCH (PASS|FAIL)" $(1)/seed$(2).log | tail -1
-endef
-
-.PHONY: bench-lookup-clear
-bench-lookup-clear: VERILATOR = $(LOOKUP_CLEAR_VERILATOR)
-bench-lookup-clear:
-	@rm -rf $(LOOKUP_CLEAR_DIR) && mkdir -p $(LOOKUP_CLEAR_DIR)/bench/tb $(LOOKUP_CLEAR_DIR)/fault
-	@cp tb/bpe_model_pkg.sv tb/bpe_tb.sv $(LOOKUP_CLEAR_DIR)/bench/tb/
-	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(LOOKUP_CLEAR_DIR)/bench < $(LOOKUP_CLEAR_PATCH) \
-	  || { echo "bench-lookup-clear: $(LOOKUP_CLEAR_PATCH) does not apply to the bench"; exit 1; }
-	@cp -r rtl $(LOOKUP_CLEAR_DIR)/fault/rtl
-	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(LOOKUP_CLEAR_DIR)/fault < $(LOOKUP_CLEAR_FAULT) \
-	  || { echo "bench-lookup-clear: $(LOOKUP_CLEAR_FAULT) does not apply to the RTL"; exit 1; }
-	@( $(call bench_build,.,$(LOOKUP_CLEAR_DIR)/rtl,$(LOOKUP_CLEAR_DIR)/bench) ) & rtl=$$!; \
-	( $(call bench_build,$(LOOKUP_CLEAR_DIR)/fault,$(LOOKUP_CLEAR_DIR)/fault,$(LOOKUP_CLEAR_DIR)/bench) ) & fault=$$!; \
-	wait $$rtl; rtl_status=$$?; wait $$fault; fault_status=$$?; \
-	[ $$rtl_status -eq 0 ] || { echo "bench-lookup-clear: the bench did not build on the RTL"; exit 1; }; \
-	[ $$fault_status -eq 0 ] || { echo "bench-lookup-clear: the bench did not build on the faulty RTL"; exit 1; }
-	@for seed in $(LOOKUP_CLEAR_SEEDS); do \
-	  verdict=$$($(call lookup_clear_verdict,$(LOOKUP_CLEAR_DIR)/rtl,$$seed)); \
-	  echo "RTL, +test=lookup_clear +seed=$$seed: $$verdict"; \
-	  if [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(LOOKUP_CLEAR_DIR)/rtl/seed$$seed.log; then \
-	    tail -20 $(LOOKUP_CLEAR_DIR)/rtl/seed$$seed.log; echo "bench-lookup-clear: the RTL fails the case"; exit 1; fi; \
-	done
-	@verdict=$$($(call lookup_clear_verdict,$(LOOKUP_CLEAR_DIR)/fault,1)); \
-	echo "RTL with $(notdir $(LOOKUP_CLEAR_FAULT)), +test=lookup_clear +seed=1: $$verdict"; \
-	case "$$verdict" in "BENCH FAIL"*) ;; \
-	  *) tail -20 $(LOOKUP_CLEAR_DIR)/fault/seed1.log; echo "bench-lookup-clear: the case passed the drain fault"; exit 1 ;; esac
-	@echo "bench-lookup-clear: the RTL passed the case and the drain fault failed it"
 
 # Stage guards
 # A stage must refuse a truncated GDS and leave results/ as it was, a stamp

@@ -7,7 +7,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 ci_steps := ci-lock ci-model \
   $(addprefix ci-function-,$(CI_LEVELS)) \
-  ci-function-format-errors ci-bench-lookup-clear ci-flow-bank ci-equivalence-bank ci-xprop \
+  ci-function-format-errors ci-flow-bank ci-equivalence-bank ci-xprop \
   ci-early-bpe_bank ci-early-bpe_packer ci-early-bpe_top
 
 .PHONY: ci $(ci_steps)
@@ -48,10 +48,6 @@ ci-xprop: check-xprop check-xprop-fails
 ci-function-format-errors:
 	$(MAKE) --no-print-directory format-errors-bench format-errors-model FORMAT_ERRORS_JOBS=$(CI_JOBS) \
 	  FORMAT_ERRORS_FUNCTION=$(CI_FUNCTION)
-
-# The bench case that the locked bench leaves out, on the RTL and on the drain
-# fault it aims at
-ci-bench-lookup-clear: bench-lookup-clear
 
 ci-early-bpe_bank: place-bank
 	signoff run signoff/bpe_bank.toml -j $(CI_JOBS) --early $(bank_RESULTS)/3_place.def --out $(CI_OUT)/early-bpe_bank

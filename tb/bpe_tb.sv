@@ -102,6 +102,11 @@ module bpe_tb;
   localparam int LOOKUP_ORDER_ROUNDS = 40;
   localparam int SCRUB_RATE_BATCHES = 8000;
 
+  // Rounds of the lookup-clear case. After the first four it goes on until
+  // a round has taken a lookup at the close of the port.
+  localparam int LOOKUP_CLEAR_ROUNDS = 4;
+  localparam int LOOKUP_CLEAR_ROUNDS_MAX = 12;
+
   // lookup share of a bank during a walk
   localparam int SCRUB_SHARE_LEAD = 128;
   localparam int SCRUB_SHARE_SETTLE = 32;
@@ -428,6 +433,24 @@ module bpe_tb;
       rsp_was_stalled = lkup_rsp_valid && !lkup_rsp_ready;
       rsp_held = {lkup_rsp_hit, lkup_rsp_pending, lkup_rsp_offset};
     end
+  end
+
+  // lookups taken at the last edge that sampled lkup_req_ready high, and at
+  // the edge before it
+  int        ready_last_cycle = -1;
+  bit        ready_last_taken = 0;
+  bit        ready_last_taken_before = 0;
+  bit [31:0] ready_last_hash;
+  bit        lookup_taken_previous = 0;
+
+  always @(posedge clk) begin
+    if (lkup_req_ready) begin
+      ready_last_cycle = cycle;
+      ready_last_taken = lkup_req_valid && !lookup_probe;
+      ready_last_taken_before = lookup_taken_previous;
+      ready_last_hash = lkup_req_hash;
+    end
+    lookup_taken_previous = lkup_req_valid && lkup_req_ready && !lookup_probe;
   end
 
   //--------------------------------------------------------------------------
@@ -2580,6 +2603,7 @@ module bpe_tb;
       check_counters();
       check_log_registers();
     end
+    case_lookup_clear();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2969,6 +2993,96 @@ module bpe_tb;
     check_log_registers();
   endtask
 
+  // A lookup taken at the last edge with lkup_req_ready high must see the
+  // index from before the recovery's clear, also when no lookup was taken at
+  // the edge before it. Lookups of present keys go in every other cycle
+  // until the port closes, with no batch on the host stream. The edge at
+  // which START_RECOVERY takes effect is not seen at the ports, and from one
+  // round to the next the close moves by a number of cycles that the
+  // stimulus nearly fixes, so lookups of alternating parity could miss it in
+  // every round. The parity is drawn for each round instead (round 1 takes
+  // the other one than round 0), and the case fails if no round took a
+  // lookup at the close without one at the edge before.
+  task automatic case_lookup_clear();
+    put_t puts [$];
+    bit [31:0] hashes [$];
+    int first;
+    int rounds;
+    int reached;
+    int next;
+    int parity;
+
+    fresh_log(32'h0000_1300, 300);
+    sb.capture_units = 1;
+    first = sb.captured.size();
+    for (int batch = 0; batch < 2; batch++) begin
+      puts.delete();
+      for (int i = 0; i < 8; i++) begin
+        put_t put;
+        put = bank_put(i % 4);
+        puts.push_back(put);
+        hashes.push_back(sb.key_hash(put.key, 4));
+      end
+      sb.queue_puts(puts, 0, 0);
+    end
+    settle(20000);
+
+    rounds = 0;
+    reached = 0;
+    next = 0;
+    while (rounds < LOOKUP_CLEAR_ROUNDS || (reached == 0 && rounds < LOOKUP_CLEAR_ROUNDS_MAX)) begin
+      int round_start;
+      int start;
+      bit present;
+      parity = (rounds == 1) ? 1 - parity : sb.rng.range(0, 1);
+      round_start = cycle;
+      ready_last_cycle = -1;
+      fork
+        begin
+          while (!ports_closed) begin
+            if (lkup_req_ready && lookup_queue.size() == 0 && cycle % 2 == parity) begin
+              lookup_queue.push_back(hashes[next % hashes.size()]);
+              next++;
+            end
+            tick();
+          end
+        end
+        start_recovery();
+      join
+
+      present = 0;
+      foreach (hashes[i]) if (hashes[i] == ready_last_hash) present = 1;
+      if (ready_last_cycle >= round_start && ready_last_taken && !ready_last_taken_before && present) reached++;
+      $display("%0d: lookup_clear round %0d, lookups on parity %0d, last edge with lkup_req_ready high at cycle %0d took %0s, the edge before %0s",
+               cycle, rounds, parity, ready_last_cycle, ready_last_taken ? "one" : "none",
+               ready_last_taken_before ? "one" : "none");
+
+      // Every unit that the engine sends comes before rcv_tready rises, and
+      // the replay takes them all. A lookup left on the port is taken once
+      // the ports open.
+      start = cycle;
+      while (!rcv_tready) begin
+        tick();
+        if (cycle - start > 20000) fail("rcv_tready did not rise after START_RECOVERY");
+      end
+      recovery_add_captured(first, sb.captured.size() - 1);
+      replay_recovery(1);
+      check_known();
+      rounds++;
+    end
+    $display("lookup_clear: %0d of %0d rounds took a lookup at the last edge with lkup_req_ready high and none at the edge before",
+             reached, rounds);
+    if (reached == 0)
+      fail($sformatf("in %0d rounds no lookup was taken at the last edge with lkup_req_ready high without one at the edge before",
+                     rounds));
+
+    check_counters();
+    sb.queue_mixed_batch(0);
+    settle(100000);
+    check_known();
+    check_log_registers();
+  endtask
+
   //--------------------------------------------------------------------------
   // run
   //--------------------------------------------------------------------------
@@ -3024,6 +3138,7 @@ module bpe_tb;
       "recovery_open":  case_recovery_open();
       "scrub_rate":     case_scrub_rate(SCRUB_RATE_BATCHES);
       "scrub_share":    case_scrub_share();
+      "lookup_clear":   case_lookup_clear();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

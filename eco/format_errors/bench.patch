@@ -162,7 +162,7 @@ diff -ru a/tb/bpe_model_pkg.sv b/tb/bpe_model_pkg.sv
 diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
 --- a/tb/bpe_tb.sv
 +++ b/tb/bpe_tb.sv
-@@ -645,13 +645,18 @@
+@@ -676,13 +676,18 @@
    endtask
  
    // Reads both batch counters. Lookups accepted after the reads see every
@@ -182,7 +182,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    endtask
  
    bit poll_enable = 0;
-@@ -732,6 +737,10 @@
+@@ -763,6 +768,10 @@
      if (access_lost) fail("no ring answer to a counter read during a core reset");
      if (access_status == 8'h80 && access_value != 0)
        fail($sformatf("BATCHES_COMMITTED read %08h during a core reset", access_value));
@@ -193,7 +193,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      forward_frames();
      #(reset_min_ns());
      core_reset_release();
-@@ -849,9 +858,14 @@
+@@ -880,9 +889,14 @@
      end while (!sb.synced() && sb.batch_serial > 0);
    endtask
  
@@ -208,7 +208,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    endtask
  
    // REPLACEMENTS_LOW and REPLACEMENTS_HIGH, where the model knows them
-@@ -1046,6 +1060,7 @@
+@@ -1077,6 +1091,7 @@
    bit traffic_running = 0;
    int traffic_batches = 0;
    int traffic_abort_percent = 0;
@@ -216,7 +216,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
    int traffic_max_queue = 2000;
  
    // a background process keeps the host queue topped up while asked
-@@ -1060,7 +1075,7 @@
+@@ -1091,7 +1106,7 @@
            random_source test_rng;
            test_rng = sb.rng;
            sb.rng = traffic_rng;
@@ -225,7 +225,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
            sb.rng = test_rng;
            traffic_batches--;
          end
-@@ -1130,9 +1145,13 @@
+@@ -1161,9 +1176,13 @@
      if (rate < MIN_BEATS_PER_CYCLE)
        fail($sformatf("the host stream took %0.4f beats per cycle with flash_tready high", rate));
  
@@ -239,7 +239,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      poll_enable = 0;
      flash_stall_percent = 0;
      settle(200000);
-@@ -1150,7 +1169,9 @@
+@@ -1181,7 +1200,9 @@
      check_forwarding();
      reg_expect(7'h00, 32'h42504531, '1);
      reg_expect_error(1, 7'h00);
@@ -250,7 +250,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      reg_expect_error(1, 7'h7F);
      reg_expect_error(1, 7'h04);
      reg_expect_error(1, 7'h0C);
-@@ -1399,10 +1420,21 @@
+@@ -1430,10 +1451,21 @@
      case_lookup_order(LOOKUP_ORDER_ROUNDS);
    endtask
  
@@ -272,7 +272,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      open_log(32'h0000_0300, 400);
      sb.capture_units = 1;
      lookup_random_percent = 20;
-@@ -1432,6 +1464,10 @@
+@@ -1463,6 +1495,10 @@
      sb.queue_error_batch(ERR_CUT, -1, 2, 14, 0, 33, 2048);
      sb.queue_error_batch(ERR_CUT, -1, 0, 127, 0, 5, 2048);
  
@@ -283,7 +283,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      // the declared puts end before tlast
      sb.queue_error_batch(ERR_EXTRA_BEATS, -1, 0, 0, 1, 0, 0);
      sb.queue_error_batch(ERR_EXTRA_BEATS, -1, 0, 0, 6, 0, 0);
-@@ -1450,9 +1486,28 @@
+@@ -1481,9 +1517,28 @@
      check_counters();
      check_log_registers();
  
@@ -313,7 +313,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
      check_known();
      sb.queue_puts('{sb.random_put(9, 9)}, 0, 0);
      settle(50000);
-@@ -2389,6 +2444,11 @@
+@@ -2420,6 +2475,11 @@
      sb.capture_units = 1;
  
      for (int round = 0; round < 2; round++) begin
@@ -325,7 +325,7 @@ diff -ru a/tb/bpe_tb.sv b/tb/bpe_tb.sv
        // traffic, then a reset in the middle of it
        lookup_random_percent = 30;
        flash_stall_percent = 3;
-@@ -2949,6 +3009,9 @@
+@@ -3144,6 +3204,9 @@
  
      $display("%0d lookups checked, %0d of them against one state; %0d units checked; %0d core cycles",
               sb.lookups_checked, sb.lookups_exact, sb.units_seen, cycle);
