@@ -554,3 +554,90 @@ IR drop VDD, VSS             0.78%, 0.52%        0.88%, 0.59%
 engine power at TT           99.3 mW             112.2 mW
 SLVT, LVT overall            0%, 30.7%           0%, 33.1%
 ===========================  ==================  ==================
+
+Bench checks on the locked bench with lookup_clear, full-8
+==========================================================
+
+The locked copy of the bench gained the case ``lookup_clear`` (alone as
+``+test=lookup_clear`` and at the end of the reset_both run), and
+``tb/bpe_tb.sv`` is that copy from commit ``df1f0b8`` on. No RTL, layout
+script or constraint changed, so the layouts are those of full-6 and full-7
+and only the checks that read the bench ran again. They ran in one clean
+checkout of ``df1f0b8`` beside the locked limits, on a machine whose build
+folder was empty, so every level, ECO round and FORMAT_ERRORS round was
+first built there from the RTL with ``make signoff-build`` (two calls side
+by side, base, ECO and 900 MHz FORMAT_ERRORS in one and 1 GHz with its
+FORMAT_ERRORS top in the other; 13 minutes). Then ``signoff run`` on each of
+the eleven configurations with ``--only
+lock,design,bench,coverage,mutants,gatesim`` and an ``--out`` of its own,
+four at a time, 22:37 to 23:41 UTC. Every one passed all six checks::
+
+  SIGNOFF PARTIAL bpe_bank (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_packer (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_top (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_bank_eco (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_packer_eco (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_top_eco (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_bank_1g (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_packer_1g (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_top_1g (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_top_eco_format_errors (not signed off): 6 passed; not run: size, equiv, ...
+  SIGNOFF PARTIAL bpe_top_1g_format_errors (not signed off): 6 passed; not run: size, equiv, ...
+
+  PASS  lock         3 of 3 items passed, 0 s          (bpe_top)
+  PASS  design       14 of 14 items passed, 35 s
+  PASS  bench        16 of 16 items passed, 481 s
+  PASS  coverage     3 of 3 items passed, 490 s
+  PASS  gatesim      24 of 24 items passed, 856 s
+  PASS  mutants      2 of 2 items passed, 1147 s
+
+PARTIAL is the verdict of any run with ``--only``; the other checks were not
+run, and their last whole runs are full-6 and full-7. The figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - configurations
+     - coverage, lines and branches
+     - mutants caught, all and on control logic
+     - reset_both, core cycles; rounds with the pattern
+   * - ``bpe_top``, ``bpe_top_eco``, ``bpe_top_1g``
+     - 99.17% (1,919 of 1,935), 97.42% (794 of 815)
+     - 30 of 30, 20 of 20 (one more proved equivalent)
+     - 60,657, 61,731, 64,455; 1, 3, 3 of 4
+   * - ``bpe_bank``, ``bpe_bank_eco``, ``bpe_bank_1g``
+     - 100% (332 of 332), 99.26% (134 of 135)
+     - 28 of 30 (survivors 5 and 19), 20 of 20
+     - as the top at the same period
+   * - ``bpe_packer``, ``bpe_packer_eco``, ``bpe_packer_1g``
+     - 99.29% (834 of 840), 97.05% (329 of 339)
+     - 29 of 30 (two set aside; survivor 22), 19 of 20 (four more proved
+       equivalent; survivor 103)
+     - as the top at the same period
+   * - ``bpe_top_eco_format_errors``, ``bpe_top_1g_format_errors``
+     - 99.18% (1,939 of 1,955), 97.43% (797 of 818)
+     - 30 of 30, 20 of 20 (one more proved equivalent)
+     - 64,150, 66,365; 1, 3 of 4
+
+The coverage and mutant figures equal full-6's but for the top's survivor
+94, which the case ``scrub_share`` now catches. The reset_both runs passed
+in every configuration, each with its lookup_clear rounds meeting the
+pattern that the case aims at (a lookup taken at the last edge with
+``lkup_req_ready`` high and none at the edge before). In the gate-level
+runs, reset_both passed on the synthesized and the final netlist from
+seeds 1 to 3 and from all ones in every configuration, and the pattern was
+met there in as many rounds as on the RTL. The recorded figures that these
+checks give (the workload's core cycles, one beat a cycle, the 11-cycle idle
+lookup) equal ``runs/signoff.csv``. Sign-off's ``frozen`` check, run alone on
+the eight ECO and FORMAT_ERRORS configurations of this build, passed.
+
+``make bench-faults`` at ``df1f0b8`` (13 minutes, ``-j4
+BENCH_FAULT_THREADS=1`` with ``-CFLAGS -O0``) caught all thirteen faults and
+the two of the next stepping. The drain fault ``clear_before_lookups``
+failed the run lookup_clear::
+
+  clear_before_lookups, run lookup_clear: BENCH FAIL lookup of 427eeaf2 (bank 2,
+  accepted at cycle 2594): seen hit 0 pending 0 offset 00000; the oldest allowed
+  state has 1 offsets for it (40022), must hit 1, ... (test lookup_clear, core
+  cycle 2736, 3147000)
