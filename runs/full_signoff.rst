@@ -555,44 +555,76 @@ engine power at TT           99.3 mW             112.2 mW
 SLVT, LVT overall            0%, 30.7%           0%, 33.1%
 ===========================  ==================  ==================
 
-Bench checks on the locked bench with lookup_clear, full-8
-==========================================================
+Whole sign-off run full-8
+=========================
 
 The locked copy of the bench gained the case ``lookup_clear`` (alone as
 ``+test=lookup_clear`` and at the end of the reset_both run), and
 ``tb/bpe_tb.sv`` is that copy from commit ``df1f0b8`` on. No RTL, layout
-script or constraint changed, so the layouts are those of full-6 and full-7
-and only the checks that read the bench ran again. They ran in one clean
-checkout of ``df1f0b8`` beside the locked limits, on a machine whose build
-folder was empty, so every level, ECO round and FORMAT_ERRORS round was
-first built there from the RTL with ``make signoff-build`` (two calls side
-by side, base, ECO and 900 MHz FORMAT_ERRORS in one and 1 GHz with its
-FORMAT_ERRORS top in the other; 13 minutes). Then ``signoff run`` on each of
-the eleven configurations with ``--only
-lock,design,bench,coverage,mutants,gatesim`` and an ``--out`` of its own,
-four at a time, 22:37 to 23:41 UTC. Every one passed all six checks::
+script or constraint changed since full-7. All runs below come from one
+clean checkout of ``df1f0b8`` beside the locked limits, on a machine whose
+build folder was empty. Figures rest on the memories' typical-only views
+and are estimates.
 
-  SIGNOFF PARTIAL bpe_bank (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_packer (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_top (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_bank_eco (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_packer_eco (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_top_eco (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_bank_1g (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_packer_1g (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_top_1g (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_top_eco_format_errors (not signed off): 6 passed; not run: size, equiv, ...
-  SIGNOFF PARTIAL bpe_top_1g_format_errors (not signed off): 6 passed; not run: size, equiv, ...
+* Layouts: every level, ECO round and FORMAT_ERRORS round was first built
+  there from the RTL with ``make signoff-build``. It ran as two calls side
+  by side: base, ECO and 900 MHz FORMAT_ERRORS in one, and 1 GHz with its
+  FORMAT_ERRORS top in the other. This took 13 minutes (22:23 to 22:36 UTC).
+* The bench checks: ``signoff run`` on each of the eleven configurations
+  with ``--only lock,design,bench,coverage,mutants,gatesim``, each with an
+  ``--out`` of its own, four at a time (22:37 to 23:41 UTC). Every one
+  passed all six checks (verdict PARTIAL, as for any ``--only`` run).
+* Whole runs: ``signoff run`` on each configuration with no ``--only`` and
+  no ``--record`` (00:00 to 02:35 UTC).
 
-  PASS  lock         3 of 3 items passed, 0 s          (bpe_top)
-  PASS  design       14 of 14 items passed, 35 s
-  PASS  bench        16 of 16 items passed, 481 s
-  PASS  coverage     3 of 3 items passed, 490 s
-  PASS  gatesim      24 of 24 items passed, 856 s
-  PASS  mutants      2 of 2 items passed, 1147 s
+  - The six partition runs went first, then the five tops, three at a time.
+  - The runs' folder was reached as ``build/signoff``, where the levels
+    check looks for the partitions' runs.
+  - A fault in the script that queued the runs started ``bpe_packer`` and
+    ``bpe_packer_eco`` a second time, in the same folders, after their
+    first runs had passed. The second runs passed as well, and ended
+    before any top started. They are the runs that the tops' levels check
+    read.
 
-PARTIAL is the verdict of any run with ``--only``; the other checks were not
-run, and their last whole runs are full-6 and full-7. The figures:
+::
+
+  SIGNOFF PASS bpe_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_packer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_bank_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_packer_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS bpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_1g: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_eco_format_errors: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS bpe_top_1g_format_errors: 31 passed; not applicable: antenna, rebuilt, faults
+
+Without ``--record``, the record check compared each run's main figures
+with ``runs/signoff.csv`` and passed. Every recorded figure of every
+configuration (15 for a partition, 16 for a top) equals that file to its
+rounding:
+
+- setup and hold slack, the period and the timed endpoints;
+- the exceptions, the endpoints they cover and, at the top, the longest
+  bounded delay;
+- synthesized cells, die, core and cell area, and wire length;
+- power;
+- the workload's core cycles, one beat a cycle and the 11-cycle idle
+  lookup.
+
+The top's setup and hold are +57.0 and +7.1 ps at 870 MHz, +9.8 and
++9.4 ps at 900 MHz and +28.6 and +8.7 ps at 1 GHz. The FORMAT_ERRORS tops
+read +9.7 and +5.0 ps, and +30.1 and +4.7 ps. DRC ran on sign-off's own
+draw of windows: 36 of a bank's 70, 36 of the packer's 135 and 112 of each
+top's 560.
+
+The project's own checks of ``make signoff`` were not run: flat timing,
+clock reports, scan, floorplan and channels. None of them reads
+``tb/bpe_tb.sv``, and their inputs are those of full-6 and full-7.
+
+The checks that read the bench gave the same items in the whole runs as
+in the ``--only`` runs:
 
 .. list-table::
    :header-rows: 1
@@ -620,17 +652,13 @@ run, and their last whole runs are full-6 and full-7. The figures:
      - 30 of 30, 20 of 20 (one more proved equivalent)
      - 64,150, 66,365; 1, 3 of 4
 
-The coverage and mutant figures equal full-6's but for the top's survivor
-94, which the case ``scrub_share`` now catches. The reset_both runs passed
-in every configuration, each with its lookup_clear rounds meeting the
-pattern that the case aims at (a lookup taken at the last edge with
-``lkup_req_ready`` high and none at the edge before). In the gate-level
-runs, reset_both passed on the synthesized and the final netlist from
-seeds 1 to 3 and from all ones in every configuration, and the pattern was
-met there in as many rounds as on the RTL. The recorded figures that these
-checks give (the workload's core cycles, one beat a cycle, the 11-cycle idle
-lookup) equal ``runs/signoff.csv``. Sign-off's ``frozen`` check, run alone on
-the eight ECO and FORMAT_ERRORS configurations of this build, passed.
+The coverage and mutant figures equal full-6's, except that the top's
+survivor 94 is now caught by the case ``scrub_share``. Every reset_both run
+passed with lookup_clear rounds that met the case's pattern: a lookup taken
+at the last edge with ``lkup_req_ready`` high, and none at the edge
+before. This held on the RTL, and in the gate-level runs on the synthesized
+and the final netlist, from seeds 1 to 3 and from all ones, in as many
+rounds as on the RTL.
 
 ``make bench-faults`` at ``df1f0b8`` (13 minutes, ``-j4
 BENCH_FAULT_THREADS=1`` with ``-CFLAGS -O0``) caught all thirteen faults and
